@@ -1,0 +1,164 @@
+==========================
+Rugbyne-FBD design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below comes with the
+case that fails. A second review of the plan later added five cases, numbered
+R1 to R5. Each of them held for the plan as written, and none was found wrong.
+Fixes are in the Rugbyne-FBD specification unless the row says otherwise. A test
+marked planned has not been run yet, and ECO 2 is not built yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At L = 16, worst-case tiles sent back to back arrive every 12 cycles but
+       are decoded every 17, so each waits 5 cycles longer than the one before
+       (18, 23, 28, 33, 38 cycles). A short or header-only tile right behind a
+       worst-case tile reaches 31 to 36. The plan exempted queued tiles, which
+       the requirement does not.
+     - Serious
+     - Admission control holds a tile's possible last beats on ``burst_ready``.
+       The score-based form of the plan was replaced after R1 by the rule in
+       section Admission control.
+     - Model: ``python3 model/fbd_cycle.py --summary``. Bench latency run with
+       back-to-back worst-case tiles and short and header-only tiles behind them
+       (planned).
+   * - 2
+     - The latency reserve was 3 to 5 cycles, not 13. A tile whose row 0 ends in
+       its last beat has no credit (26 cycles at an idle block), row 0's four
+       segments shared one group bus, and at the sustained rate row 0 waits
+       behind full next-segment registers.
+     - Serious
+     - Latency counted from the beat that completes row 0. A row's segments
+       prefer four different lane groups. The preference is not made a
+       requirement: with a hard rule a 3-lane group needs at least 21.3 cycles
+       per worst-case tile, so L = 13 to 15 miss the rate, and the model gives
+       17.32 cycles per tile at L = 16 (``--group-rule strict``).
+     - Model latency table, ``python3 model/fbd_cycle.py --lanes 16``. Bench
+       idle, sustained and short-tile runs (planned).
+   * - 3
+     - Dispatch to "any lane with a free next-segment register" lets segments 2
+       and 3 queue behind lanes 0 and 1 while 14 lanes idle, so row 0 finishes 8
+       cycles late.
+     - Moderate
+     - A lane with nothing running first, then the lane whose current segment
+       has the fewest planes left.
+     - Model idle case, 18 cycles. Bench idle latency run (planned).
+   * - 4
+     - The 760 ps stage budget left out the 5% derate on the data path, so a
+       750 ps stage ends at 927 ps against 888.8 ps.
+     - Moderate
+     - 710 ps per stage, derived in section Timing budget.
+     - Placed timing of the trial netlist at SS (planned).
+   * - 5
+     - CTRL crossed as a held bus with a toggle. Two CTRL writes and then a core
+       reset alone leave the toggle at its reset value, so the core never takes
+       the register's value and decodes with a stale TRANSFORM and FORMAT. A
+       register reset alone fails the same way.
+     - Serious
+     - Each CTRL bit has its own synchronizer, a value is applied only after two
+       equal samples, and ``burst_ready`` waits for the first applied value after
+       core reset. This also answers R3.
+     - Bench: each reset alone in mid-traffic after one and after two CTRL
+       writes, then a checked tile (planned).
+   * - 6
+     - With the abort command as a toggle, a register reset alone after one abort
+       clears the toggle, and the core sees a false abort and kills a tile.
+     - Serious
+     - Four-phase request held until a synchronized acknowledge. The core acts
+       only on a rising edge, with the additions of R4. Not built yet (ECO 2).
+     - Final-revision bench: each reset alone after an abort, no tile lost
+       (planned).
+   * - 7
+     - A row that never gets its four bank writes hangs the output. With
+       ``burst_last`` on the sixth beat of a 12-beat tile, rows 3 to 7 are never
+       written or the aligner reads the next tile's beats. An abort that kills a
+       slot's writes mid-tile leaves the slot never freed.
+     - Serious
+     - Missing payload bits read as zero, extra beats are dropped, FRAMING is
+       set, and every subblock is still decoded. A killed tile sends all its
+       beats before its slot is freed (R2).
+     - Vectors ``error_framing_early`` and ``error_framing_late``, each tile
+       followed by a good one; ``python3 -m model.selftest``. Bench malformed-tile
+       run (planned).
+   * - 8
+     - Scan shift runs on the core clock pin only, so chain 8 on ``reg_clk``
+       never shifts and the register domain goes untested.
+     - Moderate
+     - ``scan_mode`` and ``fbd_clock_mux`` feed the register domain from
+       ``clk`` in test mode.
+     - Scan shift simulation through all nine chains (planned).
+   * - R1
+     - The admission score (unstarted lane-cycles / L plus 16 per tile not yet
+       presented) cannot give both the latency and the rate. The rate needs a
+       threshold that admits 24 at L = 16, but then a header-only tile behind a
+       tile with one 9-plane segment in row 0 is admitted in cycle 4 and gets its
+       first pixel in cycle 44, 40 cycles after its last beat.
+     - Serious
+     - Fixed in the specification. The prediction adds the stream backlog, the
+       lane backlog ahead of the new tile's row 0 and a row 0 countdown to the
+       output countdown, and only beats that may be a tile's last are held. The
+       model reproduces the case with the simpler rule (40 cycles, ``--rule
+       stated --margin 10``) and finds no constant for which the simpler rule
+       passes.
+     - ``python3 model/fbd_cycle.py --derive``, ``--summary`` and ``--random``.
+       Bench latency and sustained runs (planned).
+   * - R2
+     - Six beats of a tile have left and the seventh waits with
+       ``pixel_ready`` low when an abort retires the tile without its remaining
+       beats. The waiting beat is withdrawn or replaced, which valid/ready
+       forbids, and the tile never gets ``pixel_last``, so the receiver takes the
+       next tile's beats as the rest of this one.
+     - Serious
+     - Not built yet (ECO 2). Rule in section ECO rules: a killed tile sends all
+       its remaining beats up to ``pixel_last``, with data that need not be the
+       decoded pixels, and then frees its slot.
+     - Final-revision bench: abort with ``pixel_ready`` low in mid-tile, receiver
+       counting 16 beats per tile (planned).
+   * - R3
+     - The core took the CTRL bus without synchronization when its reset ended.
+       A FORMAT change from 0 to 3 at that moment can be captured as 1 or 2 and
+       used for a whole tile. RTL simulation and a check that sees a bus with a
+       synchronized event would both miss it.
+     - Serious
+     - Fixed in the specification: per-bit synchronizers, the two-equal-sample
+       filter and ``ctrl_valid``, with an 800 ps bound on the CTRL bit paths.
+     - Clock-domain crossing check in sign-off. Bench: CTRL write as a core
+       reset ends (planned).
+   * - R4
+     - A core reset during an abort handshake clears the core's synchronizer,
+       edge history and acknowledge while the request stays high. After the
+       reset the core sees a rising edge and kills the first new tile.
+     - Serious
+     - Not built yet (ECO 2). Rule in section ECO rules: the request
+       synchronizer keeps running in core reset, the edge detector loads from
+       its output, and a request already high after the reset is acknowledged
+       without acting.
+     - Final-revision bench: core reset while an abort request is held
+       (planned).
+   * - R5
+     - After a core reset in mid-tile, the L2 slice continues the old tile, the
+       block reads its payload beats as headers and sends 16 beats of garbage,
+       and every later tile is one place off at the receiver.
+     - Serious
+     - Fixed in the specification and the integration notes: the L2 burst
+       source and the pixel receiver are reset together with ``rst_n``.
+     - Bench reset runs restart the source and the receiver with ``rst_n``
+       (planned).
+
+The reviews also checked and found sound: the coded format and the lossless
+YCoCg-R inverse, 2,432 payload bits and 12 beats for a worst-case tile, five such
+tiles in 64 beats, 272 lane-cycles, 17 cycles per tile at 16 lanes and 16 at 20,
+the shared buffer read port, two segments in a two-beat window, bank write
+capacity and slot lifetime, the outline of about 192 x 96 um, the macro columns
+of 56 and 67.2 um, the edge pin counts, the routing tracks for the refill and
+group buses, the lane loop, the macro read and setup paths, the port budgets, the
+SLVT cap and the cell sum. IR drop at M7 waits for the M7 and M8 pitches.

@@ -1,0 +1,454 @@
+=====================
+Rugbyne-FBD interface
+=====================
+
+``fbd`` takes compressed tiles on the burst port, returns decoded pixels on the
+pixel port, and is controlled through a request/acknowledge register port on its
+own clock. This document gives everything that can be seen at the ports and
+registers. The coded tile format and the decode rules are in the Rugbyne-FBD
+specification (section Coded tile), and ``model/fbd_codec.py`` is their
+bit-exact reference.
+
+
+Ports
+=====
+
+The top module has one parameter, ``LANES`` (16, range 12 to 20).
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 888.8 ps. Also shifts every scan chain.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, at least 4 ``clk`` cycles
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 5 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register domain reset, active low, at least 4 ``reg_clk`` cycles
+   * - ``burst_valid``
+     - in
+     - 1
+     - ``clk``
+     - A compressed beat is offered
+   * - ``burst_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the offered beat
+   * - ``burst_data``
+     - in
+     - 256
+     - ``clk``
+     - Compressed beat
+   * - ``burst_last``
+     - in
+     - 1
+     - ``clk``
+     - Final beat of a tile
+   * - ``pixel_valid``
+     - out
+     - 1
+     - ``clk``
+     - A pixel beat is offered
+   * - ``pixel_ready``
+     - in
+     - 1
+     - ``clk``
+     - The receiver takes the offered beat
+   * - ``pixel_data``
+     - out
+     - 128
+     - ``clk``
+     - Four 32-bit pixels
+   * - ``pixel_last``
+     - out
+     - 1
+     - ``clk``
+     - 16th beat of a tile
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Register request level
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 4
+     - ``reg_clk``
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: the register domain runs from ``clk``. Low in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Chain inputs, chain 8 on the register domain
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Chain outputs, tied low in the RTL and connected after scan insertion
+
+Every output comes straight from a flop and every input goes straight into a
+flop, or into a flop's enable or select through a gate or two.
+
+
+Burst port
+==========
+
+A beat transfers on a rising ``clk`` edge where ``burst_valid`` and
+``burst_ready`` are both high. Once ``burst_valid`` is high, the source must keep
+it high with the same ``burst_data`` and ``burst_last`` until the beat transfers.
+``burst_ready`` may be high without ``burst_valid``. The block relies on this rule,
+because it reads the lengths in header beat 1 while that beat waits on the port.
+
+A tile is the beats up to and including the one with ``burst_last``. Its first two
+beats are header beats and the rest carry the payload, 2 + ceil(T / 256) beats in
+all, where T is the sum of its coded lengths. Tiles are framed by ``burst_last``
+alone, so a tile whose ``burst_last`` comes early or late still ends there, and
+the next beat is header beat 0 of the next tile.
+
+``burst_ready`` falls at these points, and the source must simply wait:
+
+.. list-table:: When ``burst_ready`` is low
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Duration
+   * - Core reset, and until the first CTRL value has been applied after it
+     - Until at most 8 ``clk`` cycles after ``rst_n`` rises
+   * - After header beat 0 is accepted, while the lengths in header beat 1
+       are summed from the port
+     - Three cycles at the least. Header beat 1 is accepted no earlier than the
+       third cycle after it is first offered.
+   * - A beat that may be the tile's last, while the tile's first pixel beat
+       would be more than 31 cycles away
+     - Until the prediction allows it (admission control)
+   * - ENABLE is 0 and the next beat would start a tile
+     - Until ENABLE is 1 again
+   * - The 64-beat buffer is full
+     - Until beats are freed
+
+Admission control holds two beats: header beat 1 of a tile whose 32 coded lengths
+are all zero, and the expected final beat of any other tile. The other beats of a
+tile are taken at full rate, so a well-formed tile of n beats takes at least
+n + 3 cycles at the port. The rule is specified in the Rugbyne-FBD specification (section
+Admission control).
+
+
+Pixel port
+==========
+
+A beat transfers on a rising ``clk`` edge where ``pixel_valid`` and
+``pixel_ready`` are both high. Once ``pixel_valid`` is high it stays high with
+the same ``pixel_data`` and ``pixel_last`` until the beat transfers, except that
+a core reset withdraws an offered beat (the receiver is reset with ``rst_n``).
+Every tile leaves as exactly 16 beats, in the order the tiles arrived, and
+``pixel_last`` is high on the 16th.
+
+Beat 2 x row + h (h = 0, 1) carries pixels 4h to 4h + 3 of the row, pixel 4h + k
+in bits 32k+31:32k. Bytes within a pixel follow CTRL.FORMAT:
+
+.. list-table:: Pixel byte order
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - FORMAT
+     - Bits 7:0
+     - Bits 15:8
+     - Bits 23:16
+     - Bits 31:24
+   * - 0 (RGBA)
+     - R
+     - G
+     - B
+     - A
+   * - 1 (BGRA)
+     - B
+     - G
+     - R
+     - A
+   * - 2 (ARGB)
+     - A
+     - R
+     - G
+     - B
+   * - 3 (ABGR)
+     - A
+     - B
+     - G
+     - R
+
+Malformed tiles
+---------------
+
+A malformed tile is never dropped. It leaves as 16 beats decoded by the fault
+rules, raises its STATUS flag, and the next tile decodes exactly.
+
+.. list-table:: What the pixel port shows
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Tile
+     - Flag
+     - Pixel beats
+   * - p of 10 to 14 on any channel, or 9 on channel 0 or 3
+     - HEADER
+     - That subblock's eight values are zero. Later segments are read from the
+       offsets that its coded length gives.
+   * - p = 15 (constant alpha, reserved in the base revision)
+     - RESERVED
+     - That subblock's values are zero, and it takes no payload bits.
+   * - Valid p, coded length outside 8p to 8p + 8
+     - LENGTH
+     - The segment is decoded from its offset, reading as many bits as the
+       decode needs, and later segments start at the coded offsets.
+   * - ``burst_last`` before the expected final beat
+     - FRAMING
+     - Payload bits past the beat with ``burst_last`` read as zero. On header
+       beat 0, subblocks 16 to 31 read as p = 0.
+   * - ``burst_last`` after the expected final beat
+     - FRAMING
+     - The extra beats are dropped and the pixels are those of the well-formed
+       tile.
+
+With TRANSFORM = 1, a row whose Y, Co and Cg are all zero gives R = G = B = 0. Every
+output channel is the low 8 bits of its result, so out-of-range values wrap. The
+exact beats for every fault are in the test vectors in ``tests/cases``.
+
+
+Registers
+=========
+
+Handshake
+---------
+
+The register port uses a four-phase handshake on ``reg_clk``:
+
+#. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable, and only while ``reg_ack`` is low.
+#. The block performs the access once, in the first ``reg_clk`` cycle in which it
+   sees ``reg_req`` high and ``reg_ack`` low, and raises ``reg_ack`` at the end of
+   that cycle. A write takes effect at the same edge. Read data is on
+   ``reg_rdata`` while ``reg_ack`` is high.
+#. The requester drops ``reg_req`` after it sees ``reg_ack``.
+#. The block drops ``reg_ack`` the cycle after it sees ``reg_req`` low.
+
+Only one access is in flight at a time. An access therefore takes four
+``reg_clk`` cycles at the least, 20 ns.
+
+Register map
+------------
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 8 12 50 12 18
+
+   * - Addr
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0
+     - CTRL
+     - 0 ENABLE, 1 TRANSFORM, 3:2 FORMAT
+     - 0x3
+     - RW
+   * - 1
+     - STATUS
+     - 0 BUSY; 4 HEADER, 5 RESERVED, 6 LENGTH, 7 FRAMING
+     - 0x0
+     - BUSY read only, flags read and write 1 to clear
+   * - 2
+     - COMMAND
+     - 0 ABORT, reserved in the base revision
+     - 0x0
+     - Write only. Reads 0 and writes have no effect.
+   * - 3
+     - LANES
+     - 4:0 the lane count L
+     - L
+     - Read only
+   * - 4 to 15
+     -
+     -
+     -
+     - Read 0, writes ignored
+
+Unused bits read 0 and ignore writes. TRANSFORM = 1 selects the inverse YCoCg-R,
+and TRANSFORM = 0 takes channels 0, 1 and 2 as R, G and B.
+
+BUSY is high while any beat of a tile is in the block: from the acceptance of its
+first beat until its 16th pixel beat is accepted. It reaches STATUS through two
+``reg_clk`` flops, so a read sees a change two to three ``reg_clk`` cycles late.
+
+A flag is set by the tile that has the fault and stays set until cleared. It is
+visible in STATUS no later than 3 ``reg_clk`` cycles after the tile's first pixel
+beat is offered. Writing 1 to a flag bit clears it, and writing 0 leaves it alone. The
+write completes at once on the register port, and the cleared value is visible in
+STATUS no later than 8 ``reg_clk`` cycles after ``reg_ack`` rises. A read in that
+window may return either value.
+
+
+CTRL changes
+============
+
+Each tile takes the applied CTRL value (TRANSFORM and FORMAT) when its first beat
+is accepted and keeps it for all 16 of its pixel beats. A CTRL write is applied
+in the core within 8 ``clk`` cycles after ``reg_ack`` rises. A tile whose first
+beat is accepted before ``reg_ack`` rises takes the old value, one accepted 8 or
+more ``clk`` cycles after takes the new value, and one in between may take
+either. TRANSFORM and FORMAT are applied together, so no tile takes a mix of old
+and new bits.
+
+ENABLE = 0 stops the block from taking a new tile: ``burst_ready`` stays low at
+the next tile boundary once the value is applied. A tile whose first beat was
+taken is taken to its end, and every tile in the block completes on the pixel
+port. ENABLE = 1 resumes at the next header beat 0.
+
+
+Requests that meet
+==================
+
+.. list-table:: Outcome where requests meet on one resource
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - A flag set by a tile in the same core cycle as its clear takes effect
+     - The flag stays set (set wins).
+   * - A flag set by a tile while its clear is in flight
+     - Order free: the flag ends set if the tile's fault comes in or after the
+       core's clear cycle, and clear if it comes before.
+   * - A write-1-to-clear while an earlier clear is still in flight
+     - Both take effect. The second mask is merged into the next request.
+   * - A second register request while ``reg_ack`` is high
+     - Not allowed by the handshake. The block performs nothing until
+       ``reg_ack`` has fallen and ``reg_req`` is seen high again.
+   * - A request during register reset
+     - ``reg_ack`` stays low during the reset. A request still high when the
+       reset ends is performed then.
+   * - A request during core reset
+     - Performed normally. STATUS reads BUSY 0 and the flags 0 once the cleared
+       flags have crossed (at most 3 ``reg_clk`` cycles into the reset). A
+       clear request in flight is acknowledged.
+   * - A CTRL write during core reset
+     - Stored in CTRL and applied after the core reset. ``burst_ready`` stays low
+       until it is applied.
+   * - A CTRL write while a tile is entering
+     - The tile keeps the value taken at its first beat. The new value applies
+       from the next tile whose first beat is accepted after it is applied.
+   * - ENABLE written 0 while a tile is entering
+     - The tile is taken to its end. No further tile starts.
+   * - Core reset alone in mid-traffic
+     - Every tile in the block is dropped, the flags clear, ``burst_ready`` and
+       ``pixel_valid`` are low within 3 ``clk`` cycles of ``rst_n`` falling and
+       stay low until the first CTRL value is applied, at most 8 ``clk`` cycles
+       after ``rst_n`` rises. The L2
+       source and the pixel receiver must be reset with it.
+   * - Register reset alone in mid-traffic
+     - CTRL returns to 0x3 as the reset takes effect, and the core applies that
+       value within 8 ``clk`` cycles. Tiles keep flowing, each with the value
+       applied at its first beat. A clear held by the register side is dropped
+       and may or may not have taken effect. The flags are not cleared.
+   * - The first access after either reset ends
+     - Works normally: the first burst beat is taken once ``burst_ready`` rises,
+       and the first register request is acknowledged normally.
+
+No port takes a transfer while the logic behind it is in reset. The L2 burst
+source and the pixel receiver are reset with ``rst_n``, so the first beat after a
+core reset is header beat 0 of a tile and the receiver's beat count starts again.
+
+
+Latency and throughput
+======================
+
+Latency is counted from the acceptance of a tile's last beat to its first pixel
+beat valid, with ``pixel_ready`` high. The limit is 31 cycles for every
+well-formed tile. A tile that ends early (FRAMING) is not held, so its latency is
+not bounded. The sustained rate for worst-case tiles sent back to back is max(272
+/ L, 16) cycles per tile, 17 at L = 16.
+
+.. list-table:: Figures at L = 16
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Model
+     - Testbench
+   * - Worst-case tile at an idle block
+     - 20
+     - 20
+   * - Short tile at an idle block, row 0 ending in the last beat
+     - 29
+     - 28
+   * - Worst-case tiles back to back, worst tile
+     - 20
+     - 20
+   * - Short and header-only tiles behind worst-case tiles, worst tile
+     - 29
+     - 27
+   * - Header-only tile behind a tile with one 9-plane row 0 segment, worst tile
+     - 29
+     - 29
+   * - Every tile of the latency run, worst tile
+     -
+     - 29
+   * - Sustained worst-case tiles, cycles per tile
+     - 17.00
+     - 17.00
+
+The model figures come from ``python3 model/fbd_cycle.py --lanes 16``, and those
+for every L from 12 to 20 are in the Rugbyne-FBD specification (section Latency
+and throughput). The testbench figures come from its latency and workload runs
+(``+test=latency`` and ``+test=workload``). The two use different tiles for the
+short-tile cases: the model's short tile ends row 0 in one payload beat, the
+testbench's in two.

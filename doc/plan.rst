@@ -1,0 +1,1052 @@
+=========================
+Rugbyne-FBD specification
+=========================
+
+Rugbyne-FBD decodes compressed 8x8 RGBA8 tiles for a mobile GPU's texture and
+display read path. Tiles arrive from the L2 slice on the west edge as 256-bit
+beats, are decoded plane by plane in a row of L decode lanes in the middle of the
+block, and leave on the east edge toward the crossbar as 128-bit beats of four
+pixels. L is 16 and may be set anywhere from 12 to 20. The block is one flat
+level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps), with about 50,000 cells and 12
+SRAM macros. The ports and registers are specified in the Rugbyne-FBD interface
+specification.
+
+Figures in this document name the command that printed them. The Python
+reference model in ``model/`` is the executable form of the coded format and of
+the pipeline, with the RTL's stage depths and back-end arbitration. Latency and
+rate figures come from the model and from the testbench. Timing and area figures
+come from arithmetic and are to be confirmed by the flow.
+
+
+Coded tile
+==========
+
+Beats and headers
+-----------------
+
+A tile is two header beats followed by its payload beats, 256 bits each. Header
+beat 0 holds the 16-bit headers of subblocks 0 to 15 (subblock s in bits
+16s+15:16s) and header beat 1 those of subblocks 16 to 31. Subblock s = 4 x row +
+channel holds the eight values of one channel in one pixel row, coefficient i for
+column i. Channels 0 to 3 are Y, Co, Cg and alpha when CTRL.TRANSFORM is 1, and
+R, G, B and alpha when it is 0.
+
+.. list-table:: Subblock header
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Plane count p. Valid counts are 0 to 8 for channels 0 and 3 and 0 to 9 for
+       channels 1 and 2, whatever TRANSFORM is. 15 is the constant-alpha code,
+       reserved in the base revision.
+   * - 10:4
+     - Coded length of the segment in bits, 0 to 127. With p = 15, bits 11:4 hold
+       an 8-bit constant and the subblock has no payload.
+   * - 15:11
+     - Reserved and ignored.
+
+The payload is the segments of the 32 subblocks concatenated in subblock order,
+least significant bit first: payload bit k is bit k mod 256 of payload beat
+k / 256. Segment s starts at the sum of the coded lengths of subblocks 0 to s-1,
+where a p = 15 subblock counts as length 0. A tile has 2 + ceil(T / 256) beats,
+where T is the sum of all coded lengths, and ``burst_last`` marks its final beat.
+
+Segment decoding
+----------------
+
+A segment is decoded from plane p-1 down to plane 0, and within each plane
+coefficients 0 to 7 in order. A coefficient that is already significant reads one
+refinement bit, which is its magnitude bit for the plane. One that is not reads a
+significance bit. If that bit is 1, the coefficient becomes significant with
+magnitude bit 1 in this plane, and its sign bit follows at once (1 is negative).
+Coefficients that never become significant are 0 with sign 0. A plane therefore
+takes 8 to 16 bits, and a valid segment is exactly 8p plus its number of nonzero
+coefficients long. Decoding never reads more than 8p + 8 bits, at most 80.
+
+Coefficients are kept as 10-bit sign-magnitude words (magnitude in bits 8:0, sign
+in bit 9). An encoder sets p to the bit length of the largest magnitude in the
+segment, or to any larger valid count.
+
+Pixel values
+------------
+
+Coefficient 0 is the channel value of pixel 0 of the row, and coefficient i
+(i = 1 to 7) is the difference of pixel i from pixel 0, so the channel value of
+pixel i is c0 + ci. With TRANSFORM = 1 the three colour channels are reversible
+YCoCg-R and are inverted as follows::
+
+    t = Y - (Cg >>> 1)
+    G = Cg + t
+    B = t - (Co >>> 1)
+    R = B + Co
+
+With TRANSFORM = 0, R, G and B are channels 0, 1 and 2. Alpha is channel 3 in both
+modes. Every output channel is the low 8 bits of its two's complement result, so
+malformed data wraps and stays deterministic. Because only the low 8 bits are
+kept, any datapath of at least 9 bits gives the same output as unbounded
+arithmetic, and the RTL may use 9 to 12 bits.
+
+Y and alpha lie in 0 to 255 and Co and Cg in -255 to 255, so differences need 8
+planes for Y and alpha and 9 for Co and Cg.
+
+Worst-case tile
+---------------
+
+The worst-case tile has p = 8, 9, 9 and 8 in every row with all eight coefficients
+nonzero. Its payload is 8 x (72 + 80 + 80 + 72) = 2,432 bits, which is 10 payload
+beats and 12 beats in all, and it needs 8 x (8 + 9 + 9 + 8) = 272 lane-cycles.
+Row 0 ends in beat 3 of such a tile, eight beats before its last.
+
+Malformed tiles
+---------------
+
+Decoding always goes on and every row of every tile completes, so a malformed
+tile still leaves as 16 pixel beats and the tiles after it stay in step. Each
+fault sets a sticky STATUS flag.
+
+.. list-table:: Fault rules
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Flag
+     - Set when
+     - Decoding
+   * - HEADER
+     - p is 10 to 14 on any channel, or 9 on channel 0 or 3
+     - The subblock decodes as zeros. Its coded length still advances the
+       offsets.
+   * - RESERVED
+     - p = 15
+     - The subblock decodes as zeros and has no payload (length 0).
+   * - LENGTH
+     - p is valid and the coded length is outside 8p to 8p + 8 (p = 0 allows 0
+       to 8)
+     - The segment is decoded from its offset with the normal decode, reading
+       as many bits as that needs. Later offsets use the coded length.
+   * - FRAMING
+     - ``burst_last`` arrives on a beat other than the expected final beat
+     - Early: the missing payload bits read as zero. Late: the beats after the
+       expected final beat are accepted and dropped.
+
+Payload bits beyond the tile's final beat (the expected final beat, or the beat
+that carried an early ``burst_last``) read as zero, also where a segment runs past
+the end. If ``burst_last`` arrives on header beat 0, header beat 1 reads as zero,
+so subblocks 16 to 31 have p = 0 and length 0. A coded length inside 8p to 8p + 8
+but shorter than the segment's true length sets no flag, and the decode then reads
+into the next segment. All of these cases are decoded by ``model/fbd_codec.py``
+and are in the test vectors.
+
+
+Units and pipeline
+==================
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Function
+     - Cells (estimate, L = 16)
+   * - ``fbd_burst_buffer``
+     - Input register, 64-beat buffer, tile lengths summed from the header
+       beats, admission control on ``burst_ready``
+     - 2,000
+   * - ``fbd_header_parser``
+     - Header checks, prefix sums of the lengths, tile slots, fault flags
+     - 3,500
+   * - ``fbd_segment_aligner``
+     - Two-beat window, funnel shift of two segments per cycle onto the
+       subblock stream
+     - 6,000
+   * - ``fbd_lane_dispatch``
+     - Lane choice and the two-stage refill bus
+     - in the lanes
+   * - ``fbd_decode_lane`` (x L)
+     - One plane per cycle, current and next segment, result register
+     - 24,000
+   * - ``fbd_bank_write``
+     - Four group buses and the 4x4 crossbar to the channel banks
+     - 6,500
+   * - ``fbd_plane_banks``
+     - Eight 32x46 macros, four tile slots
+     - 500
+   * - ``fbd_pixel_out``
+     - Row scoreboard, bank read, coefficient add, inverse transform, byte
+       order, two beats per row
+     - 4,500
+   * - ``fbd_reg_port``
+     - Register port, CTRL, STATUS, crossings
+     - 1,000
+
+The wrappers ``fbd_sram_64x64``, ``fbd_sram_32x46``, ``fbd_clock_gate``,
+``fbd_sync`` and ``fbd_clock_mux`` keep macros, clock gates, synchronizers and the
+test clock mux out of the functional RTL. The estimates sum to 48,000 cells, of
+which 1,500 are one lane, so L = 12 gives about 42,000 and L = 20 about 54,000. L
+is set after the first synthesis, by arithmetic from the lane's own cell count,
+to come nearest 50,000.
+
+Pipeline depth
+--------------
+
+Latency is counted from a tile's last beat accepted to its first pixel beat valid
+with ``pixel_ready`` high. The table follows one 9-plane segment of row 0 through
+an idle block, counting from the cycle in which the beat that completes it is
+accepted (cycle 0). Each step is counted from the end of the one before.
+
+.. list-table:: Stage depths of the RTL (model parameters)
+   :header-rows: 1
+   :widths: 66 12 22
+
+   * - Step
+     - Cycles
+     - Model name
+   * - Input register, buffer write, buffer read and read register, aligner
+       window and two funnel stages, to the entry on the subblock stream
+     - 7
+     - ``payload_front``
+   * - Dispatch queue, refill register and lane load, to the first plane
+     - 3
+     - ``DISPATCH_DEPTH``
+   * - Remaining 8 of the 9 planes
+     - 8
+     - planes - 1
+   * - Result register, group bus queue, crossbar and bank write register
+     - 3
+     - ``RESULT_DEPTH``
+   * - Read issue, read enable register, macro read, read register,
+       coefficient add, inverse transform (two stages) and output register
+     - 7
+     - ``OUTPUT_DEPTH``
+   * - Total
+     - 28
+     -
+
+The entry is on the subblock stream in cycle 7, the lane decodes the first plane
+in cycle 10 and the last in cycle 18, the bank write is presented in cycle 21 and
+the pixel beat is valid in cycle 28. The read is issued in the cycle in which the
+row's last write is presented. Its enable is registered once more before the
+macro, so the macro reads one edge after it writes and returns the new word. From
+the last plane to the pixel beat therefore takes 10 cycles. A row's four entries
+take two cycles on the subblock stream, so when all four segments of row 0 end in
+the same beat, the row's first pixel beat comes 29 cycles after that beat. The
+model prints both figures (``idle depth ... 28`` and ``... worst order: 29``) with
+``python3 model/fbd_cycle.py``.
+
+Entries without planes need only their header beat. They reach the subblock
+stream 11 cycles after header beat 0 is accepted (rows 0 to 3) or 10 cycles after
+header beat 1 (rows 4 to 7), and the bank write is presented 4 cycles after the
+stream (``header0_front``, ``header1_front`` and ``ZERO_WRITE_DEPTH``).
+
+Front end
+---------
+
+Every burst beat goes from the pin into the input register and is written to the
+burst buffer in the next cycle, one beat per cycle at address n mod 64, where n
+counts the beats written. Beats after a tile's expected final beat are accepted
+and not written. The buffer has one read per cycle, shared by the header parser
+and the aligner (at worst 12 reads per tile).
+
+The header parser reads each tile's two header beats one tile ahead of the
+aligner, checks the fields, forms the 32 offsets, raises the fault pulses and
+announces the tile with ``tile_open`` and the CTRL values taken at its first beat.
+Header beat 0 has the read port before payload beats, and payload beats have it
+before header beat 1. Header beat 1 is read in the cycle after it is accepted,
+before the tile's first payload beat can ask for the port. The burst buffer forms
+the tile's expected final beat from the lengths of both header beats before it
+accepts header beat 1 (section Beats that may be a tile's last).
+
+The segment aligner keeps a two-beat window and funnel-shifts up to two segments
+per cycle onto the subblock stream. An entry is sent once the beat holding bit
+offset + 8p + 7 of its segment has been accepted, or the tile's final beat if
+that comes first, and seven cycles after that acceptance at the earliest. The
+first 8p + 8 bits of ``sub_data`` are the payload from the segment's offset, zero
+past the tile. Bits from 8p + 8 up are never read by a lane and are undefined.
+Entries with p = 0, an invalid p or p = 15 carry ``sub_planes`` = 0 and need only
+their header beat.
+
+Every tile sends all 32 entries in order, two per cycle at most, so the stream
+needs 16 cycles per tile whatever the tile holds. The back end takes both valid
+entries or neither. Its ``sub_ready`` is a flop that promises room for two
+entries in its four-entry dispatch queue.
+
+Dispatch and lanes
+------------------
+
+Lane k belongs to group k mod 4. A lane holds a current segment and one next
+segment, decodes one plane per cycle and moves a finished segment into its
+result register, starting its next segment in the following cycle. The last plane
+of a segment waits while the result register is still full. Each entry has a home
+group, channel c on even rows and c with its low bit inverted on odd rows, so that
+every group gets one 8-plane and one 9-plane channel per two rows of a worst-case
+tile. Dispatch looks at the two entries at the head of its queue in order and
+places each entry with planes as follows:
+
+#. Only a lane whose next register is empty, and which is not being loaded,
+   can take an entry. Within a group the lane with the fewest planes left wins,
+   then the lowest lane number.
+#. The entry may use a group that no earlier entry of its row has used.
+#. A group with an idle lane is taken first, the home group before the others.
+#. Otherwise the home group is taken if it has a free lane. If it has none but
+   the row has not used it, the entry waits. If the row has already used it,
+   the lowest other group with a free lane is taken.
+
+The two entries of a cycle go to different groups, and the second waits when the
+first does. An entry without planes goes to the direct-write queue of its channel.
+An entry is placed in the cycle after it arrives on the subblock stream and is
+loaded into its lane in the cycle after that, through the refill register of its
+group.
+
+Because a busy group keeps its home entries, the lanes of a group set the pace
+when the lane count is not a multiple of 4. Without admission control the model
+gives 23.32, 22.61 and 21.52 cycles per worst-case tile at L = 13, 14 and 15
+against targets of 20.92, 19.43 and 18.13, and 18.00, 17.00 and 16.58 at L = 17,
+18 and 19 against 16.00 (``python3 model/fbd_cycle.py --rule open --lanes L``).
+L = 12, 16 and 20 meet their targets.
+
+Group buses, banks and output
+-----------------------------
+
+Each group has one result bus, which takes one result per cycle from its lanes'
+result registers into a two-entry queue, the lanes taking turns. A result for the
+row that the output waits for goes ahead of the queue. The crossbar beside the banks gives every channel
+bank one write per cycle among the group buses and the direct writes of entries
+without planes. A result or a direct write for the row that the output waits for
+goes first, the others take turns. A direct write is presented to the bank four
+cycles after the entry leaves the stream. Each write stores a row's eight
+coefficients of one channel in both macros of the channel.
+
+The scoreboard marks a row complete when its four channel writes are done or
+presented. The output issues the read of a complete row in the cycle in which its
+last write is presented, holds at most two rows in its read pipeline, and sends
+each row's two beats in consecutive cycles. A tile's first beat follows the
+previous tile's 16th beat without a gap when its row 0 is ready. The output never
+skips a row, so a late row delays the rest of the tile. Tiles leave in arrival
+order.
+
+Tile slots are used in order 0, 1, 2, 3, 0 and so on. A slot is released when its
+tile's 16th beat is accepted, and the next tile in that slot may send its first
+entry seven cycles later (``release``). The model applies this rule, so its
+latency figures include any wait for a slot.
+
+
+Memories
+========
+
+Every macro input comes from a flop and every macro output goes into a flop
+before any logic. The wrappers drive the write mask to all ones.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Use
+     - Macro
+     - Count
+     - Word layout and address
+   * - Burst buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - Macro k holds bits 64k+63:64k of a beat. Beat n is at address n mod 64.
+   * - Plane banks
+     - ``fakeregfile_32x46``
+     - 8
+     - Macro 2c holds coefficients 0 to 3 and macro 2c+1 coefficients 4 to 7 of
+       channel c. Coefficient j of a macro is at bits 10j+9:10j in
+       sign-magnitude, and bits 45:40 are written 0. Address = slot x 8 + row.
+
+A read returns data after the rising edge where ``ren_in`` is high and holds it
+until the next read. A read of the address being written in the same cycle
+returns the old word, and a word never written reads as unknown in simulation.
+The macros have typical timing only (218 ps read, 50 ps setup and hold), so every
+figure that rests on them is an estimate.
+
+
+Admission control
+=================
+
+Tiles sent back to back arrive faster than the lanes decode them (a worst-case
+tile takes 15 cycles at the burst port against 17 cycles of lane work at L = 16),
+so without a limit each queued tile would wait longer than the one before. The
+burst port therefore holds a beat that may be a tile's last until the tile's
+first pixel beat is predicted to be at most 31 cycles away. Only that beat is
+held, so the rest of the tile enters the buffer and keeps the lanes fed.
+
+Registers
+---------
+
+``fbd_burst_buffer`` keeps the following registers. Each is updated at the end of
+the cycle named and saturates at its limits. Cycle a is the cycle in which the
+newest tile's header beat 0 is accepted.
+
+.. list-table:: Admission registers
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Name
+     - Width
+     - Meaning and update
+   * - W
+     - 11
+     - Lane backlog in planes. The valid plane counts of header beat 0 are added
+       in cycle a + 2, those of header beat 1 in the cycle in which it is
+       accepted, and ``lanes_active`` is subtracted in every cycle.
+       ``lanes_active`` reports the planes decoded two cycles before.
+   * - N
+     - 8
+     - Planes of the newest tile outside row 0 that are in W. Loaded with the
+       planes of rows 1 to 3 in cycle a + 2 and increased by the planes of
+       header beat 1 when it is accepted.
+   * - F
+     - 7
+     - Cycles to the end of output of every tile accepted, which is the first
+       cycle in which the next tile's first pixel beat can be valid. When a
+       tile's last beat is accepted, F is loaded with P' + 14 + G + m.
+       Otherwise it counts down by 1 to 0.
+   * - P'
+     - 6
+     - P of the cycle before, for the load of F.
+   * - R
+     - 6
+     - Row 0 countdown. Loaded with 28 when the beat that completes the newest
+       tile's row 0 is accepted, then counts down to 0. It reads as 30 from the
+       acceptance of header beat 0 until that beat.
+
+A tile's last beat is its expected final beat, or a beat with an early
+``burst_last``. The beat that completes row 0 is header beat 1 when the tile's
+total length T is 0, and otherwise the payload beat holding bit min(o + 80, T) - 1
+of the payload, where o is the offset of subblock 3. That is payload beat 1 when
+o > 176 and T > 256, and payload beat 0 otherwise. A tile that ends before that
+beat leaves R reading 30.
+
+For each row, d is the largest of p + 1 over the row's subblocks with p > 0,
+counting 0 for a subblock without planes and adding 1 for channels 2 and 3. The
+row spread of the newest tile is G = max(0, d of the deepest of rows 1 to 7 - d
+of row 0). Three 4-bit registers hold d of row 0 and of the deepest of rows 1 to
+3, taken from header beat 0 in the input register, and of the deepest of rows 4
+to 7, taken from header beat 1 while it waits on the port. The output margin m is 1 when a lane group's share
+of a worst-case tile, 68 planes, takes its floor(L / 4) lanes more than 16
+cycles (L from 12 to 19), and 0 at L = 20.
+
+Prediction and hold
+-------------------
+
+In every cycle the front end forms::
+
+    P = min(63, max(F, ceil(max(W - N, 0) / L) + D, R))
+
+with D = 23. P counts from the current cycle to the predicted first pixel beat
+of a tile whose last beat is accepted in the next cycle. ``burst_ready`` for a
+beat that may be the tile's last is set only when P <= 32, so the tile's first
+pixel beat is predicted at most 31 cycles after its last beat. The terms bound,
+in turn, the end of output of earlier tiles, the lanes' work ahead of the newest
+tile's row 0 (W - N is the backlog of earlier tiles plus the newest tile's row
+0), and the path of row 0 itself.
+
+The hold tests the terms one at a time (F <= 32, W - N <= L x (32 - D) and
+R <= 32), which is the same condition and keeps the division off the
+``burst_ready`` path. P itself is registered for the load of F. The division by
+the constant L is a reciprocal multiply that is exact over the whole range of W,
+and a shift at L = 16.
+
+The load of F adds G because a subblock stream that sets the pace delivers one
+row every two cycles, as fast as the output takes them, so a row that is deeper
+than row 0 reaches the output late by the difference. It adds m because where a
+lane group needs more than 16 cycles for its share of a worst-case tile, the
+tile's output takes about 17 cycles. At L = 20 the output's 16 beats set the
+rate, and a load of P' + 15 would cap it at 17 cycles per tile.
+
+Beats that may be a tile's last
+-------------------------------
+
+``burst_ready`` is a flop, so it is decided a cycle before the beat is seen.
+Header beat 1 is held on the port while its lengths are summed from the input
+register, which the source allows because it keeps an offered beat unchanged
+until it transfers. ``burst_ready`` stays low for three cycles after header beat
+0 is accepted, and header beat 1 is accepted no earlier than the third cycle
+after it is first offered. The tile's total length, and so its expected final
+beat, is therefore known before header beat 1 is accepted, and only two beats are
+held:
+
+#. Header beat 1 of a tile whose 32 coded lengths are all zero.
+#. The expected final beat of any other tile.
+
+A beat with an early ``burst_last`` is accepted without the check, and that
+tile's latency is not bounded. F is still loaded when it is accepted, and the
+tiles after it are checked as usual. The beats after the expected final beat of
+a late tile are also accepted without the check. The port takes 15 cycles for a
+worst-case tile (12 beats and the three cycles after header beat 0), within the
+17 cycles available at L = 16 and the 16 available from L = 17.
+
+Derivation
+----------
+
+The constants follow from the RTL's stage depths (section Pipeline depth):
+
+* Row 0's first pixel beat comes at most 29 cycles after the beat that
+  completes it at an idle block, the 28-cycle path of a 9-plane segment plus one
+  for the row's second stream cycle. R therefore reads 28 in the cycle after
+  that beat and 30 in the cycle before it (parameter ``ROW0_DEPTH`` = 29).
+* D covers a 9-plane segment started last, 8 cycles after the average, and the
+  10 cycles from its last plane to the pixel beat, so 18 at the least by this
+  reasoning (parameter ``LANE_MARGIN``).
+* F is loaded with P' + 16 - 2 + G + m: sixteen output beats, less the two
+  cycles between the cycle in which P' was formed and the first cycle F counts.
+
+D was then swept with the model at every L (``python3 model/fbd_cycle.py
+--derive``, about a minute). A value passes when every case in the latency table
+keeps every tile within 31 cycles and 48 back-to-back worst-case tiles sustain
+max(272 / L, 16) cycles each, or the back end's own rate where that is slower
+(section Dispatch and lanes), within one cycle over the 31-tile window.
+
+.. list-table:: Admission constant D that passes (``python3 model/fbd_cycle.py --derive``)
+   :header-rows: 1
+   :widths: 8 12 14 18 18 30
+
+   * - L
+     - Target
+     - Back end alone
+     - This rule
+     - This rule, latency alone
+     - Rule with P = max(F, ceil(W / L) + D)
+   * - 12
+     - 22.67
+     - 22.67
+     - 12 to 29
+     - 12 to 29
+     - none
+   * - 13
+     - 20.92
+     - 23.32
+     - 16 to 30
+     - 16 to 30
+     - none
+   * - 14
+     - 19.43
+     - 22.61
+     - 18 to 29
+     - 18 to 30
+     - none
+   * - 15
+     - 18.13
+     - 21.52
+     - 19 to 27
+     - 19 to 30
+     - none
+   * - 16
+     - 17.00
+     - 17.00
+     - 0 to 23
+     - 0 to 30
+     - none
+   * - 17
+     - 16.00
+     - 18.00
+     - 17 to 26
+     - 17 to 30
+     - none
+   * - 18
+     - 16.00
+     - 17.00
+     - 0 to 25
+     - 0 to 30
+     - none
+   * - 19
+     - 16.00
+     - 16.58
+     - none
+     - 0 to 30
+     - none
+   * - 20
+     - 16.00
+     - 16.00
+     - 0 to 24
+     - 0 to 30
+     - none
+
+D from 19 to 23 passes at every L except 19. D = 23 is chosen, the largest of
+these, which gave no tile above 31 cycles in the streams of section Soundness at
+L = 16. D = 24 lowers the worst-case rate at L = 16 to 17.29 cycles per tile
+(``python3 model/fbd_cycle.py --margin 24``). At L = 19 no D keeps the back end's
+own 16.58 cycles per tile, because m lets F admit one tile per 17 cycles at the
+most (16.97 at D = 23). Both figures miss the target of 16.
+
+The simpler rule P = max(F, ceil(W / L) + D), with F loaded with P' + 14, passes
+at no L. Its score ignores the remaining pipeline of the tile ahead, so a
+header-only tile behind a tile with one 9-plane segment in row 0 reaches 39
+cycles whatever D is (``python3 model/fbd_cycle.py --rule stated --margin 10``).
+
+Soundness
+---------
+
+The rule is shown on cases and random streams, not proved. The model reproduces
+the RTL cycle for cycle. A copy of the testbench that also printed the admission
+registers ran the latency run (142 tiles) and the workload run (200 tiles), and
+the model, fed with the same tiles and offer times, gave the same P, W, N, F and
+R in every cycle and the same acceptance cycles and latency for every tile. Every
+stage depth in section Pipeline depth except the slot release is fixed by that
+comparison, because a change of one cycle breaks it. The slot release never
+decides a tile's timing in those runs, so its 7 cycles rest on the RTL alone.
+
+.. list-table:: Worst latency in generated streams, cycles
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Streams (command)
+     - L = 12 to 15
+     - L = 16
+     - L = 17 to 19
+     - L = 20
+   * - 300 random streams per L, seed 1 (``python3 model/fbd_cycle.py --random 300 --seed 1``)
+     - 30
+     - 30
+     - 30
+     - 31
+   * - 300 random streams per L, seed 2 (``--random 300 --seed 2``)
+     - 30
+     - 30
+     - 30
+     - 31
+   * - 300 skewed streams per L, seed 1 (``--skewed 300 --seed 1``)
+     - 31
+     - 31
+     - 31
+     - 32 (2 streams)
+
+Random streams hold 20 well-formed tiles each, mixing worst-case,
+random-pixel, sparse, short and header-only tiles with random gaps. Skewed
+streams send 16 tiles back to back, half of them behind up to six worst-case
+tiles, with precision piled on a few channels or rows, for example full
+precision on channels 2 and 3 with an empty row 0.
+
+Each term is an upper bound only under assumptions that the model shows but
+does not prove. The weakest is that a tile's output takes 16 cycles plus G and
+m. Arbitration in the group-bus queues and the crossbar, and the home groups of
+dispatch, can hold a later row one or two cycles longer, which is why 2 of the
+300 skewed streams at L = 20, where m is 0, reach 32 cycles. The constants must
+be derived again with the model whenever a stage depth or an arbitration rule of
+the back end changes, and the model must then be checked against the testbench
+again. The testbench measures the worst latency and the sustained rate (section
+Latency and throughput).
+
+
+Latency and throughput
+======================
+
+The figures below assume ``pixel_ready`` always high and well-formed tiles, with
+D = 23, R loaded with 28 and m as in section Admission control.
+
+.. list-table:: Worst latency per case, cycles (``python3 model/fbd_cycle.py --summary``)
+   :header-rows: 1
+   :widths: 8 12 12 14 16 14 12 12
+
+   * - L
+     - Idle, worst-case tile
+     - Idle, short tile
+     - Worst-case tiles back to back
+     - Short and header-only tiles behind worst-case tiles
+     - Header-only tile behind a 9-plane row 0
+     - Cycles per worst-case tile
+     - Target
+   * - 12
+     - 20
+     - 29
+     - 20
+     - 29
+     - 29
+     - 22.61
+     - 22.67
+   * - 13
+     - 20
+     - 29
+     - 23
+     - 29
+     - 29
+     - 23.32
+     - 20.92
+   * - 14
+     - 20
+     - 29
+     - 24
+     - 29
+     - 29
+     - 22.61
+     - 19.43
+   * - 15
+     - 20
+     - 29
+     - 25
+     - 29
+     - 29
+     - 21.52
+     - 18.13
+   * - 16
+     - 20
+     - 29
+     - 20
+     - 29
+     - 29
+     - 17.00
+     - 17.00
+   * - 17
+     - 20
+     - 29
+     - 24
+     - 29
+     - 29
+     - 18.00
+     - 16.00
+   * - 18
+     - 20
+     - 29
+     - 21
+     - 29
+     - 29
+     - 17.00
+     - 16.00
+   * - 19
+     - 20
+     - 29
+     - 22
+     - 29
+     - 29
+     - 16.97
+     - 16.00
+   * - 20
+     - 20
+     - 29
+     - 20
+     - 29
+     - 30
+     - 16.00
+     - 16.00
+
+The short tile codes only row 0 (Y, Co and Cg at full precision) in one payload
+beat, so row 0 ends in the tile's last beat. The mixed case sends six worst-case
+tiles, a short tile, three worst-case tiles, a header-only tile, two worst-case
+tiles, a short tile, two header-only tiles and two worst-case tiles back to back.
+The last case is a tile with one 9-plane segment in row 0 and nothing else,
+followed at once by a header-only tile. The cycles per tile are averaged over
+tiles 16 to 47 of 48. At L = 12, 16 and 20 the rate meets its target, at L = 16
+with the lanes busy in 99.8% of the window's lane-cycles. At the other lane
+counts the home groups of dispatch set the rate (section Dispatch and lanes).
+``python3 model/fbd_cycle.py --lanes 16`` prints the latency of every tile in each
+case.
+
+The testbench measures the RTL at L = 16. Its latency run sends idle tiles of
+each kind, header-only tiles behind one-segment tiles, 24 worst-case tiles back
+to back, short and header-only tiles behind worst-case tiles and 40 mixed tiles.
+Its workload run sends 200 worst-case tiles back to back and averages tiles 20 to
+189.
+
+.. list-table:: Testbench figures at L = 16 (``signoff run signoff/fbd.toml --only design,bench``)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Figure
+     - Result
+   * - ``+test=latency``
+     - Worst latency of every tile
+     - 29 cycles
+   * - ``+test=workload``
+     - Cycles per worst-case tile
+     - 17.00
+   * - ``+test=workload``
+     - Worst latency
+     - 20 cycles
+
+In the workload run ``burst_valid`` waited on ``burst_ready`` in 999 of 3,437
+cycles. Three cycles per tile are the wait for header beat 1 and about two are
+the hold of the final beat.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - Clock
+     - Port
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 888.8 ps
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5 ns, asynchronous to ``clk``
+     - Not used. The register domain runs from ``clk`` through
+       ``fbd_clock_mux``.
+
+The uncertainty is 27 ps for setup and 8 ps for hold on both clocks.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register domain. Each goes through
+a two-flop ``fbd_sync`` in its own domain, with no asynchronous pins, and every
+flop uses the synchronized reset (``core_reset``, ``reg_reset``) synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. Each reset must be held
+for at least 4 cycles of its clock, and a reset takes effect 2 to 3 cycles after
+its pin changes.
+
+Core reset alone drops every tile in the buffer and in flight, clears the sticky
+flags, the admission registers and the slots, and holds ``burst_ready`` and
+``pixel_valid`` low until the first stable CTRL value has been applied after the
+reset (``ctrl_valid``). The register port keeps working, reads STATUS with the
+cleared flags and BUSY low, and acknowledges a clear request that is in flight.
+
+Register reset alone returns CTRL to 0x3 (ENABLE 1, TRANSFORM 1, FORMAT 0), holds
+``reg_ack`` low, and drops a clear request held by the register side. Tiles keep
+flowing, and the core applies the default CTRL through the same synchronizers, so
+the applied value equals the register again within a few core cycles. The sticky
+flags live in the core and are not cleared.
+
+No port accepts a transfer while the logic behind it is in reset. The L2 burst
+source and the pixel receiver must be reset together with ``rst_n``, so that the
+first burst beat after a core reset is header beat 0 of a tile and the receiver's
+beat count restarts. The block cannot recognize the rest of a tile cut short by
+the reset.
+
+
+Crossings
+=========
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 20 14 44 22
+
+   * - Signal
+     - Direction
+     - Method
+     - Maximum delay
+   * - CTRL bits (4)
+     - reg to core
+     - One two-flop synchronizer per bit. The core applies a value only when two
+       successive synchronized samples are equal, so a sample mixing old and new
+       bits is never applied. ``ctrl_valid`` rises with the first applied value
+       after core reset.
+     - 800 ps
+   * - STATUS flags (4)
+     - core to reg
+     - Sticky levels set by the parser and buffer pulses, one two-flop
+       synchronizer per bit
+     - 5 ns
+   * - BUSY
+     - core to reg
+     - Level through two flops
+     - 5 ns
+   * - Flag clear request and mask
+     - reg to core
+     - Four-phase handshake. The register side holds a 4-bit mask and a
+       request level until the synchronized acknowledge returns. The core clears
+       the masked flags once per request and raises its acknowledge.
+     - 800 ps
+   * - Flag clear acknowledge
+     - core to reg
+     - Two-flop synchronizer
+     - 5 ns
+
+The maximum delays are set in the constraints with ``set_max_delay
+-ignore_clock_latency``. The CTRL bound of 800 ps, below one core period, keeps
+the skew between the four bits under one sample, which the two-sample filter
+needs. The mask is written a register cycle before the request rises, so it is
+stable when the core samples it.
+
+A flag set in the same core cycle as its clear stays set. A clear written while
+an earlier clear is still in flight is merged into the next request. Register
+reset alone restarts the handshake: a request already held is dropped, and the
+register side starts a new one only when the synchronized acknowledge is low.
+Core reset alone clears the flags, and the core's acknowledge follows the
+synchronized request during the reset, so a request in flight completes. The
+synchronizers have no reset and keep sampling while their domain is in reset.
+
+In test mode ``scan_mode`` selects ``clk`` for the register domain through
+``fbd_clock_mux``, so all nine chains shift on ``clk``. In ``func``, ``scan_mode``
+is held low by case analysis.
+
+
+Timing budget
+=============
+
+At SS, 0.63 V and 100 C, a register-to-register stage has about 710 ps of logic
+and wire::
+
+    (888.8 - 27 uncertainty - 24 setup - 15 derate on ~150 ps of clock) / 1.05
+        - 70 clock-to-Q of SDFHx1 = 714 ps
+
+The lane loop (significance deciding each sign bit's position, and each plane's
+consumption deciding the next plane's window) is the critical path. It cannot be
+pipelined at the tile rate and is built as a carry-select over the eight
+coefficients with the nine possible window shifts precomputed, with SLVT cells
+first. The aligner's funnel stages, the refill bus and group bus stages and the
+admission prediction are each held to 710 ps.
+
+The macros' 218 ps read and 50 ps setup take a 10% derate, so every macro
+output is registered before any logic and every macro input comes from a flop
+within about 40 um. The burst port has 355 ps outside the block and the pixel
+port 445 ps, which leaves about 507 ps and 417 ps after uncertainty for the wire,
+buffering and setup inside. Every port is therefore registered next to its pin,
+and those registers sit within 30 ps of the mean clock arrival. The register port has 2.25 ns each way
+in its 5 ns period. Flops and clock buffers are LVT, SLVT is kept below 32% of
+cells, and hold is repaired at FF with the macros' 50 ps hold in mind.
+
+
+Floorplan
+=========
+
+The die is a rectangle of 2:1 aspect with its long axis west to east, sized so
+that standard cells and macros fill 46% of the core. It is about 192 x 96 um for
+48,000 cells and is fixed at RTL freeze from the trial netlist's area.
+
+.. list-table:: Regions, west to east
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Region
+     - Width
+     - Contents
+   * - West
+     - 58 um
+     - The burst buffer's four macros as two columns of two (each column
+       8.36 x 56.0 um), facing each other across a channel of at least 14 um
+       with the input register, the write logic and the read registers. The
+       western column is mirrored so that its pins face the channel. The header
+       parser, aligner and admission logic sit east of the eastern column.
+   * - Middle
+     - 79 um
+     - The lanes as a grid of soft regions, one row of regions per lane group
+       and ceil(L / 4) columns (4 x 4 at L = 16), about 20 x 24 um each at
+       L = 16. The refill bus runs east along the rows and each group bus leaves
+       its row eastward. The register port sits at the south edge.
+   * - East
+     - 55 um
+     - The eight bank macros as two columns of four (each column
+       6.08 x 67.2 um), one row per channel, facing each other across a channel
+       with the crossbar, the bank write registers and the read registers. The
+       output logic sits between that channel and the east edge.
+
+Macros keep a halo, sit on the routing grid and leave no row under 14 um beside
+them. Their signal pins are all on one M4 edge and face the channel. The burst
+port pins are on the west edge, the pixel port pins on the east edge, and the
+register port, clocks, resets and scan pins on the south edge, in its middle.
+Signal routing uses M2 to M7. M8 and M9 belong to the chip's power.
+
+The power grid has M1 and M2 rails, M5 straps that cross the macros' M4 supply
+pins, M6 straps, and M7 straps as the block's top supply layer. The chip feeds the
+block where its horizontal M8 straps cross the block's vertical M7 straps, and IR
+drop is judged with feed points there, not with whole straps. The strap pitches
+are set by the power grid work. Static IR drop must stay within 2% per rail with
+each SRAM counted at 2.5 mW.
+
+
+Clocking and scan
+=================
+
+The ``clk`` tree is rooted at the ``clk`` pin on the south edge. The SRAM clock
+pins hang on the tree that drives their registers, not on a separate macro tree.
+Clock gates (``fbd_clock_gate``, an ICGx1 with its test enable on ``scan_en``)
+gate each lane, the aligner window and the bank write registers. The port
+registers sit within 30 ps of the mean clock arrival.
+
+Scan uses SDFH flops, which have only a QN output, so the chains invert. There are
+nine chains: chains 0 to 7 on the core domain and chain 8 on the register domain,
+all shifted by ``clk`` at 10 ns because ``fbd_clock_mux`` selects ``clk`` for the
+register domain when ``scan_mode`` is high. The chains are stitched by location
+after synthesis, balanced, and none ends on a synchronizer's first stage. In the
+RTL ``scan_out`` is tied low.
+
+
+Sizes and margins
+=================
+
+The figures in this section are estimates from arithmetic on the kit's LEF data
+and the unit estimates. They are to be replaced by the trial netlist and the
+placed design.
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - Macro area
+     - 4 x 8.36 x 28.0 + 8 x 6.08 x 16.8 = 936 + 817 = 1,754 um²
+   * - Die
+     - (48,000 x 0.14 um² + 1,754 um²) / 0.46 = 18,420 um², so 192 x 96 um at
+       2:1. The 0.14 um² average cell is the assumption to be checked at the
+       first synthesis. At L = 20 (54,000 cells) the same arithmetic gives
+       about 201 x 101 um.
+   * - Region widths
+     - Each region's cell and macro area at 46% over the 96 um height: west
+       (11,500 cells and 936 um² of macros) 58 um, middle (25,000 cells) 79 um,
+       east (11,500 cells and 817 um² of macros) 55 um.
+   * - Macro columns
+     - Burst buffer 56.0 um of the 96 um height and banks 67.2 um, leaving 40
+       and 28.8 um for rows and channels around them.
+   * - Refill bus
+     - Two entries of 80 data, 4 plane, 5 index, 2 slot and 1 valid bits, 184
+       wires, running east along each of the four lane rows: 736 wires.
+   * - Group buses
+     - Four buses of 8 x 10 coefficient bits plus 8 index, slot and valid bits:
+       352 wires east to the crossbar.
+   * - Horizontal tracks
+     - Across the 96 um height, M4 (48 nm pitch) gives 2,000 tracks and M6
+       (64 nm) 1,500. The 1,088 bus wires take about 31% of them before power
+       straps, which the global route must confirm.
+   * - West edge pins
+     - ``burst_*``: 259 pins on 96 um, on M4 and M6, about 0.37 um apart. The
+       256 data wires cross the western macro column on M6 (875 tracks over
+       its 56 um).
+   * - East edge pins
+     - ``pixel_*``: 131 pins on 96 um, on M4 and M6.
+   * - South edge pins
+     - Clocks and resets 4, ``reg_*`` 71, ``scan_*`` 20: 95 pins on M5 and M7.
+   * - North edge
+     - No pins.
+
+The timing margins are in the timing budget above: 710 ps per stage against
+888.8 ps, 2 cycles between the 29-cycle row 0 path and the 31-cycle bound, and 5
+cycles between D and its floor.
+
+
+ECO rules
+=========
+
+The base revision already writes entries without planes straight to the banks,
+flags p = 15 as reserved and decodes and ignores COMMAND bit 0, so the two ECOs of
+the final revision change little logic. Each ECO adds or moves at most 1,500
+instances on the routed base database, and its new flops join existing clock
+leaves and scan chains.
+
+ECO 1, constant alpha, makes p = 15 on the alpha channel give every pixel of the
+row the 8-bit constant in header bits 11:4. The constant goes into the alpha bank
+through the direct write path and no lane is used. On the other channels p = 15
+keeps the RESERVED rule.
+
+ECO 2, tile abort, is not built yet. It must follow these rules:
+
+* A write of COMMAND bit 0 raises a request level on the register side, held
+  until the synchronized acknowledge returns (four-phase). The core acts once on
+  the rising edge of the synchronized request, killing the oldest tile's lane
+  work and buffer writes through the tile-slot term in their valids.
+* A killed tile still sends all its remaining pixel beats, up to and including
+  ``pixel_last``, under the normal valid/ready rules. Their data need not be the
+  decoded pixels. Its unfinished rows count as complete, and its slot is freed
+  only after its 16th beat is accepted. The pixel receiver therefore never loses
+  a tile boundary.
+* The core's request synchronizer keeps running during core reset, and the edge
+  detector loads from the synchronizer's output during the reset. A request that
+  is already high when core reset ends is acknowledged without acting, so a
+  reset never kills a tile.
+* If the killed tile's last burst beat has not been accepted yet, the burst port
+  still takes the tile's remaining beats up to ``burst_last`` and drops them, so
+  the framing with the L2 slice is kept.
+* Register reset alone drops the request level, and the core sees a falling
+  edge, which does nothing.

@@ -1,0 +1,247 @@
+import glob
+import os
+import random
+import sys
+
+from model import fbd_codec as codec
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def random_pixels(rng):
+    return [[tuple(rng.randrange(256) for _ in range(4)) for _ in range(8)] for _ in range(8)]
+
+
+def expected_beats(pixels, pixel_format):
+    order = codec.FORMAT_ORDER[pixel_format]
+    beats = []
+    for row in range(8):
+        for half in range(2):
+            word = 0
+            for k in range(4):
+                pixel = dict(zip("RGBA", pixels[row][4 * half + k]))
+                for byte, name in enumerate(order):
+                    word |= pixel[name] << (32 * k + 8 * byte)
+            beats.append(word)
+    return beats
+
+
+def round_trip(rng, count):
+    for n in range(count):
+        pixels = random_pixels(rng)
+        transform = rng.randrange(2)
+        pixel_format = rng.randrange(4)
+        extra = [rng.choice((0, 0, 1, 3)) for _ in range(codec.SUBBLOCKS)]
+        padding = [rng.choice((0, 0, 2, 8)) for _ in range(codec.SUBBLOCKS)]
+        tile = codec.encode_pixels(pixels, transform, extra, padding)
+        decoded = codec.decode_tile(tile.beats, transform, pixel_format)
+        check(decoded.pixels == pixels, f"round trip {n}: pixels differ")
+        check(decoded.flags == 0, f"round trip {n}: flags {codec.flag_text(decoded.flags)}")
+        check(decoded.beats == expected_beats(pixels, pixel_format), f"round trip {n}: beat layout")
+        check(len(tile.beats) == decoded.expected_beats, f"round trip {n}: beat count")
+
+
+def byte_orders():
+    pixel = (0x11, 0x22, 0x33, 0x44)
+    wanted = (0x44332211, 0x44112233, 0x33221144, 0x11223344)
+    for pixel_format, word in enumerate(wanted):
+        check(codec.pack_pixel(pixel, pixel_format) == word, f"FORMAT {pixel_format} byte order")
+
+
+def lossless_transform():
+    for red in range(0, 256, 5):
+        for green in range(0, 256, 3):
+            for blue in range(0, 256, 7):
+                y, co, cg = codec.forward_ycocg(red, green, blue)
+                if not (0 <= y <= 255 and -255 <= co <= 255 and -255 <= cg <= 255):
+                    check(False, f"YCoCg range at {red} {green} {blue}")
+                    return
+                if codec.inverse_ycocg(y, co, cg) != (red, green, blue):
+                    check(False, f"YCoCg inverse at {red} {green} {blue}")
+                    return
+
+
+def narrow_datapath(rng):
+    # the low 8 bits of every result survive any datapath of 9 bits or more
+    def wrap(value):
+        value &= 0x1FF
+        return value - 0x200 if value & 0x100 else value
+
+    for _ in range(2000):
+        channels = [rng.randrange(-1022, 1023) for _ in range(3)]
+        y, co, cg = (wrap(v) for v in channels)
+        t = wrap(y - (cg >> 1))
+        green = wrap(cg + t)
+        blue = wrap(t - (co >> 1))
+        red = wrap(blue + co)
+        wide = codec.inverse_ycocg(*channels)
+        if tuple(v & 0xFF for v in (red, green, blue)) != tuple(v & 0xFF for v in wide):
+            check(False, f"9-bit datapath differs at {channels}")
+            return
+
+
+def worst_case(rng):
+    coefficients = [[rng.choice((-1, 1)) * rng.randrange(1, 1 << codec.PLANE_LIMIT[s % 4])
+                     for _ in range(8)] for s in range(codec.SUBBLOCKS)]
+    planes = [codec.PLANE_LIMIT[s % 4] for s in range(codec.SUBBLOCKS)]
+    tile = codec.encode_tile(coefficients, planes)
+    subblocks, total = codec.parse_headers(tile.beats[:2])
+    check(total == 2432, f"worst-case payload {total} bits")
+    check(len(tile.beats) == 12, f"worst-case tile {len(tile.beats)} beats")
+    check(sum(sub.lane_planes for sub in subblocks) == 272, "worst-case lane-cycles")
+    decoded = codec.decode_tile(tile.beats)
+    check(decoded.coefficients == coefficients, "worst-case coefficients")
+    return tile
+
+
+def windows(tile, label):
+    # a lane sees only 80 bits from the segment offset
+    decoded = codec.decode_tile(tile.beats)
+    final = min(len(tile.beats), decoded.expected_beats)
+    payload_bits = codec.BEAT_BITS * max(0, final - 2)
+    for sub in decoded.subblocks:
+        if not sub.lane_planes:
+            continue
+        word = codec.segment_window(tile.beats, sub, payload_bits)
+        values, used = codec.decode_segment(lambda k: (word >> k) & 1, 0, sub.lane_planes)
+        check(values == decoded.coefficients[sub.index], f"{label}: window of subblock {sub.index}")
+        check(used <= codec.WINDOW_BITS, f"{label}: subblock {sub.index} reads {used} bits")
+
+
+def error_rules(rng):
+    pixels = random_pixels(rng)
+    coefficients = codec.pixels_to_coefficients(pixels, 1)
+    clean = codec.encode_tile(coefficients)
+    reference = codec.decode_tile(clean.beats)
+
+    # invalid plane count: zeros, and its length still moves later segments
+    headers = [None] * codec.SUBBLOCKS
+    headers[6] = (12, 50)
+    headers[4] = (9, 30)
+    tile = codec.encode_tile(coefficients, headers=headers)
+    decoded = codec.decode_tile(tile.beats)
+    check(decoded.flags == codec.FLAG_HEADER, "HEADER flag")
+    check(decoded.coefficients[6] == [0] * 8 and decoded.coefficients[4] == [0] * 8,
+          "HEADER subblocks decode as zero")
+    check(decoded.coefficients[7] == coefficients[7], "HEADER length advances the offsets")
+
+    # constant code: zeros, no payload whatever bits 11:4 hold
+    headers = [None] * codec.SUBBLOCKS
+    headers[11] = (15, 0xFF)
+    tile = codec.encode_tile(coefficients, headers=headers)
+    decoded = codec.decode_tile(tile.beats)
+    check(decoded.flags == codec.FLAG_RESERVED, "RESERVED flag")
+    check(decoded.subblocks[12].offset == decoded.subblocks[11].offset, "RESERVED has no payload")
+    check(decoded.coefficients[12] == coefficients[12], "RESERVED keeps later segments")
+
+    # coded length out of range: decoded as if right, later offsets use the coded length
+    natural = len(codec.encode_segment(coefficients[9], codec.minimum_planes(coefficients[9])))
+    lengths = [None] * codec.SUBBLOCKS
+    lengths[9] = natural + 20
+    tile = codec.encode_tile(coefficients, lengths=lengths)
+    decoded = codec.decode_tile(tile.beats)
+    check(decoded.flags == codec.FLAG_LENGTH, "LENGTH flag")
+    check(decoded.pixels == reference.pixels, "LENGTH with padding decodes the same pixels")
+    lengths = [None] * 32
+    lengths[0] = 0
+    tile = codec.encode_tile(coefficients, [0] + [codec.minimum_planes(c) for c in coefficients[1:]],
+                             lengths)
+    check(codec.decode_tile(tile.beats).flags == 0, "p = 0 with length 0 is legal")
+    lengths[0] = 9
+    tile = codec.encode_tile(coefficients, [0] + [codec.minimum_planes(c) for c in coefficients[1:]],
+                             lengths)
+    check(codec.decode_tile(tile.beats).flags == codec.FLAG_LENGTH, "p = 0 with length 9")
+
+    # early burst_last: missing payload reads as zero
+    cut = 5
+    early = codec.decode_tile(clean.beats[:cut])
+    zeroed = codec.decode_tile(clean.beats[:cut] + [0] * (len(clean.beats) - cut))
+    check(early.flags == codec.FLAG_FRAMING, "FRAMING flag, early")
+    check(early.pixels == zeroed.pixels, "FRAMING early reads missing bits as zero")
+    only_header = codec.decode_tile(clean.beats[:1])
+    check(only_header.flags & codec.FLAG_FRAMING, "FRAMING on header beat 0")
+
+    # late burst_last: extra beats dropped
+    late = codec.decode_tile(clean.beats + [rng.getrandbits(256), rng.getrandbits(256)])
+    check(late.flags == codec.FLAG_FRAMING, "FRAMING flag, late")
+    check(late.pixels == reference.pixels, "FRAMING late drops the extra beats")
+
+    # a legal-length segment that ends on the beat boundary reads on past the final beat
+    fields = [(0, 8)] * 24 + [(8, 64)] + [(0, 0)] * 7
+    values = [rng.choice((-1, 1)) * rng.randrange(1, 256) for _ in range(8)]
+    stream = [0] * 192 + codec.encode_segment(values, 8)[:64]
+    short_end = codec.assemble_tile(fields, stream)
+    check(len(short_end.beats) == 3, "boundary tile has one payload beat")
+    padded = codec.decode_tile(short_end.beats)
+    extra = codec.decode_tile(short_end.beats + [(1 << 256) - 1])
+    check(padded.flags == 0 and extra.flags == codec.FLAG_FRAMING, "boundary tile flags")
+    check(extra.coefficients == padded.coefficients, "bits past the final beat read as zero")
+
+    # later tiles stay in step
+    stream = clean.beats[:cut] + clean.beats
+    last = [False] * (cut - 1) + [True] + clean.last
+    tiles, rest = codec.split_tiles(stream, last)
+    check(len(tiles) == 2 and not rest, "split at burst_last")
+    check(codec.decode_tile(tiles[1]).pixels == reference.pixels, "tile after early end")
+
+
+def committed_vectors():
+    names = sorted(os.path.basename(path)[:-len(".tiles.hex")]
+                   for path in glob.glob(os.path.join(CASES, "*.tiles.hex")))
+    check(names, "no vectors in tests/cases")
+    for name in names:
+        words = {}
+        for suffix in ("burst", "pixel", "tiles"):
+            with open(os.path.join(CASES, f"{name}.{suffix}.hex")) as handle:
+                words[suffix] = [int(line, 16) for line in handle
+                                 if line.strip() and not line.startswith("//")]
+        burst = words["burst"]
+        beats = [w & ((1 << 256) - 1) for w in burst]
+        last = [bool(w >> 256) for w in burst]
+        tiles, rest = codec.split_tiles(beats, last)
+        descriptors = words["tiles"][1:]
+        check(words["tiles"][0] == len(tiles) == len(descriptors) and not rest,
+              f"{name}: tile count")
+        produced = []
+        for tile, descriptor in zip(tiles, descriptors):
+            decoded = codec.decode_tile(tile, (descriptor >> 1) & 1, (descriptor >> 2) & 3)
+            check(decoded.flags == descriptor & 0xF0, f"{name}: flags")
+            check(len(tile) == descriptor >> 8, f"{name}: beat count")
+            produced += [b | (int(k == 15) << 128) for k, b in enumerate(decoded.beats)]
+        check(produced == words["pixel"], f"{name}: pixel beats")
+
+
+def main():
+    rng = random.Random(7)
+    round_trip(rng, 300)
+    byte_orders()
+    lossless_transform()
+    narrow_datapath(rng)
+    worst = worst_case(rng)
+    windows(worst, "worst-case")
+    for n in range(20):
+        tile = codec.encode_pixels(random_pixels(rng), 1)
+        lengths = [rng.choice((None, None, 3, 40, 90)) for _ in range(codec.SUBBLOCKS)]
+        planes = [codec.PLANE_LIMIT[s % 4] for s in range(codec.SUBBLOCKS)]
+        windows(tile, f"random {n}")
+        windows(codec.encode_tile(codec.decode_tile(tile.beats).coefficients, planes, lengths),
+                f"length error {n}")
+    error_rules(rng)
+    committed_vectors()
+    for message in failures[:20]:
+        print(f"FAIL {message}")
+    if failures:
+        print(f"selftest: {len(failures)} failures")
+        sys.exit(1)
+    print("selftest: pass")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,857 @@
+module fbd_burst_buffer #(
+  parameter int LANES = 16,
+  parameter int LATENCY_LIMIT = 31,
+  parameter int LANE_MARGIN = 23,
+  parameter int ROW0_DEPTH = 29,
+  parameter int OUTPUT_BEATS = 16,
+  parameter int HEADER_CREDITS = 2,
+  parameter int PAYLOAD_CREDITS = 6
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         core_port_reset,
+
+  input  logic         burst_valid,
+  output logic         burst_ready,
+  input  logic [255:0] burst_data,
+  input  logic         burst_last,
+
+  input  logic         ctrl_valid,
+  input  logic         ctrl_enable,
+  input  logic         ctrl_transform,
+  input  logic [1:0]   ctrl_format,
+
+  input  logic [4:0]   lanes_active,
+  input  logic         slot_release,
+  output logic         core_busy,
+  output logic         framing_flag,
+
+  output logic [255:0] read_data,
+  output logic         header_valid,
+  output logic         header_second,
+  output logic [4:0]   header_tile_beats,
+  output logic         header_beats_known,
+  output logic         header_transform,
+  output logic [1:0]   header_format,
+  input  logic         header_release,
+  output logic         payload_valid,
+  input  logic         payload_pop
+);
+
+  localparam logic [2:0] HEAD0 = 3'd0;
+  localparam logic [2:0] PEEK = 3'd1;
+  localparam logic [2:0] SIZE = 3'd2;
+  localparam logic [2:0] HEAD1 = 3'd3;
+  localparam logic [2:0] PAYLOAD = 3'd4;
+  localparam logic [2:0] DROP = 3'd5;
+
+  localparam int THRESHOLD = LATENCY_LIMIT + 1;
+  localparam int WINDOW_BITS = 80;
+  localparam int WORST_PLANES = 272;
+  localparam int OUTPUT_MARGIN = (WORST_PLANES / 4 > OUTPUT_BEATS * (LANES / 4)) ? 1 : 0;
+  localparam int AHEAD_LIMIT = LANES * (THRESHOLD - LANE_MARGIN);
+  localparam int RECIPROCAL = (2 ** 18 + LANES - 1) / LANES;
+
+  // tiles accepted and not yet released, counted at their first beat
+  localparam int TILE_LIMIT = 8;
+
+  logic take;
+  logic burst_ready_next;
+
+  logic [2:0] position;
+  logic [2:0] effective_position;
+  logic [2:0] taken_position;
+  logic [2:0] idle_position;
+  logic [4:0] payload_index;
+  logic [4:0] tile_beats;
+  logic       beats_zero;
+  logic       peek;
+
+  logic [255:0] input_data;
+  logic         input_last;
+  logic         input_valid;
+  logic         input_presented;
+  logic         input_write;
+  logic [2:0]   input_role;
+  logic [4:0]   input_index;
+  logic         input_final;
+  logic [6:0]   input_number;
+  logic         input_transform;
+  logic [1:0]   input_format;
+  logic         input_ends;
+
+  logic [6:0] write_number;
+  logic [6:0] free_number;
+  logic [6:0] used_beats;
+  logic       space_ok;
+  logic       credit_ok;
+  logic       head_open;
+  logic       admit;
+  logic [3:0] tiles_in_system;
+
+  logic       final_now;
+  logic       final_next;
+  logic       ready_taken;
+  logic       ready_idle;
+
+  logic       header0_end;
+  logic       header1_end;
+  logic       payload_end;
+  logic       framing;
+  logic       short_stage;
+  logic [2:0] short_tile;
+  logic       short_pending;
+
+  logic [15:0][6:0] length_term;
+  logic [15:0][3:0] plane_term;
+  logic [3:0][8:0]  length_quad_now;
+  logic [3:0][5:0]  plane_quad_now;
+  logic             lengths_zero_now;
+  logic [8:0]       row0_offset_now;
+  logic [3:0][8:0]  length_quad0;
+  logic [3:0][8:0]  length_quad1;
+  logic [3:0][5:0]  plane_quad0;
+  logic [3:0][5:0]  plane_quad1;
+  logic             row0_late;
+  logic [3:0][3:0]  row_depth_now;
+  logic [3:0]       low_rows_depth_now;
+  logic [3:0]       high_rows_depth_now;
+  logic [3:0]       row0_depth;
+  logic [3:0]       low_rows_depth;
+  logic [3:0]       high_rows_depth;
+  logic [3:0]       later_depth;
+  logic [3:0]       spread;
+  logic        header1_zero;
+  logic        header0_stage;
+  logic [10:0] length_quad0_sum;
+  logic [10:0] length_quad1_sum;
+  logic [7:0]  plane_quad0_sum;
+  logic [7:0]  plane_quad1_sum;
+  logic [10:0] length_sum0;
+  logic [11:0] total_length;
+  logic [4:0]  total_beats;
+
+  logic [3:0] next_tile;
+  logic [2:0] current_tile;
+  logic [2:0] input_tile;
+
+  logic [6:0] record_base      [TILE_LIMIT];
+  logic       record_transform [TILE_LIMIT];
+  logic [1:0] record_format    [TILE_LIMIT];
+  logic       record_short     [TILE_LIMIT];
+  logic [4:0] record_beats     [TILE_LIMIT];
+  logic       record_known     [TILE_LIMIT];
+  logic [4:0] record_stored    [TILE_LIMIT];
+  logic       record_complete  [TILE_LIMIT];
+
+  logic [3:0] header_tile;
+  logic       header_step;
+  logic [1:0] header_credit;
+  logic [2:0] header_slot;
+  logic [6:0] header_number;
+  logic [2:0] header_slot_next;
+  logic       header_step_next;
+  logic       header1_available;
+  logic       header_request;
+  logic       header_issue;
+  logic       header_read;
+
+  logic [3:0] payload_tile;
+  logic [4:0] fetch_index;
+  logic [2:0] fetch_credit;
+  logic [2:0] payload_slot;
+  logic [6:0] payload_number;
+  logic       payload_available;
+  logic       payload_started;
+  logic       payload_done;
+  logic [2:0] fetch_slot;
+  logic [4:0] fetch_index_next;
+  logic [1:0] fetch_choice;
+  logic [2:0] done_choice;
+  logic [2:0] closing_choice;
+  logic [2:0] zero_choice;
+  logic       fetch_known;
+  logic [4:0] fetch_beats_next;
+  logic       fetch_complete_next;
+  logic [4:0] fetch_stored_next;
+  logic [2:0] ending_slot;
+  logic [4:0] ending_stored;
+  logic       ending_here;
+  logic       payload_next;
+  logic [6:0] payload_following;
+  logic [6:0] payload_first;
+  logic [6:0] payload_first_next;
+  logic       payload_closing;
+  logic       payload_zero;
+  logic       payload_read;
+  logic       payload_request;
+  logic       payload_issue;
+
+  logic [3:0] retire_tile;
+  logic [2:0] retire_slot;
+  logic       retire;
+
+  logic         read_enable;
+  logic [5:0]   read_address;
+  logic         stage0_valid;
+  logic         stage0_header;
+  logic         stage0_second;
+  logic         stage0_zero;
+  logic [2:0]   stage0_tile;
+  logic         stage1_valid;
+  logic         stage1_header;
+  logic         stage1_second;
+  logic         stage1_zero;
+  logic [2:0]   stage1_tile;
+  logic         stage2_valid;
+  logic         stage2_header;
+  logic         stage2_zero;
+  logic [255:0] memory_data;
+  logic [255:0] read_register;
+
+  logic        take_header1;
+  logic        take_final;
+  logic        take_row0;
+  logic        row0_index;
+  logic [7:0]  header0_planes;
+  logic [7:0]  header1_planes;
+  logic [12:0] work_sum;
+  logic [10:0] work;
+  logic [7:0]  newest;
+  logic [11:0] ahead_sum;
+  logic [10:0] ahead;
+  logic [12:0] ahead_rounded;
+  logic [7:0]  ahead_quotient;
+  logic [5:0]  lane_term;
+  logic [6:0]  countdown;
+  logic [7:0]  countdown_load;
+  logic [5:0]  row0_count;
+  logic        row0_pending;
+  logic [5:0]  row0_term;
+  logic [6:0]  lane_prediction;
+  logic [6:0]  prediction_lane_row0;
+  logic [6:0]  prediction_wide;
+  logic [5:0]  prediction;
+  logic [5:0]  prediction_held;
+
+  // burst port input register
+  assign take = burst_valid & burst_ready;
+
+  always_ff @(posedge clk) begin
+    input_data <= burst_data;
+    input_last <= burst_last;
+    input_transform <= ctrl_transform;
+    input_format <= ctrl_format;
+    input_role <= effective_position;
+    input_index <= payload_index;
+    input_final <= final_now;
+    input_number <= write_number;
+    input_presented <= burst_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      input_valid <= 1'b0;
+      input_write <= 1'b0;
+    end else begin
+      input_valid <= take;
+      input_write <= take & (effective_position != DROP);
+    end
+  end
+
+  // role of the next beat
+  // Header beat 1 is held on the port for two cycles while the input register shows it, so that
+  // its lengths are summed before it is taken. This relies on a beat staying steady while valid.
+  assign input_ends = input_valid & input_last;
+  assign effective_position = input_ends ? HEAD0 : position;
+  assign peek = (position == PEEK) & input_presented & ~input_valid;
+  assign beats_zero = (position == SIZE) ? ((length_sum0 == 11'd0) & header1_zero) : (tile_beats == 5'd0);
+  assign final_now = (payload_index + 5'd1) == tile_beats;
+  assign final_next = (payload_index + 5'd2) == tile_beats;
+
+  always_comb begin
+    case (effective_position)
+      HEAD0:   taken_position = PEEK;
+      HEAD1:   taken_position = (tile_beats == 5'd0) ? DROP : PAYLOAD;
+      PAYLOAD: taken_position = final_now ? DROP : PAYLOAD;
+      default: taken_position = DROP;
+    endcase
+  end
+
+  always_comb begin
+    case (effective_position)
+      PEEK:    idle_position = peek ? SIZE : PEEK;
+      SIZE:    idle_position = HEAD1;
+      default: idle_position = effective_position;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      position <= HEAD0;
+      payload_index <= 5'd0;
+    end else if (take) begin
+      position <= taken_position;
+      if (effective_position == PAYLOAD) begin
+        payload_index <= payload_index + 5'd1;
+      end
+    end else begin
+      position <= idle_position;
+      if (position == SIZE) begin
+        payload_index <= 5'd0;
+      end
+    end
+  end
+
+  // ready for the next beat
+  // A beat taken now may turn out to carry burst_last, so after a take the next beat must also be
+  // acceptable as a new tile's first beat.
+  assign used_beats = write_number - free_number;
+  assign space_ok = used_beats <= 7'd62;
+  assign credit_ok = tiles_in_system <= 4'(TILE_LIMIT - 2);
+  assign head_open = ctrl_valid & ctrl_enable & credit_ok & space_ok;
+
+  always_comb begin
+    case (effective_position)
+      HEAD1:   ready_taken = head_open & ((tile_beats != 5'd1) | admit);
+      PAYLOAD: ready_taken = head_open & (final_now | ~final_next | admit);
+      DROP:    ready_taken = head_open;
+      default: ready_taken = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    case (idle_position)
+      HEAD0:   ready_idle = head_open;
+      HEAD1:   ready_idle = space_ok & (~beats_zero | admit);
+      PAYLOAD: ready_idle = space_ok & (~final_now | admit);
+      DROP:    ready_idle = 1'b1;
+      default: ready_idle = 1'b0;
+    endcase
+  end
+
+  assign burst_ready_next = take ? ready_taken : ready_idle;
+
+  always_ff @(posedge clk) begin
+    if (core_reset | core_port_reset) begin
+      burst_ready <= 1'b0;
+    end else begin
+      burst_ready <= burst_ready_next;
+    end
+  end
+
+  // write pointer and tile count
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_number <= 7'd0;
+      tiles_in_system <= 4'd0;
+    end else begin
+      if (take & (effective_position != DROP)) begin
+        write_number <= write_number + 7'd1;
+      end
+      tiles_in_system <= tiles_in_system + {3'd0, take & (effective_position == HEAD0)} - {3'd0, slot_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= tiles_in_system != 4'd0;
+    end
+  end
+
+  // header sums, in quarters first and totals a cycle later
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      logic [3:0] planes;
+      logic       wide;
+      planes = input_data[16 * s +: 4];
+      wide = (s % 4 == 1) | (s % 4 == 2);
+      length_term[s] = (planes == 4'd15) ? 7'd0 : input_data[16 * s + 4 +: 7];
+      plane_term[s] = ((planes <= 4'd8) | (wide & (planes == 4'd9))) ? planes : 4'd0;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      length_quad_now[q] = {2'd0, length_term[4 * q]} + {2'd0, length_term[4 * q + 1]}
+                         + {2'd0, length_term[4 * q + 2]} + {2'd0, length_term[4 * q + 3]};
+      plane_quad_now[q] = {2'd0, plane_term[4 * q]} + {2'd0, plane_term[4 * q + 1]}
+                        + {2'd0, plane_term[4 * q + 2]} + {2'd0, plane_term[4 * q + 3]};
+    end
+  end
+
+  // row depths for the spread
+  // A row's depth from the subblock stream to its last bank write is kept less 4. A segment of
+  // p planes takes p + 1 cycles more than an entry without planes, and channels 2 and 3 leave
+  // the stream a cycle after channels 0 and 1.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      row_depth_now[q] = 4'd0;
+      for (int c = 0; c < 4; c++) begin
+        logic [3:0] depth;
+        depth = (plane_term[4 * q + c] == 4'd0) ? 4'd0 : plane_term[4 * q + c] + 4'd1;
+        if (c >= 2) begin
+          depth = depth + 4'd1;
+        end
+        if (depth > row_depth_now[q]) begin
+          row_depth_now[q] = depth;
+        end
+      end
+    end
+  end
+
+  assign low_rows_depth_now = (row_depth_now[1] > row_depth_now[2])
+                            ? ((row_depth_now[1] > row_depth_now[3]) ? row_depth_now[1] : row_depth_now[3])
+                            : ((row_depth_now[2] > row_depth_now[3]) ? row_depth_now[2] : row_depth_now[3]);
+  assign high_rows_depth_now = (row_depth_now[0] > low_rows_depth_now) ? row_depth_now[0] : low_rows_depth_now;
+
+  assign lengths_zero_now = length_term == '0;
+  assign row0_offset_now = {2'd0, length_term[0]} + {2'd0, length_term[1]} + {2'd0, length_term[2]};
+
+  always_ff @(posedge clk) begin
+    if (input_valid & (input_role == HEAD0)) begin
+      length_quad0 <= length_quad_now;
+      plane_quad0 <= plane_quad_now;
+      row0_late <= row0_offset_now > 9'(256 - WINDOW_BITS);
+      row0_depth <= row_depth_now[0];
+      low_rows_depth <= low_rows_depth_now;
+      high_rows_depth <= 4'd0;
+    end
+    if (peek) begin
+      high_rows_depth <= high_rows_depth_now;
+      length_quad1 <= length_quad_now;
+      plane_quad1 <= plane_quad_now;
+      header1_zero <= lengths_zero_now;
+    end
+  end
+
+  assign length_quad0_sum = {2'd0, length_quad0[0]} + {2'd0, length_quad0[1]} + {2'd0, length_quad0[2]} + {2'd0, length_quad0[3]};
+  assign length_quad1_sum = {2'd0, length_quad1[0]} + {2'd0, length_quad1[1]} + {2'd0, length_quad1[2]} + {2'd0, length_quad1[3]};
+  assign plane_quad0_sum = {2'd0, plane_quad0[0]} + {2'd0, plane_quad0[1]} + {2'd0, plane_quad0[2]} + {2'd0, plane_quad0[3]};
+  assign plane_quad1_sum = {2'd0, plane_quad1[0]} + {2'd0, plane_quad1[1]} + {2'd0, plane_quad1[2]} + {2'd0, plane_quad1[3]};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      header0_stage <= 1'b0;
+    end else begin
+      header0_stage <= input_valid & (input_role == HEAD0);
+    end
+    if (header0_stage) begin
+      length_sum0 <= length_quad0_sum;
+    end
+  end
+
+  assign total_length = short_pending ? {1'b0, length_sum0} : {1'b0, length_sum0} + {1'b0, length_quad1_sum};
+  assign total_beats = 5'(({1'b0, total_length} + 13'd255) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (position == SIZE) begin
+      tile_beats <= total_beats;
+    end
+  end
+
+  // tile ends and framing
+  assign header0_end = input_valid & (input_role == HEAD0) & input_last;
+  assign payload_end = input_valid & (input_role == PAYLOAD) & (input_last | input_final);
+  assign header1_end = input_valid & (input_role == HEAD1) & (input_last | (tile_beats == 5'd0));
+  assign framing = header0_end
+                 | (header1_end & (input_last ^ (tile_beats == 5'd0)))
+                 | (payload_end & (input_last ^ input_final));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      framing_flag <= 1'b0;
+      short_stage <= 1'b0;
+      short_pending <= 1'b0;
+    end else begin
+      framing_flag <= framing;
+      short_stage <= header0_end;
+      short_pending <= short_stage;
+    end
+  end
+
+  // tile records
+  assign input_tile = (input_role == HEAD0) ? next_tile[2:0] : current_tile;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      next_tile <= 4'd0;
+      current_tile <= 3'd0;
+    end else if (input_valid & (input_role == HEAD0)) begin
+      next_tile <= next_tile + 4'd1;
+      current_tile <= next_tile[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header0_end) begin
+      short_tile <= input_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid & (input_role == HEAD0)) begin
+      record_base[input_tile] <= input_number;
+      record_transform[input_tile] <= input_transform;
+      record_format[input_tile] <= input_format;
+      record_short[input_tile] <= input_last;
+      record_stored[input_tile] <= 5'd0;
+    end
+    if (position == SIZE) begin
+      record_beats[current_tile] <= total_beats;
+    end
+    if (short_pending) begin
+      record_beats[short_tile] <= total_beats;
+    end
+    if (payload_end) begin
+      record_stored[current_tile] <= input_index + 5'd1;
+    end
+  end
+
+  // A record's flags are cleared when it retires, long before its slot is reused, because the
+  // fetcher reads a copy of them that is a cycle old.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int t = 0; t < TILE_LIMIT; t++) begin
+        record_known[t] <= 1'b0;
+        record_complete[t] <= 1'b0;
+      end
+    end else begin
+      if (retire) begin
+        record_known[retire_slot] <= 1'b0;
+        record_complete[retire_slot] <= 1'b0;
+      end
+      if (input_valid & (input_role == HEAD0) & input_last) begin
+        record_complete[input_tile] <= 1'b1;
+      end
+      if (position == SIZE) begin
+        record_known[current_tile] <= 1'b1;
+      end
+      if (short_pending) begin
+        record_known[short_tile] <= 1'b1;
+      end
+      if (payload_end | header1_end) begin
+        record_complete[current_tile] <= 1'b1;
+      end
+    end
+  end
+
+  // header fetch, one tile of headers per parser credit
+  assign header_slot = header_tile[2:0];
+
+  // Header beat 1 may be read in the cycle after it is taken, because the macro is written at the
+  // end of that cycle and read at the end of the next. Reading it early keeps it ahead of the
+  // payload reads, which win the port over it.
+  assign header1_available = header_step & (write_number != header_number);
+
+  always_comb begin
+    header_request = 1'b0;
+    header_read = 1'b0;
+    if (header_step == 1'b0) begin
+      header_request = (header_tile != next_tile) & (header_credit != 2'd0);
+      header_read = 1'b1;
+    end else if (record_short[header_slot]) begin
+      header_request = 1'b1;
+    end else begin
+      header_request = header1_available;
+      header_read = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      header_tile <= 4'd0;
+      header_step <= 1'b0;
+      header_credit <= 2'(HEADER_CREDITS);
+    end else begin
+      if (header_issue) begin
+        header_step <= ~header_step;
+        if (header_step) begin
+          header_tile <= header_tile + 4'd1;
+        end
+      end
+      header_credit <= header_credit - {1'b0, header_issue & ~header_step} + {1'b0, header_release};
+    end
+  end
+
+  // beat number of the next header beat, taken straight from the input register for a new tile
+  assign header_slot_next = header_slot + {2'd0, header_issue & header_step};
+  assign header_step_next = header_step ^ header_issue;
+
+  always_ff @(posedge clk) begin
+    if (input_valid & (input_role == HEAD0) & (input_tile == header_slot_next) & ~header_step_next) begin
+      header_number <= input_number;
+    end else if (header_step_next) begin
+      header_number <= header_number + {6'd0, header_issue};
+    end else begin
+      header_number <= record_base[header_slot_next];
+    end
+  end
+
+  // payload fetch, missing beats of a short tile go out as zero beats
+  assign payload_slot = payload_tile[2:0];
+  assign payload_started = (payload_tile != next_tile) & fetch_known;
+  // the fetcher never runs ahead of the input tile, so a beat is written once the two numbers differ
+  assign payload_available = payload_number != write_number;
+  assign payload_read = ~payload_zero & payload_available;
+  assign payload_request = payload_started & ~payload_done & (fetch_credit != 3'd0) & (payload_zero | payload_read);
+  // header beat 0 goes first, then payload, then header beat 1, which only rows 4 to 7 need
+  assign payload_issue = payload_request & ~(header_request & ~header_step);
+  assign header_issue = header_request & ~(payload_request & header_step);
+
+  assign payload_next = (payload_started & payload_done) | (payload_issue & payload_closing);
+
+  always_comb begin
+    if (payload_next) begin
+      fetch_index_next = 5'd0;
+    end else if (payload_issue) begin
+      fetch_index_next = fetch_index + 5'd1;
+    end else begin
+      fetch_index_next = fetch_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      payload_tile <= 4'd0;
+      fetch_index <= 5'd0;
+      fetch_credit <= 3'(PAYLOAD_CREDITS);
+    end else begin
+      if (payload_next) begin
+        payload_tile <= payload_tile + 4'd1;
+      end
+      fetch_index <= fetch_index_next;
+      fetch_credit <= fetch_credit - {2'd0, payload_issue} + {2'd0, payload_pop};
+    end
+  end
+
+  // the fetched tile's record, copied a cycle late to keep the record selection off the fetch path
+  assign fetch_slot = payload_next ? payload_slot + 3'd1 : payload_slot;
+
+  // A tile that ends early must be seen as complete in the same cycle as its record, before the
+  // next tile's beats can pass the availability test, so its end bypasses the record.
+  assign ending_slot = header0_end ? input_tile : current_tile;
+  assign ending_stored = payload_end ? input_index + 5'd1 : 5'd0;
+  assign ending_here = (header0_end | header1_end | payload_end) & (ending_slot == fetch_slot);
+
+  assign fetch_beats_next = record_beats[fetch_slot];
+  assign fetch_complete_next = record_complete[fetch_slot] | ending_here;
+  assign fetch_stored_next = ending_here ? ending_stored : record_stored[fetch_slot];
+
+  // Position flags of the fetcher are registered from the next index. Each is worked out for
+  // all three next indices and picked last, so the choice is the only step after the issue.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [4:0] index;
+      index = (k == 0) ? 5'd0 : fetch_index + 5'(k - 1);
+      done_choice[k] = index == fetch_beats_next;
+      closing_choice[k] = (index + 5'd1) == fetch_beats_next;
+      zero_choice[k] = fetch_complete_next & (index >= fetch_stored_next);
+    end
+  end
+
+  assign fetch_choice = payload_next ? 2'd0 : (payload_issue ? 2'd2 : 2'd1);
+
+  always_ff @(posedge clk) begin
+    fetch_known <= record_known[fetch_slot];
+    payload_done <= done_choice[fetch_choice];
+    payload_closing <= closing_choice[fetch_choice];
+    payload_zero <= zero_choice[fetch_choice];
+  end
+
+  // beat number of the next payload beat, kept ready a cycle ahead of its read
+  assign payload_following = payload_number + 7'd1;
+  assign payload_first = record_base[payload_slot] + 7'd2;
+  assign payload_first_next = record_base[payload_slot + 3'd1] + 7'd2;
+
+  always_ff @(posedge clk) begin
+    if (payload_next) begin
+      payload_number <= payload_first_next;
+    end else if (payload_issue) begin
+      payload_number <= payload_following;
+    end else if (fetch_index == 5'd0) begin
+      payload_number <= payload_first;
+    end
+  end
+
+  // free a tile's beats once both fetchers have passed it
+  assign retire_slot = retire_tile[2:0];
+  assign retire = (retire_tile != header_tile) & (retire_tile != payload_tile) & record_complete[retire_slot];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      retire_tile <= 4'd0;
+      free_number <= 7'd0;
+    end else if (retire) begin
+      retire_tile <= retire_tile + 4'd1;
+      free_number <= free_number + (record_short[retire_slot] ? 7'd1 : 7'd2) + {2'd0, record_stored[retire_slot]};
+    end
+  end
+
+  // read port, address and tag stage
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_enable <= 1'b0;
+      stage0_valid <= 1'b0;
+    end else begin
+      read_enable <= (header_issue & header_read) | (payload_issue & payload_read);
+      stage0_valid <= header_issue | payload_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_issue) begin
+      read_address <= header_number[5:0];
+      stage0_header <= 1'b1;
+      stage0_second <= header_step;
+      stage0_zero <= ~header_read;
+      stage0_tile <= header_slot;
+    end else begin
+      read_address <= payload_number[5:0];
+      stage0_header <= 1'b0;
+      stage0_second <= 1'b0;
+      stage0_zero <= payload_zero;
+      stage0_tile <= payload_slot;
+    end
+  end
+
+  // macro k holds bits 64k+63:64k of every beat
+  for (genvar k = 0; k < 4; k++) begin : memory
+    fbd_sram_64x64 macro (
+      .clk           (clk),
+      .write_enable  (input_write),
+      .write_address (input_number[5:0]),
+      .write_data    (input_data[64 * k +: 64]),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (memory_data[64 * k +: 64])
+    );
+  end
+
+  // read data and tag stages
+  always_ff @(posedge clk) begin
+    read_register <= memory_data;
+    stage1_header <= stage0_header;
+    stage1_second <= stage0_second;
+    stage1_zero <= stage0_zero;
+    stage1_tile <= stage0_tile;
+    stage2_header <= stage1_header;
+    header_second <= stage1_second;
+    stage2_zero <= stage1_zero;
+    header_tile_beats <= record_beats[stage1_tile];
+    header_beats_known <= stage1_second | record_known[stage1_tile];
+    header_transform <= record_transform[stage1_tile];
+    header_format <= record_format[stage1_tile];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= stage0_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  assign read_data = stage2_zero ? 256'd0 : read_register;
+  assign header_valid = stage2_valid & stage2_header;
+  assign payload_valid = stage2_valid & ~stage2_header;
+
+  // admission, beats taken
+  assign take_header1 = take & (effective_position == HEAD1);
+  assign take_final = take & (effective_position != DROP)
+                    & (burst_last | (take_header1 & (tile_beats == 5'd0))
+                       | ((effective_position == PAYLOAD) & final_now));
+  assign row0_index = row0_late & (tile_beats >= 5'd2);
+  assign take_row0 = (take_header1 & (tile_beats == 5'd0))
+                   | (take & (effective_position == PAYLOAD) & (payload_index == {4'd0, row0_index}));
+
+  // lane backlog W in planes, and N, the newest tile's planes outside row 0
+  assign header0_planes = header0_stage ? plane_quad0_sum : 8'd0;
+  assign header1_planes = take_header1 ? plane_quad1_sum : 8'd0;
+  assign work_sum = {2'd0, work} + {5'd0, header0_planes} + {5'd0, header1_planes} - {8'd0, lanes_active};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      work <= 11'd0;
+      newest <= 8'd0;
+    end else begin
+      if (work_sum[12]) begin
+        work <= 11'd0;
+      end else if (work_sum[11]) begin
+        work <= 11'h7ff;
+      end else begin
+        work <= work_sum[10:0];
+      end
+      if (header0_stage) begin
+        newest <= {2'd0, plane_quad0[1]} + {2'd0, plane_quad0[2]} + {2'd0, plane_quad0[3]};
+      end else begin
+        newest <= newest + header1_planes;
+      end
+    end
+  end
+
+  // lane term, ceil(max(W - N, 0) / LANES) by a reciprocal multiply, exact below 2**13
+  assign ahead_sum = {1'b0, work} - {4'd0, newest};
+  assign ahead = ahead_sum[11] ? 11'd0 : ahead_sum[10:0];
+  assign ahead_rounded = {2'd0, ahead} + 13'(LANES - 1);
+  assign ahead_quotient = 8'(({15'd0, ahead_rounded} * 28'(RECIPROCAL)) >> 18);
+  assign lane_term = (ahead_quotient > 8'd63) ? 6'd63 : ahead_quotient[5:0];
+
+  // countdown F to the end of output of every tile taken
+  // The load adds the tile's row spread, because a later row that is deeper than row 0 reaches
+  // the output that much late when the subblock stream is the bottleneck. Where a lane group
+  // needs more than 16 cycles for its share of a worst-case tile it adds one more cycle,
+  // because a tile's output then stretches past 16 beats.
+  assign later_depth = (low_rows_depth > high_rows_depth) ? low_rows_depth : high_rows_depth;
+  assign spread = (later_depth > row0_depth) ? later_depth - row0_depth : 4'd0;
+  assign countdown_load = {2'd0, prediction_held} + {4'd0, spread} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      countdown <= 7'd0;
+      prediction_held <= 6'd0;
+    end else begin
+      prediction_held <= prediction;
+      if (take_final) begin
+        countdown <= countdown_load[7] ? 7'h7f : countdown_load[6:0];
+      end else if (countdown != 7'd0) begin
+        countdown <= countdown - 7'd1;
+      end
+    end
+  end
+
+  // row 0 countdown R, held above its load value until row 0 of the newest tile is in
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      row0_pending <= 1'b0;
+      row0_count <= 6'd0;
+    end else if (take_row0) begin
+      row0_pending <= 1'b0;
+      row0_count <= 6'(ROW0_DEPTH - 1);
+    end else begin
+      if (take & (effective_position == HEAD0)) begin
+        row0_pending <= 1'b1;
+      end
+      if (row0_count != 6'd0) begin
+        row0_count <= row0_count - 6'd1;
+      end
+    end
+  end
+
+  assign row0_term = row0_pending ? 6'(ROW0_DEPTH + 1) : row0_count;
+
+  // prediction P, cycles to the first pixel beat of a tile whose last beat is taken next cycle
+  assign lane_prediction = {1'b0, lane_term} + 7'(LANE_MARGIN);
+
+  assign prediction_lane_row0 = (lane_prediction > {1'b0, row0_term}) ? lane_prediction : {1'b0, row0_term};
+  assign prediction_wide = (prediction_lane_row0 > countdown) ? prediction_lane_row0 : countdown;
+  assign prediction = (prediction_wide > 7'd63) ? 6'd63 : prediction_wide[5:0];
+
+  // P <= THRESHOLD, term by term so that the divider stays off the burst_ready path
+  assign admit = (countdown <= 7'(THRESHOLD)) & (ahead <= 11'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD));
+
+endmodule
