@@ -6,7 +6,7 @@ Rugbyne-FBD decodes compressed 8x8 RGBA8 tiles for a mobile GPU's texture and
 display read path. Tiles arrive from the L2 slice on the west edge as 256-bit
 beats, are decoded plane by plane in a row of L decode lanes in the middle of the
 block, and leave on the east edge toward the crossbar as 128-bit beats of four
-pixels. L is 16 and may be set anywhere from 12 to 20. The block is one flat
+pixels. L is 12, the lane count nearest the 50,000-cell estimate, and may be set anywhere from 12 to 20. The block is one flat
 level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps), with about 50,000 cells and 12
 SRAM macros. The ports and registers are specified in the Rugbyne-FBD interface
 specification.

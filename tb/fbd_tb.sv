@@ -13,6 +13,12 @@ module fbd_tb;
   localparam int READY_AFTER_RESET_EDGES = 9;
   localparam int LATENCY_LIMIT = 31;
   localparam int FAILURE_LIMIT = 20;
+  localparam int WORKLOAD_WINDOW_TILES = 120;
+
+  // a p-plane segment of row 0 that completes in a tile's last beat reaches the pixel port
+  // p + 19 cycles later at an idle block (7 to the stream, 3 to the first plane, then the
+  // remaining planes, 3 to the bank write and 7 to the beat)
+  localparam int SEGMENT_DEPTH = 7 + 3 - 1 + 3 + 7;
 
   // clocks
   real period_ns;
@@ -97,6 +103,7 @@ module fbd_tb;
   int send_beat;
   bit hold_starts;
   int burst_gap_percent;
+  int pause_count;
   int first_beats_accepted;
   int tiles_accepted;
 
@@ -175,6 +182,7 @@ module fbd_tb;
     send_beat = 0;
     hold_starts = 0;
     burst_gap_percent = 0;
+    pause_count = 0;
     first_beats_accepted = 0;
     tiles_accepted = 0;
     receive_beat = 0;
@@ -247,6 +255,10 @@ module fbd_tb;
     if (send_beat == 0 && hold_starts) begin
       return 0;
     end
+    if (send_beat == send_q[0].pause_beat && pause_count < send_q[0].pause_cycles) begin
+      pause_count++;
+      return 0;
+    end
     return !random_percent(burst_gap_percent);
   endfunction
 
@@ -281,6 +293,7 @@ module fbd_tb;
       tiles_accepted++;
     end
     last_progress = cycle;
+    pause_count = 0;
     send_beat++;
     if (send_beat == tile.beats.size()) begin
       void'(send_q.pop_front());
@@ -338,6 +351,10 @@ module fbd_tb;
         end
         if (!worst_latency_by_kind.exists(tile.kind) || latency > worst_latency_by_kind[tile.kind]) begin
           worst_latency_by_kind[tile.kind] = latency;
+        end
+        if (tile.expected_latency >= 0 && latency != tile.expected_latency) begin
+          fail($sformatf("tile %0d (%s): latency %0d cycles at an idle block, expected %0d", tile.id, tile.kind,
+                         latency, tile.expected_latency));
         end
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("tile %0d (%s, %0d beats): latency %0d cycles, above %0d; first beat accepted at cycle %0d, last at %0d, first pixel valid at %0d, previous tile done at %0d",
@@ -398,6 +415,7 @@ module fbd_tb;
       if (rst_n) begin
         send_q.delete();
         send_beat = 0;
+        pause_count = 0;
         expected_q.delete();
         receive_beat = 0;
       end
@@ -651,6 +669,41 @@ module fbd_tb;
     return tile;
   endfunction
 
+  // Y, Co and Cg of row 0 at full precision and nothing else, so row 0 fills one payload beat
+  function automatic fbd_tile narrow_tile(string kind, bit transform);
+    fbd_tile tile = new_tile(kind);
+    tile.source_transform = transform;
+    fill_row_worst(tile, 0);
+    for (int i = 0; i < 8; i++) begin
+      tile.source[0][i][3] = 0;
+    end
+    for (int row = 1; row < 8; row++) begin
+      fill_row(tile, row, 3);
+    end
+    tile.encode(transform, '{0, 0, 0, 0});
+    tile.encode_row(0, '{8, 9, 9, 0});
+    tile.pack(0);
+    return tile;
+  endfunction
+
+  // one-plane segments among full ones, so that a lane often starts a one-plane segment
+  // while its last result still waits for the group bus
+  function automatic fbd_tile thin_tile(string kind);
+    fbd_tile tile = new_tile(kind);
+    for (int s = 0; s < 32; s++) begin
+      int choice = random_range(0, 9);
+      int planes = choice < 4 ? 1 : (choice < 5 ? 2 : max_planes(s % 4));
+      int coefficient [8];
+      for (int i = 0; i < 8; i++) begin
+        coefficient[i] = planes == 0 || random_percent(30) ? 0 :
+                         random_range(1, (1 << planes) - 1) * (random_percent(50) ? -1 : 1);
+      end
+      tile.code_subblock(s, coefficient, planes);
+    end
+    tile.pack(0);
+    return tile;
+  endfunction
+
   // one subblock of row 0 at full precision, every other subblock empty
   function automatic fbd_tile single_tile(string kind, int channel);
     fbd_tile tile = new_tile(kind);
@@ -833,15 +886,17 @@ module fbd_tb;
     drain(20000);
     $display("%0d cycles: burst_valid waited on burst_ready in %0d, pixel_valid high in %0d", cycle - start,
              burst_stall_cycles, pixel_valid_cycles);
+    // The window is a whole number of the dispatch pattern's period at every lane count (it
+    // repeats every 3, 4 or 5 tiles), so the average is exact and not rounded at the edges.
     first = 20;
-    last = completion_cycle.size() - 11;
-    if (last - first < 100) begin
+    last = first + WORKLOAD_WINDOW_TILES;
+    if (completion_cycle.size() < last + 10) begin
       fail($sformatf("only %0d tiles completed", completion_cycle.size()));
     end else begin
       span = completion_cycle[last] - completion_cycle[first];
-      $display("FIGURE tile_cycles %0.2f", real'(span) / real'(last - first));
-      $display("steady state over tiles %0d to %0d: %0d cycles; latency at most %0d cycles", first, last, span,
-               worst_latency);
+      $display("FIGURE tile_cycles %0.17g", real'(span) / real'(last - first));
+      $display("steady state from tile %0d to tile %0d: %0d cycles for %0d tiles; latency at most %0d cycles", first,
+               last, span, last - first, worst_latency);
     end
   endtask
 
@@ -853,7 +908,11 @@ module fbd_tb;
         case (n)
           0: send(worst_tile(kinds[n], 1));
           1: send(short_tile(kinds[n], 1));
-          2: send(single_tile(kinds[n], 1));
+          2: begin
+            fbd_tile tile = single_tile(kinds[n], 1);
+            tile.expected_latency = SEGMENT_DEPTH + max_planes(1);
+            send(tile);
+          end
           default: send(zero_tile(kinds[n], 1));
         endcase
         drain(2000);
@@ -863,7 +922,9 @@ module fbd_tb;
 
     // one long segment then a header-only tile right behind it
     for (int channel = 0; channel < 4; channel++) begin
-      send(single_tile("idle single", channel));
+      fbd_tile tile = single_tile("idle single", channel);
+      tile.expected_latency = SEGMENT_DEPTH + max_planes(channel);
+      send(tile);
       send(zero_tile("zero behind single", 1));
       drain(2000);
       wait_core(40);
@@ -900,6 +961,20 @@ module fbd_tb;
       endcase
     end
     drain(4000);
+    wait_core(40);
+
+    // row 0 completing in a late last beat, with a header-only tile right behind it
+    for (int pause = 0; pause <= 24; pause += 4) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        fbd_tile tile = shape == 0 ? short_tile("paused short", 1) : narrow_tile("paused narrow", 1);
+        tile.pause_beat = tile.beats.size() - 1;
+        tile.pause_cycles = pause;
+        send(tile);
+        send(zero_tile("zero behind paused", 1));
+        drain(2000);
+        wait_core(40);
+      end
+    end
 
     foreach (worst_latency_by_kind[kind]) begin
       $display("latency %-20s worst %0d cycles", kind, worst_latency_by_kind[kind]);
@@ -928,6 +1003,18 @@ module fbd_tb;
       end
     end
     drain(40000);
+
+    // short segments back to back at full rate
+    @(negedge clk);
+    burst_gap_percent = 0;
+    pixel_stall_percent = 0;
+    for (int n = 0; n < 60; n++) begin
+      send(thin_tile("thin"));
+      while (send_q.size() > 6) begin
+        @(negedge clk);
+      end
+    end
+    drain(10000);
     @(negedge clk);
     burst_gap_percent = 0;
     pixel_stall_percent = 0;

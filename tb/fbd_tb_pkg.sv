@@ -161,6 +161,11 @@ package fbd_tb_pkg;
     longint first_valid_cycle;
     bit first_valid_seen;
 
+    // source pause before one beat, and the latency the tile must show
+    int pause_beat;
+    int pause_cycles;
+    int expected_latency;
+
     function new(int number, string name);
       id = number;
       kind = name;
@@ -171,6 +176,9 @@ package fbd_tb_pkg;
       last_accept_cycle = -1;
       first_valid_cycle = -1;
       first_valid_seen = 0;
+      pause_beat = -1;
+      pause_cycles = 0;
+      expected_latency = -1;
       flags = 0;
       for (int s = 0; s < 32; s++) begin
         header[s] = 0;

@@ -1,0 +1,90 @@
+DESIGN ?= fbd
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/$(DESIGN)
+PYTHON ?= python3
+
+include flow/settings.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES ?= constraints/fbd_func.sdc constraints/fbd_shift.sdc
+SDC_FILE ?= $(firstword $(SDC_FILES))
+
+section = $(shell sed -n '/^\# $(1)$$/,/^$$/s/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
+KIT_SETTINGS := $(call section,kit)
+SYNTH_SETTINGS := $(KIT_SETTINGS) $(call section,synthesis)
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) $(call section,floorplan) $(call section,power grid) $(call section,routing layers)
+PLACE_SETTINGS := $(KIT_SETTINGS) $(call section,placement) $(call section,routing layers)
+values = $(foreach name,$(1),'--$(name)=$($(name))')
+
+export DESIGN THREADS FLOW_HOME BUILD_DIR RTL_FILES SDC_FILE
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
+STAMP = $(PYTHON) flow/stamp.py
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan global_place place ci-flow check-floorplan slvt-share pictures FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+global_place: $(BUILD_DIR)/3_1_place_gp.odb
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+# each stage runs again only when the content of its inputs changes
+$(BUILD_DIR)/1_synth.stamp: FORCE | $(BUILD_DIR)
+	@$(STAMP) $@ flow/synth.tcl $(RTL_FILES) $(call values,$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ flow/load.tcl flow/floorplan.tcl flow/macros.py flow/pdn.tcl flow/pins.py $< \
+	  $(call values,$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/3_1_place_gp.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/global_place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	INPUT=$(BUILD_DIR)/1_synth.v OUTPUT=$(BUILD_DIR)/2_1_floorplan.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/2_1_floorplan.log flow/floorplan.tcl
+	INPUT=$(BUILD_DIR)/2_1_floorplan.odb OUTPUT=$(BUILD_DIR)/2_2_macros.odb \
+	  $(OPENROAD_PYTHON) flow/macros.py > $(BUILD_DIR)/2_2_macros.log 2>&1; status=$$?; cat $(BUILD_DIR)/2_2_macros.log; exit $$status
+	INPUT=$(BUILD_DIR)/2_2_macros.odb OUTPUT=$(BUILD_DIR)/2_3_pdn.odb \
+	  $(OPENROAD) -log $(BUILD_DIR)/2_3_pdn.log flow/pdn.tcl
+	INPUT=$(BUILD_DIR)/2_3_pdn.odb OUTPUT=$@ \
+	  $(OPENROAD_PYTHON) flow/pins.py > $(BUILD_DIR)/2_4_pins.log 2>&1; status=$$?; cat $(BUILD_DIR)/2_4_pins.log; exit $$status
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/3_1_place_gp.stamp
+	INPUT=$(BUILD_DIR)/2_floorplan.odb OUTPUT=$@ \
+	  $(OPENROAD) -log $(BUILD_DIR)/3_1_place_gp.log flow/global_place.tcl
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	INPUT=$(BUILD_DIR)/3_1_place_gp.odb OUTPUT=$@ \
+	  $(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
+
+ci-flow: $(BUILD_DIR)/3_1_place_gp.odb
+	for sdc in $(SDC_FILES); do \
+	  INPUT=$< SDC_FILE=$$sdc $(OPENROAD) -log $(BUILD_DIR)/3_1_constraints_$$(basename $$sdc .sdc).log flow/check_constraints.tcl || exit 1; \
+	done
+
+# floorplan targets on the database that CI places
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_place_gp.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/settings.mk $^
+
+slvt-share: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $<
+
+pictures: $(BUILD_DIR)/2_floorplan.png $(BUILD_DIR)/3_place.png
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py
+	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/picture.py
+FORCE:
