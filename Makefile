@@ -17,7 +17,7 @@ model:
 	$(PYTHON) -m model.selftest
 
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
 
 xcheck:
 	bash scripts/xcheck.sh build/xcheck
@@ -25,8 +25,18 @@ xcheck:
 early: $(BUILD_DIR)/3_1_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd
+# the whole sign-off and the project's own checks on the final layout
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd || status=1; \
+	bash scripts/scan_flush.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/3_2_scan_chains.json build/scan_flush || status=1; \
+	bash scripts/xcheck.sh build/xcheck || status=1; \
+	bash scripts/xcheck.sh build/xcheck_netlist $(BUILD_DIR)/6_final.v || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/settings.mk $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_place_gp.odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD_DIR)/6_final.odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb build/fbd.power.toml && \
+	  cmp build/fbd.power.toml signoff/fbd.power.toml || { echo "signoff/fbd.power.toml is not the floorplan's"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf build/fbd build/signoff build/xcheck

@@ -64,7 +64,8 @@
       "+test=reset_reg",
       "+test=ctrl",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,6 +20,8 @@ if {$::clock_tree_built} {
 # test mode
 # scan_mode is low in functional operation, so the clock mux passes reg_clk to the register domain
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low in functional operation, so every scan flop takes D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95

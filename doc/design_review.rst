@@ -29,8 +29,8 @@ marked planned has not been run yet, and ECO 2 is not built yet.
        The score-based form of the plan was replaced after R1 by the rule in
        section Admission control.
      - Model: ``python3 model/fbd_cycle.py --summary``. Bench latency run with
-       back-to-back worst-case tiles and short and header-only tiles behind them
-       (planned).
+       back-to-back worst-case tiles and short and header-only tiles behind
+       them, worst tile 30 cycles at L = 12.
    * - 2
      - The latency reserve was 3 to 5 cycles, not 13. A tile whose row 0 ends in
        its last beat has no credit (26 cycles at an idle block), row 0's four
@@ -40,10 +40,11 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Latency counted from the beat that completes row 0. A row's segments
        prefer four different lane groups. The preference is not made a
        requirement: with a hard rule a 3-lane group needs at least 21.3 cycles
-       per worst-case tile, so L = 13 to 15 miss the rate, and the model gives
-       17.32 cycles per tile at L = 16 (``--group-rule strict``).
-     - Model latency table, ``python3 model/fbd_cycle.py --lanes 16``. Bench
-       idle, sustained and short-tile runs (planned).
+       per worst-case tile, so L = 13 to 15 miss the rate. With the preference
+       the model gives 22.61 cycles per tile at L = 12 against 22.67
+       (``python3 model/fbd_cycle.py --summary``).
+     - Model latency table, ``python3 model/fbd_cycle.py --lanes 12``. Bench
+       latency and workload runs with idle, sustained and short tiles.
    * - 3
      - Dispatch to "any lane with a free next-segment register" lets segments 2
        and 3 queue behind lanes 0 and 1 while 14 lanes idle, so row 0 finishes 8
@@ -51,13 +52,15 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Moderate
      - A lane with nothing running first, then the lane whose current segment
        has the fewest planes left.
-     - Model idle case, 18 cycles. Bench idle latency run (planned).
+     - Model idle case, 20 cycles. Bench idle latency run, 20 cycles.
    * - 4
      - The 760 ps stage budget left out the 5% derate on the data path, so a
        750 ps stage ends at 927 ps against 888.8 ps.
      - Moderate
      - 710 ps per stage, derived in section Timing budget.
-     - Placed timing of the trial netlist at SS (planned).
+     - Placed timing of the trial netlist at SS. The first placement at
+       L = 12 (``make place``) missed by 924.9 ps on ``scan_en`` paths, which ``func`` now holds
+       low by case analysis. The functional paths have not been read yet.
    * - 5
      - CTRL crossed as a held bus with a toggle. Two CTRL writes and then a core
        reset alone leave the toggle at its reset value, so the core never takes
@@ -67,8 +70,9 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Each CTRL bit has its own synchronizer, a value is applied only after two
        equal samples, and ``burst_ready`` waits for the first applied value after
        core reset. This also answers R3.
-     - Bench: each reset alone in mid-traffic after one and after two CTRL
-       writes, then a checked tile (planned).
+     - Bench reset runs (``+test=reset_core`` and ``+test=reset_reg``): each
+       reset alone in mid-traffic after one and after two CTRL writes, then
+       checked tiles.
    * - 6
      - With the abort command as a toggle, a register reset alone after one abort
        clears the toggle, and the core sees a false abort and kills a tile.
@@ -87,8 +91,8 @@ marked planned has not been run yet, and ECO 2 is not built yet.
        set, and every subblock is still decoded. A killed tile sends all its
        beats before its slot is freed (R2).
      - Vectors ``error_framing_early`` and ``error_framing_late``, each tile
-       followed by a good one; ``python3 -m model.selftest``. Bench malformed-tile
-       run (planned).
+       followed by a good one; ``python3 -m model.selftest``. Bench
+       ``+test=errors`` and ``+test=cases`` runs.
    * - 8
      - Scan shift runs on the core clock pin only, so chain 8 on ``reg_clk``
        never shifts and the register domain goes untested.
@@ -105,12 +109,12 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Serious
      - Fixed in the specification. The prediction adds the stream backlog, the
        lane backlog ahead of the new tile's row 0 and a row 0 countdown to the
-       output countdown, and only beats that may be a tile's last are held. The
-       model reproduces the case with the simpler rule (40 cycles, ``--rule
-       stated --margin 10``) and finds no constant for which the simpler rule
-       passes.
-     - ``python3 model/fbd_cycle.py --derive``, ``--summary`` and ``--random``.
-       Bench latency and sustained runs (planned).
+       output countdown, and only beats that may be a tile's last are held. With
+       the simpler rule P = max(F, ceil(W / L) + D) the model gives the
+       header-only tile 39 cycles (``--rule stated --margin 10``), and
+       ``--derive`` finds no D for which that rule passes at any L.
+     - ``python3 model/fbd_cycle.py --derive``, ``--summary``, ``--random`` and
+       ``--skewed``. Bench latency and workload runs.
    * - R2
      - Six beats of a tile have left and the seventh waits with
        ``pixel_ready`` low when an abort retires the tile without its remaining
@@ -131,8 +135,9 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Serious
      - Fixed in the specification: per-bit synchronizers, the two-equal-sample
        filter and ``ctrl_valid``, with an 800 ps bound on the CTRL bit paths.
-     - Clock-domain crossing check in sign-off. Bench: CTRL write as a core
-       reset ends (planned).
+     - Clock-domain crossing check in sign-off (planned). Bench
+       ``+test=reset_core``: a CTRL write still crossing when the core reset
+       comes and one during the reset.
    * - R4
      - A core reset during an abort handshake clears the core's synchronizer,
        edge history and acknowledge while the request stays high. After the
@@ -151,8 +156,7 @@ marked planned has not been run yet, and ECO 2 is not built yet.
      - Serious
      - Fixed in the specification and the integration notes: the L2 burst
        source and the pixel receiver are reset together with ``rst_n``.
-     - Bench reset runs restart the source and the receiver with ``rst_n``
-       (planned).
+     - Bench reset runs restart the source and the receiver with ``rst_n``.
 
 The reviews also checked and found sound: the coded format and the lossless
 YCoCg-R inverse, 2,432 payload bits and 12 beats for a worst-case tile, five such
@@ -162,3 +166,10 @@ capacity and slot lifetime, the outline of about 192 x 96 um, the macro columns
 of 56 and 67.2 um, the edge pin counts, the routing tracks for the refill and
 group buses, the lane loop, the macro read and setup paths, the port budgets, the
 SLVT cap and the cell sum. IR drop at M7 waits for the M7 and M8 pitches.
+
+The first synthesis overturned the cell sum and with it the outline. At L = 12
+the netlist has 84,958 cells and the die is 243.0 x 121.5 um. As placed, the
+macro columns are 60.4 and 81.6 um tall, because every macro keeps a 2.16 um
+halo. The M7 straps are now at a 10.8 um pitch, so IR drop waits only for the
+chip's M8 pitch (Rugbyne-FBD specification, section Sizes and margins and
+section Floorplan).

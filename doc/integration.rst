@@ -40,7 +40,9 @@ Clocks and ports
      - Asynchronous to ``clk``. Not used in scan shift, where the register
        domain runs from ``clk``. Driven as if by BUFx8.
 
-``scan_mode`` must be held low in functional use.
+``scan_mode`` and ``scan_en`` must be held low in functional use. The functional
+timing of the block assumes both low (case analysis), and only the scan shift
+timing leaves ``scan_en`` free.
 
 .. list-table:: Port budgets (functional mode, outside the block)
    :header-rows: 1
@@ -73,10 +75,13 @@ Clocks and ports
      - BUFx4
 
 Every port is registered next to its pin, so the budgets above are the whole
-outside share of a cycle. The burst source must tolerate ``burst_ready`` low for
-one cycle after each tile's header beat 0 and before a tile's last beat while
+outside share of a cycle. ``burst_ready`` is low for three cycles after each
+tile's header beat 0 is accepted, while the block sums the lengths of header beat
+1 from its input register. Header beat 1 is therefore accepted no earlier than
+the third cycle after it is first offered, and the source must keep it steady
+until then. ``burst_ready`` is also held low before a tile's last beat while
 admission control holds it. Worst-case tiles still flow at max(272 / L, 16)
-cycles each, 17 at L = 16.
+cycles each, 22.67 at L = 12.
 
 
 Pins per edge
@@ -92,22 +97,23 @@ Pins per edge
    * - West
      - 259
      - ``burst_valid``, ``burst_ready``, ``burst_data[255:0]``, ``burst_last``,
-       on M4 and M6
+       on M6 from y = 31.4 to 90.4 um
    * - East
      - 131
      - ``pixel_valid``, ``pixel_ready``, ``pixel_data[127:0]``, ``pixel_last``,
-       on M4 and M6
+       on M4 from y = 51.4 to 70.1 um
    * - South
      - 95
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the 71 ``reg_*`` pins and
-       the 20 ``scan_*`` pins, in the middle of the edge on M5 and M7
+       the 20 ``scan_*`` pins, on M5 from x = 114.5 to 129.0 um
    * - North
      - 0
      -
 
-The outline is a 2:1 rectangle, long axis west to east, estimated at about
-192 x 96 um. It is fixed at RTL freeze, and these notes will then give the final
-width and height.
+The outline is a 2:1 rectangle, long axis west to east, of 243.0 x 121.5 um for
+the trial netlist at 12 lanes. Pin positions are measured from the die's
+south-west corner. The outline is fixed at RTL freeze from the netlist's area
+then, and these notes will give the final width and height.
 
 
 Power
@@ -116,9 +122,10 @@ Power
 The block's top supply layer is M7, with vertical straps. The chip's power is on
 M8 and M9, and the chip feeds the block where its horizontal M8 straps cross the
 block's M7 straps. The block's IR analysis places its supply sources at those
-crossings, not along whole straps. The M7 and M8 strap pitches are to be fixed by
-the power grid work and will be given here, and the chip's M8 pitch must then
-match the figure used by the block. Static IR drop within the block is held to 2%
+crossings, not along whole straps. The block's M7 straps are 0.544 um wide at a
+10.8 um pitch. The chip's M8 pitch is not fixed yet and will be given here, and
+the block's IR analysis must then use it for its feed points. IR drop has not
+been run. Static IR drop within the block is held to 2%
 per rail with each of the 12 SRAMs counted at 2.5 mW. The chip's own drop down to
 M8 adds to the block's, so the 2% is the block's share of the chip budget and must
 be agreed with the chip's power grid.

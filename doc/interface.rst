@@ -13,7 +13,7 @@ bit-exact reference.
 Ports
 =====
 
-The top module has one parameter, ``LANES`` (16, range 12 to 20).
+The top module has one parameter, ``LANES`` (12, range 12 to 20).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -123,7 +123,8 @@ The top module has one parameter, ``LANES`` (16, range 12 to 20).
      - in
      - 1
      -
-     - Scan shift enable, also the clock gates' test enable
+     - Scan shift enable, also the clock gates' test enable. Low in functional
+       use.
    * - ``scan_in``
      - in
      - 9
@@ -415,9 +416,9 @@ Latency is counted from the acceptance of a tile's last beat to its first pixel
 beat valid, with ``pixel_ready`` high. The limit is 31 cycles for every
 well-formed tile. A tile that ends early (FRAMING) is not held, so its latency is
 not bounded. The sustained rate for worst-case tiles sent back to back is max(272
-/ L, 16) cycles per tile, 17 at L = 16.
+/ L, 16) cycles per tile, 22.67 at L = 12.
 
-.. list-table:: Figures at L = 16
+.. list-table:: Figures at L = 12
    :header-rows: 1
    :widths: 60 20 20
 
@@ -439,16 +440,23 @@ not bounded. The sustained rate for worst-case tiles sent back to back is max(27
    * - Header-only tile behind a tile with one 9-plane row 0 segment, worst tile
      - 29
      - 29
+   * - Header-only tile behind a tile whose row 0 ends in a late last beat,
+       worst tile
+     -
+     - 30
    * - Every tile of the latency run, worst tile
      -
-     - 29
+     - 30
    * - Sustained worst-case tiles, cycles per tile
-     - 17.00
-     - 17.00
+     - 22.61
+     - 22.666666666666668
 
-The model figures come from ``python3 model/fbd_cycle.py --lanes 16``, and those
+The model figures come from ``python3 model/fbd_cycle.py --lanes 12``, and those
 for every L from 12 to 20 are in the Rugbyne-FBD specification (section Latency
 and throughput). The testbench figures come from its latency and workload runs
-(``+test=latency`` and ``+test=workload``). The two use different tiles for the
-short-tile cases: the model's short tile ends row 0 in one payload beat, the
-testbench's in two.
+(``+test=latency`` and ``+test=workload`` in ``signoff run signoff/fbd.toml --only
+lock,design,bench``). The two use different tiles for the short-tile cases: the
+model's short tile ends row 0 in one payload beat, the testbench's in two. The
+model averages the rate over 31 tiles, which is not a whole number of the
+three-tile dispatch period at L = 12, and the testbench over 120 tiles, which
+is.

@@ -6,16 +6,17 @@ Rugbyne-FBD decodes compressed 8x8 RGBA8 tiles for a mobile GPU's texture and
 display read path. Tiles arrive from the L2 slice on the west edge as 256-bit
 beats, are decoded plane by plane in a row of L decode lanes in the middle of the
 block, and leave on the east edge toward the crossbar as 128-bit beats of four
-pixels. L is 12, the lane count nearest the 50,000-cell estimate, and may be set anywhere from 12 to 20. The block is one flat
-level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps), with about 50,000 cells and 12
-SRAM macros. The ports and registers are specified in the Rugbyne-FBD interface
-specification.
+pixels. L is set by the parameter ``LANES`` anywhere from 12 to 20 and is built
+at 12. The block is one flat level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps),
+with 84,958 cells at L = 12 (``make synth``) and 12 SRAM macros. The ports and
+registers are specified in the Rugbyne-FBD interface specification.
 
 Figures in this document name the command that printed them. The Python
 reference model in ``model/`` is the executable form of the coded format and of
 the pipeline, with the RTL's stage depths and back-end arbitration. Latency and
-rate figures come from the model and from the testbench. Timing and area figures
-come from arithmetic and are to be confirmed by the flow.
+rate figures come from the model and from the testbench. Area figures come from
+the synthesis and floorplan of the trial netlist at L = 12. Timing figures come
+from arithmetic and are to be confirmed by the flow.
 
 
 Coded tile
@@ -148,44 +149,48 @@ Units and pipeline
 
    * - Module
      - Function
-     - Cells (estimate, L = 16)
+     - Cells (synthesis, L = 12)
    * - ``fbd_burst_buffer``
      - Input register, 64-beat buffer, tile lengths summed from the header
        beats, admission control on ``burst_ready``
-     - 2,000
+     - 6,814
    * - ``fbd_header_parser``
      - Header checks, prefix sums of the lengths, tile slots, fault flags
-     - 3,500
+     - 7,885
    * - ``fbd_segment_aligner``
      - Two-beat window, funnel shift of two segments per cycle onto the
        subblock stream
-     - 6,000
+     - 16,198
    * - ``fbd_lane_dispatch``
      - Lane choice and the two-stage refill bus
-     - in the lanes
+     - 5,327
    * - ``fbd_decode_lane`` (x L)
      - One plane per cycle, current and next segment, result register
-     - 24,000
+     - 2,634 each, 31,608 in all
    * - ``fbd_bank_write``
      - Four group buses and the 4x4 crossbar to the channel banks
-     - 6,500
+     - 8,763
    * - ``fbd_plane_banks``
      - Eight 32x46 macros, four tile slots
-     - 500
+     - 1,376
    * - ``fbd_pixel_out``
      - Row scoreboard, bank read, coefficient add, inverse transform, byte
        order, two beats per row
-     - 4,500
+     - 6,585
    * - ``fbd_reg_port``
      - Register port, CTRL, STATUS, crossings
-     - 1,000
+     - 207
 
 The wrappers ``fbd_sram_64x64``, ``fbd_sram_32x46``, ``fbd_clock_gate``,
 ``fbd_sync`` and ``fbd_clock_mux`` keep macros, clock gates, synchronizers and the
-test clock mux out of the functional RTL. The estimates sum to 48,000 cells, of
-which 1,500 are one lane, so L = 12 gives about 42,000 and L = 20 about 54,000. L
-is set after the first synthesis, by arithmetic from the lane's own cell count,
-to come nearest 50,000.
+test clock mux out of the functional RTL. The cell counts are those of the
+hierarchical statistics of ``make synth`` (``build/fbd/1_synth_units.txt``),
+84,851 cells in all. The flat netlist after buffering has 84,958 cells, 76,189
+without buffers, and 12,298 flops (``build/fbd/1_synth_stat.txt``). Before
+synthesis the units were estimated at 48,000 cells for L = 16, with 1,500 per
+lane. The units outside the lanes alone take 53,243 cells, above the
+50,000-cell estimate for the whole block, so L is set to 12, the least lane
+count allowed.
 
 Pipeline depth
 --------------
@@ -367,7 +372,8 @@ Admission control
 =================
 
 Tiles sent back to back arrive faster than the lanes decode them (a worst-case
-tile takes 15 cycles at the burst port against 17 cycles of lane work at L = 16),
+tile takes 15 cycles at the burst port against 22.67 cycles of lane work at
+L = 12),
 so without a limit each queued tile would wait longer than the one before. The
 burst port therefore holds a beat that may be a tile's last until the tile's
 first pixel beat is predicted to be at most 31 cycles away. Only that beat is
@@ -476,11 +482,15 @@ A beat with an early ``burst_last`` is accepted without the check, and that
 tile's latency is not bounded. F is still loaded when it is accepted, and the
 tiles after it are checked as usual. The beats after the expected final beat of
 a late tile are also accepted without the check. The port takes 15 cycles for a
-worst-case tile (12 beats and the three cycles after header beat 0), within the
-17 cycles available at L = 16 and the 16 available from L = 17.
+worst-case tile (2 header beats, 10 payload beats and the three cycles after
+header beat 0). That is within the 22.67 cycles of lane work at L = 12 and
+within the 16 cycles of output per tile at any L.
 
 Derivation
 ----------
+
+The threshold and the constants are shown by model runs and are not proved. At
+L = 20, 2 of 300 skewed streams reach 32 cycles (section Soundness).
 
 The constants follow from the RTL's stage depths (section Pipeline depth):
 
@@ -566,8 +576,9 @@ max(272 / L, 16) cycles each, or the back end's own rate where that is slower
      - none
 
 D from 19 to 23 passes at every L except 19. D = 23 is chosen, the largest of
-these, which gave no tile above 31 cycles in the streams of section Soundness at
-L = 16. D = 24 lowers the worst-case rate at L = 16 to 17.29 cycles per tile
+these. With it no tile exceeds 31 cycles in the random streams of section
+Soundness at any L, nor in the skewed streams from L = 12 to 19. D = 24 lowers
+the worst-case rate at L = 16 to 17.29 cycles per tile
 (``python3 model/fbd_cycle.py --margin 24``). At L = 19 no D keeps the back end's
 own 16.58 cycles per tile, because m lets F admit one tile per 17 cycles at the
 most (16.97 at D = 23). Both figures miss the target of 16.
@@ -580,25 +591,29 @@ cycles whatever D is (``python3 model/fbd_cycle.py --rule stated --margin 10``).
 Soundness
 ---------
 
-The rule is shown on cases and random streams, not proved. The model reproduces
-the RTL cycle for cycle. A copy of the testbench that also printed the admission
-registers ran the latency run (142 tiles) and the workload run (200 tiles), and
-the model, fed with the same tiles and offer times, gave the same P, W, N, F and
-R in every cycle and the same acceptance cycles and latency for every tile. Every
-stage depth in section Pipeline depth except the slot release is fixed by that
-comparison, because a change of one cycle breaks it. The slot release never
-decides a tile's timing in those runs, so its 7 cycles rest on the RTL alone.
+The rule is shown on cases and random streams, not proved. The model was
+compared with the RTL cycle for cycle. A copy of the testbench that also printed
+the admission registers ran the latency run, then 142 tiles, and the workload run
+(200 tiles), and the model, fed with the same tiles and offer times, gave the
+same P, W, N, F and R in every cycle and the same acceptance cycles and latency
+for every tile. Every stage depth in section Pipeline depth except the slot
+release is fixed by that comparison, because a change of one cycle breaks it.
+The slot release never decides a tile's timing in those runs, so its 7 cycles
+rest on the RTL alone. The comparison has not been repeated at L = 12 or with
+the current latency run of 170 tiles.
 
 .. list-table:: Worst latency in generated streams, cycles
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 40 12 12 12 12 12
 
    * - Streams (command)
-     - L = 12 to 15
+     - L = 12
+     - L = 13 to 15
      - L = 16
      - L = 17 to 19
      - L = 20
    * - 300 random streams per L, seed 1 (``python3 model/fbd_cycle.py --random 300 --seed 1``)
+     - 30
      - 30
      - 30
      - 30
@@ -607,8 +622,10 @@ decides a tile's timing in those runs, so its 7 cycles rest on the RTL alone.
      - 30
      - 30
      - 30
+     - 30
      - 31
    * - 300 skewed streams per L, seed 1 (``--skewed 300 --seed 1``)
+     - 30
      - 31
      - 31
      - 31
@@ -616,9 +633,9 @@ decides a tile's timing in those runs, so its 7 cycles rest on the RTL alone.
 
 Random streams hold 20 well-formed tiles each, mixing worst-case,
 random-pixel, sparse, short and header-only tiles with random gaps. Skewed
-streams send 16 tiles back to back, half of them behind up to six worst-case
-tiles, with precision piled on a few channels or rows, for example full
-precision on channels 2 and 3 with an empty row 0.
+streams send 16 skewed tiles back to back, and half of the streams put one to six
+worst-case tiles in front of them. Skewed tiles pile precision on a few channels
+or rows, for example full precision on channels 2 and 3 with an empty row 0.
 
 Each term is an upper bound only under assumptions that the model shows but
 does not prove. The weakest is that a tile's output takes 16 cycles plus G and
@@ -728,19 +745,24 @@ tiles, a short tile, three worst-case tiles, a header-only tile, two worst-case
 tiles, a short tile, two header-only tiles and two worst-case tiles back to back.
 The last case is a tile with one 9-plane segment in row 0 and nothing else,
 followed at once by a header-only tile. The cycles per tile are averaged over
-tiles 16 to 47 of 48. At L = 12, 16 and 20 the rate meets its target, at L = 16
-with the lanes busy in 99.8% of the window's lane-cycles. At the other lane
-counts the home groups of dispatch set the rate (section Dispatch and lanes).
-``python3 model/fbd_cycle.py --lanes 16`` prints the latency of every tile in each
+tiles 16 to 47 of 48. At L = 12, 16 and 20 the rate meets its target, at L = 12
+with the lanes busy in 100.0% of the window's lane-cycles and at L = 16 in 99.8%.
+At L = 12 the model's 22.61 lies below 272 / 12 because its 31-tile window is not
+a whole number of the three-tile period of dispatch. At the other lane counts the
+home groups of dispatch set the rate (section Dispatch and lanes).
+``python3 model/fbd_cycle.py --lanes 12`` prints the latency of every tile in each
 case.
 
-The testbench measures the RTL at L = 16. Its latency run sends idle tiles of
-each kind, header-only tiles behind one-segment tiles, 24 worst-case tiles back
-to back, short and header-only tiles behind worst-case tiles and 40 mixed tiles.
-Its workload run sends 200 worst-case tiles back to back and averages tiles 20 to
-189.
+The testbench measures the RTL at the L that it reads from the LANES register,
+12 as built. Its latency run (170 tiles) sends idle tiles of each kind,
+header-only tiles behind one-segment tiles, 24 worst-case tiles back to back,
+short and header-only tiles behind worst-case tiles and 40 mixed tiles. It ends
+with short and narrow tiles whose last beat is held back by 0 to 24 cycles, each
+followed at once by a header-only tile. Its workload run sends 200 worst-case
+tiles back to back and averages tiles 20 to 140. That window of 120 tiles is a
+whole number of the dispatch period at every L, so the average is exact.
 
-.. list-table:: Testbench figures at L = 16 (``signoff run signoff/fbd.toml --only design,bench``)
+.. list-table:: Testbench figures at L = 12 (``signoff run signoff/fbd.toml --only lock,design,bench``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -749,17 +771,19 @@ Its workload run sends 200 worst-case tiles back to back and averages tiles 20 t
      - Result
    * - ``+test=latency``
      - Worst latency of every tile
-     - 29 cycles
+     - 30 cycles
    * - ``+test=workload``
      - Cycles per worst-case tile
-     - 17.00
+     - 22.666666666666668
    * - ``+test=workload``
      - Worst latency
      - 20 cycles
 
-In the workload run ``burst_valid`` waited on ``burst_ready`` in 999 of 3,437
-cycles. Three cycles per tile are the wait for header beat 1 and about two are
-the hold of the final beat.
+The worst latency of the latency run is that of a header-only tile behind a
+tile whose row 0 ends in a late last beat. In the workload run ``burst_valid``
+waited on ``burst_ready`` in 2,126 of 4,568 cycles, about 10.6 per tile. Three of
+them are the wait for header beat 1, and the rest hold the tiles to the lanes'
+22.67 cycles against the port's 15.
 
 
 Clocks
@@ -902,48 +926,57 @@ Floorplan
 =========
 
 The die is a rectangle of 2:1 aspect with its long axis west to east, sized so
-that standard cells and macros fill 46% of the core. It is about 192 x 96 um for
-48,000 cells and is fixed at RTL freeze from the trial netlist's area.
+that standard cells and macros fill 46% of the core. For the trial netlist at
+L = 12 it is 243.0 x 121.5 um with a core of 240.84 x 119.34 um. With the tap
+cells the starting utilization is 46.45% (``make check-floorplan``). The outline
+is fixed at RTL freeze from the netlist's area then. The positions below are
+those placed by ``make floorplan``, with x measured from the die's west edge.
 
 .. list-table:: Regions, west to east
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 14 22 64
 
    * - Region
      - Width
      - Contents
    * - West
-     - 58 um
+     - 36.7 um, to x = 37.7 um
      - The burst buffer's four macros as two columns of two (each column
-       8.36 x 56.0 um), facing each other across a channel of at least 14 um
-       with the input register, the write logic and the read registers. The
-       western column is mirrored so that its pins face the channel. The header
-       parser, aligner and admission logic sit east of the eastern column.
+       8.36 x 60.4 um), facing each other across a 19.72 um channel with the
+       input register, the write logic and the read registers. The western
+       column is mirrored so that its pins face the channel.
+   * - Front end
+     - 72.9 um, to x = 110.6 um
+     - The header parser, aligner, admission logic and dispatch, placed
+       without regions. The register port sits at the south edge.
    * - Middle
-     - 79 um
-     - The lanes as a grid of soft regions, one row of regions per lane group
-       and ceil(L / 4) columns (4 x 4 at L = 16), about 20 x 24 um each at
-       L = 16. The refill bus runs east along the rows and each group bus leaves
-       its row eastward. The register port sits at the south edge.
+     - 70.9 um, to x = 181.4 um
+     - The lanes as a grid of regions that hold only the lanes' cells, one row
+       of regions per lane group and ceil(L / 4) columns (3 x 4 at L = 12),
+       23.6 x 29.8 um each. The refill bus runs east along the rows and each
+       group bus leaves its row eastward.
    * - East
-     - 55 um
-     - The eight bank macros as two columns of four (each column
-       6.08 x 67.2 um), one row per channel, facing each other across a channel
-       with the crossbar, the bank write registers and the read registers. The
-       output logic sits between that channel and the east edge.
+     - 60.5 um, to x = 241.9 um
+     - An 8.64 um gap and the macro halo beside the lane grid, then the eight
+       bank macros as two columns of four (each column 6.08 x 81.6 um), one
+       row per channel, facing each other across a 19.84 um channel with the
+       crossbar, the bank write registers and the read registers. The output
+       logic sits in the 17.7 um between the eastern column and the core edge.
 
 Macros keep a halo, sit on the routing grid and leave no row under 14 um beside
 them. Their signal pins are all on one M4 edge and face the channel. The burst
-port pins are on the west edge, the pixel port pins on the east edge, and the
-register port, clocks, resets and scan pins on the south edge, in its middle.
+port pins are on the west edge on M6, the pixel port pins on the east edge on
+M4, and the register port, clocks, resets and scan pins on the south edge on M5,
+each group in the middle of its edge.
 Signal routing uses M2 to M7. M8 and M9 belong to the chip's power.
 
 The power grid has M1 and M2 rails, M5 straps that cross the macros' M4 supply
 pins, M6 straps, and M7 straps as the block's top supply layer. The chip feeds the
 block where its horizontal M8 straps cross the block's vertical M7 straps, and IR
-drop is judged with feed points there, not with whole straps. The strap pitches
-are set by the power grid work. Static IR drop must stay within 2% per rail with
-each SRAM counted at 2.5 mW.
+drop is judged with feed points there, not with whole straps. The M5 and M6
+straps are placed at a 5.4 um pitch and the M7 straps at 10.8 um
+(``make floorplan``). The chip's M8 pitch is not fixed yet. Static IR drop must
+stay within 2% per rail with each SRAM counted at 2.5 mW.
 
 
 Clocking and scan
@@ -962,13 +995,17 @@ register domain when ``scan_mode`` is high. The chains are stitched by location
 after synthesis, balanced, and none ends on a synchronizer's first stage. In the
 RTL ``scan_out`` is tied low.
 
+``scan_en`` is low in functional operation. Mode ``func`` therefore holds it low
+by case analysis, together with ``scan_mode``, so that the paths from
+``scan_en`` to every SE pin and clock gate test enable are not timed at
+888.8 ps. Mode ``shift`` leaves ``scan_en`` free and times it at 10 ns.
+
 
 Sizes and margins
 =================
 
-The figures in this section are estimates from arithmetic on the kit's LEF data
-and the unit estimates. They are to be replaced by the trial netlist and the
-placed design.
+The sizes below are derived from the kit's LEF data and the trial netlist at
+L = 12 (``make synth`` and ``make floorplan``).
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -978,42 +1015,49 @@ placed design.
      - Derivation
    * - Macro area
      - 4 x 8.36 x 28.0 + 8 x 6.08 x 16.8 = 936 + 817 = 1,754 um²
+   * - Cell area
+     - 84,958 cells of 10,576 um² after synthesis, 0.124 um² on average. The
+       floorplan swaps the 12,298 flops for SDFHx1 scan flops, 0.073 um² larger
+       each, which gives 11,473 um², 0.135 um² on average.
    * - Die
-     - (48,000 x 0.14 um² + 1,754 um²) / 0.46 = 18,420 um², so 192 x 96 um at
-       2:1. The 0.14 um² average cell is the assumption to be checked at the
-       first synthesis. At L = 20 (54,000 cells) the same arithmetic gives
-       about 201 x 101 um.
-   * - Region widths
-     - Each region's cell and macro area at 46% over the 96 um height: west
-       (11,500 cells and 936 um² of macros) 58 um, middle (25,000 cells) 79 um,
-       east (11,500 cells and 817 um² of macros) 55 um.
+     - (11,473 um² + 1,754 um²) / 0.46 = 28,753 um² of core. At 2:1 with a
+       1.08 um core margin and whole 0.27 um rows this gives a die of
+       243.0 x 121.5 um and a core of 240.84 x 119.34 um (28,742 um²).
+   * - Lane grid
+     - The lanes' own cell area, about 4,230 um² with scan flops, at the region
+       density of 0.5 over the 119.34 um core height: 70.9 um, three columns of
+       23.6 um at L = 12.
    * - Macro columns
-     - Burst buffer 56.0 um of the 96 um height and banks 67.2 um, leaving 40
-       and 28.8 um for rows and channels around them.
+     - Burst buffer 60.4 um (two macros at a 32.4 um pitch) and banks 81.6 um
+       (four macros at a 21.6 um pitch), the pitch being the macro height and
+       both 2.16 um halos rounded up to the 2.16 um grid. Centred in the core
+       height, they leave 58.9 and 37.7 um for rows above and below them.
    * - Refill bus
-     - Two entries of 80 data, 4 plane, 5 index, 2 slot and 1 valid bits, 184
-       wires, running east along each of the four lane rows: 736 wires.
+     - One entry per group of 80 data, 4 plane, 5 index and 2 slot bits and a
+       load valid for each of the group's 3 lanes, 94 wires, running east along
+       each of the four lane rows: 376 wires.
    * - Group buses
      - Four buses of 8 x 10 coefficient bits plus 8 index, slot and valid bits:
        352 wires east to the crossbar.
    * - Horizontal tracks
-     - Across the 96 um height, M4 (48 nm pitch) gives 2,000 tracks and M6
-       (64 nm) 1,500. The 1,088 bus wires take about 31% of them before power
+     - Across the 121.5 um height, M4 (48 nm pitch) gives 2,531 tracks and M6
+       (64 nm) 1,898. The 728 bus wires take about 16% of them before power
        straps, which the global route must confirm.
    * - West edge pins
-     - ``burst_*``: 259 pins on 96 um, on M4 and M6, about 0.37 um apart. The
-       256 data wires cross the western macro column on M6 (875 tracks over
-       its 56 um).
+     - ``burst_*``: 259 pins on M6 on every third free track, from y = 31.4 to
+       90.4 um. The 256 data wires cross the western macro column on M6 (943
+       tracks over its 60.4 um).
    * - East edge pins
-     - ``pixel_*``: 131 pins on 96 um, on M4 and M6.
+     - ``pixel_*``: 131 pins on M4, from y = 51.4 to 70.1 um.
    * - South edge pins
-     - Clocks and resets 4, ``reg_*`` 71, ``scan_*`` 20: 95 pins on M5 and M7.
+     - Clocks and resets 4, ``reg_*`` 71, ``scan_*`` 20: 95 pins on M5, from
+       x = 114.5 to 129.0 um.
    * - North edge
      - No pins.
 
 The timing margins are in the timing budget above: 710 ps per stage against
-888.8 ps, 2 cycles between the 29-cycle row 0 path and the 31-cycle bound, and 5
-cycles between D and its floor.
+888.8 ps, 1 cycle between the testbench's worst latency of 30 cycles and the
+31-cycle bound, and 5 cycles between D and its floor.
 
 
 ECO rules

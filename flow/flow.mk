@@ -9,16 +9,21 @@ include flow/settings.mk
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES ?= constraints/fbd_func.sdc constraints/fbd_shift.sdc
 SDC_FILE ?= $(firstword $(SDC_FILES))
+SHIFT_SDC_FILE ?= $(lastword $(SDC_FILES))
 
 section = $(shell sed -n '/^\# $(1)$$/,/^$$/s/^\([A-Z_0-9]*\) *=.*/\1/p' flow/settings.mk)
 KIT_SETTINGS := $(call section,kit)
 SYNTH_SETTINGS := $(KIT_SETTINGS) $(call section,synthesis)
 FLOORPLAN_SETTINGS := $(KIT_SETTINGS) $(call section,floorplan) $(call section,power grid) $(call section,routing layers)
 PLACE_SETTINGS := $(KIT_SETTINGS) $(call section,placement) $(call section,routing layers)
+CTS_SETTINGS := $(PLACE_SETTINGS) $(call section,clock tree)
+ROUTE_SETTINGS := $(CTS_SETTINGS) $(call section,global route) $(call section,detailed route)
+FINAL_SETTINGS := $(call section,final)
+GDS_SETTINGS := $(KIT_SETTINGS) $(call section,gds)
 values = $(foreach name,$(1),'--$(name)=$($(name))')
 
 export DESIGN THREADS FLOW_HOME BUILD_DIR RTL_FILES SDC_FILE
-export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(GDS_SETTINGS)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
@@ -26,12 +31,18 @@ STAMP = $(PYTHON) flow/stamp.py
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan global_place place ci-flow check-floorplan slvt-share pictures FORCE
+.PHONY: synth floorplan global_place scan place cts global_route route final gds ci-flow check-floorplan slvt-share pictures FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 global_place: $(BUILD_DIR)/3_1_place_gp.odb
+scan: $(BUILD_DIR)/3_2_scan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+global_route: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR):
 	mkdir -p $@
@@ -47,8 +58,29 @@ $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 $(BUILD_DIR)/3_1_place_gp.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ flow/load.tcl flow/global_place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
 
-$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+$(BUILD_DIR)/3_2_scan.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+	@$(STAMP) $@ flow/scan.py $< $(call values,$(PLACE_SETTINGS) SCAN_ENABLE_PORT)
+
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_2_scan.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILE) $< $(call values,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/4_1_cts.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $< $(call values,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/global_route.tcl $(SDC_FILE) $< $(call values,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ flow/load.tcl flow/detail_route.tcl $(SDC_FILE) $< $(call values,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $< $(call values,$(FINAL_SETTINGS))
+
+$(BUILD_DIR)/6_gds.stamp: $(BUILD_DIR)/6_final.def FORCE
+	@$(STAMP) $@ flow/gds.sh $< $(call values,$(GDS_SETTINGS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
@@ -67,9 +99,42 @@ $(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/3_1_place_gp.stamp
 	INPUT=$(BUILD_DIR)/2_floorplan.odb OUTPUT=$@ \
 	  $(OPENROAD) -log $(BUILD_DIR)/3_1_place_gp.log flow/global_place.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+# chains are stitched by location once the cells have their places
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_2_scan.stamp
 	INPUT=$(BUILD_DIR)/3_1_place_gp.odb OUTPUT=$@ \
+	  $(OPENROAD_PYTHON) flow/scan.py > $(BUILD_DIR)/3_2_scan.log 2>&1; status=$$?; tail -20 $(BUILD_DIR)/3_2_scan.log; exit $$status
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	INPUT=$(BUILD_DIR)/3_2_scan.odb OUTPUT=$@ \
 	  $(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
+
+# hold is repaired at the fast corner from the clock tree on
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.stamp
+	INPUT=$(BUILD_DIR)/3_place.odb OUTPUT=$@ CORNERS="slow fast" \
+	  $(OPENROAD) -log $(BUILD_DIR)/4_1_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	INPUT=$(BUILD_DIR)/4_1_cts.odb OUTPUT=$@ CORNERS="slow fast" SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(OPENROAD) -log $(BUILD_DIR)/4_2_shift_hold.log flow/shift_hold.tcl
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
+	INPUT=$(BUILD_DIR)/4_cts.odb OUTPUT=$@ CORNERS="slow fast" \
+	  $(OPENROAD) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
+	INPUT=$(BUILD_DIR)/5_1_grt.odb OUTPUT=$@ CORNERS="slow fast" \
+	  $(OPENROAD) -log $(BUILD_DIR)/5_2_route.log flow/detail_route.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	INPUT=$(BUILD_DIR)/5_2_route.odb OUTPUT=$@ \
+	  $(OPENROAD) -log $(BUILD_DIR)/6_final.log flow/final.tcl
+
+# the DEF and the netlist are written with the database
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_gds.stamp
+	INPUT=$(BUILD_DIR)/6_final.def OUTPUT=$@ PYTHON=$(PYTHON) \
+	  flow/gds.sh > $(BUILD_DIR)/6_gds.log 2>&1; status=$$?; cat $(BUILD_DIR)/6_gds.log; exit $$status
 
 ci-flow: $(BUILD_DIR)/3_1_place_gp.odb
 	for sdc in $(SDC_FILES); do \

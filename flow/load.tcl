@@ -1,15 +1,29 @@
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-# slow corner: the first library read sets the units (ps, fF)
-foreach vt {LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $::env(LIB_DIR)/asap7sc7p5t_[format $group $vt]
-  }
+# the first library read sets the units (ps, fF); the fast corner is read only where hold is repaired
+set corner_names {slow}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  set corner_names {slow fast}
+  define_corners {*}$corner_names
 }
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty $::env(LIB_DIR)/$macro.lib
+set corner_files {slow SS fast FF}
+foreach corner $corner_names {
+  set corner_args {}
+  if {[llength $corner_names] > 1} {
+    set corner_args [list -corner $corner]
+  }
+  set kit_corner [dict get $corner_files $corner]
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_args $::env(LIB_DIR)/asap7sc7p5t_[format $group $vt $kit_corner]
+    }
+  }
+  # the macros have a typical view only, derated in the constraints
+  foreach macro $::env(MACRO_NAMES) {
+    read_liberty {*}$corner_args $::env(LIB_DIR)/$macro.lib
+  }
 }
 
 if {[file extension $::env(INPUT)] eq ".v"} {

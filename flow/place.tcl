@@ -10,26 +10,8 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# repair buffers join the lane region they were put in, so that legalization keeps them there
-set regions {}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1 group
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $group addInst $inst
-      break
-    }
-  }
-}
+source flow/regions.tcl
+join_regions
 
 if {[catch {detailed_placement} message]} {
   write_db [file rootname $::env(OUTPUT)]_failed.odb

@@ -45,13 +45,18 @@ module fbd_bank_write #(
   logic [GROUP_SIZE-1:0]      lane_urgent [4];
   logic [GROUP_SIZE-1:0]      lane_priority [4];
   logic [GROUP_SIZE-1:0]      lane_masked [4];
+  logic [GROUP_SIZE-1:0]      lane_turn [4];
+  logic [GROUP_SIZE-1:0]      urgent_pick [4];
   logic [GROUP_SIZE-1:0]      lane_grant [4];
   logic [3:0]                 urgent_push;
   logic [3:0]                 queue_push;
   logic [3:0]                 group_pop;
   logic [3:0]                 queue_pop;
-  logic [86:0]                group_incoming [4];
+  logic [86:0]                urgent_incoming [4];
+  logic [86:0]                queue_incoming [4];
   logic [3:0][1:0]            queue_count;
+  logic [3:0]                 queue_read;
+  logic [3:0]                 queue_write;
   logic [86:0]                queue_entry [4][2];
   logic [3:0]                 urgent_valid;
   logic [86:0]                urgent_entry [4];
@@ -75,18 +80,22 @@ module fbd_bank_write #(
         lane_urgent[g][j] = lane_request[g][j] && {result_slot[(4*j+g)%LANES], result_index[(4*j+g)%LANES][4:2]} == oldest_row;
       end
       lane_masked[g] = lane_request[g] & lane_priority[g];
+      if (lane_masked[g] != '0) begin
+        lane_turn[g] = lowest_lane(lane_masked[g]);
+      end
+      else begin
+        lane_turn[g] = lowest_lane(lane_request[g]);
+      end
+      urgent_pick[g] = lowest_lane(lane_urgent[g]);
       urgent_push[g] = !urgent_valid[g] && lane_urgent[g] != '0;
       if (urgent_push[g]) begin
-        lane_grant[g] = lowest_lane(lane_urgent[g]);
+        lane_grant[g] = urgent_pick[g];
       end
       else if (queue_count[g] == 2'd2) begin
         lane_grant[g] = '0;
       end
-      else if (lane_masked[g] != '0) begin
-        lane_grant[g] = lowest_lane(lane_masked[g]);
-      end
       else begin
-        lane_grant[g] = lowest_lane(lane_request[g]);
+        lane_grant[g] = lane_turn[g];
       end
       queue_push[g] = !urgent_push[g] && lane_grant[g] != '0;
     end
@@ -98,16 +107,22 @@ module fbd_bank_write #(
     end
   end
 
+  // the urgent and queue registers load their own pick whenever they have room, so the
+  // awaited-row compare reaches only the grant and never the enables of the wide entries
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      group_incoming[g] = '0;
+      urgent_incoming[g] = '0;
+      queue_incoming[g] = '0;
       for (int j = 0; j < GROUP_SIZE; j++) begin
-        if (4 * j + g < LANES && lane_grant[g][j]) begin
-          group_incoming[g] = group_incoming[g] | {result_slot[(4*j+g)%LANES], result_index[(4*j+g)%LANES], result_coefficients[(4*j+g)%LANES]};
+        if (4 * j + g < LANES && urgent_pick[g][j]) begin
+          urgent_incoming[g] = urgent_incoming[g] | {result_slot[(4*j+g)%LANES], result_index[(4*j+g)%LANES], result_coefficients[(4*j+g)%LANES]};
+        end
+        if (4 * j + g < LANES && lane_turn[g][j]) begin
+          queue_incoming[g] = queue_incoming[g] | {result_slot[(4*j+g)%LANES], result_index[(4*j+g)%LANES], result_coefficients[(4*j+g)%LANES]};
         end
       end
       head_valid[g] = urgent_valid[g] || queue_count[g] != 2'd0;
-      head[g] = urgent_valid[g] ? urgent_entry[g] : queue_entry[g][0];
+      head[g] = urgent_valid[g] ? urgent_entry[g] : queue_entry[g][queue_read[g]];
       head_slot[g] = head[g][86:85];
       head_index[g] = head[g][84:80];
       queue_pop[g] = group_pop[g] && !urgent_valid[g];
@@ -117,6 +132,8 @@ module fbd_bank_write #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
       urgent_valid <= '0;
       for (int g = 0; g < 4; g++) begin
         lane_priority[g] <= '0;
@@ -125,9 +142,11 @@ module fbd_bank_write #(
     else begin
       for (int g = 0; g < 4; g++) begin
         queue_count[g] <= queue_count[g] + 2'(queue_push[g]) - 2'(queue_pop[g]);
+        queue_read[g] <= queue_read[g] ^ queue_pop[g];
+        queue_write[g] <= queue_write[g] ^ queue_push[g];
         urgent_valid[g] <= urgent_push[g] || (urgent_valid[g] && !group_pop[g]);
         if (queue_push[g]) begin
-          lane_priority[g] <= ~((lane_grant[g] << 1) - 1'b1);
+          lane_priority[g] <= ~((lane_turn[g] << 1) - 1'b1);
         end
       end
     end
@@ -135,17 +154,11 @@ module fbd_bank_write #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      if (urgent_push[g]) begin
-        urgent_entry[g] <= group_incoming[g];
+      if (!urgent_valid[g]) begin
+        urgent_entry[g] <= urgent_incoming[g];
       end
-      if (queue_pop[g]) begin
-        queue_entry[g][0] <= (queue_push[g] && queue_count[g] == 2'd1) ? group_incoming[g] : queue_entry[g][1];
-      end
-      else if (queue_push[g] && queue_count[g] == 2'd0) begin
-        queue_entry[g][0] <= group_incoming[g];
-      end
-      if (queue_push[g] && queue_count[g] - 2'(queue_pop[g]) == 2'd1) begin
-        queue_entry[g][1] <= group_incoming[g];
+      if (queue_count[g] != 2'd2) begin
+        queue_entry[g][queue_write[g]] <= queue_incoming[g];
       end
     end
   end

@@ -50,7 +50,26 @@ module fbd_burst_buffer #(
   localparam int WORST_PLANES = 272;
   localparam int OUTPUT_MARGIN = (WORST_PLANES / 4 > OUTPUT_BEATS * (LANES / 4)) ? 1 : 0;
   localparam int AHEAD_LIMIT = LANES * (THRESHOLD - LANE_MARGIN);
-  localparam int RECIPROCAL = (2 ** 18 + LANES - 1) / LANES;
+  localparam int PREDICTION_LIMIT = 63;
+  localparam int AHEAD_CAP = LANES * (PREDICTION_LIMIT - LANE_MARGIN);
+  localparam int AHEAD_BITS = $clog2(AHEAD_CAP + 1);
+  localparam int LANE_OFFSET = LANES - 1 + LANES * LANE_MARGIN;
+  localparam int ZERO_COPIES = 8;
+
+  // smallest reciprocal that divides exactly below 64 * LANES
+  function automatic int reciprocal_shift();
+    for (int shift = 0; shift < 24; shift++) begin
+      int reciprocal;
+      reciprocal = (2 ** shift + LANES - 1) / LANES;
+      if ((64 * LANES - 1) * (reciprocal * LANES - 2 ** shift) < 2 ** shift) begin
+        return shift;
+      end
+    end
+    return 24;
+  endfunction
+
+  localparam int LANE_SHIFT = reciprocal_shift();
+  localparam int RECIPROCAL = (2 ** LANE_SHIFT + LANES - 1) / LANES;
 
   // tiles accepted and not yet released, counted at their first beat
   localparam int TILE_LIMIT = 8;
@@ -109,11 +128,14 @@ module fbd_burst_buffer #(
   logic             lengths_zero_now;
   logic [8:0]       row0_offset_now;
   logic [3:0][8:0]  length_quad0;
-  logic [3:0][8:0]  length_quad1;
+  logic [1:0][9:0]  length_half1;
   logic [3:0][5:0]  plane_quad0;
   logic [3:0][5:0]  plane_quad1;
   logic             row0_late;
-  logic [3:0][3:0]  row_depth_now;
+  logic [3:0][11:1] row_reach_now;
+  logic [11:1]      low_rows_reach_now;
+  logic [11:1]      high_rows_reach_now;
+  logic [3:0]       row0_depth_now;
   logic [3:0]       low_rows_depth_now;
   logic [3:0]       high_rows_depth_now;
   logic [3:0]       row0_depth;
@@ -124,7 +146,7 @@ module fbd_burst_buffer #(
   logic        header1_zero;
   logic        header0_stage;
   logic [10:0] length_quad0_sum;
-  logic [10:0] length_quad1_sum;
+  logic [10:0] length_sum1;
   logic [7:0]  plane_quad0_sum;
   logic [7:0]  plane_quad1_sum;
   logic [10:0] length_sum0;
@@ -164,19 +186,25 @@ module fbd_burst_buffer #(
   logic       payload_available;
   logic       payload_started;
   logic       payload_done;
-  logic [2:0] fetch_slot;
+  logic [2:0] following_slot;
   logic [4:0] fetch_index_next;
   logic [1:0] fetch_choice;
   logic [2:0] done_choice;
   logic [2:0] closing_choice;
   logic [2:0] zero_choice;
   logic       fetch_known;
-  logic [4:0] fetch_beats_next;
-  logic       fetch_complete_next;
-  logic [4:0] fetch_stored_next;
+  logic [4:0] current_beats;
+  logic       current_complete;
+  logic [4:0] current_stored;
+  logic [4:0] following_beats;
+  logic       following_complete;
+  logic [4:0] following_stored;
   logic [2:0] ending_slot;
   logic [4:0] ending_stored;
-  logic       ending_here;
+  logic       ending_any;
+  logic       ending_current;
+  logic       ending_following;
+  logic [2:0] credit_issued;
   logic       payload_next;
   logic [6:0] payload_following;
   logic [6:0] payload_first;
@@ -205,32 +233,34 @@ module fbd_burst_buffer #(
   logic [2:0]   stage1_tile;
   logic         stage2_valid;
   logic         stage2_header;
-  logic         stage2_zero;
   logic [255:0] memory_data;
   logic [255:0] read_register;
 
   logic        take_header1;
+  logic        header1_here;
   logic        take_final;
   logic        take_row0;
   logic        row0_index;
   logic [7:0]  header0_planes;
   logic [7:0]  header1_planes;
-  logic [12:0] work_sum;
+  logic [12:0] work_kept_sum;
+  logic [12:0] work_taken_sum;
+  logic [10:0] work_kept;
+  logic [10:0] work_taken;
   logic [10:0] work;
   logic [7:0]  newest;
-  logic [11:0] ahead_sum;
-  logic [10:0] ahead;
-  logic [12:0] ahead_rounded;
-  logic [7:0]  ahead_quotient;
-  logic [5:0]  lane_term;
+  logic [12:0] ahead_sum;
+  logic [AHEAD_BITS-1:0] ahead_next;
+  logic [AHEAD_BITS-1:0] ahead;
+  logic [LANE_SHIFT+6:0] lane_product;
   logic [6:0]  countdown;
   logic [7:0]  countdown_load;
   logic [5:0]  row0_count;
   logic        row0_pending;
   logic [5:0]  row0_term;
-  logic [6:0]  lane_prediction;
-  logic [6:0]  prediction_lane_row0;
-  logic [6:0]  prediction_wide;
+  logic [5:0]  lane_prediction;
+  logic [6:0]  held_term;
+  logic [5:0]  held_limited;
   logic [5:0]  prediction;
   logic [5:0]  prediction_held;
 
@@ -385,27 +415,39 @@ module fbd_burst_buffer #(
   // row depths for the spread
   // A row's depth from the subblock stream to its last bank write is kept less 4. A segment of
   // p planes takes p + 1 cycles more than an entry without planes, and channels 2 and 3 leave
-  // the stream a cycle after channels 0 and 1.
+  // the stream a cycle after channels 0 and 1, so they count at least 1. Bit d of a reach mask is
+  // set when the depth is at least d, which turns the maxima into ORs.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      row_depth_now[q] = 4'd0;
-      for (int c = 0; c < 4; c++) begin
-        logic [3:0] depth;
-        depth = (plane_term[4 * q + c] == 4'd0) ? 4'd0 : plane_term[4 * q + c] + 4'd1;
-        if (c >= 2) begin
-          depth = depth + 4'd1;
-        end
-        if (depth > row_depth_now[q]) begin
-          row_depth_now[q] = depth;
+      logic [11:1] reach;
+      reach = '0;
+      for (int d = 1; d < 12; d++) begin
+        for (int c = 0; c < 4; c++) begin
+          int least;
+          least = (c >= 2) ? d - 2 : d - 1;
+          reach[d] = reach[d] | ((c >= 2) & (d == 1))
+                   | ((plane_term[4 * q + c] != 4'd0) & (int'(plane_term[4 * q + c]) >= least));
         end
       end
+      row_reach_now[q] = reach;
     end
   end
 
-  assign low_rows_depth_now = (row_depth_now[1] > row_depth_now[2])
-                            ? ((row_depth_now[1] > row_depth_now[3]) ? row_depth_now[1] : row_depth_now[3])
-                            : ((row_depth_now[2] > row_depth_now[3]) ? row_depth_now[2] : row_depth_now[3]);
-  assign high_rows_depth_now = (row_depth_now[0] > low_rows_depth_now) ? row_depth_now[0] : low_rows_depth_now;
+  assign low_rows_reach_now = row_reach_now[1] | row_reach_now[2] | row_reach_now[3];
+  assign high_rows_reach_now = row_reach_now[0] | low_rows_reach_now;
+
+  function automatic logic [3:0] reach_depth(logic [11:1] reach);
+    reach_depth = 4'd0;
+    for (int d = 1; d < 12; d++) begin
+      if (reach[d]) begin
+        reach_depth = 4'(d);
+      end
+    end
+  endfunction
+
+  assign row0_depth_now = reach_depth(row_reach_now[0]);
+  assign low_rows_depth_now = reach_depth(low_rows_reach_now);
+  assign high_rows_depth_now = reach_depth(high_rows_reach_now);
 
   assign lengths_zero_now = length_term == '0;
   assign row0_offset_now = {2'd0, length_term[0]} + {2'd0, length_term[1]} + {2'd0, length_term[2]};
@@ -415,20 +457,21 @@ module fbd_burst_buffer #(
       length_quad0 <= length_quad_now;
       plane_quad0 <= plane_quad_now;
       row0_late <= row0_offset_now > 9'(256 - WINDOW_BITS);
-      row0_depth <= row_depth_now[0];
+      row0_depth <= row0_depth_now;
       low_rows_depth <= low_rows_depth_now;
       high_rows_depth <= 4'd0;
     end
     if (peek) begin
       high_rows_depth <= high_rows_depth_now;
-      length_quad1 <= length_quad_now;
+      length_half1[0] <= {1'b0, length_quad_now[0]} + {1'b0, length_quad_now[1]};
+      length_half1[1] <= {1'b0, length_quad_now[2]} + {1'b0, length_quad_now[3]};
       plane_quad1 <= plane_quad_now;
       header1_zero <= lengths_zero_now;
     end
   end
 
   assign length_quad0_sum = {2'd0, length_quad0[0]} + {2'd0, length_quad0[1]} + {2'd0, length_quad0[2]} + {2'd0, length_quad0[3]};
-  assign length_quad1_sum = {2'd0, length_quad1[0]} + {2'd0, length_quad1[1]} + {2'd0, length_quad1[2]} + {2'd0, length_quad1[3]};
+  assign length_sum1 = {1'b0, length_half1[0]} + {1'b0, length_half1[1]};
   assign plane_quad0_sum = {2'd0, plane_quad0[0]} + {2'd0, plane_quad0[1]} + {2'd0, plane_quad0[2]} + {2'd0, plane_quad0[3]};
   assign plane_quad1_sum = {2'd0, plane_quad1[0]} + {2'd0, plane_quad1[1]} + {2'd0, plane_quad1[2]} + {2'd0, plane_quad1[3]};
 
@@ -443,8 +486,8 @@ module fbd_burst_buffer #(
     end
   end
 
-  assign total_length = short_pending ? {1'b0, length_sum0} : {1'b0, length_sum0} + {1'b0, length_quad1_sum};
-  assign total_beats = 5'(({1'b0, total_length} + 13'd255) >> 8);
+  assign total_length = short_pending ? {1'b0, length_sum0} : {1'b0, length_sum0} + {1'b0, length_sum1};
+  assign total_beats = {1'b0, total_length[11:8]} + {4'd0, total_length[7:0] != 8'd0};
 
   always_ff @(posedge clk) begin
     if (position == SIZE) begin
@@ -491,9 +534,20 @@ module fbd_burst_buffer #(
     end
   end
 
+  // The fetcher reads the following slot's base before that tile arrives. The value is unused
+  // then, but a reset keeps gate-level simulation from carrying an unknown into the fetcher.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int t = 0; t < TILE_LIMIT; t++) begin
+        record_base[t] <= '0;
+      end
+    end else if (input_valid & (input_role == HEAD0)) begin
+      record_base[input_tile] <= input_number;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (input_valid & (input_role == HEAD0)) begin
-      record_base[input_tile] <= input_number;
       record_transform[input_tile] <= input_transform;
       record_format[input_tile] <= input_format;
       record_short[input_tile] <= input_last;
@@ -623,39 +677,50 @@ module fbd_burst_buffer #(
         payload_tile <= payload_tile + 4'd1;
       end
       fetch_index <= fetch_index_next;
-      fetch_credit <= fetch_credit - {2'd0, payload_issue} + {2'd0, payload_pop};
+      fetch_credit <= payload_pop ? credit_issued + 3'd1 : credit_issued;
     end
   end
 
+  assign credit_issued = fetch_credit - {2'd0, payload_issue};
+
   // the fetched tile's record, copied a cycle late to keep the record selection off the fetch path
-  assign fetch_slot = payload_next ? payload_slot + 3'd1 : payload_slot;
+  assign following_slot = payload_slot + 3'd1;
 
   // A tile that ends early must be seen as complete in the same cycle as its record, before the
   // next tile's beats can pass the availability test, so its end bypasses the record.
   assign ending_slot = header0_end ? input_tile : current_tile;
   assign ending_stored = payload_end ? input_index + 5'd1 : 5'd0;
-  assign ending_here = (header0_end | header1_end | payload_end) & (ending_slot == fetch_slot);
+  assign ending_any = header0_end | header1_end | payload_end;
+  assign ending_current = ending_any & (ending_slot == payload_slot);
+  assign ending_following = ending_any & (ending_slot == following_slot);
 
-  assign fetch_beats_next = record_beats[fetch_slot];
-  assign fetch_complete_next = record_complete[fetch_slot] | ending_here;
-  assign fetch_stored_next = ending_here ? ending_stored : record_stored[fetch_slot];
+  assign current_beats = record_beats[payload_slot];
+  assign current_complete = record_complete[payload_slot] | ending_current;
+  assign current_stored = ending_current ? ending_stored : record_stored[payload_slot];
+  assign following_beats = record_beats[following_slot];
+  assign following_complete = record_complete[following_slot] | ending_following;
+  assign following_stored = ending_following ? ending_stored : record_stored[following_slot];
 
   // Position flags of the fetcher are registered from the next index. Each is worked out for
   // all three next indices and picked last, so the choice is the only step after the issue.
+  // Index 0 belongs to the following tile, the other two to the current one.
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    done_choice[0] = following_beats == 5'd0;
+    closing_choice[0] = following_beats == 5'd1;
+    zero_choice[0] = following_complete & (following_stored == 5'd0);
+    for (int k = 1; k < 3; k++) begin
       logic [4:0] index;
-      index = (k == 0) ? 5'd0 : fetch_index + 5'(k - 1);
-      done_choice[k] = index == fetch_beats_next;
-      closing_choice[k] = (index + 5'd1) == fetch_beats_next;
-      zero_choice[k] = fetch_complete_next & (index >= fetch_stored_next);
+      index = fetch_index + 5'(k - 1);
+      done_choice[k] = index == current_beats;
+      closing_choice[k] = (index + 5'd1) == current_beats;
+      zero_choice[k] = current_complete & (index >= current_stored);
     end
   end
 
   assign fetch_choice = payload_next ? 2'd0 : (payload_issue ? 2'd2 : 2'd1);
 
   always_ff @(posedge clk) begin
-    fetch_known <= record_known[fetch_slot];
+    fetch_known <= payload_next ? record_known[following_slot] : record_known[payload_slot];
     payload_done <= done_choice[fetch_choice];
     payload_closing <= closing_choice[fetch_choice];
     payload_zero <= zero_choice[fetch_choice];
@@ -739,7 +804,6 @@ module fbd_burst_buffer #(
     stage1_tile <= stage0_tile;
     stage2_header <= stage1_header;
     header_second <= stage1_second;
-    stage2_zero <= stage1_zero;
     header_tile_beats <= record_beats[stage1_tile];
     header_beats_known <= stage1_second | record_known[stage1_tile];
     header_transform <= record_transform[stage1_tile];
@@ -756,7 +820,19 @@ module fbd_burst_buffer #(
     end
   end
 
-  assign read_data = stage2_zero ? 256'd0 : read_register;
+  // Each copy of the zero flag gates one slice of the read data, to keep it off a 256-load net.
+  // The copies are marked to keep, because synthesis merges equal flops.
+  for (genvar c = 0; c < ZERO_COPIES; c++) begin : zero_copy
+    localparam int WIDTH = 256 / ZERO_COPIES;
+    logic stage2_zero;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage2_zero <= stage1_zero;
+    end
+
+    assign read_data[WIDTH * c +: WIDTH] = stage2_zero ? '0 : read_register[WIDTH * c +: WIDTH];
+  end
   assign header_valid = stage2_valid & stage2_header;
   assign payload_valid = stage2_valid & ~stage2_header;
 
@@ -770,36 +846,69 @@ module fbd_burst_buffer #(
                    | (take & (effective_position == PAYLOAD) & (payload_index == {4'd0, row0_index}));
 
   // lane backlog W in planes, and N, the newest tile's planes outside row 0
+  // Both outcomes of the port are summed, so burst_valid only selects the result.
+  assign header1_here = effective_position == HEAD1;
   assign header0_planes = header0_stage ? plane_quad0_sum : 8'd0;
-  assign header1_planes = take_header1 ? plane_quad1_sum : 8'd0;
-  assign work_sum = {2'd0, work} + {5'd0, header0_planes} + {5'd0, header1_planes} - {8'd0, lanes_active};
+  assign header1_planes = header1_here ? plane_quad1_sum : 8'd0;
+  assign work_kept_sum = {2'd0, work} + {5'd0, header0_planes} - {8'd0, lanes_active};
+  assign work_taken_sum = work_kept_sum + {5'd0, header1_planes};
+
+  function automatic logic [10:0] work_limit(logic [12:0] sum);
+    if (sum[12]) begin
+      work_limit = 11'd0;
+    end else if (sum[11]) begin
+      work_limit = 11'h7ff;
+    end else begin
+      work_limit = sum[10:0];
+    end
+  endfunction
+
+  assign work_kept = work_limit(work_kept_sum);
+  assign work_taken = work_limit(work_taken_sum);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       work <= 11'd0;
       newest <= 8'd0;
     end else begin
-      if (work_sum[12]) begin
-        work <= 11'd0;
-      end else if (work_sum[11]) begin
-        work <= 11'h7ff;
-      end else begin
-        work <= work_sum[10:0];
-      end
+      work <= take ? work_taken : work_kept;
       if (header0_stage) begin
         newest <= {2'd0, plane_quad0[1]} + {2'd0, plane_quad0[2]} + {2'd0, plane_quad0[3]};
-      end else begin
+      end else if (take_header1) begin
         newest <= newest + header1_planes;
       end
     end
   end
 
-  // lane term, ceil(max(W - N, 0) / LANES) by a reciprocal multiply, exact below 2**13
-  assign ahead_sum = {1'b0, work} - {4'd0, newest};
-  assign ahead = ahead_sum[11] ? 11'd0 : ahead_sum[10:0];
-  assign ahead_rounded = {2'd0, ahead} + 13'(LANES - 1);
-  assign ahead_quotient = 8'(({15'd0, ahead_rounded} * 28'(RECIPROCAL)) >> 18);
-  assign lane_term = (ahead_quotient > 8'd63) ? 6'd63 : ahead_quotient[5:0];
+  // W - N, registered from the next W and N
+  // Header beat 1 adds the same planes to W and N, and header beat 0 sets N to the planes it adds
+  // to W outside row 0, so neither the port nor the later rows enter the difference. A W that
+  // saturates high or low gives the same difference after the limits below. The value is held
+  // at AHEAD_CAP, where the lane term alone reaches PREDICTION_LIMIT.
+  assign ahead_sum = {2'd0, work} - {8'd0, lanes_active}
+                   + (header0_stage ? {7'd0, plane_quad0[0]} : -{5'd0, newest});
+  assign ahead_next = ahead_sum[12] ? '0
+                    : ((ahead_sum > 13'(AHEAD_CAP)) ? AHEAD_BITS'(AHEAD_CAP) : ahead_sum[AHEAD_BITS-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_next;
+    end
+  end
+
+  // the difference relies on header beat 1 never meeting header beat 0 in the sums
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(header0_stage && take_header1));
+      assert (!take_header1 || ({1'b0, newest} + {1'b0, header1_planes} <= 9'd255));
+    end
+  end
+
+  // lane term plus D, ceil(ahead / LANES) + LANE_MARGIN by a reciprocal multiply
+  assign lane_product = (LANE_SHIFT + 7)'(ahead * RECIPROCAL + LANE_OFFSET * RECIPROCAL);
+  assign lane_prediction = lane_product[LANE_SHIFT +: 6];
 
   // countdown F to the end of output of every tile taken
   // The load adds the tile's row spread, because a later row that is deeper than row 0 reaches
@@ -845,13 +954,12 @@ module fbd_burst_buffer #(
   assign row0_term = row0_pending ? 6'(ROW0_DEPTH + 1) : row0_count;
 
   // prediction P, cycles to the first pixel beat of a tile whose last beat is taken next cycle
-  assign lane_prediction = {1'b0, lane_term} + 7'(LANE_MARGIN);
-
-  assign prediction_lane_row0 = (lane_prediction > {1'b0, row0_term}) ? lane_prediction : {1'b0, row0_term};
-  assign prediction_wide = (prediction_lane_row0 > countdown) ? prediction_lane_row0 : countdown;
-  assign prediction = (prediction_wide > 7'd63) ? 6'd63 : prediction_wide[5:0];
+  // The lane term never exceeds the limit, so the limit is applied to the other two first.
+  assign held_term = (countdown > {1'b0, row0_term}) ? countdown : {1'b0, row0_term};
+  assign held_limited = (held_term > 7'(PREDICTION_LIMIT)) ? 6'(PREDICTION_LIMIT) : held_term[5:0];
+  assign prediction = (lane_prediction > held_limited) ? lane_prediction : held_limited;
 
   // P <= THRESHOLD, term by term so that the divider stays off the burst_ready path
-  assign admit = (countdown <= 7'(THRESHOLD)) & (ahead <= 11'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD));
+  assign admit = (countdown <= 7'(THRESHOLD)) & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD));
 
 endmodule

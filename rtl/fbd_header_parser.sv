@@ -85,6 +85,8 @@ module fbd_header_parser (
     row_fields_t     row;
     logic [3:0][3:0] valid_planes;
     logic [3:0][6:0] length;
+    logic [8:0]      first_pair;
+    logic [8:0]      second_pair;
     logic            header_error;
     logic            reserved;
     logic            length_error;
@@ -110,10 +112,13 @@ module fbd_header_parser (
     row.header_error = header_error;
     row.reserved = reserved;
     row.length_error = length_error;
+    // pair sums, so the total is two adders deep
+    first_pair = {2'd0, length[0]} + {2'd0, length[1]};
+    second_pair = {2'd0, length[2]} + {2'd0, length[3]};
     row.prefix[0] = {2'd0, length[0]};
-    row.prefix[1] = {2'd0, length[0]} + {2'd0, length[1]};
-    row.prefix[2] = {2'd0, length[0]} + {2'd0, length[1]} + {2'd0, length[2]};
-    row.total = {2'd0, length[0]} + {2'd0, length[1]} + {2'd0, length[2]} + {2'd0, length[3]};
+    row.prefix[1] = first_pair;
+    row.prefix[2] = first_pair + {2'd0, length[2]};
+    row.total = first_pair + second_pair;
     return row;
   endfunction
 

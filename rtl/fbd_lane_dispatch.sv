@@ -205,6 +205,7 @@ module fbd_lane_dispatch #(
   // queue state for each number of entries taken, selected late by the dispatch result
   logic [10:0] shifted_tag [3][QUEUE_DEPTH];
   logic [2:0] count_after [3];
+  logic [2:0] ready_after;
   logic [2:0] count_next;
   logic       ready_next;
   logic [1:0] head_next;
@@ -212,6 +213,7 @@ module fbd_lane_dispatch #(
   always_comb begin
     for (int d = 0; d < 3; d++) begin
       count_after[d] = queue_count - 3'(d) + 3'(accepted_count);
+      ready_after[d] = count_after[d] <= 3'(QUEUE_DEPTH - 2);
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
         shifted_tag[d][k] = (k + d < QUEUE_DEPTH) ? queue_tag[(k+d)%QUEUE_DEPTH] : queue_tag[0];
         if (3'(k + d) == queue_count) begin
@@ -225,17 +227,19 @@ module fbd_lane_dispatch #(
 
     if (entry_dispatched[1]) begin
       count_next = count_after[2];
+      ready_next = ready_after[2];
       head_next = queue_head + 2'd2;
     end
     else if (entry_dispatched[0]) begin
       count_next = count_after[1];
+      ready_next = ready_after[1];
       head_next = queue_head + 2'd1;
     end
     else begin
       count_next = count_after[0];
+      ready_next = ready_after[0];
       head_next = queue_head;
     end
-    ready_next = count_next <= 3'(QUEUE_DEPTH - 2);
   end
 
   always_ff @(posedge clk) begin
@@ -274,13 +278,23 @@ module fbd_lane_dispatch #(
   logic [10:0]                refill_tag [4];
   logic [79:0]                refill_data [4];
 
+  // a lane reads the refill registers only with load_valid, so they load every cycle and
+  // the dispatch result reaches only the valid flops, not the wide enables
+  logic [3:0] refill_first;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      refill_first[g] = !entry_zero[0] && chosen_group[0][g];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      if (entry_dispatched[0] && !entry_zero[0] && chosen_group[0][g]) begin
+      if (refill_first[g]) begin
         refill_tag[g] <= entry_tag[0];
         refill_data[g] <= entry_data[0];
       end
-      else if (entry_dispatched[1] && !entry_zero[1] && chosen_group[1][g]) begin
+      else begin
         refill_tag[g] <= entry_tag[1];
         refill_data[g] <= entry_data[1];
       end

@@ -313,7 +313,9 @@ module fbd_pixel_out (
     if (output_can_take && (skid_valid || color_send)) begin
       pixel_data <= skid_valid ? skid_data : packed_beat;
     end
-    if (!output_can_take && color_send) begin
+    // the skid entry is read only after a stalled send, so it loads on every send and
+    // pixel_ready reaches the enables of the output register alone
+    if (color_send) begin
       skid_data <= packed_beat;
       skid_last <= color_last;
     end

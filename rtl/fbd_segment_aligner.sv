@@ -154,8 +154,10 @@ module fbd_segment_aligner (
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       window_input[i] = read_data;
       window_load[i] = advance | (payload_valid & (beat_count == 3'(i)));
+      // a payload beat loads entry i only at beat_count == i, so the count alone picks the
+      // shifted beat and advance stays off the data selects
       if (i + 1 < WINDOW_DEPTH) begin
-        if (advance & (beat_count > 3'(i + 1))) begin
+        if (beat_count > 3'(i + 1)) begin
           window_input[i] = window[i + 1];
         end
       end
@@ -198,8 +200,35 @@ module fbd_segment_aligner (
   // issue up to two segments in order
   assign first = queue[0];
   assign second = queue[1];
-  assign first_high = first.first_beat == high_beat;
-  assign second_high = second.first_beat == high_beat;
+
+  // the high-beat matches are registered from the next head pair and next high_beat, so
+  // the coarse cut selects from flops instead of a compare
+  logic [3:0] match_now;
+  logic [3:0] match_up;
+  logic [3:0] match_reset;
+  logic [3:0] match_next;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      segment_t segment;
+      segment = candidate[j];
+      match_now[j] = segment.first_beat == high_beat;
+      match_up[j] = segment.first_beat == high_beat + 7'd1;
+      match_reset[j] = segment.first_beat == 7'd1;
+    end
+    if (core_reset) begin
+      match_next = match_reset;
+    end else if (advance) begin
+      match_next = match_up;
+    end else begin
+      match_next = match_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_high <= match_next[issued];
+    second_high <= match_next[issued + 2'd1];
+  end
 
   // a segment that starts in the high beat is cut while the window moves up
   assign first_ready = (queue_count != 4'd0)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: scripts/xcheck.sh [output folder]
+# usage: scripts/xcheck.sh [output folder] [gate netlist]
 # XCHECK_INJECT=1 forces pixel_last to X, so the run must fail
 set -eu
 cd "$(dirname "$0")/.."
@@ -22,19 +22,35 @@ out=${1:-build/xcheck}
 mkdir -p "$out"
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-for file in $rtl; do
+design=$rtl
+if [ -n "${2:-}" ]; then
+  design=$2
+fi
+for file in $design; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
-# cell models: the kit's R views, renamed to the L cells that the RTL instantiates
-cells=$(grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_L\b' $rtl | sort -u | tr '\n' ' ')
-awk -v names="$cells" '
-  BEGIN { split(names, list, " "); for (i in list) { sub(/_L$/, "_R", list[i]); wanted[list[i]] = 1 } }
+# cell models: the kit's R views, renamed to the L and SL cells of the design
+cells=$(grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_S\{0,1\}L\b' $design | sort -u | tr '\n' ' ')
+[ -n "$cells" ] || fail "no kit cells found in $design"
+awk '
   /^primitive / { name = $2; sub(/\(.*/, "", name); keep = !(name in seen); seen[name] = 1 }
-  /^module / { name = $2; sub(/\(.*/, "", name); keep = (name in wanted) }
   keep { print }
-  /^endmodule/ || /^endprimitive/ { keep = 0 }
-' "$kit"/asap7sc7p5t_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > "$out/cells.v"
+  /^endprimitive/ { keep = 0 }
+' "$kit"/asap7sc7p5t_*.v > "$out/cells.v"
+for flavour in L SL; do
+  awk -v names="$cells" -v flavour="$flavour" '
+    BEGIN {
+      split(names, list, " ")
+      for (i in list) {
+        if (list[i] ~ ("_ASAP7_75t_" flavour "$")) { name = list[i]; sub(/_S?L$/, "_R", name); wanted[name] = 1 }
+      }
+    }
+    /^module / { name = $2; sub(/\(.*/, "", name); keep = (name in wanted) }
+    keep { print }
+    /^endmodule/ { keep = 0 }
+  ' "$kit"/asap7sc7p5t_*.v | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" >> "$out/cells.v"
+done
 for cell in $cells; do
   grep -q "^module $cell\b" "$out/cells.v" || fail "no model of $cell in the kit"
 done
@@ -44,7 +60,7 @@ if [ "${XCHECK_INJECT:-0}" = 1 ]; then
   plusargs="+inject"
 fi
 
-if ! iverilog -g2012 -s fbd_xcheck_tb -o "$out/xcheck.vvp" $rtl tb/models/*.sv "$out/cells.v" tb/fbd_xcheck_tb.sv \
+if ! iverilog -g2012 -s fbd_xcheck_tb -o "$out/xcheck.vvp" $design tb/models/*.sv "$out/cells.v" tb/fbd_xcheck_tb.sv \
     > "$out/compile.log" 2>&1; then
   cat "$out/compile.log"
   fail "iverilog did not compile the design"

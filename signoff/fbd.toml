@@ -1,4 +1,4 @@
-include = "signoff/fbd.limits.toml"
+include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml"]
 design = "design.json"
 
 [files]

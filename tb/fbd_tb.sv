@@ -34,11 +34,30 @@ module fbd_tb;
   end
 
   // odd offset so that the register edges wander across the core cycle
+  // In the test_clock run the register side of the bench follows clk, and the reg_clk pin is held
+  // low, because scan_mode then clocks the register domain from clk.
+  logic register_from_core;
+  logic reg_clk_pin;
+
   initial begin
+    register_from_core = $test$plusargs("test=test_clock");
     reg_clk = 0;
     #1.37;
-    forever #2.5 reg_clk = !reg_clk;
+    forever begin
+      #2.5;
+      if (!register_from_core) begin
+        reg_clk = !reg_clk;
+      end
+    end
   end
+
+  always @(clk) begin
+    if (register_from_core) begin
+      reg_clk = clk;
+    end
+  end
+
+  assign reg_clk_pin = register_from_core ? 1'b0 : reg_clk;
 
   // design
   logic         rst_n;
@@ -65,7 +84,7 @@ module fbd_tb;
   fbd dut (
     .clk         (clk),
     .rst_n       (rst_n),
-    .reg_clk     (reg_clk),
+    .reg_clk     (reg_clk_pin),
     .reg_rst_n   (reg_rst_n),
     .burst_valid (burst_valid),
     .burst_ready (burst_ready),
@@ -229,7 +248,7 @@ module fbd_tb;
     reg_write = 0;
     reg_addr = 0;
     reg_wdata = 0;
-    scan_mode = 0;
+    scan_mode = $test$plusargs("test=test_clock");
     scan_en = 0;
     scan_in = 0;
   end
@@ -862,18 +881,27 @@ module fbd_tb;
     end
   endtask
 
+  task automatic read_lanes(string where);
+    bit [31:0] result;
+    reg_access(0, 3, 0, result);
+    lanes = int'(result);
+    if (result > 31 || lanes < 12 || lanes > 20) begin
+      fail($sformatf("LANES reads %08x%s, outside 12 to 20", result, where));
+    end
+  endtask
+
+  // sustained worst-case tiles take at most 272 / L cycles each, or 16 where that is more
+  function automatic real rate_limit(int lane_count);
+    return (272.0 / lane_count > 16.0) ? 272.0 / lane_count : 16.0;
+  endfunction
+
   // runs
   task automatic run_workload();
     int first;
     int last;
     longint span;
     longint start;
-    bit [31:0] result;
-    reg_access(0, 3, 0, result);
-    lanes = int'(result);
-    if (result > 31 || lanes < 12 || lanes > 20) begin
-      fail($sformatf("LANES reads %08x, outside 12 to 20", result));
-    end
+    read_lanes("");
     $display("FIGURE lanes %0d", lanes);
     measure_latency = 1;
     @(negedge clk);
@@ -895,6 +923,10 @@ module fbd_tb;
     end else begin
       span = completion_cycle[last] - completion_cycle[first];
       $display("FIGURE tile_cycles %0.17g", real'(span) / real'(last - first));
+      if (real'(span) / real'(last - first) > rate_limit(lanes)) begin
+        fail($sformatf("worst-case tiles take %0.3f cycles each, more than %0.3f", real'(span) / real'(last - first),
+                       rate_limit(lanes)));
+      end
       $display("steady state from tile %0d to tile %0d: %0d cycles for %0d tiles; latency at most %0d cycles", first,
                last, span, last - first, worst_latency);
     end
@@ -1397,6 +1429,20 @@ module fbd_tb;
     ctrl_write(CTRL_DEFAULT);
   endtask
 
+  // scan_mode high and scan_en low: the register domain runs from clk while tiles decode
+  task automatic run_test_clock();
+    read_lanes(" with the register domain on clk");
+    reg_expect(0, {28'd0, CTRL_DEFAULT}, "CTRL after reset with the register domain on clk");
+    register_write(0, 32'h0000_0001);
+    reg_expect(0, 32'h1, "CTRL with the register domain on clk");
+    ctrl_write(CTRL_DEFAULT);
+    reg_expect(0, {28'd0, CTRL_DEFAULT}, "CTRL with the register domain on clk");
+    for (int n = 0; n < 6; n++) begin
+      send(n % 2 == 0 ? worst_tile("test clock", 1) : short_tile("test clock", 1));
+    end
+    drain(4000);
+  endtask
+
   task automatic run_registers();
     bit [31:0] result;
     bit [31:0] resets [16];
@@ -1404,12 +1450,8 @@ module fbd_tb;
       resets[address] = 0;
     end
     resets[0] = {28'd0, CTRL_DEFAULT};
-    reg_access(0, 3, 0, result);
-    lanes = int'(result);
-    if (result > 31 || lanes < 12 || lanes > 20) begin
-      fail($sformatf("LANES reads %08x, outside 12 to 20", result));
-    end
-    resets[3] = result;
+    read_lanes("");
+    resets[3] = lanes;
     for (int address = 0; address < 16; address++) begin
       reg_expect(4'(address), resets[address], "after reset");
     end
@@ -1628,6 +1670,10 @@ module fbd_tb;
       "cases": begin
         cycle_limit = 60000;
         run_cases();
+      end
+      "test_clock": begin
+        cycle_limit = 30000;
+        run_test_clock();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
