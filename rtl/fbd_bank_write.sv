@@ -97,7 +97,7 @@ module fbd_bank_write #(
       else begin
         lane_grant[g] = lane_turn[g];
       end
-      queue_push[g] = !urgent_push[g] && lane_grant[g] != '0;
+      queue_push[g] = !urgent_push[g] && queue_count[g] != 2'd2 && lane_request[g] != '0;
     end
   end
 
@@ -202,6 +202,8 @@ module fbd_bank_write #(
   end
 
   // crossbar, awaited row first, then round-robin over group heads and zero queue
+  logic [3:0]  head_awaited;
+  logic [3:0]  zero_awaited;
   logic [4:0]  source_request [4];
   logic [4:0]  source_urgent [4];
   logic [4:0]  source_priority [4];
@@ -211,14 +213,24 @@ module fbd_bank_write #(
   logic [4:0]  channel_address [4];
   logic [79:0] channel_data [4];
 
+  // one awaited-row compare per head, to keep the fanout of oldest_row low
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      head_awaited[g] = {head_slot[g], head_index[g][4:2]} == oldest_row;
+    end
+    for (int c = 0; c < 4; c++) begin
+      zero_awaited[c] = zero_queue[c][zero_head[c]] == oldest_row;
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int g = 0; g < 4; g++) begin
         source_request[c][g] = head_valid[g] && head_index[g][1:0] == 2'(c);
-        source_urgent[c][g] = source_request[c][g] && {head_slot[g], head_index[g][4:2]} == oldest_row;
+        source_urgent[c][g] = source_request[c][g] && head_awaited[g];
       end
       source_request[c][4] = zero_count[c] != '0;
-      source_urgent[c][4] = source_request[c][4] && zero_queue[c][zero_head[c]] == oldest_row;
+      source_urgent[c][4] = source_request[c][4] && zero_awaited[c];
       source_masked[c] = source_request[c] & source_priority[c];
       if (source_urgent[c] != '0) begin
         source_grant[c] = lowest_source(source_urgent[c]);

@@ -229,7 +229,6 @@ module fbd_burst_buffer #(
   logic         stage1_valid;
   logic         stage1_header;
   logic         stage1_second;
-  logic         stage1_zero;
   logic [2:0]   stage1_tile;
   logic         stage2_valid;
   logic         stage2_header;
@@ -797,10 +796,8 @@ module fbd_burst_buffer #(
 
   // read data and tag stages
   always_ff @(posedge clk) begin
-    read_register <= memory_data;
     stage1_header <= stage0_header;
     stage1_second <= stage0_second;
-    stage1_zero <= stage0_zero;
     stage1_tile <= stage0_tile;
     stage2_header <= stage1_header;
     header_second <= stage1_second;
@@ -820,19 +817,23 @@ module fbd_burst_buffer #(
     end
   end
 
-  // Each copy of the zero flag gates one slice of the read data, to keep it off a 256-load net.
-  // The copies are marked to keep, because synthesis merges equal flops.
+  // A zero beat is cleared on its way into the read register, so the header checks start at a flop.
+  // Each copy of the zero flag clears one slice, to keep it off a 256-load net. The copies are
+  // marked to keep, because synthesis merges equal flops.
   for (genvar c = 0; c < ZERO_COPIES; c++) begin : zero_copy
     localparam int WIDTH = 256 / ZERO_COPIES;
-    logic stage2_zero;
+    logic stage1_zero;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      stage2_zero <= stage1_zero;
+      stage1_zero <= stage0_zero;
     end
 
-    assign read_data[WIDTH * c +: WIDTH] = stage2_zero ? '0 : read_register[WIDTH * c +: WIDTH];
+    always_ff @(posedge clk) begin
+      read_register[WIDTH * c +: WIDTH] <= stage1_zero ? '0 : memory_data[WIDTH * c +: WIDTH];
+    end
   end
+  assign read_data = read_register;
   assign header_valid = stage2_valid & stage2_header;
   assign payload_valid = stage2_valid & ~stage2_header;
 

@@ -85,8 +85,6 @@ module fbd_header_parser (
     row_fields_t     row;
     logic [3:0][3:0] valid_planes;
     logic [3:0][6:0] length;
-    logic [8:0]      first_pair;
-    logic [8:0]      second_pair;
     logic            header_error;
     logic            reserved;
     logic            length_error;
@@ -112,13 +110,11 @@ module fbd_header_parser (
     row.header_error = header_error;
     row.reserved = reserved;
     row.length_error = length_error;
-    // pair sums, so the total is two adders deep
-    first_pair = {2'd0, length[0]} + {2'd0, length[1]};
-    second_pair = {2'd0, length[2]} + {2'd0, length[3]};
+    // No partial sum is shared, so each sum maps to one carry-save tree and a single carry chain.
     row.prefix[0] = {2'd0, length[0]};
-    row.prefix[1] = first_pair;
-    row.prefix[2] = first_pair + {2'd0, length[2]};
-    row.total = first_pair + second_pair;
+    row.prefix[1] = {2'd0, length[0]} + {2'd0, length[1]};
+    row.prefix[2] = {2'd0, length[2]} + {2'd0, length[0]} + {2'd0, length[1]};
+    row.total = {2'd0, length[3]} + {2'd0, length[2]} + {2'd0, length[1]} + {2'd0, length[0]};
     return row;
   endfunction
 
@@ -227,10 +223,17 @@ module fbd_header_parser (
     end
   end
 
+  // Segment offsets and planes load whenever the stage can advance, which splits the parse enable
+  // across two nets. They are read only while offset_valid is set, so an idle load is harmless.
   always_ff @(posedge clk) begin
-    if (parse_go) begin
+    if (offset_advance) begin
       offset_start <= group_offset;
       offset_planes <= current_row.planes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_go) begin
       offset_slot <= next_slot;
       offset_row <= group;
       offset_base <= base;

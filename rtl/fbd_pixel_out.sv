@@ -46,6 +46,8 @@ module fbd_pixel_out (
   // completion scoreboard, one bit per channel write of every slot row
   logic [3:0]       written [32];
   logic [4:0]       read_pointer;
+  logic [4:0]       read_pointer_next;
+  logic [4:0]       awaited_row;
   logic [3:0]       writing_now;
   logic             row_complete;
   logic             issue;
@@ -57,14 +59,13 @@ module fbd_pixel_out (
   end
 
   assign row_complete = &(written[read_pointer] | writing_now);
-  assign oldest_row = read_pointer;
+  assign read_pointer_next = core_reset ? 5'd0 : read_pointer + 5'(issue);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       for (int a = 0; a < 32; a++) begin
         written[a] <= '0;
       end
-      read_pointer <= '0;
     end
     else begin
       for (int c = 0; c < 4; c++) begin
@@ -74,10 +75,22 @@ module fbd_pixel_out (
       end
       if (issue) begin
         written[read_pointer] <= '0;
-        read_pointer <= read_pointer + 5'd1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    read_pointer <= read_pointer_next;
+  end
+
+  // The awaited row for the bank write arbiters is a copy of the read pointer of its own, so the
+  // scoreboard multiplexers stay off its net. It is marked to keep, because synthesis merges equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    awaited_row <= read_pointer_next;
+  end
+
+  assign oldest_row = awaited_row;
 
   // read pipeline: issue, macro read, read register holding one row for two beats
   logic       issued_valid;
@@ -94,9 +107,11 @@ module fbd_pixel_out (
   logic       beat_valid;
   logic       transform_valid;
   logic       color_valid;
+  logic       skid_valid;
   logic       beat_can_load;
   logic       transform_can_load;
   logic       color_can_load;
+  logic       color_send;
   logic       output_can_take;
 
   // a new read may start while at most one row is held past this edge
@@ -107,25 +122,102 @@ module fbd_pixel_out (
 
   assign row_load = macro_valid && (!row_valid || row_drain);
   assign row_drain = row_valid && row_half && beat_can_load;
-  assign bank_read_capture = row_load;
+
+  // stage handshake
+  assign output_can_take = !pixel_valid || pixel_ready;
+  assign color_send = color_valid && !skid_valid;
+  assign color_can_load = !color_valid || !skid_valid;
+  assign transform_can_load = !transform_valid || color_can_load;
+  assign beat_can_load = !beat_valid || transform_can_load;
+
+  // pipeline control, next state
+  logic macro_valid_next;
+  logic row_valid_next;
+  logic row_half_next;
+  logic beat_valid_next;
+  logic transform_valid_next;
+  logic color_valid_next;
+  logic skid_valid_next;
+
+  always_comb begin
+    if (core_reset) begin
+      macro_valid_next = 1'b0;
+      row_valid_next = 1'b0;
+      row_half_next = 1'b0;
+      beat_valid_next = 1'b0;
+      transform_valid_next = 1'b0;
+      color_valid_next = 1'b0;
+      skid_valid_next = 1'b0;
+    end
+    else begin
+      macro_valid_next = issued_valid || (macro_valid && !row_load);
+      row_valid_next = row_load || (row_valid && !row_drain);
+      if (row_load) begin
+        row_half_next = 1'b0;
+      end
+      else if (row_valid && beat_can_load) begin
+        row_half_next = !row_half;
+      end
+      else begin
+        row_half_next = row_half;
+      end
+      beat_valid_next = beat_can_load ? row_valid : beat_valid;
+      transform_valid_next = transform_can_load ? beat_valid : transform_valid;
+      color_valid_next = color_can_load ? transform_valid : color_valid;
+      skid_valid_next = !output_can_take && (skid_valid || color_send);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       issued_valid <= 1'b0;
-      macro_valid <= 1'b0;
-      row_valid <= 1'b0;
-      row_half <= 1'b0;
     end
     else begin
       issued_valid <= issue;
-      macro_valid <= issued_valid || (macro_valid && !row_load);
-      row_valid <= row_load || (row_valid && !row_drain);
-      if (row_load) begin
-        row_half <= 1'b0;
-      end
-      else if (row_valid && beat_can_load) begin
-        row_half <= !row_half;
-      end
+    end
+    macro_valid <= macro_valid_next;
+    row_valid <= row_valid_next;
+    row_half <= row_half_next;
+    beat_valid <= beat_valid_next;
+    transform_valid <= transform_valid_next;
+    color_valid <= color_valid_next;
+    skid_valid <= skid_valid_next;
+  end
+
+  // stage loads of the next cycle
+  logic beat_can_load_next;
+  logic transform_can_load_next;
+  logic color_can_load_next;
+  logic beat_load_next;
+  logic transform_load_next;
+  logic color_load_next;
+
+  assign color_can_load_next = !color_valid_next || !skid_valid_next;
+  assign transform_can_load_next = !transform_valid_next || color_can_load_next;
+  assign beat_can_load_next = !beat_valid_next || transform_can_load_next;
+  assign beat_load_next = row_valid_next && beat_can_load_next;
+  assign transform_load_next = beat_valid_next && transform_can_load_next;
+  assign color_load_next = transform_valid_next && color_can_load_next;
+
+  // The read registers sit at the macros and take a registered copy of the capture decision,
+  // so the decision is sent one cycle ahead as the value row_load takes after this edge.
+  assign bank_read_capture = macro_valid_next && (!row_valid_next || (row_half_next && beat_can_load_next));
+
+  // The wide stage registers load on copies of their enables and of row_half, one per pixel or
+  // channel, registered from the next state to keep each net under 50 loads. The copies are
+  // marked to keep, because synthesis merges equal flops.
+  logic [3:0] beat_load;
+  logic [3:0] transform_load;
+  logic [3:0] color_load;
+  logic [3:0] half_select;
+
+  for (genvar k = 0; k < 4; k++) begin : load_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat_load[k] <= beat_load_next;
+      transform_load[k] <= transform_load_next;
+      color_load[k] <= color_load_next;
+      half_select[k] <= row_half_next;
     end
   end
 
@@ -164,24 +256,26 @@ module fbd_pixel_out (
     end
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 4; c++) begin
-        if (!row_half && k == 0) begin
+        if (!half_select[c] && k == 0) begin
           pixel_value[k][c] = signed_value(row_data[c][9:0]);
         end
         else begin
-          pixel_value[k][c] = signed_value(row_data[c][9:0]) + signed_value(row_data[c][10*(4*row_half+k) +: 10]);
+          pixel_value[k][c] = signed_value(row_data[c][9:0]) + signed_value(row_data[c][10*(4*half_select[c]+k) +: 10]);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && beat_can_load) begin
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (beat_load[k]) begin
         beat_luma[k] <= pixel_value[k][0][7:0];
         beat_orange[k] <= pixel_value[k][1];
         beat_green[k] <= pixel_value[k][2];
         beat_alpha[k] <= pixel_value[k][3][7:0];
       end
+    end
+    if (beat_load[0]) begin
       beat_transform <= slot_transform[row_address[4:3]];
       beat_format <= slot_format[row_address[4:3]];
       beat_last <= row_address[2:0] == 3'd7 && row_half;
@@ -199,8 +293,8 @@ module fbd_pixel_out (
   logic            transform_last;
 
   always_ff @(posedge clk) begin
-    if (beat_valid && transform_can_load) begin
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (transform_load[k]) begin
         if (beat_transform) begin
           transform_first[k] <= beat_luma[k] - beat_green[k][8:1];
           transform_second[k] <= beat_green[k][7:0];
@@ -215,6 +309,8 @@ module fbd_pixel_out (
         end
         transform_alpha[k] <= beat_alpha[k];
       end
+    end
+    if (transform_load[0]) begin
       transform_enabled <= beat_transform;
       transform_format <= beat_format;
       transform_last <= beat_last;
@@ -230,8 +326,8 @@ module fbd_pixel_out (
   logic            color_last;
 
   always_ff @(posedge clk) begin
-    if (transform_valid && color_can_load) begin
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (color_load[k]) begin
         if (transform_enabled) begin
           color_red[k] <= transform_first[k] + transform_fourth[k];
           color_green[k] <= transform_first[k] + transform_second[k];
@@ -244,6 +340,8 @@ module fbd_pixel_out (
         end
         color_alpha[k] <= transform_alpha[k];
       end
+    end
+    if (color_load[0]) begin
       color_format <= transform_format;
       color_last <= transform_last;
     end
@@ -264,43 +362,18 @@ module fbd_pixel_out (
   end
 
   // output register with one skid entry, so pixel_ready only reaches flop enables
-  logic         skid_valid;
   logic [127:0] skid_data;
   logic         skid_last;
-  logic         color_send;
-
-  assign output_can_take = !pixel_valid || pixel_ready;
-  assign color_send = color_valid && !skid_valid;
-  assign color_can_load = !color_valid || !skid_valid;
-  assign transform_can_load = !transform_valid || color_can_load;
-  assign beat_can_load = !beat_valid || transform_can_load;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      beat_valid <= 1'b0;
-      transform_valid <= 1'b0;
-      color_valid <= 1'b0;
-      skid_valid <= 1'b0;
       pixel_valid <= 1'b0;
       pixel_last <= 1'b0;
       slot_release <= 1'b0;
     end
     else begin
-      if (beat_can_load) begin
-        beat_valid <= row_valid;
-      end
-      if (transform_can_load) begin
-        transform_valid <= beat_valid;
-      end
-      if (color_can_load) begin
-        color_valid <= transform_valid;
-      end
       if (output_can_take) begin
         pixel_valid <= skid_valid || color_send;
-        skid_valid <= 1'b0;
-      end
-      else if (color_send) begin
-        skid_valid <= 1'b1;
       end
       if (output_can_take && (skid_valid || color_send)) begin
         pixel_last <= skid_valid ? skid_last : color_last;

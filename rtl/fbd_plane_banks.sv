@@ -34,6 +34,7 @@ module fbd_plane_banks (
   for (genvar m = 0; m < 8; m++) begin : macro
     logic [45:0] macro_read_data;
     logic [5:0]  unused_read_bits;
+    logic        capture;
     logic [39:0] read_register;
 
     fbd_sram_32x46 memory (
@@ -46,8 +47,16 @@ module fbd_plane_banks (
       .read_data     (macro_read_data)
     );
 
+    // read_capture comes a cycle early and is registered here once per macro, so the enable of
+    // every read register starts at a flop beside it. The copies are marked to keep, because
+    // synthesis merges equal flops.
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (read_capture) begin
+      capture <= read_capture;
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture) begin
         read_register <= macro_read_data[39:0];
       end
     end
