@@ -16,6 +16,7 @@ KIT_SETTINGS := $(call section,kit)
 SYNTH_SETTINGS := $(KIT_SETTINGS) $(call section,synthesis)
 FLOORPLAN_SETTINGS := $(KIT_SETTINGS) $(call section,floorplan) $(call section,power grid) $(call section,routing layers)
 PLACE_SETTINGS := $(KIT_SETTINGS) $(call section,placement) $(call section,routing layers)
+PLACE_REPAIR_SETTINGS := $(PLACE_SETTINGS) $(call section,placement repair)
 CTS_SETTINGS := $(PLACE_SETTINGS) $(call section,clock tree)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(call section,global route) $(call section,detailed route)
 FINAL_SETTINGS := $(call section,final)
@@ -23,7 +24,7 @@ GDS_SETTINGS := $(KIT_SETTINGS) $(call section,gds)
 values = $(foreach name,$(1),'--$(name)=$($(name))')
 
 export DESIGN THREADS FLOW_HOME BUILD_DIR RTL_FILES SDC_FILE
-export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(GDS_SETTINGS)
+export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(GDS_SETTINGS)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
@@ -62,7 +63,7 @@ $(BUILD_DIR)/3_2_scan.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
 	@$(STAMP) $@ flow/scan.py $< $(call values,$(PLACE_SETTINGS) SCAN_ENABLE_PORT)
 
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_2_scan.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_REPAIR_SETTINGS))
 
 $(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILE) $< $(call values,$(CTS_SETTINGS))

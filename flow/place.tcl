@@ -17,6 +17,14 @@ if {[catch {detailed_placement} message]} {
   write_db [file rootname $::env(OUTPUT)]_failed.odb
   error $message
 }
+
+# setup repair with ideal clocks, slack before it kept for the record
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/3_place_unrepaired_wns.txt
+report_tns -digits 1 > $reports/3_place_unrepaired_tns.txt
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -verbose
+join_regions
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db $::env(OUTPUT)
