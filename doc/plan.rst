@@ -1094,3 +1094,58 @@ ECO 2, tile abort, is not built yet. It must follow these rules:
   the framing with the L2 slice is kept.
 * Register reset alone drops the request level, and the core sees a falling
   edge, which does nothing.
+
+Test plan
+=========
+
+The top-level testbench (``tb/fbd_tb.sv``) checks every pixel beat against the
+reference decoder and runs once for each entry below. Each run is one of the
+``+test=`` plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - 200 worst-case tiles back to back. The sustained rate over tiles 20 to 140
+       must be at most 272 / L cycles a tile, or 16 where that is more.
+   * - latency
+     - Idle block, back-to-back worst-case tiles, short and header-only tiles
+       behind worst-case tiles, and a tile whose row 0 ends in a late last beat
+       with a header-only tile behind it. No tile may exceed 31 cycles.
+   * - random (seeds 1 to 3)
+     - Random tiles with random gaps on the burst port and random stalls on the
+       pixel port, with TRANSFORM and FORMAT changing under traffic.
+   * - errors
+     - Every error flag, and early and late ``burst_last``, each followed by a good
+       tile that must decode exactly, and the clearing of the flags.
+   * - reset_core, reset_reg
+     - Each reset alone in mid-traffic, after one and after two CTRL writes, with
+       an access in the first cycle after the reset ends.
+   * - ctrl
+     - ENABLE, TRANSFORM and FORMAT changes applied at tile boundaries.
+   * - registers
+     - Reset values, writes to read-only, reserved and write-only addresses,
+       BUSY, a COMMAND write under traffic, and requests back to back.
+   * - cases
+     - The committed vectors in ``tests/cases``.
+   * - test_clock
+     - ``scan_mode`` high with ``scan_en`` low and ``reg_clk`` held low. Register
+       accesses and tiles must work with the register domain on ``clk``.
+
+Beside the bench, ``scripts/xcheck.sh`` checks on the RTL and on the final
+netlist that no control output is unknown after reset, and
+``scripts/scan_flush.sh`` shifts a pattern through every one of the nine chains
+of the final netlist.
+
+ECO 2 adds two runs to the bench when it is built:
+
+* An abort while the oldest tile has sent six beats and the seventh waits with
+  ``pixel_ready`` low. The waiting beat must stay on the port until it is
+  accepted, the killed tile must end with ``pixel_last`` after 16 beats, and the
+  next tile must decode exactly.
+* A core reset during the abort handshake, with the request still high when the
+  reset ends. No tile may be killed after the reset, and the request must be
+  acknowledged.
