@@ -6,7 +6,7 @@ file mkdir $reports
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+set route_args [list \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 detailed_route -output_drc $reports/5_2_route_drc.rpt {*}$route_args
 

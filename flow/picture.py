@@ -1,10 +1,12 @@
 import os
 import re
-import struct
-import zlib
+import sys
 
 import numpy
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png import write_png  # noqa: E402
 
 setting = os.environ.get
 
@@ -82,14 +84,5 @@ for bterm in block.getBTerms():
         for box in pin.getBoxes():
             fill(box, (255, 0, 0))
 
-raw = b"".join(b"\x00" + row.tobytes() for row in image)
-
-
-def chunk(tag, data):
-    return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
-
-
-with open(setting("OUTPUT"), "wb") as file:
-    file.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-               + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
+write_png(setting("OUTPUT"), image)
 print("units:", ", ".join(f"{unit} {color}" for unit, color in units.items()))
