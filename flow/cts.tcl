@@ -27,7 +27,27 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
-# leaf nets of the register tree: nets of tree buffers that reach flop clock pins
+# the net a tree net hangs from, up through the tree's own buffers
+proc tree_root {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match $::env(CTS_BUFFER_NAMES) [$driver getName]]} {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# leaf nets of the register tree: nets of tree buffers that reach flop clock pins, with their root
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match $::env(CTS_BUFFER_NAMES) [$inst getName]]} {
@@ -40,7 +60,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     foreach sink [$net getITerms] {
       if {[[[$sink getInst] getMaster] isSequential]} {
-        lappend leaves [list $net {*}[$inst getLocation]]
+        lappend leaves [list $net [tree_root $net] {*}[$inst getLocation]]
         break
       }
     }
@@ -53,8 +73,12 @@ foreach entry $macro_clocks {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   set best_distance {}
+  # only leaves of the macro's own clock, never of a gated branch
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net root leaf_x leaf_y
+    if {$root ne $root_net} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
       set best $net
