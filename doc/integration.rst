@@ -97,23 +97,24 @@ Pins per edge
    * - West
      - 259
      - ``burst_valid``, ``burst_ready``, ``burst_data[255:0]``, ``burst_last``,
-       on M6 from y = 31.4 to 90.4 um
+       on M6 from y = 31.1 to 90.0 um
    * - East
      - 131
      - ``pixel_valid``, ``pixel_ready``, ``pixel_data[127:0]``, ``pixel_last``,
-       on M4 from y = 51.4 to 70.1 um
+       on M4 from y = 50.8 to 69.5 um
    * - South
      - 95
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the 71 ``reg_*`` pins and
-       the 20 ``scan_*`` pins, on M5 from x = 114.5 to 129.0 um
+       the 20 ``scan_*`` pins, on M5 from x = 113.5 to 128.0 um
    * - North
      - 0
      -
 
-The outline is a 2:1 rectangle, long axis west to east, of 243.0 x 121.5 um for
-the trial netlist at 12 lanes. Pin positions are measured from the die's
-south-west corner. The outline is fixed at RTL freeze from the netlist's area
-then, and these notes will give the final width and height.
+The outline is a 2:1 rectangle, long axis west to east, of 240.84 x 120.42 um
+(29,001.95 um²), fixed at RTL freeze from the frozen netlist's area at 46%
+starting utilization. Pin positions are measured from the die's south-west
+corner. The pin spans above are those of the frozen floorplan (``make
+floorplan``, ``build/fbd/2_4_pins.log``).
 
 
 Power
@@ -123,9 +124,13 @@ The block's top supply layer is M7, with vertical straps. The chip's power is on
 M8 and M9, and the chip feeds the block where its horizontal M8 straps cross the
 block's M7 straps. The block's IR analysis places its supply sources at those
 crossings, not along whole straps. The block's M7 straps are 0.544 um wide at a
-10.8 um pitch. The chip's M8 pitch is not fixed yet and will be given here, and
-the block's IR analysis must then use it for its feed points. IR drop has not
-been run. Static IR drop within the block is held to 2%
+10.8 um pitch. The chip's horizontal M8 straps cross the block in VDD and VSS
+pairs, each net once every 20 um, with VDD at 5 um and VSS at 15 um above the
+block's south edge and every 20 um after that. The block's IR analysis feeds each
+net at the crossings of these straps with its own M7 straps (132 points a net,
+listed in ``signoff/fbd.power.toml`` by ``scripts/power_sources.py``). A chip
+whose M8 pitch is coarser must give its pitch here, and the block's IR analysis
+must be run again with it. Static IR drop within the block is held to 2%
 per rail with each of the 12 SRAMs counted at 2.5 mW. The chip's own drop down to
 M8 adds to the block's, so the 2% is the block's share of the chip budget and must
 be agreed with the chip's power grid.
