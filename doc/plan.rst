@@ -926,11 +926,14 @@ Floorplan
 =========
 
 The die is a rectangle of 2:1 aspect with its long axis west to east, sized so
-that standard cells and macros fill 46% of the core. For the trial netlist at
-L = 12 it is 243.0 x 121.5 um with a core of 240.84 x 119.34 um. With the tap
-cells the starting utilization is 46.45% (``make check-floorplan``). The outline
-is fixed at RTL freeze from the netlist's area then. The positions below are
-those placed by ``make floorplan``, with x measured from the die's west edge.
+that standard cells and macros fill 46% of the core. The RTL is frozen at
+commit 2d4d93a, and for its netlist (82,737 cells) the outline is 240.84 x
+120.42 um (29,001.95 um²) with a core of 238.68 x 118.26 um. With the tap cells
+the starting utilization is 46.47% (``make check-floorplan``). The trial netlist
+before the timing changes gave 243.0 x 121.5 um. The positions below were
+placed by ``make floorplan`` on the trial outline, with x measured from the
+die's west edge. The frozen floorplan's macro and lane region positions are
+printed by the same command (``build/fbd/2_2_macros.log``).
 
 .. list-table:: Regions, west to east
    :header-rows: 1
