@@ -28,7 +28,7 @@ early: $(BUILD_DIR)/3_1_place_gp.odb
 # the whole sign-off and the project's own checks on the final layout
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd $(SIGNOFF_FLAGS) || status=1; \
 	bash scripts/scan_flush.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/3_2_scan_chains.json build/scan_flush || status=1; \
 	bash scripts/xcheck.sh build/xcheck || status=1; \
 	bash scripts/xcheck.sh build/xcheck_netlist $(BUILD_DIR)/6_final.v || status=1; \

@@ -149,8 +149,11 @@ check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_place_gp.odb
 slvt-share: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $<
 
-pictures: $(BUILD_DIR)/2_floorplan.png $(BUILD_DIR)/3_place.png
+pictures: $(BUILD_DIR)/2_floorplan.png $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_congestion.png
 
-$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py
+$(BUILD_DIR)/6_congestion.png: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def flow/congestion.py flow/png.py
+	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/congestion.py > $(BUILD_DIR)/6_congestion.log 2>&1; status=$$?; cat $(BUILD_DIR)/6_congestion.log; exit $$status
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py flow/png.py
 	INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/picture.py
 FORCE:

@@ -55,3 +55,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - missing
      - 13,094 um² (46%)
+   * - fullpass-1
+     - GDS and whole sign-off in both modes
+     - func SS: -2.0 ps / -12.6 ps / 11 (sign-off)
+     - met in func at every corner (reg_clk has no failing endpoint)
+     - func +4.3 ps (FF); shift -105.2 ps (SS), one endpoint
+     - 0 at global route
+     - 0 router violations, 0 DRC beyond stock classes
+     - 12,219 um² cells (49.9% with macros and taps)
