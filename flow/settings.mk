@@ -74,7 +74,8 @@ CTS_CLUSTER_DIAMETER = 30
 MACRO_CLOCK_PINS = rclk wclk
 MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 MIN_CLOCK_ROUTING_LAYER = M4
-SETUP_MARGIN = 10
+# setup: global route read 25 ps more slack than the extracted route (run closure-2)
+SETUP_MARGIN = 30
 SLEW_MARGIN = 15
 CAP_MARGIN = 10
 HOLD_MARGIN = 10
@@ -91,7 +92,8 @@ ANTENNA_ROUNDS = 2
 # route repair
 ROUTE_SLEW_MARGIN = 5
 ROUTE_CAP_MARGIN = 5
-ROUTE_SETUP_MARGIN = 5
+# setup: the full re-route after this repair moved the worst slack by 16 ps (run closure-2)
+ROUTE_SETUP_MARGIN = 20
 ROUTE_HOLD_MARGIN = 5
 
 # final
