@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: scripts/xcheck.sh [output folder] [gate netlist]
 # XCHECK_INJECT=1 forces pixel_last to X, so the run must fail
+# XCHECK_DUMP=1 writes the nets of the design's top level to OUT/xcheck.vcd
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,10 @@ done
 plusargs=""
 if [ "${XCHECK_INJECT:-0}" = 1 ]; then
   plusargs="+inject"
+fi
+if [ "${XCHECK_DUMP:-0}" = 1 ]; then
+  rm -f "$out/xcheck.vcd"
+  plusargs="$plusargs +dump=$out/xcheck.vcd"
 fi
 
 if ! iverilog -g2012 -s fbd_xcheck_tb -o "$out/xcheck.vvp" $design tb/models/*.sv "$out/cells.v" tb/fbd_xcheck_tb.sv \

@@ -58,6 +58,7 @@ module fbd_xcheck_tb;
     forever #2.5 reg_clk = !reg_clk;
   end
 
+  string dump_file;
   integer failures;
   integer core_edges;
   integer reg_edges;
@@ -184,6 +185,12 @@ module fbd_xcheck_tb;
     reg_write = 0;
     reg_addr = 0;
     reg_wdata = 0;
+
+    // nets of the top level for a trace of the unknowns
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(1, dut);
+    end
 
     // an output forced to X shows that the check can fail
     if ($test$plusargs("inject")) begin
