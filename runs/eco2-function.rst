@@ -138,7 +138,32 @@ Four-state check
 ``scripts/xcheck.sh`` was run on the merged RTL and on the netlists below. The
 ECO 2 netlist without ECO 1 was synthesized for this check alone, from the
 sources of ECO 2's own branch with ``make synth``, and gave the 81,008 cells and
-12,350 flops of the earlier eco2-only run.
+12,350 flops of the earlier eco2-only run. For the trace, the final netlist was
+synthesized again from the same patches and gave the same 81,546 cells and
+12,390 flops. The trace runs were, with ``NET`` for
+``build/eco2/fbd/1_synth.v build/xcheck_eco2/xcheck.vcd`` and ``W7`` for
+``'burst_buffer.work[7]$_SDFF_PP0_'``::
+
+    make eco2-src eco2-synth THREADS=4
+    XCHECK_DUMP=1 scripts/xcheck.sh build/xcheck_eco2 build/eco2/fbd/1_synth.v
+    python3 scripts/xtrace.py NET 3108 W7
+    python3 scripts/xtrace.py NET 42180 W7 --scan
+    python3 scripts/xtrace.py NET 42180 W7 --hold bank_write.core_reset=1 --free
+    python3 scripts/xtrace.py NET 43068 W7 'burst_buffer.work[8]$_SDFF_PP0_' 'burst_buffer.ahead[7]$_SDFF_PP0_'
+    python3 scripts/xtrace.py NET 43068 W7 'burst_buffer.work[8]$_SDFF_PP0_' 'burst_buffer.ahead[7]$_SDFF_PP0_' \
+      --hold 'burst_buffer.work[7]$_SDFF_PP0_=0'
+    scripts/xcheck.sh build/xcheck_eco2_rtl \
+      "$(python3 -c 'import json; print(" ".join(json.load(open("build/eco2/src/design.json"))["files"]))')"
+    XCHECK_INJECT=1 scripts/xcheck.sh build/xcheck_eco2_inject \
+      "$(python3 -c 'import json; print(" ".join(json.load(open("build/eco2/src/design.json"))["files"]))')"
+
+``XCHECK_DUMP=1`` writes every net of the flat netlist to a VCD file.
+``scripts/xtrace.py`` samples the dump just before a clock edge, builds the D
+cone of a flop back to flop outputs, macro outputs and ports, and lets z3 decide
+whether D can be 0 and whether it can be 1 over every value of the cone's
+unknown leaves. It first checks every cell whose inputs are known against its
+liberty function, and it was seen to stop on a copy of the netlist with one AND2
+changed to an OR2.
 
 .. list-table:: X check
    :header-rows: 1
@@ -148,33 +173,110 @@ sources of ECO 2's own branch with ``make synth``, and gave the 81,008 cells and
      - Result
    * - Final revision RTL
      - pass
+   * - Final revision RTL, ``XCHECK_INJECT=1``
+     - fail, as it must
+   * - Final revision RTL without the core reset of ``kill_active``
+     - fail, ``burst_ready`` unknown from 78.6 ns
    * - ECO 1 netlist (``make eco1-synth``)
      - pass
    * - Final revision netlist (``make eco2-synth``)
      - fail, ``burst_ready`` unknown from 48.4 ns
+   * - The same, with the D pin of ``burst_buffer.work[7]`` held at its exact
+       value during core reset
+     - pass
+   * - The same, with ``+inject``
+     - fail, as it must
    * - ECO 2 netlist without ECO 1
      - fail, ``burst_ready`` unknown from 48.4 ns
 
-The first lines of the final netlist's run read::
+The ECO 1 netlist and the ECO 2 netlist without ECO 1 were not run again. The
+RTL without the reset of ``kill_active`` is a scratch copy of ``build/eco2/src``
+with that one assignment removed from ``fbd_pixel_out.sv``. It shows the check
+failing on an unreset control register of ECO 2.
 
-    XCHECK FAIL: burst_ready x pixel_valid 0 pixel_last 0 at 48396
-    XCHECK FAIL: burst_ready x pixel_valid 0 pixel_last 0 at 49284
+The failure of the final netlist is four-state pessimism of the gate netlist,
+not a reset gap. Core reset is asserted at the clock edges from 3.1 ns to
+42.2 ns. ``burst_buffer.work[8]`` is cleared at the first of them, but
+``work[7]`` stays unknown through every one. Synthesis built its D pin as an
+AO21 cell (``burst_buffer.cell_1992``). In the dump at the last edge in reset,
+its B input is 0, its A1 input is the complement of the adder's sum bit s (net
+``_11306_``, XNOR2 ``burst_buffer.cell_1928``) through an OAI21 (``cell_1985``),
+and its A2 input is s itself through an OR3 (``cell_1991``). D is s'·s = 0 for
+either value of s, but four-state simulation gives x·x = x. Because s depends
+on ``work[7]``, the unknown of power-up feeds itself for as long as the reset
+lasts. The exact
+values at the first and last edge in reset, and with ``core_reset`` held high
+and every other leaf free, read::
 
-A probe of the flop outputs, sampled every core cycle from 38.9 ns, found
-``burst_buffer.work[7]`` already unknown at the first sample. The other bits of
-``work`` follow from 43.3 ns, then ``ahead`` and, at 47.8 ns, ``burst_ready``.
-``lane_dispatch.lanes_active`` stayed known. A probe of the gate cone of
-``work[8]``'s D pin at 42.9 ns finds, besides ``work[7]``, only the
-``plane_quad0`` and ``plane_quad1`` registers unknown among its flops. Those
-registers have no reset, and in the RTL ``header0_stage`` masks them. The failure comes
-with ECO 2 and not with the merge, because the ECO 2 netlist without ECO 1
-fails at the same time. Its cause was not traced, so whether it is four-state
-pessimism of the netlist, as with ECO 1's earlier netlist, or a reset gap is open.
+    burst_buffer.work[7]$_SDFF_PP0_ D at 3108: sim x, 67 x leaves, 374 gates, exact values [0]
+    burst_buffer.work[7]$_SDFF_PP0_ D at 42180: sim x, 49 x leaves, 374 gates, exact values [0]
+      x leaves: burst_buffer.plane_quad0 (24), burst_buffer.plane_quad1 (24), burst_buffer.work (1)
+    held: bank_write.core_reset = 1
+    every other leaf free
+    burst_buffer.work[7]$_SDFF_PP0_ D at 42180: sim x, 72 x leaves, 372 gates, exact values [0]
+
+Every flop whose name marks a synchronous reset and whose output was still
+unknown at the last edge in reset was then evaluated in the same way
+(``--scan``). ``work[7]`` is the only one whose D is constant while simulation
+shows it unknown::
+
+    1269 flops with a synchronous reset unknown before 42180 ps, exact D: [0, 1] 1268, [0] 1
+      constant in fact, unknown in simulation: burst_buffer.work[7]$_SDFF_PP0_ [0] (49 x leaves)
+
+The other 1,268 are registers whose synchronous clear is not core reset (the
+lane ``magnitude``, ``significant`` and ``negative`` registers,
+``burst_buffer.read_register``, ``pixel_out.transform_fourth``,
+``segment_aligner.sub_planes`` and the row depth registers of the burst buffer).
+Their D takes both values in reset, so core reset does not clear them.
+
+The first flops to become unknown after core reset ends are ``ahead[7]`` and
+``work[8]``, at the edge of 43.1 ns. Their cones hold only the unreset
+``plane_quad0`` and ``plane_quad1`` registers besides ``work[7]``. With
+``work[7]`` held at its reset value of 0, the D pins of ``work[7]``, ``work[8]``
+and ``ahead[7]`` are exactly 0 for every value of the ``plane_quad`` registers,
+so ``header0_stage`` masks them in the netlist as in the RTL::
+
+    burst_buffer.work[7]$_SDFF_PP0_ D at 43068: sim x, 49 x leaves, 374 gates, exact values [0, 1]
+    burst_buffer.work[8]$_SDFF_PP0_ D at 43068: sim x, 49 x leaves, 374 gates, exact values [0]
+    burst_buffer.ahead[7]$_SDFF_PP0_ D at 43068: sim x, 7 x leaves, 157 gates, exact values [0, 1]
+    held: burst_buffer.work[7]$_SDFF_PP0_ = 0
+    burst_buffer.work[7]$_SDFF_PP0_ D at 43068: sim x, 48 x leaves, 374 gates, exact values [0]
+    burst_buffer.work[8]$_SDFF_PP0_ D at 43068: sim x, 48 x leaves, 374 gates, exact values [0]
+    burst_buffer.ahead[7]$_SDFF_PP0_ D at 43068: sim x, 6 x leaves, 157 gates, exact values [0]
+
+From there the unknown ``work[7]`` reaches ``prediction_held`` at 44.0 ns, the
+rest of ``work`` and ``ahead``, and the ``burst_ready`` register at 47.5 ns,
+which the testbench samples at 48.4 ns.
+
+The run with the D pin of ``work[7]`` held at 0 during core reset compiles the
+files of ``scripts/xcheck.sh`` with this module beside the testbench
+(``iverilog -g2012 -s fbd_xcheck_tb -s hold``). The net name belongs to this
+netlist only::
+
+    module hold;
+      initial begin
+        wait (fbd_xcheck_tb.dut.\bank_write.core_reset  === 1'b1);
+        force fbd_xcheck_tb.dut._09275_ = 1'b0;
+        wait (fbd_xcheck_tb.dut.\bank_write.core_reset  === 1'b0);
+        release fbd_xcheck_tb.dut._09275_;
+      end
+    endmodule
+
+It passes with all 48 pixel beats, and it fails with ``+inject``. Once
+``work[7]`` takes the value that its gates compute in reset, no unreset register
+makes a control output unknown in this stimulus.
+
+The design is not changed. The X check of the final netlist stays a listed
+failure, judged as pessimism by the evidence above. The structure of the AO21
+comes from synthesis of the sums of W and W - N, which ECO 2 changed
+(``lanes_active`` is six bits wide and carries the skipped planes). Any new
+netlist must be traced again before a failure there is accepted as pessimism.
 
 Not run
 =======
 
-The crossings check, gate-level simulation, equivalence and the checks on the
+The failing X check of the ECO 2 netlist without ECO 1 was not traced. The
+crossings check, gate-level simulation, equivalence and the checks on the
 layout were not run on the final revision's netlist. They need the netlist and
 database of the physical ECO stage. The claim of the interface that leading rows
 without payload can carry their constant alpha in a tile killed before its

@@ -54,7 +54,7 @@ Latency and throughput are the bench's figures, judged against the limits by `si
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator 5, Icarus Verilog 13, KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator 5, Icarus Verilog 13, KLayout and Python 3. `scripts/xtrace.py`, which evaluates flop D pins of a netlist exactly against the unknowns of an X check run, also needs z3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
