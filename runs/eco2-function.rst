@@ -188,8 +188,11 @@ changed to an OR2.
      - fail, as it must
    * - ECO 2 netlist without ECO 1
      - fail, ``burst_ready`` unknown from 48.4 ns
+   * - The same, with the D pins of ``work[4]`` and ``work[6]`` held at their
+       exact values during core reset
+     - pass, and fail with ``+inject``
 
-The ECO 1 netlist and the ECO 2 netlist without ECO 1 were not run again. The
+The ECO 1 netlist was not run again. The
 RTL without the reset of ``kill_active`` is a scratch copy of ``build/eco2/src``
 with that one assignment removed from ``fbd_pixel_out.sv``. It shows the check
 failing on an unreset control register of ECO 2.
@@ -266,6 +269,24 @@ It passes with all 48 pixel beats, and it fails with ``+inject``. Once
 ``work[7]`` takes the value that its gates compute in reset, no unreset register
 makes a control output unknown in this stimulus.
 
+The ECO 2 netlist without ECO 1 was synthesized again from the RTL of cd82642,
+taken with ``git archive cd82642 rtl design.json`` into ``build/eco2only/src``,
+with ``make synth BUILD_DIR=build/eco2only/fbd RTL_FILES=...``. It gave the same
+81,008 cells and 12,350 flops. Traced in the same way, it fails for the same
+reason in other bits of W. The scan finds ``work[4]`` and ``work[6]``, whose D
+pins are AO21 cells with B at 0 and two product inputs that are unknown in
+simulation but never both 1 at the last edge in reset. Both D pins are exactly 0
+with ``core_reset`` held high and every other leaf free, and the run with both
+held at 0 during core reset passes::
+
+    1262 flops with a synchronous reset unknown before 42180 ps, exact D: [0, 1] 1260, [0] 2
+      constant in fact, unknown in simulation: burst_buffer.work[4]$_SDFF_PP0_ [0] (50 x leaves)
+      constant in fact, unknown in simulation: burst_buffer.work[6]$_SDFF_PP0_ [0] (50 x leaves)
+    held: bank_write.core_reset = 1
+    every other leaf free
+    burst_buffer.work[4]$_SDFF_PP0_ D at 42180: sim x, 72 x leaves, 455 gates, exact values [0]
+    burst_buffer.work[6]$_SDFF_PP0_ D at 42180: sim x, 72 x leaves, 458 gates, exact values [0]
+
 The design is not changed. The X check of the final netlist stays a listed
 failure, judged as pessimism by the evidence above. The structure of the AO21
 comes from synthesis of the sums of W and W - N, which ECO 2 changed
@@ -275,8 +296,7 @@ netlist must be traced again before a failure there is accepted as pessimism.
 Not run
 =======
 
-The failing X check of the ECO 2 netlist without ECO 1 was not traced. The
-crossings check, gate-level simulation, equivalence and the checks on the
+The crossings check, gate-level simulation, equivalence and the checks on the
 layout were not run on the final revision's netlist. They need the netlist and
 database of the physical ECO stage. The claim of the interface that leading rows
 without payload can carry their constant alpha in a tile killed before its
