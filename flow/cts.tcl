@@ -143,7 +143,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# hold buffers keep the setup margin, or they take it back from the paths just repaired
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -verbose
 join_regions
 detailed_placement
 optimize_mirroring

@@ -24,7 +24,7 @@ report_worst_slack -min -digits 1
 # the margins cover the step from these estimates to extracted parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 join_regions
 detailed_placement

@@ -47,7 +47,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
 # only new and changed cells move in legalization
 set changed {}
