@@ -35,6 +35,15 @@ case $mutant in
   108-channel0)
     method=dispatch
     load="zero_send[0]" ;;
+  18)
+    method=reset
+    load="core_reset & ((header_issue & header_read) | (payload_issue & payload_read))" ;;
+  18-header)
+    method=reset
+    load="~core_reset & header_issue & header_read" ;;
+  18-payload)
+    method=reset
+    load="~core_reset & payload_issue & payload_read" ;;
   *)
     echo "unknown mutant $mutant" >&2
     exit 1 ;;
@@ -67,58 +76,129 @@ hierarchy -top miter
 YS
   top=miter
   engine="abc pdr"
-elif [ "$method" = dispatch ]; then
-  # the segment aligner feeding one lane dispatch with a shadow of channel 3's zero row, loaded
-  # as the mutant loads zero_row[3]
-  # The bank write reads zero_row only with zero_valid, so the shadow must agree there. The
-  # aligner's window clock gates are written as enables, and the rows from the header parser
-  # are free inputs.
-  LOAD=$load python3 - rtl/fbd_lane_dispatch.sv rtl/fbd_segment_aligner.sv "$work" <<'PY'
+else
+  # one copy, with the edits of its method
+  # The aligner's window clock gates are written as enables, which takes scan_en as low. In the
+  # burst buffer burst_ready is cut to a free input, which only adds behaviour, so the admission
+  # logic leaves the cone, and the design's own assertions are left out.
+  METHOD=$method LOAD=$load python3 - rtl "$work" <<'PY'
 import os, sys
-dispatch = open(sys.argv[1]).read()
-aligner = open(sys.argv[2]).read()
-edits = [
-    (dispatch, "  // decode activity for admission control",
-     "  logic [2:0] shadow_row;\n\n"
-     "  always_ff @(posedge clk) begin\n"
-     f"    if ({os.environ['LOAD']}) begin\n"
-     "      shadow_row <= zero_send_row[3];\n"
-     "    end\n"
-     "  end\n\n"
-     "  always_comb begin\n"
-     "    if (zero_valid[3]) begin\n"
-     "      shadow_agrees: assert (shadow_row == zero_row[3]);\n"
-     "    end\n"
-     "  end\n\n"
-     "  // decode activity for admission control"),
-    (aligner,
-     "    fbd_clock_gate gate (\n"
-     "      .clk         (clk),\n"
-     "      .enable      (window_load[i]),\n"
-     "      .test_enable (scan_en),\n"
-     "      .gated_clk   (window_clock[i])\n"
-     "    );\n\n"
-     "    logic [255:0] held;\n\n"
-     "    always_ff @(posedge window_clock[i]) begin\n"
-     "      held <= window_input[i];\n"
-     "    end\n",
-     "    logic [255:0] held;\n\n"
-     "    always_ff @(posedge clk) begin\n"
-     "      if (window_load[i]) begin\n"
-     "        held <= window_input[i];\n"
-     "      end\n"
-     "    end\n"),
+source, work = sys.argv[1], sys.argv[2]
+method, load = os.environ["METHOD"], os.environ["LOAD"]
+gate = (
+    "    fbd_clock_gate gate (\n"
+    "      .clk         (clk),\n"
+    "      .enable      (window_load[i]),\n"
+    "      .test_enable (scan_en),\n"
+    "      .gated_clk   (window_clock[i])\n"
+    "    );\n\n"
+    "    logic [255:0] held;\n\n"
+    "    always_ff @(posedge window_clock[i]) begin\n"
+    "      held <= window_input[i];\n"
+    "    end\n",
+    "    logic [255:0] held;\n\n"
+    "    always_ff @(posedge clk) begin\n"
+    "      if (window_load[i]) begin\n"
+    "        held <= window_input[i];\n"
+    "      end\n"
+    "    end\n")
+free_ready = [
+    ("      burst_ready <= burst_ready_next;", "      burst_ready <= ready_free;"),
+    ("  input  logic         burst_valid,", "  input  logic         ready_free,\n  input  logic         burst_valid,"),
+    ("      assert (!(header0_stage && take_header1));\n", ""),
+    ("      assert (!take_header1 || ({1'b0, newest} + {1'b0, header1_planes} <= 9'd255));\n", ""),
 ]
-texts = []
-for text, old, new in edits:
-    if text.count(old) != 1:
-        sys.exit(f"not found exactly once: {old.strip()}")
-    texts.append(text.replace(old, new))
-open(os.path.join(sys.argv[3], "dispatch.sv"), "w").write(texts[0])
-open(os.path.join(sys.argv[3], "aligner.sv"), "w").write(texts[1])
+edits = {}
+if method == "dispatch":
+    # a shadow of channel 3's zero row, loaded as the mutant loads zero_row[3]
+    # The bank write reads zero_row only with zero_valid, so the shadow must agree there.
+    edits["fbd_lane_dispatch.sv"] = [
+        ("  // decode activity for admission control",
+         "  logic [2:0] shadow_row;\n\n"
+         "  always_ff @(posedge clk) begin\n"
+         f"    if ({load}) begin\n"
+         "      shadow_row <= zero_send_row[3];\n"
+         "    end\n"
+         "  end\n\n"
+         "  always_comb begin\n"
+         "    if (zero_valid[3]) begin\n"
+         "      shadow_agrees: assert (shadow_row == zero_row[3]);\n"
+         "    end\n"
+         "  end\n\n"
+         "  // decode activity for admission control")]
+    edits["fbd_segment_aligner.sv"] = [gate]
+elif method == "shadow":
+    # a shadow register that is loaded as the mutant loads tile_beats
+    # Every read of tile_beats sits under HEAD1 or PAYLOAD as the effective position, or under
+    # header beat 1 in the input register, so where the shadow agrees at those reads the mutant
+    # moves exactly as the original.
+    edits["fbd_burst_buffer.sv"] = [
+        ("  // tile ends and framing\n",
+         "  logic [4:0] shadow_beats;\n\n"
+         "  always_ff @(posedge clk) begin\n"
+         f"    if ({load}) begin\n"
+         "      shadow_beats <= total_beats;\n"
+         "    end\n"
+         "  end\n\n"
+         "  always_comb begin\n"
+         "    if ((effective_position == HEAD1) || (effective_position == PAYLOAD)\n"
+         "        || (input_valid && (input_role == HEAD1))) begin\n"
+         "      shadow_agrees: assert (shadow_beats == tile_beats);\n"
+         "    end\n"
+         "  end\n\n"
+         "  // tile ends and framing\n")] + free_ready
+else:
+    # flags for where the mutant's macro output and read register can differ
+    # The mutant also enables a macro read in the cycle after the load term holds. Its macro
+    # output can then differ until the original's next read, and its read register a cycle
+    # later. Neither the header parser (under header_valid) nor the aligner (at a window load)
+    # may take the read register while it can differ.
+    edits["fbd_burst_buffer.sv"] = [
+        ("  output logic [255:0] read_data,",
+         "  output logic [255:0] read_data,\n  output logic         register_other,"),
+        ("  // read data and tag stages\n",
+         "  logic extra_read;\n"
+         "  logic macro_other;\n\n"
+         "  always_ff @(posedge clk) begin\n"
+         f"    extra_read <= {load};\n"
+         "    if (extra_read) begin\n"
+         "      macro_other <= 1'b1;\n"
+         "    end else if (read_enable) begin\n"
+         "      macro_other <= 1'b0;\n"
+         "    end\n"
+         "    register_other <= macro_other;\n"
+         "  end\n\n"
+         "  always_comb begin\n"
+         "    if (register_other) begin\n"
+         "      parser_waits: assert (!header_valid);\n"
+         "    end\n"
+         "  end\n\n"
+         "  // read data and tag stages\n")] + free_ready
+    edits["fbd_segment_aligner.sv"] = [
+        gate,
+        ("  input  logic [255:0]     read_data,",
+         "  input  logic [255:0]     read_data,\n  input  logic             register_other,"),
+        ("  assign payload_pop = advance;\n",
+         "  assign payload_pop = advance;\n\n"
+         "  always_comb begin\n"
+         "    if (register_other) begin\n"
+         "      window_waits: assert (window_load == '0);\n"
+         "    end\n"
+         "  end\n")]
+for name, changes in edits.items():
+    text = open(os.path.join(source, name)).read()
+    for old, new in changes:
+        if text.count(old) != 1:
+            sys.exit(f"not found exactly once in {name}: {old.strip()}")
+        text = text.replace(old, new)
+    open(os.path.join(work, name), "w").write(text)
 PY
 
-  cat > "$work/pair.sv" <<'SV'
+  case $method in
+    dispatch)
+      # the segment aligner feeding one lane dispatch, with the rows from the header parser, the
+      # lane inputs and the read data free
+      cat > "$work/pair.sv" <<'SV'
 module pair (
   input logic clk, core_reset, scan_en, row_valid, payload_valid, input logic [1:0] row_slot,
   input logic [2:0] row_number, input logic [3:0][3:0] row_planes, input logic [3:0][6:0] row_need,
@@ -138,59 +218,48 @@ module pair (
   fbd_lane_dispatch #(.LANES(12)) lane_dispatch (.*);
 endmodule
 SV
+      sources="$work/fbd_segment_aligner.sv $work/fbd_lane_dispatch.sv $work/pair.sv"
+      top=pair
+      engine="abc pdr" ;;
+    shadow)
+      sources="$work/fbd_burst_buffer.sv rtl/fbd_sram_64x64.sv"
+      top=fbd_burst_buffer
+      engine="smtbmc yices" ;;
+    *)
+      # the burst buffer with both readers of its read data, the header parser and the segment
+      # aligner, as in the block; the lanes, the pixel side and the SRAM read data are free
+      cat > "$work/pair.sv" <<'SV'
+module pair (
+  input logic clk, core_reset, core_port_reset, scan_en, ready_free, burst_valid, burst_last,
+  input logic [255:0] burst_data, input logic ctrl_valid, ctrl_enable, ctrl_transform,
+  input logic [1:0] ctrl_format, input logic [4:0] lanes_active, input logic slot_release, sub_ready,
+  output logic burst_ready, core_busy, framing_flag, tile_open, output logic [2:0] header_flags,
+  output logic [1:0] sub_valid, output logic [1:0][79:0] sub_data
+);
+  logic [255:0] read_data; logic register_other, header_valid, header_second, header_beats_known;
+  logic [4:0] header_tile_beats; logic header_transform, header_release, payload_valid, payload_pop;
+  logic [1:0] header_format, tile_format; logic tile_transform, row_valid, row_ready;
+  logic [1:0] row_slot; logic [2:0] row_number; logic [3:0][3:0] row_planes; logic [3:0][6:0] row_need;
+  logic [3:0] row_fetch, row_spans; logic [3:0][6:0] row_first_beat; logic [3:0][7:0] row_position;
+  logic [1:0][1:0] sub_slot; logic [1:0][4:0] sub_index; logic [1:0][3:0] sub_planes;
 
-  cat > "$work/prepare.ys" <<YS
-read_slang --top pair $work/aligner.sv $work/dispatch.sv $work/pair.sv
-proc
-hierarchy -top pair
-YS
-  top=pair
-  engine="abc pdr"
-else
-  # one copy with a shadow register that is loaded as the mutant loads tile_beats
-  # Every read of tile_beats sits under HEAD1 or PAYLOAD as the effective position, or under
-  # header beat 1 in the input register, so where the shadow agrees at those reads the mutant
-  # moves exactly as the original. burst_ready is cut to a free input, which only adds
-  # behaviour, and the design's own assertions are left out.
-  LOAD=$load python3 - rtl/fbd_burst_buffer.sv "$work/shadow.sv" <<'PY'
-import os, sys
-text = open(sys.argv[1]).read()
-edits = [
-    ("  // tile ends and framing\n",
-     "  logic [4:0] shadow_beats;\n\n"
-     "  always_ff @(posedge clk) begin\n"
-     f"    if ({os.environ['LOAD']}) begin\n"
-     "      shadow_beats <= total_beats;\n"
-     "    end\n"
-     "  end\n\n"
-     "  always_comb begin\n"
-     "    if ((effective_position == HEAD1) || (effective_position == PAYLOAD)\n"
-     "        || (input_valid && (input_role == HEAD1))) begin\n"
-     "      shadow_agrees: assert (shadow_beats == tile_beats);\n"
-     "    end\n"
-     "  end\n\n"
-     "  // tile ends and framing\n"),
-    ("      burst_ready <= burst_ready_next;", "      burst_ready <= ready_free;"),
-    ("  input  logic         burst_valid,", "  input  logic         ready_free,\n  input  logic         burst_valid,"),
-    ("      assert (!(header0_stage && take_header1));\n", ""),
-    ("      assert (!take_header1 || ({1'b0, newest} + {1'b0, header1_planes} <= 9'd255));\n", ""),
-]
-for old, new in edits:
-    if text.count(old) != 1:
-        sys.exit(f"not found exactly once: {old.strip()}")
-    text = text.replace(old, new)
-open(sys.argv[2], "w").write(text)
-PY
+  fbd_burst_buffer #(.LANES(12)) burst_buffer (.*);
+  fbd_header_parser header_parser (.*);
+  fbd_segment_aligner segment_aligner (.*);
+endmodule
+SV
+      sources="$work/fbd_burst_buffer.sv rtl/fbd_sram_64x64.sv rtl/fbd_header_parser.sv $work/fbd_segment_aligner.sv $work/pair.sv"
+      top=pair
+      engine="abc pdr" ;;
+  esac
 
   cat > "$work/prepare.ys" <<YS
 read_verilog -sv -lib tb/models/fakeregfile_64x64.sv
-read_slang --top fbd_burst_buffer $work/shadow.sv rtl/fbd_sram_64x64.sv
+read_slang --top $top $sources
 proc
-expose -evert fbd_burst_buffer/t:fakeregfile_64x64
-hierarchy -top fbd_burst_buffer
+expose -evert $top/t:fakeregfile_64x64
+hierarchy -top $top
 YS
-  top=fbd_burst_buffer
-  engine="smtbmc yices"
 fi
 
 # both methods start from all zeros
