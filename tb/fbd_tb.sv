@@ -139,6 +139,10 @@ module fbd_tb;
   longint completion_cycle [$];
   longint previous_completion;
   longint burst_stall_cycles;
+  bit source_waiting;
+  bit resume_tracking;
+  longint resume_origin;
+  longint resume_cycles [$];
   longint pixel_valid_cycles;
 
   // core reset tracking
@@ -215,6 +219,9 @@ module fbd_tb;
     tiles_checked = 0;
     previous_completion = -1;
     burst_stall_cycles = 0;
+    source_waiting = 0;
+    resume_tracking = 0;
+    resume_origin = -1;
     pixel_valid_cycles = 0;
     core_reset_edges = 0;
     core_release_edges = 0;
@@ -312,6 +319,13 @@ module fbd_tb;
     if (send_beat == tile.beats.size() - 1) begin
       tile.last_accept_cycle = cycle;
       tiles_accepted++;
+    end
+    if (resume_tracking) begin
+      if (resume_origin < 0) begin
+        resume_origin = cycle;
+      end else if (source_waiting) begin
+        resume_cycles.push_back(cycle - resume_origin);
+      end
     end
     last_progress = cycle;
     pause_count = 0;
@@ -450,6 +464,7 @@ module fbd_tb;
       if (burst_valid && burst_ready && rst_n) begin
         accept_beat();
       end
+      source_waiting = burst_valid && !burst_ready;
       if (burst_valid && !burst_ready) begin
         // hold the beat until it is taken
       end else if (send_q.size() > 0 && may_offer()) begin
@@ -738,6 +753,16 @@ module fbd_tb;
       coefficient[i] = random_range(1, (1 << planes) - 1) * (random_percent(50) ? -1 : 1);
     end
     tile.code_subblock(channel, coefficient, planes);
+    tile.pack(0);
+    return tile;
+  endfunction
+
+  // no planes and every length 127, so the tile has 16 payload beats and no lane work
+  function automatic fbd_tile long_empty_tile(string kind);
+    fbd_tile tile = new_tile(kind);
+    for (int s = 0; s < 32; s++) begin
+      tile.set_subblock(s, 0, 127, {random_word(), random_word(), random_word(), random_word()});
+    end
     tile.pack(0);
     return tile;
   endfunction
@@ -1208,6 +1233,54 @@ module fbd_tb;
     pixel_stall_percent = 0;
     status_expect(union_flags, "after the mixed stream");
     status_clear(4'hf, 0, "mixed stream");
+    run_full_buffer();
+  endtask
+
+  // Ten LENGTH tiles of 18 beats fill the buffer behind a held pixel port. Once the port is
+  // released, the payload reads run back to back, and the source waits on the full buffer until
+  // a tile's beats are freed in the cycle after its last payload read. Every beat taken after a
+  // wait must come in the cycle that the frozen RTL gives, counted from the first beat.
+  localparam int FULL_BUFFER_HOLD = 200;
+  localparam int FULL_BUFFER_RESUMES [34] = '{
+    4, 25, 46, 67, 88, 109, 130, 132, 134, 136, 138, 140, 142, 144, 146, 148, 150, 152,
+    154, 156, 158, 160, 162, 227, 231, 233, 235, 237, 239, 241, 243, 248, 260, 281
+  };
+
+  task automatic run_full_buffer();
+    string seen = "";
+    bit mismatch;
+    drain(4000);
+    wait_core(40);
+    @(negedge clk);
+    pixel_hold = 1;
+    resume_cycles.delete();
+    resume_origin = -1;
+    resume_tracking = 1;
+    for (int n = 0; n < 10; n++) begin
+      send(long_empty_tile("full buffer"));
+    end
+    while (resume_origin < 0) begin
+      @(negedge clk);
+    end
+    wait_core(FULL_BUFFER_HOLD);
+    pixel_hold = 0;
+    drain(4000);
+    resume_tracking = 0;
+    foreach (resume_cycles[n]) begin
+      seen = {seen, $sformatf(" %0d", resume_cycles[n])};
+    end
+    $display("full buffer: beats taken after a wait in cycles%s", seen);
+    mismatch = resume_cycles.size() != $size(FULL_BUFFER_RESUMES);
+    foreach (FULL_BUFFER_RESUMES[n]) begin
+      if (n < resume_cycles.size() && resume_cycles[n] != FULL_BUFFER_RESUMES[n]) begin
+        mismatch = 1;
+      end
+    end
+    if (mismatch) begin
+      fail($sformatf("full buffer: beats taken after a wait in cycles%s, expected %p", seen, FULL_BUFFER_RESUMES));
+    end
+    status_expect(4'b0100, "full buffer");
+    status_clear(4'b0100, 0, "full buffer");
   endtask
 
   task automatic run_reset_core();
