@@ -1234,12 +1234,44 @@ module fbd_tb;
     status_expect(union_flags, "after the mixed stream");
     status_clear(4'hf, 0, "mixed stream");
     run_full_buffer();
+    run_late_row0_cut();
+  endtask
+
+  // Directed streams whose timing is checked cycle by cycle. Every beat taken after the source
+  // waited on burst_ready must come in the cycle that the frozen RTL gives, counted from the
+  // stream's first beat.
+  task automatic resumes_begin();
+    drain(4000);
+    wait_core(40);
+    @(negedge clk);
+    resume_cycles.delete();
+    resume_origin = -1;
+    resume_tracking = 1;
+  endtask
+
+  task automatic resumes_expect(string what, int expected [$]);
+    string seen = "";
+    bit mismatch;
+    drain(4000);
+    resume_tracking = 0;
+    foreach (resume_cycles[n]) begin
+      seen = {seen, $sformatf(" %0d", resume_cycles[n])};
+    end
+    $display("%s: beats taken after a wait in cycles%s", what, seen);
+    mismatch = resume_cycles.size() != expected.size();
+    foreach (expected[n]) begin
+      if (n < resume_cycles.size() && resume_cycles[n] != expected[n]) begin
+        mismatch = 1;
+      end
+    end
+    if (mismatch) begin
+      fail($sformatf("%s: beats taken after a wait in cycles%s, expected %p", what, seen, expected));
+    end
   endtask
 
   // Ten LENGTH tiles of 18 beats fill the buffer behind a held pixel port. Once the port is
-  // released, the payload reads run back to back, and the source waits on the full buffer until
-  // a tile's beats are freed in the cycle after its last payload read. Every beat taken after a
-  // wait must come in the cycle that the frozen RTL gives, counted from the first beat.
+  // released the payload reads run back to back, and the source waits on the full buffer until a
+  // tile's beats are freed in the cycle after its last payload read.
   localparam int FULL_BUFFER_HOLD = 200;
   localparam int FULL_BUFFER_RESUMES [34] = '{
     4, 25, 46, 67, 88, 109, 130, 132, 134, 136, 138, 140, 142, 144, 146, 148, 150, 152,
@@ -1247,15 +1279,12 @@ module fbd_tb;
   };
 
   task automatic run_full_buffer();
-    string seen = "";
-    bit mismatch;
-    drain(4000);
-    wait_core(40);
-    @(negedge clk);
+    int expected [$];
+    foreach (FULL_BUFFER_RESUMES[n]) begin
+      expected.push_back(FULL_BUFFER_RESUMES[n]);
+    end
+    resumes_begin();
     pixel_hold = 1;
-    resume_cycles.delete();
-    resume_origin = -1;
-    resume_tracking = 1;
     for (int n = 0; n < 10; n++) begin
       send(long_empty_tile("full buffer"));
     end
@@ -1264,23 +1293,52 @@ module fbd_tb;
     end
     wait_core(FULL_BUFFER_HOLD);
     pixel_hold = 0;
-    drain(4000);
-    resume_tracking = 0;
-    foreach (resume_cycles[n]) begin
-      seen = {seen, $sformatf(" %0d", resume_cycles[n])};
-    end
-    $display("full buffer: beats taken after a wait in cycles%s", seen);
-    mismatch = resume_cycles.size() != $size(FULL_BUFFER_RESUMES);
-    foreach (FULL_BUFFER_RESUMES[n]) begin
-      if (n < resume_cycles.size() && resume_cycles[n] != FULL_BUFFER_RESUMES[n]) begin
-        mismatch = 1;
-      end
-    end
-    if (mismatch) begin
-      fail($sformatf("full buffer: beats taken after a wait in cycles%s, expected %p", seen, FULL_BUFFER_RESUMES));
-    end
+    resumes_expect("full buffer", expected);
     status_expect(4'b0100, "full buffer");
     status_clear(4'b0100, 0, "full buffer");
+  endtask
+
+  // A LENGTH tile of one payload beat whose row 0 reaches past bit 176 completes row 0 in that
+  // beat, and a 9-plane subblock in row 1 gives it a spread of 10. Four tiles cut to header beat
+  // 0 follow, the first 40 cycles later, when R has run down, and the others 15 cycles apart,
+  // then a header-only tile. F of the cut tiles climbs without reaching the limit of P, so the
+  // header-only tile's header beat 1 waits on F once the cut tiles have left. A countdown R that
+  // still read 30 at the first cut tile would hold it 7 cycles longer.
+  localparam int LATE_ROW0_RESUMES [3] = '{4, 96, 147};
+
+  task automatic run_late_row0_cut();
+    fbd_tile tile = new_tile("one beat, late row 0");
+    int expected [$];
+    foreach (LATE_ROW0_RESUMES[n]) begin
+      expected.push_back(LATE_ROW0_RESUMES[n]);
+    end
+    resumes_begin();
+    tile.set_subblock(0, 0, 100, {random_word(), random_word(), random_word(), random_word()});
+    tile.set_subblock(1, 0, 100, {random_word(), random_word(), random_word(), random_word()});
+    tile.set_subblock(6, 9, 40, {random_word(), random_word(), random_word(), random_word()});
+    tile.pack(0);
+    send(tile);
+    for (int n = 0; n < 4; n++) begin
+      tile = new_tile("cut to header beat 0");
+      for (int row = 1; row < 4; row++) begin
+        for (int c = 1; c < 3; c++) begin
+          int coefficient [8];
+          for (int i = 0; i < 8; i++) begin
+            coefficient[i] = random_range(1, 511) * (random_percent(50) ? -1 : 1);
+          end
+          tile.code_subblock(4 * row + c, coefficient, 9);
+        end
+      end
+      tile.pack(0);
+      tile.pack(1 - tile.expected_beats);
+      tile.pause_beat = 0;
+      tile.pause_cycles = n == 0 ? 40 : 15;
+      send(tile);
+    end
+    send(zero_tile("header-only behind cut", 1));
+    resumes_expect("late row 0 then cut tiles", expected);
+    status_expect(4'b1100, "late row 0 then cut tiles");
+    status_clear(4'b1100, 0, "late row 0 then cut tiles");
   endtask
 
   task automatic run_reset_core();
