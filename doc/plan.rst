@@ -251,7 +251,10 @@ Every burst beat goes from the pin into the input register and is written to the
 burst buffer in the next cycle, one beat per cycle at address n mod 64, where n
 counts the beats written. Beats after a tile's expected final beat are accepted
 and not written. The buffer has one read per cycle, shared by the header parser
-and the aligner (at worst 12 reads per tile).
+and the aligner (at worst 12 reads per tile). Tiles are freed in order, each once
+both readers have passed it. The payload reader passes a tile in the cycle in
+which it issues the read of the tile's last payload beat, so its beats are freed
+in the next cycle, and ``burst_ready`` can rise in the cycle after that.
 
 The header parser reads each tile's two header beats one tile ahead of the
 aligner, checks the fields, forms the 32 offsets, raises the fault pulses and
@@ -1623,7 +1626,15 @@ reference decoder and runs once for each entry below. Each run is one of the
        pixel port, with TRANSFORM and FORMAT changing under traffic.
    * - errors
      - Every error flag, and early and late ``burst_last``, each followed by a good
-       tile that must decode exactly, and the clearing of the flags.
+       tile that must decode exactly, and the clearing of the flags. Then two
+       directed streams timed against the frozen RTL, in which every beat taken
+       after the source waited on ``burst_ready`` must come in the RTL's cycle,
+       counted from the stream's first beat. In the first, ten LENGTH tiles of
+       18 beats without planes fill the buffer behind a pixel port held for 200
+       cycles. In the second, a LENGTH tile of one payload beat with o = 200 and
+       a 9-plane subblock in row 1 is followed by four tiles cut to header beat 0,
+       the first 40 cycles later and the others 15 cycles apart, and then by a
+       header-only tile.
    * - reset_core, reset_reg
      - Each reset alone in mid-traffic, after one and after two CTRL writes, with
        an access in the first cycle after the reset ends.
@@ -1695,10 +1706,13 @@ depth masks) survived the same run without the exact latency checks and are now
 caught by ``latency_late_row0`` and ``latency_header_only``. The run
 ``mutants-2`` repeated the check on the second freeze with the same result.
 
-None of the five survivors is caught by the testbench. Mutants 108 and 109 are
-proved unobservable by ``scripts/mutant_equiv.sh 108`` and ``109-shadow`` (run
-``mutants-3``), and the other three stand as misses. The table gives what was tried for each, from
-reading the RTL, from runs of the mutated testbench and from proofs.
+The run ``mutants-4`` caught 29 of 30 mutants over all modules and 18 of 20 in
+control logic (96.7% and 90.0%). Mutants 19 and 92 are caught by the two timed
+streams of the errors run. The tool's three survivors, 18, 108 and 109, are each
+proved unobservable by ``scripts/mutant_equiv.sh`` (cases ``18``, ``108`` and
+``109-shadow``), which the tool does not read. The table gives what was tried for
+each of the five survivors of ``mutants-3``, from reading the RTL, from runs of
+the mutated testbench and from proofs.
 
 .. list-table::
    :header-rows: 1
@@ -1709,45 +1723,46 @@ reading the RTL, from runs of the mutated testbench and from proofs.
      - What was tried
    * - 18
      - ``read_enable`` not cleared by core reset
-     - One extra macro read in the first cycle of a core reset. Its data reaches
-       the read register while the header and payload valids are low, and no
-       unit takes it. Believed equivalent, not proved. A proof of the burst
-       buffer alone cannot hold, because the extra read shows on the macro pins
-       and on ``read_data``. A proof would have to include the header parser
-       and the segment aligner. In ``mutants-3`` a miter of two segment
-       aligners, one fed other data while ``payload_valid`` is low, failed at
-       step 4, because the window takes the port's data into its empty places
-       at each advance and ``sub_data`` shows it while ``sub_valid`` is low.
-       Compared only where ``sub_valid`` is high, it failed at step 6 on a row
-       the header parser would not send, and at step 5 with consistent span flags,
-       which was not analysed. A proof would also need the lane dispatch, and
-       has not been made.
+     - One extra macro read in the first cycle of a core reset. A miter of two
+       segment aligners failed in ``mutants-3``, because the window takes the
+       port's data into its empty places and ``sub_data`` shows it while
+       ``sub_valid`` is low. Proved in ``mutants-4`` by ``scripts/mutant_equiv.sh
+       18`` (PDR, 21 s) on one copy of the burst buffer, the header parser and the
+       segment aligner, as in the block, with the SRAM read data, the lanes and
+       the pixel side free and ``burst_ready`` cut to a free input. A flag marks
+       the macro output as different from the edge of the mutant's extra read,
+       which follows a cycle of core reset in which a read is issued, until the
+       original's next read. A second flag follows it a cycle later for the read
+       register. While that flag is set, ``header_valid`` must be low and the aligner must load no window
+       place. These are the only reads of the read register, and
+       ``memory_data`` is read only by it. The list was made by reading the RTL
+       and is not checked by the tool. The proof takes ``scan_en`` as low,
+       because the window clock gates are written as enables. The same proof
+       fails at step 7 with the flag set by header reads outside reset
+       (``18-header``) and at step 11 with the flag set by payload reads outside
+       reset (``18-payload``).
    * - 19
-     - The fetcher's closing test never true (bit 4 stuck at 1)
-     - The next tile's payload fetch starts a cycle later. It can show only
-       where the read port is the bottleneck and no header read fills the lost
-       cycle. In ``mutants-3`` the original and the mutant were compared beat by
-       beat on both ports on the error and worst-case vectors and on twelve
-       LENGTH tiles of 15 and of 16 payload beats, with ``pixel_ready`` held low
-       for up to 200 cycles and random stalls up to 90%, in 260 pairs of runs,
-       and in the bench's random, errors and cases runs. None differed. The model has no payload fetcher, so pixel
-       back-pressure alone would not let it predict the mutant. Not answered.
+     - The fetcher's closing test never true (bit 4 stuck at 1), on the index
+       after an issue
+     - The tile's payload reader passes it a cycle late when its last two
+       payload reads are issued back to back, so the tile's beats are freed a
+       cycle late. This shows at the burst port where the source then waits on
+       a full buffer. Caught in ``mutants-4`` by the first timed
+       stream of the errors run, in which three of the 34 beats taken after a
+       wait come a cycle late.
    * - 92
      - Row 0 taken as late regardless of the tile's beat count
      - R of a one-payload-beat tile with o > 176 reads 30 until the next header
-       beat 0 instead of counting down. Only a tile cut to header beat 0 has its
-       last beat in that window. In ``mutants-2``, 176 streams of a
-       one-payload-beat tile with o = 232, a source pause of 0 to 30 cycles,
-       one to five tiles cut to header beat 0 (with empty fields, or with 9
-       planes on channels 1 and 2 of rows 1 to 3) and a header-only, a
-       one-segment or a row-0-only tile gave every tile the same latency in the
-       original and the mutant. The drain behind the cut tiles outlasts the
-       difference in F, and P held at 63 erases it behind three or more close
-       cut tiles. In ``mutants-3`` a mutated model moved the last tile's last
-       beat 1 to 6 cycles in 88 of 3,888 such streams, but the model's take cycles
-       after a cut tile differ from the RTL's. In 1,384 streams the RTL took
-       every burst beat in the same cycle in the original and the mutant. Not
-       proved.
+       beat 0 instead of counting down, so F of a tile cut to header beat 0
+       there is loaded up to 7 higher. The one-beat tiles of ``mutants-2`` and
+       ``mutants-3`` had legal lengths, so row 0 was deep and the spread small.
+       In such a stream rerun here, the first cut tile's F stayed below S + 22,
+       which kept the difference out of P. Caught in ``mutants-4`` by the second timed stream
+       of the errors run, found by a search of 36,855 streams with the frozen RTL
+       and a mutated copy, 1,104 of which differed. Its one-beat tile has row 0
+       in empty LENGTH subblocks and a spread of 10, the four cut tiles raise F
+       without reaching the limit of P, and the header-only tile's header beat 1
+       is taken 7 cycles late.
    * - 108
      - Direct-write row of channel 3 loaded only when no channel-3 entry is sent
      - The row then comes from the previous cycle's head entry, which held the
@@ -1787,3 +1802,7 @@ survivors (18, 19, 93 and 110) change the same expressions as survivors 18, 19,
 92 and 108 above. A first run left mutant 92 alive, a read of
 COMMAND taken as an abort, and the abort run has read COMMAND with bit 0 set on
 ``reg_wdata`` since.
+With the testbench of ``mutants-4`` the same check caught 29 of 30 mutants and 19
+of 20 in control logic (96.7% and 95.0%). Mutants 19 and 93 fail the errors run,
+and 18 and 110 survive. The proofs of 18 and 108 were made on the base sources
+and have not been repeated on the final revision.

@@ -20,7 +20,7 @@ The two ECOs of the final revision are patches in `eco/` with their function che
 |---|---|---|---|
 | Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.666666666666668 cycles | `closure-2` (bench `+test=workload`) |
 | Latency, last beat to first pixel | 31 cycles | 29 cycles (bench); 30 worst in the model's search | `closure-2`, `model/latency_search.py` |
-| Mutants caught | 85% all, 70% control | 93.3% and 85.0% (survivors 18, 19, 92; 108 and 109 proved unobservable by `scripts/mutant_equiv.sh`) | `closure-2`, `mutants-3` |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0% (survivors 18, 108 and 109, each proved unobservable by `scripts/mutant_equiv.sh`) | `mutants-4` |
 | Line and branch coverage | 90% | 99.69% and 99.42% | `closure-2` |
 | Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic | `closure-2` (size) |
 | Die | 29,001 to 29,003 um² | 29,132 um², open | `closure-2` |
