@@ -254,7 +254,8 @@ and not written. The buffer has one read per cycle, shared by the header parser
 and the aligner (at worst 12 reads per tile). Tiles are freed in order, each once
 both readers have passed it. The payload reader passes a tile in the cycle in
 which it issues the read of the tile's last payload beat, so its beats are freed
-in the next cycle, and ``burst_ready`` can rise in the cycle after that.
+in the next cycle, and a beat that waits on the full buffer can be taken two
+cycles after that.
 
 The header parser reads each tile's two header beats one tile ahead of the
 aligner, checks the fields, forms the 32 offsets, raises the fault pulses and
