@@ -78,11 +78,26 @@ read data is free, and the lanes, the pixel side and ``burst_ready`` are free
 inputs. A flag is set at the edge of the mutant's extra read and cleared by the
 original's next read, and a second flag follows it a cycle later. While the
 second flag is set, ``header_valid`` must be low and no window place of the
-aligner may load. These are the only reads of the read register, and the macro
-output is read only by the read register. That list was made by reading
-``rtl/fbd_burst_buffer.sv``, ``rtl/fbd_header_parser.sv``,
-``rtl/fbd_segment_aligner.sv`` and ``rtl/fbd.sv`` and is not checked by the
-tool. The window clock gates are written as enables, which takes ``scan_en`` as
+aligner may load. The reads behind these two assertions are the only ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Read by
+   * - ``read_enable``
+     - the enable pins of the four macros, nothing else
+   * - ``memory_data``
+     - ``read_register``, nothing else
+   * - ``read_register`` (``read_data``)
+     - the header parser's ``arriving_rows``, stored in ``entry_rows`` only
+       under ``header_valid``, and the aligner's ``window_input``, stored in a
+       window place only under its ``window_load``
+
+That list was made by reading ``rtl/fbd_burst_buffer.sv``,
+``rtl/fbd_header_parser.sv``, ``rtl/fbd_segment_aligner.sv`` and ``rtl/fbd.sv``
+and is not checked by the tool. The window clock gates are written as enables, which takes ``scan_en`` as
 low.
 
 The cases ``18-header`` and ``18-payload`` set the flag at header and payload
