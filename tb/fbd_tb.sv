@@ -1239,9 +1239,12 @@ module fbd_tb;
 
   // Directed streams whose timing is checked cycle by cycle. Every beat taken after the source
   // waited on burst_ready must come in the cycle that the frozen RTL gives, counted from the
-  // stream's first beat.
+  // stream's first beat. Each stream starts after a core reset, because without it the cycles
+  // depend on the traffic before the stream.
   task automatic resumes_begin();
     drain(4000);
+    core_reset(8);
+    core_release();
     wait_core(40);
     @(negedge clk);
     resume_cycles.delete();
