@@ -1628,9 +1628,10 @@ reference decoder and runs once for each entry below. Each run is one of the
    * - errors
      - Every error flag, and early and late ``burst_last``, each followed by a good
        tile that must decode exactly, and the clearing of the flags. Then two
-       directed streams timed against the frozen RTL, in which every beat taken
-       after the source waited on ``burst_ready`` must come in the RTL's cycle,
-       counted from the stream's first beat. In the first, ten LENGTH tiles of
+       directed streams timed against the frozen RTL, each after a core reset,
+       in which every beat taken after the source waited on ``burst_ready`` must
+       come in the RTL's cycle, counted from the stream's first beat. In the
+       first, ten LENGTH tiles of
        18 beats without planes fill the buffer behind a pixel port held for 200
        cycles. In the second, a LENGTH tile of one payload beat with o = 200 and
        a 9-plane subblock in row 1 is followed by four tiles cut to header beat 0,

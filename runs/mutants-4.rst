@@ -5,7 +5,7 @@ Mutants 4, the survivors of the base answered
 The mutant check was run on the base revision (RTL of the second freeze,
 unchanged) with ``signoff run signoff/fbd.toml --only
 lock,design,bench,mutants,coverage -j 4 --out build/so``, once on the testbench
-of addd3ee and once on that of 3b834b5. The RTL was not changed. Mutant 18 is
+of addd3ee and once on that of 5ef2b8d. The RTL was not changed. Mutant 18 is
 proved unobservable by a new case of ``scripts/mutant_equiv.sh``, and mutants 19
 and 92 are caught by two timed streams added to the errors run.
 
@@ -16,7 +16,7 @@ and 92 are caught by two timed streams added to the errors run.
    * - Figure
      - Bar
      - Before (addd3ee)
-     - After (3b834b5)
+     - After (5ef2b8d)
    * - Mutants caught, all modules
      - 85%
      - 28 of 30 (93.3%)
@@ -40,16 +40,16 @@ and 92 are caught by two timed streams added to the errors run.
    * - Core cycles of the errors run
      -
      - 10,475
-     - 11,522
+     - 11,544
    * - Time of the mutant stage
      -
      - 286 s
-     - 340 s
+     - 310 s
 
 The tool judged the same two mutants of the first draw and one of the second
 equivalent in both runs. From the second run::
 
-    PASS  mutants      2 of 2 items passed, 340 s
+    PASS  mutants      2 of 2 items passed, 310 s
             note: survivor 18 (all): rtl/fbd_burst_buffer.sv:774: reg_port.core_reset stuck at 0 as the condition of 'if (core_reset) begin', in the logic of burst_buffer.read_enable
             note: survivor 108 (control): rtl/fbd_lane_dispatch.sv:362: lane_dispatch.zero_send[3] inverted as the condition of 'if (zero_send[c]) begin', in the logic of lane_dispatch.zero_row
             note: survivor 109 (control): rtl/fbd_burst_buffer.sv:508: 'position == SIZE' stuck at 1 as the condition of 'tile_beats <= total_beats;', in the logic of burst_buffer.tile_beats
@@ -193,6 +193,13 @@ beat 1 of the header-only tile waits on F::
 
 The tool's run of mutant 92 fails the errors run on that line.
 
+Both streams start after a core reset. In a first version without it, the
+original RTL gave mutant 19's cycles (249, 261, 282) when the errors run was made
+with seeds 4 to 8, so the cycles depended on the state that the earlier traffic
+left, which was not traced. With the reset, seeds 1 to 8 give the cycles above on
+the original, and the mutated copies of 19 and 92 fail on every one of them. The
+bench itself runs seed 1 only.
+
 Checks and limits
 =================
 
@@ -203,7 +210,9 @@ lock,design,bench,coverage,mutants -j 4``, passed its 12 runs and caught 29 of 3
 mutants and 19 of 20 in control logic (96.7% and 95.0%, 28 of 30 and 18 of 20
 in ``eco2-function``). Mutants 19 and 93 (the expressions of base 19 and 92)
 fail its errors run, and 18 and 110 (base 18 and 108) survive. The proofs were
-not repeated on the final revision's sources. Its line and branch coverage read
+not repeated on the final revision's sources. Run there, the script's copies of
+the block for cases ``18`` and ``108`` do not elaborate, because ECO 2 adds ports
+to the burst buffer and the lane dispatch. Its line and branch coverage read
 99.70% and 99.27%.
 
 * The expected cycles of both streams were read from the frozen RTL, not
