@@ -1776,8 +1776,9 @@ the mutated testbench and from proofs.
        whenever ``zero_valid[3]`` is high, the only time the bank write reads
        it. The lane dispatch alone fails, because an empty queue keeps the tag
        shown while ``sub_valid`` is low, which the aligner keeps in the row.
-       The same proof fails at step 8 for a shadow loaded at channel 0's sends
-       (``scripts/mutant_equiv.sh 108-channel0``).
+       The same proof fails for a shadow loaded at channel 0's sends
+       (``scripts/mutant_equiv.sh 108-channel0``), at step 8 in ``mutants-3``
+       and at step 12 after the script's change in ``mutants-4``.
    * - 109
      - ``tile_beats`` loaded in every cycle instead of at SIZE
      - The total changes only at header beat 0 and header beat 1 of the next

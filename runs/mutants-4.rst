@@ -97,8 +97,8 @@ aligner may load. The reads behind these two assertions are the only ones:
 
 That list was made by reading ``rtl/fbd_burst_buffer.sv``,
 ``rtl/fbd_header_parser.sv``, ``rtl/fbd_segment_aligner.sv`` and ``rtl/fbd.sv``
-and is not checked by the tool. The window clock gates are written as enables, which takes ``scan_en`` as
-low.
+and is not checked by the tool. The window clock gates are written as enables,
+which takes ``scan_en`` as low.
 
 The cases ``18-header`` and ``18-payload`` set the flag at header and payload
 reads outside reset instead. They mark data that the consumers do take, and
