@@ -9,6 +9,7 @@ PYTHON ?= python3
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 
 # landing checks, run by CI
 test: model bench-check xcheck ci-flow early check-floorplan

@@ -1,0 +1,548 @@
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+setting = os.environ.get
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} ::eco_message") != "0":
+        fail(f"{command.split()[0]}: {design.evalTclString('set ::eco_message')}")
+
+folder = setting("BUILD_DIR")
+reports = os.path.join(folder, "reports")
+os.makedirs(reports, exist_ok=True)
+
+
+def fail(message):
+    sys.exit(f"eco apply: {message}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def signal(iterm):
+    return iterm.getSigType() not in ("POWER", "GROUND")
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def output_net(inst):
+    return next(iterm.getNet() for iterm in inst.getITerms() if signal(iterm) and iterm.isOutputSignal())
+
+
+def pins_of(net):
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+    return frozenset(pins | {(bterm.getName(), "") for bterm in net.getBTerms()})
+
+
+tcl("set ::clock_tree_built 1")
+tcl("source flow/load.tcl")
+tcl("source flow/regions.tcl")
+block = design.getBlock()
+database = block.getDataBase()
+dbu = block.getDbUnitsPerMicron()
+with open(setting("PATCH")) as file:
+    patch = json.load(file)
+
+tcl(f"set_dont_use {{{setting('PLACE_DONT_USE')}}}")
+tcl(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
+    f"-clock {setting('MIN_CLOCK_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
+tcl(f"set_wire_rc -clock -layer {setting('CTS_WIRE_LAYER')}")
+adjustments = setting("GRT_LAYER_ADJUSTMENTS").split()
+for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+
+# fill goes back in the final stage; the router follows every change from here on
+tcl("remove_fillers")
+before = {net.getName(): pins_of(net) for net in block.getNets() if not net.isSpecial()}
+base_insts = {inst.getName() for inst in block.getInsts()}
+tcl("global_route -start_incremental")
+
+insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+nets = {plain(net.getName()): net for net in block.getNets()}
+touched = set()
+
+
+def find_net(name):
+    if name not in nets:
+        fail(f"no net {name} in the database")
+    return nets[name]
+
+
+def find_inst(name):
+    if name not in insts:
+        fail(f"no instance {name} in the database")
+    return insts[name]
+
+
+def find_master(name):
+    master = database.findMaster(name)
+    if master is None:
+        fail(f"no master {name}")
+    return master
+
+
+def connect(inst, pin, net):
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        fail(f"{plain(inst.getName())} has no pin {pin}")
+    old = iterm.getNet()
+    if old is not None:
+        iterm.disconnect()
+        touched.add(old.getName())
+    iterm.connect(net)
+    touched.add(net.getName())
+    return old
+
+
+# new nets, gates and flops
+for name in patch["nets"]:
+    if name in nets:
+        fail(f"net {name} exists already")
+    nets[name] = odb.dbNet_create(block, name)
+    touched.add(name)
+added = []
+for record in patch["cells"]:
+    inst = odb.dbInst_create(block, find_master(record["master"]), record["name"])
+    insts[record["name"]] = inst
+    added.append(inst)
+    for pin, net in record["pins"].items():
+        connect(inst, pin, find_net(net))
+scan_master = find_master(setting("SCAN_FLOP"))
+new_flops = []
+for record in patch["flops"]:
+    inst = odb.dbInst_create(block, scan_master, record["name"])
+    insts[record["name"]] = inst
+    added.append(inst)
+    new_flops.append((inst, record))
+    connect(inst, "D", find_net(record["D"]))
+    connect(inst, "QN", find_net(record["QN"]))
+
+# changed next-state functions and outputs
+dead = []
+for record in patch["connect"]:
+    dead.append(connect(find_inst(record["inst"]), record["pin"], find_net(record["net"])))
+for record in patch["ports"]:
+    bterm = block.findBTerm(record["port"])
+    dead.append(bterm.getNet())
+    bterm.disconnect()
+    bterm.connect(find_net(record["net"]))
+    touched.update({dead[-1].getName(), record["net"]})
+
+
+# gates that drive nothing any more go, up to the first cell that still has a load
+def sweep(net):
+    stack = [net]
+    removed = 0
+    while stack:
+        net = stack.pop()
+        if net is None or net.isSpecial() or net.getBTerms():
+            continue
+        if any(iterm.isInputSignal() for iterm in net.getITerms()):
+            continue
+        source = driver(net)
+        if source is not None:
+            inst = source.getInst()
+            master = inst.getMaster()
+            inputs = [iterm for iterm in inst.getITerms() if signal(iterm) and iterm.isInputSignal()]
+            outputs = [iterm for iterm in inst.getITerms() if signal(iterm) and iterm.isOutputSignal()]
+            if master.isBlock() or master.isSequential() or not inputs:
+                continue
+            if any(iterm.getNet() is not None and (iterm.getNet().getBTerms() or any(
+                    load.isInputSignal() for load in iterm.getNet().getITerms())) for iterm in outputs):
+                continue
+            upstream = [iterm.getNet() for iterm in inputs if iterm.getNet() is not None]
+            touched.update(other.getName() for other in upstream)
+            insts.pop(plain(inst.getName()), None)
+            odb.dbInst_destroy(inst)
+            removed += 1
+            stack.extend(upstream)
+        nets.pop(plain(net.getName()), None)
+        touched.add(net.getName())
+        odb.dbNet_destroy(net)
+    return removed
+
+
+swept = sum(sweep(net) for net in dead)
+
+
+# first placement of new cells at the middle of what they connect to, settled over a few rounds
+def neighbours(inst):
+    points = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or not signal(iterm) or net.isSpecial() or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+            continue
+        for other in net.getITerms():
+            if other.getInst() != inst and other.getInst().isPlaced():
+                points.append(centre(other.getInst()))
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    return points
+
+
+core = block.getCoreArea()
+for inst in added:
+    inst.setLocation(core.xMin(), core.yMin())
+placed = set()
+for _ in range(8):
+    for inst in added:
+        points = [point for point in neighbours(inst)]
+        if not points:
+            continue
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        master = inst.getMaster()
+        x = min(max(x - master.getWidth() / 2, core.xMin()), core.xMax() - master.getWidth())
+        y = min(max(y - master.getHeight() / 2, core.yMin()), core.yMax() - master.getHeight())
+        inst.setLocation(int(x), int(y))
+        inst.setPlacementStatus("PLACED")
+        placed.add(inst.getName())
+unplaced = [plain(inst.getName()) for inst in added if inst.getName() not in placed]
+if unplaced:
+    fail(f"new cells with no placed neighbour: {unplaced[:5]}")
+
+# clock and scan enable of the nearest base flop of the same source and unit
+for inst, record in new_flops:
+    references = [find_inst(name) for name in record["references"]]
+    nearest = min(references, key=lambda other: distance(centre(other), centre(inst)))
+    connect(inst, "CLK", nearest.findITerm("CLK").getNet())
+    connect(inst, "SE", nearest.findITerm("SE").getNet())
+    record["leaf"] = nearest.findITerm("CLK").getNet().getName()
+    record["reference"] = plain(nearest.getName())
+
+# scan chains from the record of the revision before, checked against the connectivity
+with open(setting("CHAINS")) as file:
+    chain_record = json.load(file)
+chains = []
+for entry in chain_record["chains"]:
+    chains.append([find_inst(name) for name in entry["flops"]])
+
+
+def scan_source(inst):
+    net = inst.findITerm("SI").getNet()
+    for _ in range(100):
+        source = driver(net) if net is not None else None
+        if source is None:
+            return None
+        other = source.getInst()
+        if other.findITerm("SI") is not None:
+            return other
+        inputs = [iterm for iterm in other.getITerms() if signal(iterm) and iterm.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+for index, members in enumerate(chains):
+    for previous, inst in zip(members, members[1:]):
+        if scan_source(inst) != previous:
+            fail(f"chain {index}: {plain(inst.getName())} does not shift from {plain(previous.getName())}")
+
+
+def functional_loads(net, depth=0):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SI":
+            continue
+        other = iterm.getInst()
+        outputs = [item for item in other.getITerms() if signal(item) and item.isOutputSignal()]
+        inputs = [item for item in other.getITerms() if signal(item) and item.isInputSignal()]
+        if other.findITerm("SI") is None and len(inputs) == 1 and len(outputs) == 1 and depth < 20:
+            found.extend(functional_loads(outputs[0].getNet(), depth + 1) if outputs[0].getNet() else [])
+        else:
+            found.append(iterm)
+    return found
+
+
+# a flop whose only load is the D pin of one flop must shift straight into it, as a synchronizer stage does
+def follower(inst):
+    loads = functional_loads(output_net(inst))
+    if len(loads) == 1 and loads[0].getMTerm().getName() == "D" and loads[0].getInst().findITerm("SI") is not None:
+        return loads[0].getInst()
+    return None
+
+
+def open_links(members):
+    return [position for position in range(len(members) - 1) if follower(members[position]) != members[position + 1]]
+
+
+def insertion_cost(members, position, unit):
+    points = [centre(inst) for inst in unit]
+    inside = sum(distance(first, second) for first, second in zip(points, points[1:]))
+    first, second = centre(members[position]), centre(members[position + 1])
+    return distance(first, points[0]) + inside + distance(points[-1], second) - distance(first, second)
+
+
+def insert(members, position, unit):
+    following = members[position + 1]
+    scan_input = following.findITerm("SI")
+    net = scan_input.getNet()
+    scan_input.disconnect()
+    for inst in unit:
+        connect(inst, "SI", net)
+        net = output_net(inst)
+    scan_input.connect(net)
+    touched.add(net.getName())
+    members[position + 1:position + 1] = unit
+
+
+def take_out(members, inst):
+    position = members.index(inst)
+    following = members[position + 1]
+    net = inst.findITerm("SI").getNet()
+    inst.findITerm("SI").disconnect()
+    connect(following, "SI", net)
+    members.remove(inst)
+
+
+domain_of = {}
+for index, entry in enumerate(chain_record["chains"]):
+    for name in entry["flops"]:
+        domain_of[name] = entry["domain"]
+register_chain = next(index for index, entry in enumerate(chain_record["chains"]) if entry["domain"] == "register")
+core_chains = [index for index, entry in enumerate(chain_record["chains"]) if entry["domain"] == "core"]
+
+# removed registers leave their chain
+for name in patch["remove"]:
+    inst = find_inst(name)
+    for members in chains:
+        if inst in members:
+            take_out(members, inst)
+    if functional_loads(output_net(inst)):
+        fail(f"removed register {name} still has loads")
+    nets_out = [output_net(inst), inst.findITerm("D").getNet()]
+    odb.dbInst_destroy(inst)
+    touched.update(net.getName() for net in nets_out if net)
+    swept += sum(sweep(net) for net in nets_out if net)
+
+# new flops join by location, synchronizer stages as one unit, core chains kept balanced
+units = []
+new_set = {inst.getName() for inst, _record in new_flops}
+leading = {}
+for inst, _record in new_flops:
+    target = follower(inst)
+    if target is not None:
+        leading[target.getName()] = inst
+placements = []
+for inst, record in sorted(new_flops, key=lambda item: item[0].getName()):
+    target = follower(inst)
+    if target is not None and target.getName() in new_set:
+        continue
+    unit = [inst]
+    while unit[0].getName() in leading:
+        unit.insert(0, leading[unit[0].getName()])
+    if target is not None:
+        # a new first stage ahead of a base flop shifts straight into it
+        members = next(members for members in chains if target in members)
+        position = members.index(target) - 1
+        insert(members, position, unit)
+        placements.append((unit, chains.index(members), 0.0))
+        continue
+    domain = domain_of[record["reference"]]
+    options = [register_chain] if domain == "register" else core_chains
+    if domain == "core":
+        shortest = min(len(chains[index]) for index in core_chains)
+        options = [index for index in core_chains if len(chains[index]) == shortest]
+    cost, index, position = min((insertion_cost(chains[index], position, unit), index, position)
+                                for index in options for position in open_links(chains[index]))
+    insert(chains[index], position, unit)
+    placements.append((unit, index, cost / dbu))
+
+moves = []
+while True:
+    lengths = {index: len(chains[index]) for index in core_chains}
+    longest = max(lengths, key=lambda index: (lengths[index], -index))
+    shortest = min(lengths, key=lambda index: (lengths[index], index))
+    if lengths[longest] - lengths[shortest] <= 1:
+        break
+    members = chains[longest]
+    best = None
+    for position in range(1, len(members) - 1):
+        inst = members[position]
+        if follower(members[position - 1]) == inst or follower(inst) == members[position + 1]:
+            continue
+        saved = (distance(centre(members[position - 1]), centre(inst)) + distance(centre(inst), centre(members[position + 1]))
+                 - distance(centre(members[position - 1]), centre(members[position + 1])))
+        for target in open_links(chains[shortest]):
+            cost = insertion_cost(chains[shortest], target, [inst]) - saved
+            if best is None or cost < best[0]:
+                best = (cost, inst, target)
+    if best is None:
+        fail(f"no flop of chain {longest} can move to chain {shortest}")
+    take_out(members, best[1])
+    insert(chains[shortest], best[2], [best[1]])
+    moves.append((plain(best[1].getName()), longest, shortest, best[0] / dbu))
+
+
+# legalization moves only new cells; the base cells stay locked where they are
+def legalize():
+    locked = []
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() == "PLACED" and inst.getName() in base_insts:
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("join_regions")
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+
+
+legalize()
+
+# parasitics: signoff's extraction for the untouched nets, a lumped wire load from the pins' span for the rest
+# No estimate_parasitics here, because the resizer would then estimate every net again and drop the extraction.
+names = {plain(net.getName()) for net in block.getNets() if net.getName() not in touched}
+for corner, kit_corner in (("slow", "SS"), ("fast", "FF")):
+    source = os.path.join(setting("PARASITICS"), f"{kit_corner}.spef")
+    target = os.path.join(folder, f"6_1_eco_{kit_corner}.spef")
+    dropped = 0
+    with open(source) as spef, open(target, "w") as out:
+        index = {}
+        keep = True
+        for line in spef:
+            if line.startswith("*") and re.match(r"\*\d+ ", line):
+                number, name = line.split(None, 1)
+                index[number] = plain(name.strip())
+            elif line.startswith("*D_NET"):
+                name = line.split()[1]
+                keep = plain(index.get(name, name)) in names
+                dropped += 0 if keep else 1
+            if keep:
+                out.write(line)
+            if line.startswith("*END"):
+                keep = True
+    print(f"parasitics {corner}: {dropped} touched or removed nets left out of the extraction")
+    tcl(f"read_spef -corner {corner} {target}")
+
+with open(os.path.join(setting("PLATFORM_DIR"), "setRC.tcl")) as file:
+    rc_text = file.read()
+signal_cap = float(re.search(r"set_wire_rc -signal .*-capacitance (\S+)", rc_text).group(1))
+clock_cap = float(re.search(rf"set_layer_rc -layer {setting('CTS_WIRE_LAYER')} .*-capacitance (\S+)", rc_text).group(1))
+
+
+def lumped_loads():
+    count = 0
+    for net in block.getNets():
+        if net.isSpecial() or plain(net.getName()) in names:
+            continue
+        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if len(boxes) < 2:
+            continue
+        xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+        ys = [(box.yMin() + box.yMax()) / 2 for box in boxes]
+        span = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
+        cap = clock_cap if net.getSigType() == "CLOCK" else signal_cap
+        tcl(f"set_load {span * cap:.4f} [sta::find_net {{{net.getName()}}}]")
+        count += 1
+    print(f"lumped wire loads on {count} nets")
+
+
+lumped_loads()
+
+# repair limited to what the change touched: new cells and changed nets first, then sizes alone on the
+# drivers of changed nets; clock and scan enable nets stay as they are, because the trees are frozen
+held_nets = set()
+for inst, _record in new_flops:
+    held_nets.update(inst.findITerm(pin).getNet().getName() for pin in ("CLK", "SE"))
+free_nets = {name for name in touched if name not in held_nets}
+eco_insts = {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts}
+drivers = set()
+for net in block.getNets():
+    if net.getName() in free_nets and net.getSigType() != "CLOCK":
+        source = driver(net)
+        if source is not None and not source.getInst().getMaster().isSequential():
+            drivers.add(source.getInst().getName())
+
+
+def hold_still(free):
+    for inst in block.getInsts():
+        inst.setDoNotTouch(inst.getName() not in free)
+    for net in block.getNets():
+        if not net.isSpecial():
+            net.setDoNotTouch(net.getName() not in free_nets or net.getSigType() == "CLOCK")
+
+
+tcl("report_worst_slack -max -digits 1")
+tcl("report_worst_slack -min -digits 1")
+hold_still(eco_insts)
+tcl("repair_design")
+tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')}")
+hold_still(eco_insts | drivers)
+tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+    "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
+hold_still(eco_insts | {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts})
+tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
+for inst in block.getInsts():
+    inst.setDoNotTouch(False)
+for net in block.getNets():
+    net.setDoNotTouch(False)
+eco_insts = {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts}
+legalize()
+lumped_loads()
+tcl("check_placement -verbose")
+
+# wires of every net whose pins changed go, and the router takes them again
+rerouted = 0
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if before.get(net.getName()) != pins_of(net) and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+        rerouted += 1
+tcl(f"global_route -end_incremental -congestion_report_file {reports}/6_1_eco_congestion.rpt")
+tcl("global_connect")
+tcl(f"write_db {setting('OUTPUT')}")
+tcl("source flow/reports.tcl")
+tcl(f"report_stage {reports} 6_1_eco")
+
+# records
+records = []
+for index, (entry, members) in enumerate(zip(chain_record["chains"], chains)):
+    port_in = block.findBTerm(entry["scan_in"]).getBBox()
+    port_out = block.findBTerm(entry["scan_out"]).getBBox()
+    points = [((port_in.xMin() + port_in.xMax()) / 2, (port_in.yMin() + port_in.yMax()) / 2)]
+    points += [centre(inst) for inst in members]
+    points.append(((port_out.xMin() + port_out.xMax()) / 2, (port_out.yMin() + port_out.yMax()) / 2))
+    wire = sum(distance(first, second) for first, second in zip(points, points[1:])) / dbu
+    inversions = sum(1 for inst in members if any(
+        iterm.getMTerm().getName() == "QN" and iterm.getNet() is not None for iterm in inst.getITerms()))
+    records.append(dict(entry, length=len(members), inversions=inversions, wire_um=round(wire, 1),
+                        flops=[plain(inst.getName()) for inst in members]))
+with open(os.path.join(folder, "3_2_scan_chains.json"), "w") as file:
+    json.dump({"scan_enable": chain_record["scan_enable"], "chains": records}, file, indent=1)
+    file.write("\n")
+
+with open(os.path.join(reports, "6_1_eco.txt"), "w") as file:
+    file.write(f"gates added {len(patch['cells'])}, flops added {len(new_flops)}, registers removed "
+               f"{len(patch['remove'])}, pins reconnected {len(patch['connect']) + len(patch['ports'])}, "
+               f"gates swept {swept}, repair cells {len(eco_insts) - len(added)}, nets rerouted {rerouted}\n")
+    for inst, record in new_flops:
+        file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}\n")
+    for unit, index, cost in placements:
+        file.write(f"chain {index} takes {' '.join(plain(inst.getName()) for inst in unit)}, {cost:.1f} um more\n")
+    for name, source, target, cost in moves:
+        file.write(f"chain {source} gives {name} to chain {target} for balance, {cost:.1f} um more\n")
+    file.write("chain lengths " + " ".join(str(len(members)) for members in chains) + "\n")
+print(open(os.path.join(reports, "6_1_eco.txt")).read())
