@@ -1,81 +1,21 @@
 import json
 import os
-import re
 import sys
 
 import odb
-from openroad import Design, Tech
 
-setting = os.environ.get
-tech = Tech()
-design = Design(tech)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from session import Session, centre, distance, driver, fail, output_net, plain, setting, signal  # noqa: E402
 
-
-def tcl(command):
-    if design.evalTclString(f"catch {{{command}}} ::eco_message") != "0":
-        fail(f"{command.split()[0]}: {design.evalTclString('set ::eco_message')}")
-
-folder = setting("BUILD_DIR")
-reports = os.path.join(folder, "reports")
-os.makedirs(reports, exist_ok=True)
-
-
-def fail(message):
-    sys.exit(f"eco apply: {message}")
-
-
-def plain(name):
-    return name.replace("\\", "")
-
-
-def centre(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
-
-
-def distance(first, second):
-    return abs(first[0] - second[0]) + abs(first[1] - second[1])
-
-
-def signal(iterm):
-    return iterm.getSigType() not in ("POWER", "GROUND")
-
-
-def driver(net):
-    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-
-
-def output_net(inst):
-    return next(iterm.getNet() for iterm in inst.getITerms() if signal(iterm) and iterm.isOutputSignal())
-
-
-def pins_of(net):
-    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
-    return frozenset(pins | {(bterm.getName(), "") for bterm in net.getBTerms()})
-
-
-tcl("set ::clock_tree_built 1")
-tcl("source flow/load.tcl")
-tcl("source flow/regions.tcl")
-block = design.getBlock()
+session = Session("6_1_eco")
+tcl = session.tcl
+connect = session.connect
+block = session.block
 database = block.getDataBase()
-dbu = block.getDbUnitsPerMicron()
+dbu = session.dbu
+touched = session.touched
 with open(setting("PATCH")) as file:
     patch = json.load(file)
-
-tcl(f"set_dont_use {{{setting('PLACE_DONT_USE')}}}")
-tcl(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
-    f"-clock {setting('MIN_CLOCK_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
-tcl(f"set_wire_rc -clock -layer {setting('CTS_WIRE_LAYER')}")
-adjustments = setting("GRT_LAYER_ADJUSTMENTS").split()
-for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
-    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-
-# fill goes back in the final stage; the router follows every change from here on
-tcl("remove_fillers")
-before = {net.getName(): pins_of(net) for net in block.getNets() if not net.isSpecial()}
-base_insts = {inst.getName() for inst in block.getInsts()}
-tcl("global_route -start_incremental")
 
 insts = {plain(inst.getName()): inst for inst in block.getInsts()}
 nets = {plain(net.getName()): net for net in block.getNets()}
@@ -99,19 +39,6 @@ def find_master(name):
     if master is None:
         fail(f"no master {name}")
     return master
-
-
-def connect(inst, pin, net):
-    iterm = inst.findITerm(pin)
-    if iterm is None:
-        fail(f"{plain(inst.getName())} has no pin {pin}")
-    old = iterm.getNet()
-    if old is not None:
-        iterm.disconnect()
-        touched.add(old.getName())
-    iterm.connect(net)
-    touched.add(net.getName())
-    return old
 
 
 # new nets, gates and flops
@@ -295,6 +222,9 @@ def insertion_cost(members, position, unit):
     return distance(first, points[0]) + inside + distance(points[-1], second) - distance(first, second)
 
 
+links = set()
+
+
 def insert(members, position, unit):
     following = members[position + 1]
     scan_input = following.findITerm("SI")
@@ -302,9 +232,11 @@ def insert(members, position, unit):
     scan_input.disconnect()
     for inst in unit:
         connect(inst, "SI", net)
+        links.add(net.getName())
         net = output_net(inst)
     scan_input.connect(net)
     touched.add(net.getName())
+    links.add(net.getName())
     members[position + 1:position + 1] = unit
 
 
@@ -314,6 +246,7 @@ def take_out(members, inst):
     net = inst.findITerm("SI").getNet()
     inst.findITerm("SI").disconnect()
     connect(following, "SI", net)
+    links.add(net.getName())
     members.remove(inst)
 
 
@@ -396,70 +329,8 @@ while True:
     moves.append((plain(best[1].getName()), longest, shortest, best[0] / dbu))
 
 
-# legalization moves only new cells; the base cells stay locked where they are
-def legalize():
-    locked = []
-    for inst in block.getInsts():
-        if inst.getPlacementStatus() == "PLACED" and inst.getName() in base_insts:
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    tcl("join_regions")
-    tcl("detailed_placement")
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
-
-
-legalize()
-
-# parasitics: signoff's extraction for the untouched nets, a lumped wire load from the pins' span for the rest
-# No estimate_parasitics here, because the resizer would then estimate every net again and drop the extraction.
-names = {plain(net.getName()) for net in block.getNets() if net.getName() not in touched}
-for corner, kit_corner in (("slow", "SS"), ("fast", "FF")):
-    source = os.path.join(setting("PARASITICS"), f"{kit_corner}.spef")
-    target = os.path.join(folder, f"6_1_eco_{kit_corner}.spef")
-    dropped = 0
-    with open(source) as spef, open(target, "w") as out:
-        index = {}
-        keep = True
-        for line in spef:
-            if line.startswith("*") and re.match(r"\*\d+ ", line):
-                number, name = line.split(None, 1)
-                index[number] = plain(name.strip())
-            elif line.startswith("*D_NET"):
-                name = line.split()[1]
-                keep = plain(index.get(name, name)) in names
-                dropped += 0 if keep else 1
-            if keep:
-                out.write(line)
-            if line.startswith("*END"):
-                keep = True
-    print(f"parasitics {corner}: {dropped} touched or removed nets left out of the extraction")
-    tcl(f"read_spef -corner {corner} {target}")
-
-with open(os.path.join(setting("PLATFORM_DIR"), "setRC.tcl")) as file:
-    rc_text = file.read()
-signal_cap = float(re.search(r"set_wire_rc -signal .*-capacitance (\S+)", rc_text).group(1))
-clock_cap = float(re.search(rf"set_layer_rc -layer {setting('CTS_WIRE_LAYER')} .*-capacitance (\S+)", rc_text).group(1))
-
-
-def lumped_loads():
-    count = 0
-    for net in block.getNets():
-        if net.isSpecial() or plain(net.getName()) in names:
-            continue
-        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-        if len(boxes) < 2:
-            continue
-        xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
-        ys = [(box.yMin() + box.yMax()) / 2 for box in boxes]
-        span = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
-        cap = clock_cap if net.getSigType() == "CLOCK" else signal_cap
-        tcl(f"set_load {span * cap:.4f} [sta::find_net {{{net.getName()}}}]")
-        count += 1
-    print(f"lumped wire loads on {count} nets")
-
-
-lumped_loads()
+session.legalize()
+session.parasitics(set())
 
 # repair limited to what the change touched: new cells and changed nets first, then sizes alone on the
 # drivers of changed nets; clock and scan enable nets stay as they are, because the trees are frozen
@@ -467,55 +338,25 @@ held_nets = set()
 for inst, _record in new_flops:
     held_nets.update(inst.findITerm(pin).getNet().getName() for pin in ("CLK", "SE"))
 free_nets = {name for name in touched if name not in held_nets}
-eco_insts = {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts}
 drivers = set()
 for net in block.getNets():
     if net.getName() in free_nets and net.getSigType() != "CLOCK":
         source = driver(net)
         if source is not None and not source.getInst().getMaster().isSequential():
             drivers.add(source.getInst().getName())
-
-
-def hold_still(free):
-    for inst in block.getInsts():
-        inst.setDoNotTouch(inst.getName() not in free)
-    for net in block.getNets():
-        if not net.isSpecial():
-            net.setDoNotTouch(net.getName() not in free_nets or net.getSigType() == "CLOCK")
-
-
 tcl("report_worst_slack -max -digits 1")
 tcl("report_worst_slack -min -digits 1")
-hold_still(eco_insts)
+session.hold_still(session.new_insts(), free_nets)
 tcl("repair_design")
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')}")
-hold_still(eco_insts | drivers)
+session.hold_still(session.new_insts() | drivers, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
-hold_still(eco_insts | {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts})
+session.hold_still(session.new_insts(), free_nets)
 tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
-for inst in block.getInsts():
-    inst.setDoNotTouch(False)
-for net in block.getNets():
-    net.setDoNotTouch(False)
-eco_insts = {inst.getName() for inst in block.getInsts() if inst.getName() not in base_insts}
-legalize()
-lumped_loads()
-tcl("check_placement -verbose")
-
-# wires of every net whose pins changed go, and the router takes them again
-rerouted = 0
-for net in block.getNets():
-    if net.isSpecial():
-        continue
-    if before.get(net.getName()) != pins_of(net) and net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-        rerouted += 1
-tcl(f"global_route -end_incremental -congestion_report_file {reports}/6_1_eco_congestion.rpt")
-tcl("global_connect")
-tcl(f"write_db {setting('OUTPUT')}")
-tcl("source flow/reports.tcl")
-tcl(f"report_stage {reports} 6_1_eco")
+session.release()
+changed = session.finish()
+repair_cells = len(session.new_insts()) - len(added)
 
 # records
 records = []
@@ -530,14 +371,19 @@ for index, (entry, members) in enumerate(zip(chain_record["chains"], chains)):
         iterm.getMTerm().getName() == "QN" and iterm.getNet() is not None for iterm in inst.getITerms()))
     records.append(dict(entry, length=len(members), inversions=inversions, wire_um=round(wire, 1),
                         flops=[plain(inst.getName()) for inst in members]))
-with open(os.path.join(folder, "3_2_scan_chains.json"), "w") as file:
+with open(os.path.join(session.folder, "3_2_scan_chains.json"), "w") as file:
     json.dump({"scan_enable": chain_record["scan_enable"], "chains": records}, file, indent=1)
     file.write("\n")
 
-with open(os.path.join(reports, "6_1_eco.txt"), "w") as file:
+# nets left without extraction, and the scan links that the shift-mode stage checks for hold
+with open(os.path.join(session.folder, "6_1_eco_nets.json"), "w") as file:
+    json.dump({"changed": sorted(set(changed) | touched), "links": sorted(links)}, file, indent=1)
+    file.write("\n")
+
+with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     file.write(f"gates added {len(patch['cells'])}, flops added {len(new_flops)}, registers removed "
                f"{len(patch['remove'])}, pins reconnected {len(patch['connect']) + len(patch['ports'])}, "
-               f"gates swept {swept}, repair cells {len(eco_insts) - len(added)}, nets rerouted {rerouted}\n")
+               f"gates swept {swept}, repair cells {repair_cells}, nets rerouted {len(changed)}\n")
     for inst, record in new_flops:
         file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}\n")
     for unit, index, cost in placements:
@@ -545,4 +391,4 @@ with open(os.path.join(reports, "6_1_eco.txt"), "w") as file:
     for name, source, target, cost in moves:
         file.write(f"chain {source} gives {name} to chain {target} for balance, {cost:.1f} um more\n")
     file.write("chain lengths " + " ".join(str(len(members)) for members in chains) + "\n")
-print(open(os.path.join(reports, "6_1_eco.txt")).read())
+print(open(os.path.join(session.reports, "6_1_eco.txt")).read())

@@ -1,0 +1,192 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+setting = os.environ.get
+
+
+def fail(message):
+    sys.exit(f"eco: {message}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def signal(iterm):
+    return iterm.getSigType() not in ("POWER", "GROUND")
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def output_net(inst):
+    return next(iterm.getNet() for iterm in inst.getITerms() if signal(iterm) and iterm.isOutputSignal())
+
+
+def pins_of(net):
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+    return frozenset(pins | {(bterm.getName(), "") for bterm in net.getBTerms()})
+
+
+class Session:
+    """One OpenROAD session on a routed database, with the router following every change."""
+
+    def __init__(self, stage):
+        self.tech = Tech()
+        self.design = Design(self.tech)
+        self.stage = stage
+        self.folder = setting("BUILD_DIR")
+        self.reports = os.path.join(self.folder, "reports")
+        os.makedirs(self.reports, exist_ok=True)
+        self.tcl("set ::clock_tree_built 1")
+        self.tcl("source flow/load.tcl")
+        self.tcl("source flow/regions.tcl")
+        self.block = self.design.getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.touched = set()
+        self.extracted = set()
+
+        self.tcl(f"set_dont_use {{{setting('PLACE_DONT_USE')}}}")
+        self.tcl(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
+                 f"-clock {setting('MIN_CLOCK_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
+        self.tcl(f"set_wire_rc -clock -layer {setting('CTS_WIRE_LAYER')}")
+        adjustments = setting("GRT_LAYER_ADJUSTMENTS").split()
+        for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
+            self.tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+
+        # fill goes back in the final stage; the router follows every change from here on
+        self.tcl("remove_fillers")
+        self.before = {net.getName(): pins_of(net) for net in self.block.getNets() if not net.isSpecial()}
+        self.base_insts = {inst.getName() for inst in self.block.getInsts()}
+        self.tcl("global_route -start_incremental")
+
+    def tcl(self, command):
+        if self.design.evalTclString(f"catch {{{command}}} ::eco_message") != "0":
+            fail(f"{command.split()[0]}: {self.design.evalTclString('set ::eco_message')}")
+
+    def value(self, command):
+        self.tcl(f"set ::eco_value [{command}]")
+        return self.design.evalTclString("set ::eco_value")
+
+    def connect(self, inst, pin, net):
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            fail(f"{plain(inst.getName())} has no pin {pin}")
+        old = iterm.getNet()
+        if old is not None:
+            iterm.disconnect()
+            self.touched.add(old.getName())
+        iterm.connect(net)
+        self.touched.add(net.getName())
+        return old
+
+    # legalization moves only cells of this stage; the others stay locked where they are
+    def legalize(self):
+        locked = []
+        for inst in self.block.getInsts():
+            if inst.getPlacementStatus() == "PLACED" and inst.getName() in self.base_insts:
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        self.tcl("join_regions")
+        self.tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+
+    # signoff's extraction for the nets that the ECO left alone, a lumped wire load from the pins' span for the rest
+    # No estimate_parasitics here, because the resizer would then estimate every net again and drop the extraction.
+    def parasitics(self, changed):
+        self.extracted = {plain(net.getName()) for net in self.block.getNets()
+                          if net.getName() not in changed and net.getName() not in self.touched}
+        for corner, kit_corner in (("slow", "SS"), ("fast", "FF")):
+            source = os.path.join(setting("PARASITICS"), f"{kit_corner}.spef")
+            target = os.path.join(self.folder, f"{self.stage}_{kit_corner}.spef")
+            dropped = 0
+            with open(source) as spef, open(target, "w") as out:
+                index = {}
+                keep = True
+                for line in spef:
+                    if line.startswith("*") and re.match(r"\*\d+ ", line):
+                        number, name = line.split(None, 1)
+                        index[number] = plain(name.strip())
+                    elif line.startswith("*D_NET"):
+                        name = line.split()[1]
+                        keep = plain(index.get(name, name)) in self.extracted
+                        dropped += 0 if keep else 1
+                    if keep:
+                        out.write(line)
+                    if line.startswith("*END"):
+                        keep = True
+            print(f"parasitics {corner}: {dropped} changed or removed nets left out of the extraction")
+            self.tcl(f"read_spef -corner {corner} {target}")
+        self.lumped_loads()
+
+    def lumped_loads(self):
+        with open(os.path.join(setting("PLATFORM_DIR"), "setRC.tcl")) as file:
+            text = file.read()
+        signal_cap = float(re.search(r"set_wire_rc -signal .*-capacitance (\S+)", text).group(1))
+        clock_cap = float(re.search(rf"set_layer_rc -layer {setting('CTS_WIRE_LAYER')} .*-capacitance (\S+)",
+                                    text).group(1))
+        count = 0
+        for net in self.block.getNets():
+            if net.isSpecial() or plain(net.getName()) in self.extracted:
+                continue
+            boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+            if len(boxes) < 2:
+                continue
+            xs = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+            ys = [(box.yMin() + box.yMax()) / 2 for box in boxes]
+            span = (max(xs) - min(xs) + max(ys) - min(ys)) / self.dbu
+            cap = clock_cap if net.getSigType() == "CLOCK" else signal_cap
+            self.tcl(f"set_load {span * cap:.4f} [sta::find_net {{{net.getName()}}}]")
+            count += 1
+        print(f"lumped wire loads on {count} nets")
+
+    # repair may change only the cells and nets named free; clock nets stay as they are in any case
+    def hold_still(self, free_insts, free_nets):
+        for inst in self.block.getInsts():
+            inst.setDoNotTouch(inst.getName() not in free_insts)
+        for net in self.block.getNets():
+            if not net.isSpecial():
+                net.setDoNotTouch(net.getName() not in free_nets or net.getSigType() == "CLOCK")
+
+    def release(self):
+        for inst in self.block.getInsts():
+            inst.setDoNotTouch(False)
+        for net in self.block.getNets():
+            net.setDoNotTouch(False)
+        self.legalize()
+        self.lumped_loads()
+        self.tcl("check_placement -verbose")
+
+    def new_insts(self):
+        return {inst.getName() for inst in self.block.getInsts() if inst.getName() not in self.base_insts}
+
+    # wires of every net whose pins changed go, and the router takes them again
+    def finish(self):
+        changed = []
+        for net in self.block.getNets():
+            if net.isSpecial() or self.before.get(net.getName()) == pins_of(net):
+                continue
+            changed.append(net.getName())
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        self.tcl(f"global_route -end_incremental -congestion_report_file {self.reports}/{self.stage}_congestion.rpt")
+        self.tcl("global_connect")
+        self.tcl(f"write_db {setting('OUTPUT')}")
+        self.tcl("source flow/reports.tcl")
+        self.tcl(f"report_stage {self.reports} {self.stage}")
+        return changed
