@@ -77,6 +77,9 @@ for record in patch["ports"]:
 
 
 # gates that drive nothing any more go, up to the first cell that still has a load
+gone = []
+
+
 def sweep(net):
     stack = [net]
     removed = 0
@@ -99,6 +102,7 @@ def sweep(net):
                 continue
             upstream = [iterm.getNet() for iterm in inputs if iterm.getNet() is not None]
             touched.update(other.getName() for other in upstream)
+            gone.append(plain(inst.getName()))
             insts.pop(plain(inst.getName()), None)
             odb.dbInst_destroy(inst)
             removed += 1
@@ -266,6 +270,7 @@ for name in patch["remove"]:
     if functional_loads(output_net(inst)):
         fail(f"removed register {name} still has loads")
     nets_out = [output_net(inst), inst.findITerm("D").getNet()]
+    gone.append(plain(inst.getName()))
     odb.dbInst_destroy(inst)
     touched.update(net.getName() for net in nets_out if net)
     swept += sum(sweep(net) for net in nets_out if net)
@@ -391,4 +396,7 @@ with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     for name, source, target, cost in moves:
         file.write(f"chain {source} gives {name} to chain {target} for balance, {cost:.1f} um more\n")
     file.write("chain lengths " + " ".join(str(len(members)) for members in chains) + "\n")
+    # the names that the sign-off configuration's [frozen] except takes
+    file.write("new flops " + json.dumps([record["name"] for _inst, record in new_flops]) + "\n")
+    file.write("removed cells " + json.dumps(gone) + "\n")
 print(open(os.path.join(session.reports, "6_1_eco.txt")).read())

@@ -1,0 +1,138 @@
+==========
+ECO stage
+==========
+
+A functional ECO is applied to the routed database of the revision before it, so that macros,
+pins, the power grid, the clock tree and every cell that the change does not replace keep their
+places. ECO 1 follows the base revision (``build/fbd``) and ECO 2 follows ECO 1 (``build/eco1``).
+Each ECO is built under its own folder from a patched copy of the RTL in ``build/ecoN/src``, which
+must exist before the stage runs.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Output
+     - Script
+     - Step
+   * - ``1_synth.v``
+     - ``flow/synth.tcl``
+     - The patched RTL, synthesized with the flow's own settings.
+   * - ``6_0_patch.json``
+     - ``eco/patch.py``
+     - The functional patch, computed from the base and new synthesized netlists and the base
+       revision's final netlist.
+   * - ``6_1_eco.odb``
+     - ``eco/apply.py``
+     - The patch is applied, new cells are placed and legalized, new flops join clock leaves and
+       scan chains, the changed logic is repaired in mode ``func``, and the changed nets are
+       routed again globally. The chain record ``3_2_scan_chains.json`` is written here.
+   * - ``6_2_shift.odb``
+     - ``eco/shift_hold.py``
+     - The scan links that the ECO made are timed in mode ``shift`` and buffered where hold is
+       under the margin.
+   * - ``6_3_route.odb``
+     - ``flow/detail_route.tcl``
+     - Detailed route of the whole block, which keeps the existing wires where it can.
+   * - ``6_final.odb``, ``.def``, ``.v``, ``.gds``
+     - ``flow/final.tcl``, ``flow/gds.sh``
+     - Fill, supply connection, netlist and stream-out, as for the base revision.
+
+Functional patch
+================
+
+Synthesis names registers after the RTL, but gate and net names change with any edit, and ABC
+maps unchanged modules differently once the net numbering before them moves. The patch is
+therefore computed on functions, not names.
+
+Registers are paired by name first. Registers that only one netlist names (enumerated names such
+as ``burst_buffer.cell_5615``, and twins that synthesis merged under the other name) are paired
+by clock source and next-state function, and a base register that pairs with a new name keeps
+its base name in the layout. Every next-state function, clock gate enable, macro input and output
+port of the new netlist is then compared with the base's, with register outputs, ports and macro
+outputs as shared inputs. Equal structure settles most of them. The rest with equal signatures
+under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not
+proved counts as changed.
+
+For each changed function the gates of the new netlist are copied into the database, down to the
+first net that is known equal to a base net: by structure, or by an ABC proof of a candidate with
+the same signature. Such a base net is found in the layout by the name of its driving cell, which
+placement repair and the clock tree keep. Buffers of the new netlist are not copied. The old
+drivers that no longer drive anything are removed, up to the first cell that still has a load.
+New cells are named ``ecoN_cell_K`` and new nets ``ecoN_net_K``. New flops are the flow's scan flop
+(``SCAN_FLOP``) under the new netlist's register name.
+
+The stage stops when the change adds a clock gate or a macro, moves a register to another clock,
+removes a port's function or adds a port, since the clock tree and the pins are frozen.
+
+Placement, clocks and scan
+==========================
+
+A new cell is placed at the mean position of the cells it connects to and then legalized with
+every other cell locked, so that only new cells move. Fill is removed first and placed again in
+the final stage.
+
+A new flop takes the clock leaf net and scan enable net of the nearest base flop with the same
+clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
+port. Among those, the flops of the same unit (the longest common name prefix) are preferred.
+
+New flops join the chains by location, at the link where they add the least scan wire. A core
+flop goes to one of the shortest core chains, so the core chains stay within one flop of each
+other; a register-domain flop goes to chain 8. A flop whose only load is the D pin of another
+flop, such as a synchronizer's first stage, is inserted directly ahead of that flop, and no flop
+is inserted between such a pair. A removed register leaves its chain, and a flop moves from the
+longest to the shortest core chain while they differ by more than one.
+
+Repair and routing
+==================
+
+Timing is repaired on the sign-off parasitics of the revision before
+(``build/signoff/NAME/parasitics``), read for every net whose pins did not change. The changed
+and new nets get a lumped wire load from the span of their pins. ``estimate_parasitics`` is not
+used, because the resizer would then estimate every net again and drop the extraction.
+
+Repair may change only new cells and changed nets, and in one later pass the sizes of the
+drivers of changed nets. Clock and scan enable nets are held. Hold on new scan links in shift
+mode is repaired by buffers inserted one at a time at the scan input (``ECO_HOLD_BUFFER``),
+because ``repair_timing`` spends its passes on the block's worst shift endpoint.
+
+The wires of every net whose pins changed are removed, and the router routes those nets again
+between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs
+on the whole block. It needs about 28 GB at 8 threads on this block, so the stage runs it at
+``ECO_THREADS`` (4), and it is started only when at least 30 GB are free.
+
+Checks
+======
+
+``make ecoN-check`` runs ``eco/count.py`` and the scan flush on the ECO's netlist and chain
+record. The count lists added, moved, resized and removed instances by kind against the revision
+before, fill included, and fails when the added, moved and resized instances exceed
+``ECO_MAX_INSTANCES`` (1,500).
+
+Each ECO has its own sign-off configuration (``signoff/fbd_eco1.toml``, ``signoff/fbd_eco2.toml``).
+``files.synth`` is the ECO's own synthesized netlist, so that ``equiv`` proves the layout against
+the patched RTL. ``[frozen]`` compares the layout with the revision before it, and the goal
+``eco_instances`` bounds ``cells_added + cells_moved + cells_resized`` at 1,500. The frozen check
+reports new flops under ``clock_tree`` and removed cells under ``placement``. Their names are
+printed at the end of ``reports/6_1_eco.txt`` and go in ``[frozen] except`` with the ECO's reason.
+
+Commands
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Does
+   * - ``make eco1``, ``make eco2``
+     - The ECO from its patched RTL to GDS.
+   * - ``make eco1-check``, ``make eco2-check``
+     - The instance count and the scan flush.
+   * - ``signoff run signoff/fbd_eco1.toml``
+     - The ECO's sign-off.
+
+ECO 2 reads the sign-off parasitics of ECO 1, so ECO 1's sign-off runs before ECO 2 is built.

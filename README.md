@@ -61,6 +61,8 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
 | `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/fbd.toml` and the own checks above |
 | `make pictures` | layout pictures of the floorplan, the placement, the routed block and its track use |
+| `make eco1`, `make eco2` | a functional ECO from its patched RTL in `build/ecoN/src` to GDS, on the routed database of the revision before it (document *ECO stage*) |
+| `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
 
 The test command of the project is `make test`.
