@@ -19,7 +19,6 @@ with open(setting("PATCH")) as file:
 
 insts = {plain(inst.getName()): inst for inst in block.getInsts()}
 nets = {plain(net.getName()): net for net in block.getNets()}
-touched = set()
 
 
 def find_net(name):
@@ -138,7 +137,7 @@ for inst in added:
 placed = set()
 for _ in range(8):
     for inst in added:
-        points = [point for point in neighbours(inst)]
+        points = neighbours(inst)
         if not points:
             continue
         x = sum(point[0] for point in points) / len(points)
@@ -276,7 +275,6 @@ for name in patch["remove"]:
     swept += sum(sweep(net) for net in nets_out if net)
 
 # new flops join by location, synchronizer stages as one unit, core chains kept balanced
-units = []
 new_set = {inst.getName() for inst, _record in new_flops}
 leading = {}
 for inst, _record in new_flops:
