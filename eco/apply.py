@@ -33,6 +33,11 @@ def find_inst(name):
     return insts[name]
 
 
+# the database keeps brackets of escaped Verilog names escaped, as the netlist reader stores them
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def find_master(name):
     master = database.findMaster(name)
     if master is None:
@@ -44,11 +49,11 @@ def find_master(name):
 for name in patch["nets"]:
     if name in nets:
         fail(f"net {name} exists already")
-    nets[name] = odb.dbNet_create(block, name)
-    touched.add(name)
+    nets[name] = odb.dbNet_create(block, database_name(name))
+    touched.add(nets[name].getName())
 added = []
 for record in patch["cells"]:
-    inst = odb.dbInst_create(block, find_master(record["master"]), record["name"])
+    inst = odb.dbInst_create(block, find_master(record["master"]), database_name(record["name"]))
     insts[record["name"]] = inst
     added.append(inst)
     for pin, net in record["pins"].items():
@@ -56,7 +61,7 @@ for record in patch["cells"]:
 scan_master = find_master(setting("SCAN_FLOP"))
 new_flops = []
 for record in patch["flops"]:
-    inst = odb.dbInst_create(block, scan_master, record["name"])
+    inst = odb.dbInst_create(block, scan_master, database_name(record["name"]))
     insts[record["name"]] = inst
     added.append(inst)
     new_flops.append((inst, record))
