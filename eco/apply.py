@@ -119,6 +119,37 @@ def sweep(net):
 
 swept = sum(sweep(net) for net in dead)
 
+# base nets that feed new logic get one buffer at their driver, so that base paths see a pin and a stub
+# instead of the wire to the new cells (a trial lost 14 ps on base paths through such nets without it)
+prefix = setting("ECO_NAME")
+buffer_master = find_master(setting("ECO_BUFFER"))
+new_names = {inst.getName() for inst in added}
+new_nets = {nets[name].getName() for name in patch["nets"]}
+anchored = []
+for net in list(block.getNets()):
+    if net.getName() in new_nets or net.isSpecial() or net.getSigType() == "CLOCK":
+        continue
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names
+             and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
+    source = driver(net)
+    if not loads or (source is not None and not any(item.isInputSignal() for item in source.getInst().getITerms())):
+        continue
+    name = f"{prefix}_isolation_{len(anchored)}"
+    buffer = odb.dbInst_create(block, buffer_master, name)
+    output = odb.dbNet_create(block, f"{name}_net")
+    connect(buffer, "A", net)
+    connect(buffer, "Y", output)
+    for load in loads:
+        connect(load.getInst(), load.getMTerm().getName(), output)
+    if source is not None:
+        x, y = centre(source.getInst())
+    else:
+        box = net.getBTerms()[0].getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    buffer.setLocation(int(x - buffer_master.getWidth() / 2), int(y - buffer_master.getHeight() / 2))
+    buffer.setPlacementStatus("PLACED")
+    anchored.append(buffer)
+
 
 # first placement of new cells at the middle of what they connect to, settled over a few rounds
 def neighbours(inst):
@@ -360,11 +391,14 @@ tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {
 session.hold_still(session.new_insts() | drivers, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
-session.hold_still(session.new_insts(), free_nets)
+# hold buffers go ahead of a load pin, which the resizer refuses on a held cell (RSZ-3009)
+loads = {iterm.getInst().getName() for net in block.getNets() if net.getName() in free_nets
+         for iterm in net.getITerms() if iterm.isInputSignal()}
+session.hold_still(session.new_insts() | loads, free_nets)
 tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
 session.release()
 changed = session.finish()
-repair_cells = len(session.new_insts()) - len(added)
+repair_cells = len(session.new_insts()) - len(added) - len(anchored)
 
 # records
 records = []
@@ -391,7 +425,8 @@ with open(os.path.join(session.folder, "6_1_eco_nets.json"), "w") as file:
 with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     file.write(f"gates added {len(patch['cells'])}, flops added {len(new_flops)}, registers removed "
                f"{len(patch['remove'])}, pins reconnected {len(patch['connect']) + len(patch['ports'])}, "
-               f"gates swept {swept}, repair cells {repair_cells}, nets rerouted {len(changed)}\n")
+               f"gates swept {swept}, isolation buffers {len(anchored)}, repair cells {repair_cells}, "
+               f"nets rerouted {len(changed)}\n")
     for inst, record in new_flops:
         file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}\n")
     for unit, index, cost in placements:

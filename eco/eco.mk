@@ -6,7 +6,7 @@ ECO_PARASITICS_eco1 ?= build/signoff/fbd/parasitics
 ECO_PARASITICS_eco2 ?= build/signoff/fbd_eco1/parasitics
 ECO_THREADS ?= 4
 ECO_MAX_INSTANCES ?= 1500
-ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS))
@@ -29,12 +29,12 @@ build/$(1)/6_0_patch.stamp: build/$(1)/1_synth.v $(2)/1_synth.v $(2)/6_final.v F
 
 build/$(1)/6_1_eco.stamp: build/$(1)/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
-	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP)
+	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER)
 
 build/$(1)/6_2_shift.stamp: build/$(1)/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
 	  build/$(1)/6_1_eco_nets.json $(3)/SS.spef $(3)/FF.spef \
-	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_HOLD_BUFFER)
+	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER)
 
 build/$(1)/6_3_route.stamp: build/$(1)/6_2_shift.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/detail_route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
@@ -58,13 +58,13 @@ build/$(1)/3_2_scan_chains.json: build/$(1)/6_1_eco.odb ;
 
 build/$(1)/6_1_eco.odb: build/$(1)/6_1_eco.stamp
 	INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
-	  PARASITICS=$(3) BUILD_DIR=build/$(1) CORNERS="slow fast" \
+	  PARASITICS=$(3) BUILD_DIR=build/$(1) CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) \
 	  $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
 build/$(1)/6_2_shift.odb: build/$(1)/6_2_shift.stamp
 	INPUT=build/$(1)/6_1_eco.odb OUTPUT=$$@ NETS=build/$(1)/6_1_eco_nets.json PARASITICS=$(3) BUILD_DIR=build/$(1) \
-	  CORNERS="slow fast" SDC_FILE=$$(SHIFT_SDC_FILE) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  CORNERS="slow fast" SDC_FILE=$$(SHIFT_SDC_FILE) ECO_BUFFER=$(ECO_BUFFER) \
 	  $$(OPENROAD_PYTHON) eco/shift_hold.py > build/$(1)/6_2_shift.log 2>&1; status=$$$$?; tail -5 build/$(1)/6_2_shift.log; exit $$$$status
 
 # the router takes about 28 GB at 8 threads on this block

@@ -16,7 +16,7 @@ names = set(record["links"])
 endpoints = [iterm for net in session.block.getNets() if net.getName() in names
              for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
 margin = float(setting("HOLD_MARGIN"))
-buffer_cell = setting("ECO_HOLD_BUFFER")
+buffer_cell = setting("ECO_BUFFER")
 added = 0
 lines = []
 for iterm in endpoints:
