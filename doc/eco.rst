@@ -62,7 +62,12 @@ first net that is known equal to a base net: by structure, or by an ABC proof of
 the same signature. Such a base net is found in the layout by the name of its driving cell, which
 placement repair and the clock tree keep. Buffers of the new netlist are not copied. The old
 drivers that no longer drive anything are removed, up to the first cell that still has a load.
-New cells are named ``ecoN_cell_K`` and new nets ``ecoN_net_K``. New flops are the flow's scan flop
+New cells are named ``ecoN_cell_K`` and new nets ``ecoN_net_K``.
+
+A base net that feeds new logic gets one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) placed
+at its driver, and the new loads hang on the buffer. The base paths through that net then see one
+more pin and a short stub, not the wire to the new cells, at the cost of one buffer delay on the
+new logic. New flops are the flow's scan flop
 (``SCAN_FLOP``) under the new netlist's register name.
 
 The stage stops when the change adds a clock gate or a macro, moves a register to another clock,
@@ -95,9 +100,10 @@ and new nets get a lumped wire load from the span of their pins. ``estimate_para
 used, because the resizer would then estimate every net again and drop the extraction.
 
 Repair may change only new cells and changed nets, and in one later pass the sizes of the
-drivers of changed nets. Clock and scan enable nets are held. Hold on new scan links in shift
-mode is repaired by buffers inserted one at a time at the scan input (``ECO_HOLD_BUFFER``),
-because ``repair_timing`` spends its passes on the block's worst shift endpoint.
+drivers of changed nets. Hold repair may also buffer ahead of the loads of changed nets, since
+the resizer refuses a held load cell (RSZ-3009). Clock and scan enable nets are held. Hold on new
+scan links in shift mode is repaired by buffers inserted one at a time at the scan input
+(``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift endpoint.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs

@@ -63,3 +63,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 at global route
      - 0 router violations, 0 DRC beyond stock classes
      - 12,219 um² cells (49.9% with macros and taps)
+   * - eco-trial-1
+     - ECO stage on fullpass-1 with a trial change, GDS and part of the sign-off
+     - func SS: -21.0 ps / -196.7 ps / 38 (sign-off)
+     - met in func at every corner
+     - func +4.3 ps (FF); shift -104.6 ps (SS), one endpoint
+     - missing
+     - 0 router violations, DRC not run
+     - 12,225 um² cells
