@@ -51,7 +51,8 @@ therefore computed on functions, not names.
 Registers are paired by name first. Registers that only one netlist names (enumerated names such
 as ``burst_buffer.cell_5615``, and twins that synthesis merged under the other name) are paired
 by clock source and next-state function, and a base register that pairs with a new name keeps
-its base name in the layout. Every next-state function, clock gate enable, macro input and output
+its base name in the layout. The patch records these layout names (``layout_names`` in
+``6_0_patch.json``), and ECO 2 reads them from ECO 1's patch, since its base netlist is ECO 1's. Every next-state function, clock gate enable, macro input and output
 port of the new netlist is then compared with the base's, with register outputs, ports and macro
 outputs as shared inputs. Equal structure settles most of them. The rest with equal signatures
 under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not

@@ -11,7 +11,8 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS))
 
-# $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics
+# $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics,
+# $(4) that revision's own patch if it is an ECO, for the layout names of registers it paired
 define eco_stages
 $(1): build/$(1)/6_final.gds build/$(1)/6_final.v
 
@@ -24,7 +25,7 @@ build/$(1)/1_synth.stamp: FORCE
 	@mkdir -p build/$(1)
 	@$$(STAMP) $$@ flow/synth.tcl $$(addprefix build/$(1)/src/,$$(RTL_FILES)) $$(call values,$$(SYNTH_SETTINGS))
 
-build/$(1)/6_0_patch.stamp: build/$(1)/1_synth.v $(2)/1_synth.v $(2)/6_final.v FORCE
+build/$(1)/6_0_patch.stamp: build/$(1)/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(4) FORCE
 	@$$(STAMP) $$@ eco/patch.py eco/netlist.py $$(filter-out FORCE,$$^) $$(call values,$$(KIT_SETTINGS))
 
 build/$(1)/6_1_eco.stamp: build/$(1)/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
@@ -50,7 +51,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	  yosys -q -l build/$(1)/1_synth.log -c flow/synth.tcl
 
 build/$(1)/6_0_patch.json: build/$(1)/6_0_patch.stamp
-	ECO_NAME=$(1) $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/1_synth.v $(2)/6_final.v $$@ \
+	ECO_NAME=$(1) $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/1_synth.v $(2)/6_final.v $$@ $(4) \
 	  > build/$(1)/6_0_patch.log 2>&1; status=$$$$?; tail -5 build/$(1)/6_0_patch.log; exit $$$$status
 
 # the chains' record is written with the database
@@ -82,4 +83,6 @@ build/$(1)/6_final.gds: build/$(1)/6_gds.stamp
 	  flow/gds.sh > build/$(1)/6_gds.log 2>&1; status=$$$$?; cat build/$(1)/6_gds.log; exit $$$$status
 endef
 
-$(foreach eco,$(ECOS),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)))))
+ECO_PATCH_eco2 ?= build/eco1/6_0_patch.json
+
+$(foreach eco,$(ECOS),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)),$(ECO_PATCH_$(eco)))))

@@ -461,6 +461,7 @@ def module_of(design, net):
 
 def main():
     base_synth, new_synth, base_netlist, output = sys.argv[1:5]
+    previous = sys.argv[5] if len(sys.argv) > 5 else None
     folder = os.path.dirname(os.path.abspath(output))
     prefix = setting("ECO_NAME", "eco")
     macros = setting("MACRO_NAMES", "").split()
@@ -473,6 +474,10 @@ def main():
     old = Design(base_synth, cells, macros)
     new = Design(new_synth, cells, macros)
     layout = Design(base_netlist, cells, macros)
+    # a register that an earlier ECO paired under another name keeps its layout name
+    if previous:
+        with open(previous) as file:
+            layout.registers.update(json.load(file)["layout_names"])
     missing = sorted(set(old.registers) - set(layout.registers))
     if missing:
         fail(f"{len(missing)} registers of the base netlist are not in the layout, such as {missing[:3]}")
@@ -654,6 +659,9 @@ def main():
         "ports": ports,
         "remove": [layout.registers[register] for register in removed],
         "renamed": {register: other for register, other in sorted(new.rename.items()) if register != other},
+        "layout_names": {register: layout.registers[new.rename.get(register, register)]
+                         for register in sorted(set(new.registers) - set(added))
+                         if register_name(layout.registers[new.rename.get(register, register)]) != register},
         "changed": changed,
         "proved": [key for key, result in zip(trials, proved) if result],
     }
