@@ -119,38 +119,6 @@ def sweep(net):
 
 swept = sum(sweep(net) for net in dead)
 
-# base nets that feed new logic get one buffer at their driver, so that base paths see a pin and a stub
-# instead of the wire to the new cells (a trial lost 14 ps on base paths through such nets without it)
-prefix = setting("ECO_NAME")
-buffer_master = find_master(setting("ECO_BUFFER"))
-new_names = {inst.getName() for inst in added}
-new_nets = {nets[name].getName() for name in patch["nets"]}
-anchored = []
-for net in list(block.getNets()):
-    if net.getName() in new_nets or net.isSpecial() or net.getSigType() == "CLOCK":
-        continue
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names
-             and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
-    source = driver(net)
-    if not loads or (source is not None and not any(item.isInputSignal() for item in source.getInst().getITerms())):
-        continue
-    name = f"{prefix}_isolation_{len(anchored)}"
-    buffer = odb.dbInst_create(block, buffer_master, name)
-    output = odb.dbNet_create(block, f"{name}_net")
-    connect(buffer, "A", net)
-    connect(buffer, "Y", output)
-    for load in loads:
-        connect(load.getInst(), load.getMTerm().getName(), output)
-    if source is not None:
-        x, y = centre(source.getInst())
-    else:
-        box = net.getBTerms()[0].getBBox()
-        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-    buffer.setLocation(int(x - buffer_master.getWidth() / 2), int(y - buffer_master.getHeight() / 2))
-    buffer.setPlacementStatus("PLACED")
-    anchored.append(buffer)
-
-
 # first placement of new cells at the middle of what they connect to, settled over a few rounds
 def neighbours(inst):
     points = []
@@ -370,6 +338,42 @@ while True:
 
 session.legalize()
 session.parasitics(set())
+
+# base nets that feed new logic and have little setup slack get one buffer at their driver, so that
+# base paths see a pin and a stub instead of the wire to the new cells (a trial lost 14 ps on a base
+# path through such a net without it); slack is read with the new loads on, before repair
+prefix = setting("ECO_NAME")
+buffer_master = find_master(setting("ECO_BUFFER"))
+isolation_slack = float(setting("ECO_ISOLATION_SLACK"))
+new_names = {inst.getName() for inst in added}
+new_nets = {nets[name].getName() for name in patch["nets"]}
+anchored = []
+for net in list(block.getNets()):
+    if net.getName() in new_nets or net.isSpecial() or net.getSigType() == "CLOCK":
+        continue
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names
+             and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
+    source = driver(net)
+    if not loads or source is None or not any(item.isInputSignal() for item in source.getInst().getITerms()):
+        continue
+    slack = session.value(f"get_property [get_pins {{{source.getInst().getName()}/{source.getMTerm().getName()}}}] "
+                          "slack_max")
+    if slack == "" or float(slack) >= isolation_slack:
+        continue
+    name = f"{prefix}_isolation_{len(anchored)}"
+    buffer = odb.dbInst_create(block, buffer_master, name)
+    output = odb.dbNet_create(block, f"{name}_net")
+    connect(buffer, "A", net)
+    connect(buffer, "Y", output)
+    for load in loads:
+        connect(load.getInst(), load.getMTerm().getName(), output)
+    x, y = centre(source.getInst())
+    buffer.setLocation(int(x - buffer_master.getWidth() / 2), int(y - buffer_master.getHeight() / 2))
+    buffer.setPlacementStatus("PLACED")
+    anchored.append(buffer)
+session.legalize()
+session.lumped_loads()
+
 
 # repair limited to what the change touched: new cells and changed nets first, then sizes alone on the
 # drivers of changed nets; clock and scan enable nets stay as they are, because the trees are frozen

@@ -7,6 +7,7 @@ ECO_PARASITICS_eco2 ?= build/signoff/fbd_eco1/parasitics
 ECO_THREADS ?= 4
 ECO_MAX_INSTANCES ?= 1500
 ECO_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_ISOLATION_SLACK ?= 30
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS))
@@ -30,7 +31,7 @@ build/$(1)/6_0_patch.stamp: build/$(1)/1_synth.v $(2)/1_synth.v $(2)/6_final.v $
 
 build/$(1)/6_1_eco.stamp: build/$(1)/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
-	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER)
+	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK)
 
 build/$(1)/6_2_shift.stamp: build/$(1)/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
@@ -59,7 +60,7 @@ build/$(1)/3_2_scan_chains.json: build/$(1)/6_1_eco.odb ;
 
 build/$(1)/6_1_eco.odb: build/$(1)/6_1_eco.stamp
 	INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
-	  PARASITICS=$(3) BUILD_DIR=build/$(1) CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) \
+	  PARASITICS=$(3) BUILD_DIR=build/$(1) CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
 	  $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
