@@ -4,7 +4,7 @@ export THREADS
 SIGNOFF_CONFIG := signoff/fbd.toml
 PYTHON ?= python3
 
-.PHONY: all test model bench-check xcheck early signoff clean
+.PHONY: all test model bench-check xcheck early signoff signoff-base signoff-eco1 signoff-eco2 clean
 
 all: place
 
@@ -27,8 +27,15 @@ xcheck:
 early: $(BUILD_DIR)/3_2_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)
 
-# the whole sign-off and the project's own checks on the final layout
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
+# the whole sign-off and the project's own checks on every revision, the ECOs on the base's layout
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd $(SIGNOFF_FLAGS) || status=1; \
 	bash scripts/scan_flush.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/3_2_scan_chains.json build/scan_flush || status=1; \
@@ -40,5 +47,17 @@ signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
 	  cmp build/fbd.power.toml signoff/fbd.power.toml || { echo "signoff/fbd.power.toml is not the floorplan's"; status=1; }; \
 	exit $$status
 
+# an ECO's count and scan flush, its sign-off, and the four-state check on its netlist
+define eco_signoff
+signoff-$(1): build/$(1)/fbd/6_final.gds build/$(1)/fbd/6_final.v
+	status=0; \
+	$$(MAKE) $(1)-check || status=1; \
+	signoff run signoff/fbd_$(1).toml -j $$(THREADS) --out build/signoff/fbd-$(1) $$(SIGNOFF_FLAGS) || status=1; \
+	bash scripts/xcheck.sh build/xcheck_$(1) build/$(1)/fbd/6_final.v || status=1; \
+	$$(OPENROAD_PYTHON) scripts/slvt_share.py build/$(1)/fbd/6_final.odb || status=1; \
+	exit $$$$status
+endef
+$(foreach eco,eco1 eco2,$(eval $(call eco_signoff,$(eco))))
+
 clean:
-	rm -rf build/fbd build/signoff build/xcheck
+	rm -rf build/fbd build/eco1 build/eco2 build/signoff build/xcheck*

@@ -84,11 +84,12 @@ for record in patch["ports"]:
 gone = []
 
 
-def sweep(net):
-    stack = [net]
+# nets go by name, since one net can be reached twice and a destroyed one must not be read
+def sweep(name):
+    stack = [name]
     removed = 0
     while stack:
-        net = stack.pop()
+        net = block.findNet(stack.pop())
         if net is None or net.isSpecial() or net.getBTerms():
             continue
         if any(iterm.isInputSignal() for iterm in net.getITerms()):
@@ -110,14 +111,14 @@ def sweep(net):
             insts.pop(plain(inst.getName()), None)
             odb.dbInst_destroy(inst)
             removed += 1
-            stack.extend(upstream)
+            stack.extend(other.getName() for other in upstream)
         nets.pop(plain(net.getName()), None)
         touched.add(net.getName())
         odb.dbNet_destroy(net)
     return removed
 
 
-swept = sum(sweep(net) for net in dead)
+swept = sum(sweep(name) for name in dict.fromkeys(net.getName() for net in dead if net is not None))
 
 # first placement of new cells at the middle of what they connect to, settled over a few rounds
 def neighbours(inst):
@@ -276,7 +277,7 @@ for name in patch["remove"]:
     gone.append(plain(inst.getName()))
     odb.dbInst_destroy(inst)
     touched.update(net.getName() for net in nets_out if net)
-    swept += sum(sweep(net) for net in nets_out if net)
+    swept += sum(sweep(net.getName()) for net in nets_out if net)
 
 # new flops join by location, synchronizer stages as one unit, core chains kept balanced
 new_set = {inst.getName() for inst, _record in new_flops}
@@ -389,15 +390,27 @@ for net in block.getNets():
             drivers.add(source.getInst().getName())
 tcl("report_worst_slack -max -digits 1")
 tcl("report_worst_slack -min -digits 1")
-session.hold_still(session.new_insts(), free_nets)
+# buffers go ahead of load pins, which the resizer refuses on a held cell (RSZ-3006, RSZ-3009)
+loads = {iterm.getInst().getName() for net in block.getNets() if net.getName() in free_nets
+         for iterm in net.getITerms() if iterm.isInputSignal()}
+session.hold_still(session.new_insts() | loads, free_nets)
 tcl("repair_design")
-tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')}")
+# pin swaps and clones would reconnect held base nets (ODB-0373)
+tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+    "-skip_pin_swap -skip_gate_cloning")
 session.hold_still(session.new_insts() | drivers, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
-# hold buffers go ahead of a load pin, which the resizer refuses on a held cell (RSZ-3009)
-loads = {iterm.getInst().getName() for net in block.getNets() if net.getName() in free_nets
-         for iterm in net.getITerms() if iterm.isInputSignal()}
+
+# a base cell keeps its width, since a wider one would push a locked neighbour aside
+reverted = 0
+for inst in block.getInsts():
+    master = session.base_masters.get(inst.getName())
+    if master is not None and inst.getMaster().getWidth() != master.getWidth():
+        inst.setDoNotTouch(False)
+        inst.swapMaster(master)
+        reverted += 1
+print(f"base cells kept at their width: {reverted}")
 session.hold_still(session.new_insts() | loads, free_nets)
 tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
 session.release()

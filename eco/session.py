@@ -72,6 +72,7 @@ class Session:
         self.tcl("remove_fillers")
         self.before = {net.getName(): pins_of(net) for net in self.block.getNets() if not net.isSpecial()}
         self.base_insts = {inst.getName() for inst in self.block.getInsts()}
+        self.base_masters = {inst.getName(): inst.getMaster() for inst in self.block.getInsts()}
         self.tcl("global_route -start_incremental")
 
     def tcl(self, command):
@@ -155,13 +156,15 @@ class Session:
             count += 1
         print(f"lumped wire loads on {count} nets")
 
-    # repair may change only the cells and nets named free; clock nets stay as they are in any case
+    # repair may change only the cells and nets named free and the nets it made itself; clock nets stay
+    # as they are in any case
     def hold_still(self, free_insts, free_nets):
         for inst in self.block.getInsts():
             inst.setDoNotTouch(inst.getName() not in free_insts)
         for net in self.block.getNets():
             if not net.isSpecial():
-                net.setDoNotTouch(net.getName() not in free_nets or net.getSigType() == "CLOCK")
+                held = net.getName() not in free_nets and net.getName() in self.before
+                net.setDoNotTouch(held or net.getSigType() == "CLOCK")
 
     def release(self):
         for inst in self.block.getInsts():

@@ -1,6 +1,6 @@
 # the views take a revision's final stage as it stands and never run the flow, because the ECO
 # revisions are not built by its stages
-REVISION ?= $(if $(filter $(DESIGN),$(notdir $(BUILD_DIR))),base,$(notdir $(BUILD_DIR)))
+REVISION ?= $(if $(filter build/$(DESIGN),$(BUILD_DIR)),base,$(word 2,$(subst /, ,$(BUILD_DIR))))
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_SETTINGS := $(KIT_SETTINGS) $(call section,views)
 export $(VIEWS_SETTINGS) VIEWS_DIR
