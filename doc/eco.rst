@@ -108,8 +108,8 @@ scan links in shift mode is repaired by buffers inserted one at a time at the sc
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs
-on the whole block. It needs about 28 GB at 8 threads on this block, so the stage runs it at
-``ECO_THREADS`` (4), and it is started only when at least 30 GB are free.
+on the whole block at ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on
+this block, so no other detailed route may run beside it.
 
 Checks
 ======
@@ -122,9 +122,12 @@ before, fill included, and fails when the added, moved and resized instances exc
 Each ECO has its own sign-off configuration (``signoff/fbd_eco1.toml``, ``signoff/fbd_eco2.toml``).
 ``files.synth`` is the ECO's own synthesized netlist, so that ``equiv`` proves the layout against
 the patched RTL. ``[frozen]`` compares the layout with the revision before it, and the goal
-``eco_instances`` bounds ``cells_added + cells_moved + cells_resized`` at 1,500. The frozen check
-reports new flops under ``clock_tree`` and removed cells under ``placement``. Their names are
-printed at the end of ``reports/6_1_eco.txt`` and go in ``[frozen] except`` with the ECO's reason.
+``eco_instances`` bounds ``cells_added + cells_moved + cells_resized`` at 1,500. ``[frozen]`` keeps
+the ports, pins, pin order, outline and clock tree. The clock tree check reports each new flop as a
+new sink, so the new flops, printed at the end of ``reports/6_1_eco.txt``, are listed under
+``[frozen] except``. Placement is not kept, because the gates of a replaced function are removed
+(about a thousand for ECO 1). Moved cells count toward the instance goal instead, which is the
+limit that the requirements set.
 
 Commands
 ========

@@ -11,7 +11,7 @@ gds = "build/eco2/fbd/6_final.gds"
 
 [frozen]
 start = "build/eco1/fbd/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO adds gates and flops on the routed database of the revision before it, which keeps its macros, pins, outline and clock tree and leaves every cell it does not replace in place"
 
 [[goal]]
