@@ -58,12 +58,63 @@ outputs as shared inputs. Equal structure settles most of them. The rest with eq
 under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not
 proved counts as changed.
 
-For each changed function the gates of the new netlist are copied into the database, down to the
-first net that is known equal to a base net: by structure, or by an ABC proof of a candidate with
-the same signature. Such a base net is found in the layout by the name of its driving cell, which
-placement repair and the clock tree keep. Buffers of the new netlist are not copied. The old
-drivers that no longer drive anything are removed, up to the first cell that still has a load.
-New cells are named ``ecoN_cell_K`` and new nets ``ecoN_net_K``.
+A small change often reaches many sinks through base logic that stays correct, such as the row
+registers of the header parser behind the field checks. The stage therefore first drives single
+gate inputs of the base anew. The gates in the base cones of the changed sinks are visited from
+the registers and ports towards the sinks. An input is driven by a net of the new netlist, by its
+complement through an inverter (``ECO_INVERTER``) or by a constant when, on the random patterns,
+the sinks behind it then differ from the new functions less often and no sink that matched stops
+matching. Only new nets whose cones cost at most ``ECO_POINT_GATES`` (8) copied gates are offered.
+Inputs that fix no sink are dropped. Every sink behind the remaining inputs is then proved against
+the new netlist in ABC with the inputs in place. When a sink that matched on the patterns fails the
+proof, the inputs in front of it are taken back and the proof is repeated. A sink that is still not
+proved is driven from a copied cone like any other changed sink. The layout must hold the gate with
+that input on the same net, through buffers, because repair may swap the inputs of a gate. Buffers
+are never driven anew, because repair may clone them.
+
+For every other changed function the gates of the new netlist are copied into the database, down
+to the first net that is known equal to a base net: by structure, or by an ABC proof of a
+candidate with the same signature. Base nets behind an input driven anew are not reused. Such a
+base net is found in the layout by the name of its driving cell, which placement repair and the
+clock tree keep. Buffers of the new netlist are not copied. The old drivers that no longer drive
+anything are removed, up to the first cell that still has a load. New cells are named
+``ecoN_cell_K`` and new nets ``ecoN_net_K``.
+
+The copied gates are then mapped again by ABC (``ECO_AREA_SCRIPT``) on the synthesis library and
+don't-use list. Because the ECO's limit counts instances, every cell's area is set to one plus a
+hundredth of its true area, so that the mapper finds the fewest cells and breaks ties by area. The
+mapped gates replace the copied ones when ABC proves every output equal and there are fewer of
+them.
+
+.. list-table:: ECO 1 on the base revision, run eco1-patch
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Gates
+     - Pins reconnected
+     - Run time
+   * - Copied cones alone
+     - 1,566
+     - 283
+     - 24 s
+   * - With inputs driven anew
+     - 1,262
+     - 253
+     - 150 s
+   * - With area mapping
+     - 1,077
+     - 253
+     - 150 s
+
+The 40 new flops come on top. The run drove 136 base inputs anew and kept 170 sinks (166 of them
+changed) without a copied cone.
+
+``make ecoN-patch-check`` (``eco/check_patch.py``) applies the patch to the final netlist of the
+revision before and proves every next-state function, clock gate enable, macro input and output
+port of the result against the ECO's synthesized netlist. Scan outputs are left out, because the
+chains are stitched after synthesis and the scan flush checks them. The check fails on any sink
+that is not proved.
 
 A base net that feeds new logic gets one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) placed
 at its driver, and the new loads hang on the buffer. The base paths through that net then see one
@@ -137,6 +188,8 @@ Commands
      - Does
    * - ``make eco1``, ``make eco2``
      - The ECO from its patched RTL to GDS.
+   * - ``make eco1-patch-check``, ``make eco2-patch-check``
+     - The proof of the patch on the layout netlist of the revision before.
    * - ``make eco1-check``, ``make eco2-check``
      - The instance count and the scan flush.
    * - ``signoff run signoff/fbd_eco1.toml``

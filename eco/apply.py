@@ -117,7 +117,9 @@ def sweep(net):
     return removed
 
 
-swept = sum(sweep(net) for net in dead)
+# one net can lose several loads, and a sweep may destroy a net that is listed later
+dead_names = dict.fromkeys(plain(net.getName()) for net in dead if net is not None)
+swept = sum(sweep(nets[name]) for name in dead_names if name in nets)
 
 # first placement of new cells at the middle of what they connect to, settled over a few rounds
 def neighbours(inst):

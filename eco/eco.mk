@@ -60,12 +60,17 @@ ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ISOLATION_SLACK ?= 30
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
-.PHONY: $(ECOS) $(addsuffix -check,$(ECOS))
+.PHONY: $(ECOS) $(addsuffix -check,$(ECOS)) $(addsuffix -patch-check,$(ECOS))
 
 # $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics,
 # $(4) that revision's own patch if it is an ECO, for the layout names of registers it paired
 define eco_stages
 $(1): build/$(1)/fbd/6_final.gds build/$(1)/fbd/6_final.v
+
+# the base layout with the patch applied, proved against the ECO's netlist
+$(1)-patch-check: build/$(1)/fbd/6_0_patch.json
+	$$(PYTHON) eco/check_patch.py build/$(1)/fbd/1_synth.v $(2)/6_final.v $$< > build/$(1)/fbd/6_0_patch_check.txt 2>&1; \
+	  status=$$$$?; cat build/$(1)/fbd/6_0_patch_check.txt; exit $$$$status
 
 $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 	$$(OPENROAD_PYTHON) eco/count.py $(2)/6_final.odb build/$(1)/fbd/6_final.odb $(ECO_MAX_INSTANCES) \
@@ -73,7 +78,7 @@ $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 	bash scripts/scan_flush.sh build/$(1)/fbd/6_final.v build/$(1)/fbd/3_2_scan_chains.json build/$(1)/fbd/scan_flush
 
 build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(4) FORCE
-	@$$(STAMP) $$@ eco/patch.py eco/netlist.py $$(filter-out FORCE,$$^) $$(call values,$$(KIT_SETTINGS))
+	@$$(STAMP) $$@ eco/patch.py eco/netlist.py $$(filter-out FORCE,$$^) $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE)
 
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \

@@ -1,4 +1,5 @@
 import glob
+import gzip
 import json
 import os
 import random
@@ -13,6 +14,9 @@ sys.setrecursionlimit(100000)
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 MACRO_CLOCK_PINS = setting("MACRO_CLOCK_PINS", "rclk wclk").split()
+INVERTER = setting("ECO_INVERTER", "INVx1_ASAP7_75t_L")
+POINT_GATES = int(setting("ECO_POINT_GATES", "8"))
+AREA_SCRIPT = setting("ECO_AREA_SCRIPT", "strash; dc2; &get -n; &synch2; &nf -a -R 1000; &put; topo")
 
 
 def fail(message):
@@ -68,6 +72,14 @@ class Design:
         self.cells = cells
         self.instances = self.netlist.instances
         self.inputs = set(self.netlist.inputs)
+        self.macros = macros
+        self.path = path
+        self.index()
+        self.rename = {}
+        self.sorted = None
+
+    def index(self):
+        cells, macros, path = self.cells, self.macros, self.path
         self.kind = {}
         self.driver = {}
         self.loads = {}
@@ -97,8 +109,6 @@ class Design:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
         self.registers = {register_name(name): name for name, kind in self.kind.items() if kind == "flop"}
-        self.rename = {}
-        self.sorted = None
 
     def canonical(self, net):
         seen = 0
@@ -360,7 +370,7 @@ class Aig:
             result = self.conjunction(result, literal ^ 1 if kind == "or" else literal)
         return result ^ 1 if kind == "or" else result
 
-    def net(self, design, net, cache):
+    def net(self, design, net, cache, overrides=None):
         stack = [net]
         while stack:
             current = stack[-1]
@@ -382,6 +392,9 @@ class Aig:
             if (master, pin) not in self.trees:
                 self.trees[master, pin] = parse_function(cell.function[pin])
             values = {other: cache[pins[other]] if pins.get(other) is not None else 0 for other in cell.inputs}
+            for other in cell.inputs:
+                if overrides and (name, other) in overrides:
+                    values[other] = overrides[name, other]
             cache[current] = self.evaluate(self.trees[master, pin], values)
             stack.pop()
         return cache.get(net, 0)
@@ -423,16 +436,17 @@ class Aig:
 
 
 # each pair (new net, base net) is proved equal by SAT sweeping in ABC, or counts as different
-def prove(old, new, pairs, folder):
+def prove(old, new, pairs, folder, points=None):
     if not pairs:
         return []
     aig = Aig()
     old_cache = {}
     new_cache = {}
+    overrides = {point: aig.net(new, other, new_cache) ^ inverted for point, (other, inverted) in (points or {}).items()}
     outputs = []
     for new_net, old_net in pairs:
         left = aig.net(new, new_net, new_cache)
-        right = aig.net(old, old_net, old_cache)
+        right = aig.net(old, old_net, old_cache, overrides)
         both = aig.conjunction(left, right)
         neither = aig.conjunction(left ^ 1, right ^ 1)
         outputs.append(aig.conjunction(both ^ 1, neither ^ 1))
@@ -454,9 +468,266 @@ def prove(old, new, pairs, folder):
         return [int(file.readline()) == 0 for _ in pairs]
 
 
+def fanin(design, roots):
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        if design.leaf(net) is None:
+            name, _pin = design.driver[net]
+            master, pins = design.instances[name]
+            stack.extend(pins.get(pin) for pin in design.cells[master].inputs)
+    return seen
+
+
+class Rectifier:
+    """Gate inputs of the base driven anew by nets of the new netlist, so that the base gates after them
+    compute the new sinks."""
+
+    def __init__(self, old, old_value, old_sinks, targets, functions):
+        self.old = old
+        self.old_value = old_value
+        self.value = dict(old_value)
+        self.old_sinks = old_sinks
+        self.targets = targets
+        self.functions = functions
+        self.position = {name: index for index, name in enumerate(old.order())}
+        self.sink_keys = {}
+        for key, net in old_sinks.items():
+            if key in targets:
+                self.sink_keys.setdefault(net, []).append(key)
+        self.points = {}
+        self.point_value = {}
+        self.cones = {}
+
+    def outputs(self, name):
+        master, pins = self.old.instances[name]
+        return [pins[pin] for pin in self.old.cells[master].outputs if pins.get(pin)]
+
+    # the gates from a gate on to the sinks, in order, and the sinks
+    def cone(self, name):
+        if name not in self.cones:
+            cells = {name}
+            sinks = set()
+            stack = self.outputs(name)
+            while stack:
+                current = stack.pop()
+                sinks.update(self.sink_keys.get(current, ()))
+                for load, _pin in self.old.loads.get(current, ()):
+                    if self.old.kind[load] == "comb" and load not in cells:
+                        cells.add(load)
+                        stack.extend(self.outputs(load))
+            self.cones[name] = (sorted(cells, key=self.position.get), sinks)
+        return self.cones[name]
+
+    def simulate(self, cells, extra=None):
+        overlay = {}
+        for name in cells:
+            master, pins = self.old.instances[name]
+            cell = self.old.cells[master]
+            inputs = []
+            for pin in cell.inputs:
+                if (name, pin) == extra[0] if extra else False:
+                    inputs.append(extra[1])
+                elif (name, pin) in self.point_value:
+                    inputs.append(self.point_value[name, pin])
+                elif pins.get(pin):
+                    inputs.append(overlay.get(pins[pin], self.value.get(pins[pin], 0)))
+                else:
+                    inputs.append(0)
+            for pin in cell.outputs:
+                net = pins.get(pin)
+                if net is None:
+                    continue
+                if (master, pin) not in self.functions:
+                    self.functions[master, pin] = compile_function(cell.function[pin], cell.inputs)
+                overlay[net] = self.functions[master, pin](inputs)
+        return overlay
+
+    def miss(self, key, overlay):
+        net = self.old_sinks[key]
+        return (overlay.get(net, self.value.get(net, 0)) ^ self.targets[key]).bit_count()
+
+    # greedy from the leaves: an input is taken when it lowers the mismatch of its sinks and breaks no sink
+    def search(self, pins, options):
+        for name, pin in sorted(pins, key=lambda item: self.position[item[0]]):
+            if (name, pin) in self.points:
+                continue
+            cells, sinks = self.cone(name)
+            before = {key: self.miss(key, {}) for key in sinks}
+            room = 0
+            for key in sinks:
+                if before[key]:
+                    room |= self.value[self.old_sinks[key]] ^ self.targets[key]
+            if not room:
+                continue
+            # patterns on which the input reaches a sink at all
+            current = self.value[self.old.instances[name][1][pin]]
+            overlay = self.simulate(cells, ((name, pin), current ^ MASK))
+            seen = 0
+            for key in sinks:
+                net = self.old_sinks[key]
+                seen |= overlay.get(net, self.value[net]) ^ self.value[net]
+            if not seen & room:
+                continue
+            best = None
+            for value, (price, other, inverted) in options.items():
+                flip = (value ^ current) & seen
+                if not flip or flip & ~room:
+                    continue
+                overlay = self.simulate(cells, ((name, pin), value))
+                after = {key: self.miss(key, overlay) for key in sinks}
+                if any(after[key] and not before[key] for key in sinks):
+                    continue
+                gain = sum(before.values()) - sum(after.values())
+                if gain > 0 and (best is None or (-gain, price) < best[0]):
+                    best = ((-gain, price), other, inverted, value, overlay)
+            if best is not None:
+                self.points[name, pin] = (best[1], best[2])
+                self.point_value[name, pin] = best[3]
+                self.value.update(best[4])
+
+    def settle(self):
+        self.value = dict(self.old_value)
+        cells = set()
+        for name, _pin in self.points:
+            cells.update(self.cone(name)[0])
+        self.value.update(self.simulate(sorted(cells, key=self.position.get)))
+
+    # inputs that fix no sink are dropped, until every one fixes a sink
+    def prune(self, changed):
+        while True:
+            fixed = {key for key in changed if not self.miss(key, {})}
+            useless = [point for point in self.points if not self.cone(point[0])[1] & fixed]
+            if not useless:
+                return
+            for point in useless:
+                del self.points[point]
+                del self.point_value[point]
+            self.settle()
+
+    def area(self):
+        nets = set()
+        sinks = set()
+        for name, _pin in self.points:
+            cells, found = self.cone(name)
+            sinks |= found
+            for cell in cells:
+                nets.update(self.outputs(cell))
+        return nets, sinks
+
+
+# the copied gates mapped again for area, and used when proved equal and smaller
+def remap(records, references, cells, folder, constants):
+    driven = {}
+    for record in records:
+        for pin in cells[record["master"]].outputs:
+            if pin in record["pins"]:
+                driven[record["pins"][pin]] = record
+    outputs = sorted({net for net in references if net in driven})
+    inputs = sorted({net for record in records for pin, net in record["pins"].items()
+                     if pin in cells[record["master"]].inputs and net not in driven})
+    port = {net: f"i{index}" for index, net in enumerate(inputs)}
+    port.update({net: f"o{index}" for index, net in enumerate(outputs)})
+    local = {}
+
+    def wire(net):
+        if net not in port and net not in local:
+            local[net] = f"w{len(local)}"
+        return port.get(net) or local[net]
+
+    header = f"module region ({', '.join(f'i{index}' for index in range(len(inputs)))}" \
+             f"{', ' if inputs and outputs else ''}{', '.join(f'o{index}' for index in range(len(outputs)))});\n"
+    ports = "".join(f"  input i{index};\n" for index in range(len(inputs))) + \
+        "".join(f"  output o{index};\n" for index in range(len(outputs)))
+    structure = []
+    logic = []
+    for index, record in enumerate(records):
+        cell = cells[record["master"]]
+        pins = {pin: wire(net) for pin, net in record["pins"].items()}
+        structure.append(f"  {record['master']} c{index} ({', '.join(f'.{pin}({net})' for pin, net in pins.items())});\n")
+        for pin in cell.outputs:
+            if pin in pins:
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: pins.get(match.group(1), "1'b0"),
+                                    cell.function[pin])
+                logic.append(f"  assign {pins[pin]} = {expression.replace('!', '~').replace('*', '&').replace('+', '|')};\n")
+    wires = "".join(f"  wire {name};\n" for name in local.values())
+    original = os.path.join(folder, "region.v")
+    with open(original, "w") as file:
+        file.write(header + ports + wires + "".join(structure) + "endmodule\n")
+    with open(os.path.join(folder, "region_logic.v"), "w") as file:
+        file.write(header + ports + wires + "".join(logic) + "endmodule\n")
+    with open(os.path.join(folder, "region.abc"), "w") as file:
+        file.write(AREA_SCRIPT.replace(";", "\n") + "\n")
+    # every cell counts as one instance against the ECO's limit, so the mapper sees an area of one per
+    # cell and the true area only as a tie-break
+    libraries = []
+    for group, stamp in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
+        source = os.path.join(setting("LIB_DIR"), f"asap7sc7p5t_{group}_{setting('SYNTH_VT')}_"
+                              f"{setting('SLOW_CORNER', 'SS')}_nldm_{stamp}.lib.gz")
+        with gzip.open(source, "rt") as file:
+            library = re.sub(r"(\n\s*area\s*:\s*)([0-9.eE+-]+)",
+                             lambda match: f"{match.group(1)}{1 + float(match.group(2)) / 100:.6f}", file.read())
+        libraries.append(os.path.join(folder, f"region_{group}.lib"))
+        with open(libraries[-1], "w") as file:
+            file.write(library)
+    mapped = os.path.join(folder, "region_mapped.v")
+    script = (f"read_verilog {folder}/region_logic.v; hierarchy -top region; proc; opt_clean; techmap; opt -fast; "
+              f"abc -script {folder}/region.abc " + " ".join(f"-liberty {path}" for path in libraries) + " " +
+              " ".join(f"-dont_use {pattern}" for pattern in setting("SYNTH_DONT_USE").split()) +
+              f"; opt_clean -purge; write_verilog -noattr -noexpr {mapped}")
+    if os.path.exists(mapped):
+        os.remove(mapped)
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=3600)
+    if result.returncode != 0 or not os.path.exists(mapped):
+        fail(f"yosys did not map the copied gates again: {(result.stdout + result.stderr)[-500:]}")
+    before = Design(original, cells, [])
+    after = Design(mapped, cells, [])
+    results = prove(before, after, [(after.canonical(f"o{index}"), before.canonical(f"o{index}"))
+                                    for index in range(len(outputs))], folder)
+    if not all(results):
+        fail(f"the gates mapped again differ from the copied gates on {results.count(False)} outputs")
+    if len(after.instances) >= len(records):
+        return records, {}, len(after.instances)
+
+    # port names back to the layout's nets; other nets are the mapper's own and get new names later
+    back = {f"i{index}": net for index, net in enumerate(inputs)}
+    back.update({f"o{index}": net for index, net in enumerate(outputs)})
+    moved = {}
+    for index, net in enumerate(outputs):
+        source = after.canonical(f"o{index}")
+        if source in ("1'b0", "1'b1"):
+            if constants["c1" if source == "1'b1" else "c0"] is None:
+                return records, {}, len(after.instances)
+            moved[net] = constants["c1" if source == "1'b1" else "c0"]
+        elif source in back:
+            if source != f"o{index}":
+                moved[net] = back[source]
+        elif after.driver.get(source) is None:
+            fail(f"output o{index} of the gates mapped again is undriven")
+        else:
+            back[source] = net
+    mapped_records = []
+    for name, (master, pins) in after.instances.items():
+        mapped_records.append({"master": master, "pins": {pin: back.get(net, ("local", net)) for pin, net in pins.items()}})
+    return mapped_records, moved, len(after.instances)
+
+
 def module_of(design, net):
     source = design.driver.get(net)
     return source[0].rsplit(".", 1)[0] if source else ""
+
+
+def kit_cells():
+    macros = setting("MACRO_NAMES", "").split()
+    corner = setting("SLOW_CORNER", "SS")
+    libraries = [path for path in glob.glob(os.path.join(setting("LIB_DIR"), f"asap7sc7p5t_*_{corner}_*"))
+                 if re.search(r"_(LVT|SLVT)_", path) and "FAKE" not in path]
+    libraries += [os.path.join(setting("LIB_DIR"), f"{macro}.lib") for macro in macros]
+    return read_liberty(libraries), macros
 
 
 def main():
@@ -464,12 +735,7 @@ def main():
     previous = sys.argv[5] if len(sys.argv) > 5 else None
     folder = os.path.dirname(os.path.abspath(output))
     prefix = setting("ECO_NAME", "eco")
-    macros = setting("MACRO_NAMES", "").split()
-    corner = setting("SLOW_CORNER", "SS")
-    libraries = [path for path in glob.glob(os.path.join(setting("LIB_DIR"), f"asap7sc7p5t_*_{corner}_*"))
-                 if re.search(r"_(LVT|SLVT)_", path) and "FAKE" not in path]
-    libraries += [os.path.join(setting("LIB_DIR"), f"{macro}.lib") for macro in macros]
-    cells = read_liberty(libraries)
+    cells, macros = kit_cells()
 
     old = Design(base_synth, cells, macros)
     new = Design(new_synth, cells, macros)
@@ -521,7 +787,7 @@ def main():
     unproved = [key for key, result in zip(trials, proved) if not result]
     changed = sorted(changed + unproved)
 
-    # base nets, by class and by signature, with their names in the layout
+    # base nets, with their names in the layout
     def layout_net(old_net):
         source = old.driver.get(old_net)
         if source is not None:
@@ -535,9 +801,112 @@ def main():
             return old_net
         return None
 
+    # a gate input can be driven anew when the layout has the gate with that input on the same net,
+    # through buffers, since repair may swap the inputs of a gate
+    def through_buffers(net):
+        for _ in range(100):
+            source = layout.driver.get(net)
+            if source is None or layout.kind[source[0]] != "comb":
+                break
+            master, pins = layout.instances[source[0]]
+            cell = cells[master]
+            if len(cell.inputs) != 1 or cell.function.get(cell.outputs[0]) != cell.inputs[0]:
+                break
+            net = pins[cell.inputs[0]]
+        return net
+
+    def movable(name, pin):
+        net = layout_net(old.instances[name][1][pin])
+        if net is None or name not in layout.instances:
+            return False
+        master, pins = layout.instances[name]
+        cell = cells[master]
+        if cell.function != cells[old.instances[name][0]].function or pin not in pins:
+            return False
+        if len(cell.inputs) == 1 and cell.function.get(cell.outputs[0]) == cell.inputs[0]:
+            return False
+        return through_buffers(pins[pin]) == through_buffers(net)
+
+    # gates to copy for a new net, counting a net with a base class or signature as free
+    old_classes = set(old_class.values())
+    old_values = set(old_value.values())
+    prices = {}
+
+    def price(net):
+        if net not in prices:
+            if net is None or new.leaf(net) is not None or new_class.get(net) in old_classes \
+                    or new_value.get(net) in old_values:
+                prices[net] = 0
+            else:
+                name, _pin = new.driver[net]
+                master, pins = new.instances[name]
+                cell = cells[master]
+                total = sum(price(pins.get(pin)) for pin in cell.inputs)
+                if not (len(cell.inputs) == 1 and cell.function.get(cell.outputs[0]) == cell.inputs[0]):
+                    total += 1
+                prices[net] = min(total, 1000)
+        return prices[net]
+
+    def old_class_layout(key):
+        return [net for old_net, item in old_class.items() if item == intern(("leaf", key))
+                for net in [layout_net(old_net)] if net is not None]
+
+    # base gate inputs driven anew by small new cones, so that the base gates after them compute the new sinks
+    added_roots = [new.instances[new.registers[register]][1].get("D") for register in added]
+    targets = {key: new_value[net] for key, net in new_sinks.items() if key in old_sinks and net in new_value}
+    constants = {"c0": min(old_class_layout("c0"), default=None), "c1": min(old_class_layout("c1"), default=None)}
+    region = fanin(new, [new_sinks[key] for key in changed] + added_roots)
+
+    def offered(limit):
+        options = {}
+        if constants["c0"]:
+            options[0] = (0, "1'b0", 0)
+        if constants["c1"]:
+            options[MASK] = (0, "1'b1", 0)
+        for net in region:
+            if net not in new_value or price(net) > limit:
+                continue
+            for value, inverted in ((new_value[net], 0), (new_value[net] ^ MASK, 1)):
+                item = (price(net) + inverted, net, inverted)
+                if value not in options or item < options[value]:
+                    options[value] = item
+        return options
+
+    rectifier = Rectifier(old, old_value, old_sinks, targets, functions)
+    gates = {old.driver[net][0] for net in fanin(old, [old_sinks[key] for key in changed]) if old.leaf(net) is None}
+    pins = [(name, pin) for name in gates for pin in cells[old.instances[name][0]].inputs
+            if old.instances[name][1].get(pin) and movable(name, pin)]
+    rectifier.search(pins, offered(POINT_GATES))
+    # a sink that the proof finds different takes its inputs back, since it was fixed on the patterns alone
+    fixable = [key for key in changed if key in targets]
+    for _ in range(8):
+        rectifier.prune(fixable)
+        tainted, touched = rectifier.area()
+        touched = sorted(touched)
+        results = prove(old, new, [(new_sinks[key], old_sinks[key]) for key in touched], folder, rectifier.points)
+        kept = {key for key, result in zip(touched, results) if result}
+        failed = {key for key in set(touched) - kept if not rectifier.miss(key, {})}
+        wrong = [point for point in rectifier.points if rectifier.cone(point[0])[1] & failed]
+        if not wrong:
+            break
+        for point in wrong:
+            del rectifier.points[point]
+            del rectifier.point_value[point]
+        rectifier.settle()
+        fixable = [key for key in fixable if key not in failed]
+    else:
+        # inputs that still break a proof are all dropped
+        rectifier.points.clear()
+        rectifier.point_value.clear()
+        tainted, touched, kept = set(), [], set()
+    redriven = sorted((set(changed) | set(touched)) - kept)
+
+    # base nets, by class and by signature, for reuse outside the nets driven anew
     by_class = {}
     by_value = {}
     for old_net in old_class:
+        if old_net in tainted:
+            continue
         net = layout_net(old_net)
         if net is None:
             continue
@@ -552,10 +921,9 @@ def main():
     # candidates for reuse inside the cones of the changed sinks, proved before use
     candidates = []
     seen = set()
-    stack = [new_sinks[key] for key in changed]
+    stack = [new_sinks[key] for key in redriven] + added_roots + [other for other, _ in rectifier.points.values()
+                                                                   if other not in ("1'b0", "1'b1")]
     added_set = set(added)
-    for register in added:
-        stack.append(new.instances[new.registers[register]][1].get("D"))
     while stack:
         net = stack.pop()
         if net is None or net in seen:
@@ -621,7 +989,21 @@ def main():
     exact_constant = min(by_class.get(intern(("leaf", "c0")), [((False, None), None)]))[1]
     connect = []
     ports = []
-    for key in changed:
+    points = []
+    inverters = {}
+    for (name, pin), (other, inverted) in sorted(rectifier.points.items()):
+        net = constants["c1" if other == "1'b1" else "c0"] if other in ("1'b0", "1'b1") else resolve(other)
+        if inverted:
+            if net not in inverters:
+                record = {"name": f"{prefix}_cell_{len(cells_out)}", "master": INVERTER,
+                          "pins": {"A": net, "Y": f"{prefix}_net_{len(nets_out)}"}}
+                cells_out.append(record)
+                nets_out.append(record["pins"]["Y"])
+                inverters[net] = record["pins"]["Y"]
+            net = inverters[net]
+        points.append({"inst": name, "pin": pin, "net": net})
+        connect.append({"inst": name, "pin": pin, "net": net})
+    for key in redriven:
         net = resolve(new_sinks[key])
         kind, _, target = key.partition(":")
         if kind == "d":
@@ -651,6 +1033,30 @@ def main():
                           "QN": flop_output[register], "clock": source,
                           "references": [layout.registers[other] for other in near]})
 
+    # area mapping of the copied gates
+    references = [record["net"] for record in connect] + [record["net"] for record in ports] + \
+        [record["D"] for record in flops_out]
+    copied = len(cells_out)
+    mapped, moved, _count = remap(cells_out, references, cells, folder, constants)
+    if mapped is not cells_out:
+        # every new net numbered again, flop outputs first
+        number = {}
+        for net in [flop_output[register] for register in added] + \
+                [net for record in mapped for net in record["pins"].values()]:
+            if isinstance(net, tuple) or net.startswith(f"{prefix}_net_"):
+                number.setdefault(net, f"{prefix}_net_{len(number)}")
+        nets_out = list(number.values())
+        for record in connect + ports + points:
+            net = moved.get(record["net"], record["net"])
+            record["net"] = number.get(net, net)
+        for record in flops_out:
+            net = moved.get(record["D"], record["D"])
+            record["D"] = number.get(net, net)
+            record["QN"] = number[record["QN"]]
+        cells_out = [{"name": f"{prefix}_cell_{index}", "master": record["master"],
+                      "pins": {pin: number.get(net, net) for pin, net in record["pins"].items()}}
+                     for index, record in enumerate(mapped)]
+
     patch = {
         "cells": cells_out,
         "flops": flops_out,
@@ -664,6 +1070,9 @@ def main():
                          if register_name(layout.registers[new.rename.get(register, register)]) != register},
         "changed": changed,
         "proved": [key for key, result in zip(trials, proved) if result],
+        "points": points,
+        "redriven": redriven,
+        "kept": sorted(kept),
     }
     with open(output, "w") as file:
         json.dump(patch, file, indent=1)
@@ -671,8 +1080,9 @@ def main():
     print(f"eco patch: {len(changed)} next-state and output functions changed, {len(patch['proved'])} rebuilt by "
           f"synthesis and proved equal, {len(trials) - len(patch['proved'])} of those not proved; "
           f"{len(new.rename)} registers renamed, {len(added)} added, {len(removed)} removed; "
-          f"{len(cells_out)} gates copied, {len(reuse)} base nets reused by proof of {len(candidates)} candidates, "
-          f"{len(connect) + len(ports)} pins reconnected")
+          f"{len(points)} base gate inputs driven anew, keeping {len(kept)} sinks by proof ({len(set(kept) & set(changed))} "
+          f"changed); {copied} gates copied, {len(cells_out)} after area mapping, {len(reuse)} base nets reused by proof of {len(candidates)} "
+          f"candidates, {len(connect) + len(ports)} pins reconnected")
 
 
 if __name__ == "__main__":
