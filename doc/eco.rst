@@ -83,8 +83,8 @@ anything are removed, up to the first cell that still has a load. New cells are 
 The copied gates are then mapped again by ABC (``ECO_AREA_SCRIPT``) on the synthesis library and
 don't-use list. Because the ECO's limit counts instances, every cell's area is set to one plus a
 hundredth of its true area, so that the mapper finds the fewest cells and breaks ties by area. The
-mapped gates replace the copied ones when ABC proves every output equal and there are fewer of
-them.
+mapped gates replace the copied ones only when ABC proves every output equal and there are fewer of
+them. Otherwise the copied gates stay.
 
 .. list-table:: ECO 1 on the base revision, run eco1-patch
    :header-rows: 1
@@ -101,11 +101,11 @@ them.
    * - With inputs driven anew
      - 1,262
      - 253
-     - 150 s
+     - 2 min 45 s
    * - With area mapping
-     - 1,077
+     - 1,083
      - 253
-     - 150 s
+     - 2 min 45 s
 
 The 40 new flops come on top. The run drove 136 base inputs anew and kept 170 sinks (166 of them
 changed) without a copied cone.

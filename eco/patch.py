@@ -688,10 +688,9 @@ def remap(records, references, cells, folder, constants):
     after = Design(mapped, cells, [])
     results = prove(before, after, [(after.canonical(f"o{index}"), before.canonical(f"o{index}"))
                                     for index in range(len(outputs))], folder)
-    if not all(results):
-        fail(f"the gates mapped again differ from the copied gates on {results.count(False)} outputs")
-    if len(after.instances) >= len(records):
-        return records, {}, len(after.instances)
+    # an output that is not proved keeps the copied gates, as does a mapping that is no smaller
+    if not all(results) or len(after.instances) >= len(records):
+        return records, {}, results.count(False)
 
     # port names back to the layout's nets; other nets are the mapper's own and get new names later
     back = {f"i{index}": net for index, net in enumerate(inputs)}
@@ -701,7 +700,7 @@ def remap(records, references, cells, folder, constants):
         source = after.canonical(f"o{index}")
         if source in ("1'b0", "1'b1"):
             if constants["c1" if source == "1'b1" else "c0"] is None:
-                return records, {}, len(after.instances)
+                return records, {}, 0
             moved[net] = constants["c1" if source == "1'b1" else "c0"]
         elif source in back:
             if source != f"o{index}":
@@ -713,7 +712,7 @@ def remap(records, references, cells, folder, constants):
     mapped_records = []
     for name, (master, pins) in after.instances.items():
         mapped_records.append({"master": master, "pins": {pin: back.get(net, ("local", net)) for pin, net in pins.items()}})
-    return mapped_records, moved, len(after.instances)
+    return mapped_records, moved, 0
 
 
 def module_of(design, net):
@@ -1037,7 +1036,7 @@ def main():
     references = [record["net"] for record in connect] + [record["net"] for record in ports] + \
         [record["D"] for record in flops_out]
     copied = len(cells_out)
-    mapped, moved, _count = remap(cells_out, references, cells, folder, constants)
+    mapped, moved, unproved_outputs = remap(cells_out, references, cells, folder, constants)
     if mapped is not cells_out:
         # every new net numbered again, flop outputs first
         number = {}
@@ -1081,7 +1080,7 @@ def main():
           f"synthesis and proved equal, {len(trials) - len(patch['proved'])} of those not proved; "
           f"{len(new.rename)} registers renamed, {len(added)} added, {len(removed)} removed; "
           f"{len(points)} base gate inputs driven anew, keeping {len(kept)} sinks by proof ({len(set(kept) & set(changed))} "
-          f"changed); {copied} gates copied, {len(cells_out)} after area mapping, {len(reuse)} base nets reused by proof of {len(candidates)} "
+          f"changed); {copied} gates copied, {len(cells_out)} after area mapping ({unproved_outputs} outputs of it not proved), {len(reuse)} base nets reused by proof of {len(candidates)} "
           f"candidates, {len(connect) + len(ports)} pins reconnected")
 
 
