@@ -103,7 +103,7 @@ them. Otherwise the copied gates stay.
      - 253
      - 2 min 45 s
    * - With area mapping
-     - 1,083
+     - 1,080
      - 253
      - 2 min 45 s
 

@@ -84,11 +84,13 @@ for record in patch["ports"]:
 gone = []
 
 
-def sweep(net):
-    stack = [net]
+# the stack holds names, because two removed gates can share an input net that the first one's
+# sweep destroys
+def sweep(name):
+    stack = [name]
     removed = 0
     while stack:
-        net = stack.pop()
+        net = nets.get(stack.pop())
         if net is None or net.isSpecial() or net.getBTerms():
             continue
         if any(iterm.isInputSignal() for iterm in net.getITerms()):
@@ -110,16 +112,14 @@ def sweep(net):
             insts.pop(plain(inst.getName()), None)
             odb.dbInst_destroy(inst)
             removed += 1
-            stack.extend(upstream)
+            stack.extend(plain(other.getName()) for other in upstream)
         nets.pop(plain(net.getName()), None)
         touched.add(net.getName())
         odb.dbNet_destroy(net)
     return removed
 
 
-# one net can lose several loads, and a sweep may destroy a net that is listed later
-dead_names = dict.fromkeys(plain(net.getName()) for net in dead if net is not None)
-swept = sum(sweep(nets[name]) for name in dead_names if name in nets)
+swept = sum(sweep(name) for name in dict.fromkeys(plain(net.getName()) for net in dead if net is not None))
 
 # first placement of new cells at the middle of what they connect to, settled over a few rounds
 def neighbours(inst):
@@ -274,11 +274,11 @@ for name in patch["remove"]:
             take_out(members, inst)
     if functional_loads(output_net(inst)):
         fail(f"removed register {name} still has loads")
-    nets_out = [output_net(inst), inst.findITerm("D").getNet()]
+    nets_out = [plain(net.getName()) for net in (output_net(inst), inst.findITerm("D").getNet()) if net]
     gone.append(plain(inst.getName()))
     odb.dbInst_destroy(inst)
-    touched.update(net.getName() for net in nets_out if net)
-    swept += sum(sweep(net) for net in nets_out if net)
+    touched.update(nets[name].getName() for name in nets_out if name in nets)
+    swept += sum(sweep(name) for name in dict.fromkeys(nets_out))
 
 # new flops join by location, synchronizer stages as one unit, core chains kept balanced
 new_set = {inst.getName() for inst, _record in new_flops}

@@ -553,7 +553,7 @@ class Rectifier:
 
     # greedy from the leaves: an input is taken when it lowers the mismatch of its sinks and breaks no sink
     def search(self, pins, options):
-        for name, pin in sorted(pins, key=lambda item: self.position[item[0]]):
+        for name, pin in sorted(pins, key=lambda item: (self.position[item[0]], item[1])):
             if (name, pin) in self.points:
                 continue
             cells, sinks = self.cone(name)
@@ -862,7 +862,7 @@ def main():
             options[0] = (0, "1'b0", 0)
         if constants["c1"]:
             options[MASK] = (0, "1'b1", 0)
-        for net in region:
+        for net in sorted(region):
             if net not in new_value or price(net) > limit:
                 continue
             for value, inverted in ((new_value[net], 0), (new_value[net] ^ MASK, 1)):

@@ -36,7 +36,7 @@ layout netlist with the patch applied against the ECO's netlist.
      - Patch time after
    * - ECO 1 on the base
      - 1,566
-     - 1,083
+     - 1,080
      - 40
      - 2 min 45 s
    * - ECO 2 on ECO 1's netlist
@@ -49,8 +49,9 @@ ECO 1 log line::
 
     eco patch: 283 next-state and output functions changed, 5079 rebuilt by synthesis and proved
     equal, 3 of those not proved; 14 registers renamed, 40 added, 0 removed; 136 base gate inputs
-    driven anew, keeping 170 sinks by proof (166 changed); 1262 gates copied, 1083 after area
-    mapping, 794 base nets reused by proof of 800 candidates, 253 pins reconnected
+    driven anew, keeping 170 sinks by proof (166 changed); 1262 gates copied, 1080 after area
+    mapping (0 outputs of it not proved), 794 base nets reused by proof of 800 candidates, 253 pins
+    reconnected
     check patch: 13986 sinks, 13986 proved equal, 0 not proved
 
 The ECO 2 check proved 13,998 of 13,998 sinks. The check was also run on a patch with one
