@@ -101,11 +101,11 @@ them. Otherwise the copied gates stay.
    * - With inputs driven anew
      - 1,262
      - 253
-     - 2 min 45 s
+     - 1 min 14 s
    * - With area mapping
      - 1,080
      - 253
-     - 2 min 45 s
+     - 1 min 14 s
 
 The 40 new flops come on top. The run drove 136 base inputs anew and kept 170 sinks (166 of them
 changed) without a copied cone.

@@ -38,12 +38,12 @@ layout netlist with the patch applied against the ECO's netlist.
      - 1,566
      - 1,080
      - 40
-     - 2 min 45 s
+     - 1 min 14 s
    * - ECO 2 on ECO 1's netlist
      - 887
      - 532
      - 20
-     - 1 min 8 s
+     - 48 s
 
 ECO 1 log line::
 
@@ -54,9 +54,27 @@ ECO 1 log line::
     reconnected
     check patch: 13986 sinks, 13986 proved equal, 0 not proved
 
-The ECO 2 check proved 13,998 of 13,998 sinks. The check was also run on a patch with one
-reconnected pin moved to another net, and it failed on that register (``not proved:
-d:bank_write.channel[3].data_register[7]``, exit status 1).
+The check was also run on a patch with one reconnected pin moved to another net, and it failed on
+that register (``not proved: d:bank_write.channel[3].data_register[7]``, exit status 1).
+
+The patch is the same under two Python hash seeds. Its run time was 1 min 14 s on an idle
+machine and up to 2 min 45 s beside other jobs, against 24 s for the copied cones alone. The ECO 2 check proved 13,998 of 13,998 sinks.
+
+Apply stage
+===========
+
+``make build/eco1/fbd/6_1_eco.odb`` was run on the new patch and, with ``make -o``, on the patch
+of the scripts before this change. The new patch first crashed in the sweep of dead drivers
+(``double free or corruption``) because two removed gates shared an input net. The sweep now
+follows net names, and the run then legalized the new cells (2.1 um at most). Both patches then
+stopped in ``repair_design`` on the same base net, which new gates read and whose other loads are
+held::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'segment_aligner.cell_11370/A2' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _69637_
+
+The worst setup slack before repair was -234.6 ps with the new patch and -223.1 ps with the old
+one. Repair, routing and the instance count were therefore not reached in this run.
 
 Open points
 ===========
