@@ -205,8 +205,8 @@ Hand-off views
 ``make views`` writes the views of one revision into ``BUILD_DIR/views`` from the
 revision's final stage (``6_final.odb``, ``6_final.v`` and ``6_final.gds``). It
 does not run the flow. The base revision is in ``build/fbd`` and the ECO
-revisions in their own folders (``make views BUILD_DIR=build/eco1``). The
-revision's name is the folder's name, or ``base`` for ``build/fbd``, and can be
+revisions in their own folders (``make views BUILD_DIR=build/eco1/fbd``). The
+revision's name is the ECO's name, or ``base`` for ``build/fbd``, and can be
 set with ``REVISION``. It goes into the Liberty library names, while the file
 names stay the same in every revision. Run ``views-1`` built the views of the
 database of run ``fullpass-1``.
