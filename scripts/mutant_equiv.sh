@@ -1,13 +1,27 @@
 #!/bin/sh
-# usage: scripts/mutant_equiv.sh MUTANT [SECONDS]
+# usage: scripts/mutant_equiv.sh [--rtl DIR] MUTANT [SECONDS]
 # Exits 0 only when SymbiYosys proves the mutant unobservable. A counterexample, a time-out,
-# an undecided induction or any tool error exits 1.
+# an undecided induction or any tool error exits 1. DIR is the RTL folder to prove on (rtl, the
+# base revision, by default), for example build/eco2/src/rtl for the final revision.
 set -eu
 
 cd "$(dirname "$0")/.."
+rtl=rtl
+if [ "${1:-}" = --rtl ]; then
+  rtl=${2:?rtl folder}
+  shift 2
+fi
+if [ ! -f "$rtl/fbd_burst_buffer.sv" ]; then
+  echo "no burst buffer in $rtl" >&2
+  exit 1
+fi
 mutant=${1:?mutant name}
 seconds=${2:-600}
 work=build/mutant_equiv/$mutant
+if [ "$rtl" != rtl ]; then
+  # build/eco2/src/rtl works in build/mutant_equiv/eco2
+  work=build/mutant_equiv/$(printf '%s' "${rtl%/}" | sed -e 's|^build/||' -e 's|/src/rtl$||' -e 's|/|-|g')/$mutant
+fi
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -29,10 +43,10 @@ case $mutant in
   109-peek)
     method=shadow
     load="position == PEEK" ;;
-  108)
+  108|110)
     method=dispatch
     load="!zero_send[3]" ;;
-  108-channel0)
+  108-channel0|110-channel0)
     method=dispatch
     load="zero_send[0]" ;;
   18)
@@ -50,7 +64,7 @@ case $mutant in
 esac
 
 if [ "$method" = miter ]; then
-  ORIGINAL=$original CHANGED=$changed python3 - rtl/fbd_burst_buffer.sv "$work/mutated.sv" <<'PY'
+  ORIGINAL=$original CHANGED=$changed python3 - "$rtl/fbd_burst_buffer.sv" "$work/mutated.sv" <<'PY'
 import os, sys
 text = open(sys.argv[1]).read()
 if text.count(os.environ["ORIGINAL"]) != 1:
@@ -63,11 +77,11 @@ PY
   # proof also requires equal macro inputs, and the read data is one shared input.
   cat > "$work/prepare.ys" <<YS
 read_verilog -sv -lib tb/models/fakeregfile_64x64.sv
-read_slang --top fbd_burst_buffer --ignore-assertions rtl/fbd_burst_buffer.sv rtl/fbd_sram_64x64.sv
+read_slang --top fbd_burst_buffer --ignore-assertions $rtl/fbd_burst_buffer.sv $rtl/fbd_sram_64x64.sv
 proc
 expose -evert fbd_burst_buffer/t:fakeregfile_64x64
 rename fbd_burst_buffer gold
-read_slang --top fbd_burst_buffer --ignore-assertions $work/mutated.sv rtl/fbd_sram_64x64.sv
+read_slang --top fbd_burst_buffer --ignore-assertions $work/mutated.sv $rtl/fbd_sram_64x64.sv
 proc
 expose -evert fbd_burst_buffer/t:fakeregfile_64x64
 rename fbd_burst_buffer gate
@@ -81,7 +95,7 @@ else
   # The aligner's window clock gates are written as enables, which takes scan_en as low. In the
   # burst buffer burst_ready is cut to a free input, which only adds behaviour, so the admission
   # logic leaves the cone, and the design's own assertions are left out.
-  METHOD=$method LOAD=$load python3 - rtl "$work" <<'PY'
+  METHOD=$method LOAD=$load python3 - "$rtl" "$work" <<'PY'
 import os, sys
 source, work = sys.argv[1], sys.argv[2]
 method, load = os.environ["METHOD"], os.environ["LOAD"]
@@ -198,9 +212,12 @@ PY
     dispatch)
       # the segment aligner feeding one lane dispatch, with the rows from the header parser, the
       # lane inputs and the read data free
+      # The kill of the final revision is a free input too. The base has no kill or zero_constant
+      # ports, so .* leaves those pair signals unconnected there.
       cat > "$work/pair.sv" <<'SV'
 module pair (
-  input logic clk, core_reset, scan_en, row_valid, payload_valid, input logic [1:0] row_slot,
+  input logic clk, core_reset, scan_en, row_valid, payload_valid, kill_active,
+  input logic [1:0] row_slot, kill_slot,
   input logic [2:0] row_number, input logic [3:0][3:0] row_planes, input logic [3:0][6:0] row_need,
   input logic [3:0] row_fetch, row_spans, zero_taken, input logic [3:0][6:0] row_first_beat,
   input logic [3:0][7:0] row_position, input logic [255:0] read_data,
@@ -213,6 +230,7 @@ module pair (
   logic [11:0] load_valid; logic [11:0][79:0] load_data; logic [11:0][3:0] load_planes;
   logic [11:0][1:0] load_slot; logic [11:0][4:0] load_index;
   logic [3:0] zero_valid; logic [3:0][1:0] zero_slot; logic [3:0][2:0] zero_row; logic [4:0] lanes_active;
+  logic [7:0] zero_constant;
 
   fbd_segment_aligner segment_aligner (.*);
   fbd_lane_dispatch #(.LANES(12)) lane_dispatch (.*);
@@ -222,7 +240,7 @@ SV
       top=pair
       engine="abc pdr" ;;
     shadow)
-      sources="$work/fbd_burst_buffer.sv rtl/fbd_sram_64x64.sv"
+      sources="$work/fbd_burst_buffer.sv $rtl/fbd_sram_64x64.sv"
       top=fbd_burst_buffer
       engine="smtbmc yices" ;;
     *)
@@ -242,13 +260,14 @@ module pair (
   logic [1:0] row_slot; logic [2:0] row_number; logic [3:0][3:0] row_planes; logic [3:0][6:0] row_need;
   logic [3:0] row_fetch, row_spans; logic [3:0][6:0] row_first_beat; logic [3:0][7:0] row_position;
   logic [1:0][1:0] sub_slot; logic [1:0][4:0] sub_index; logic [1:0][3:0] sub_planes;
+  logic [3:0] tile_count;
 
   fbd_burst_buffer #(.LANES(12)) burst_buffer (.*);
   fbd_header_parser header_parser (.*);
   fbd_segment_aligner segment_aligner (.*);
 endmodule
 SV
-      sources="$work/fbd_burst_buffer.sv rtl/fbd_sram_64x64.sv rtl/fbd_header_parser.sv $work/fbd_segment_aligner.sv $work/pair.sv"
+      sources="$work/fbd_burst_buffer.sv $rtl/fbd_sram_64x64.sv $rtl/fbd_header_parser.sv $work/fbd_segment_aligner.sv $work/pair.sv"
       top=pair
       engine="abc pdr" ;;
   esac
