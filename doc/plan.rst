@@ -1807,5 +1807,9 @@ COMMAND taken as an abort, and the abort run has read COMMAND with bit 0 set on
 ``reg_wdata`` since.
 With the testbench of ``mutants-4`` the same check caught 29 of 30 mutants and 19
 of 20 in control logic (96.7% and 95.0%). Mutants 19 and 93 fail the errors run,
-and 18 and 110 survive. The proofs of 18 and 108 were made on the base sources
-and have not been repeated on the final revision.
+and 18 and 110 survive. Run ``mutants-5`` proves both unobservable on the final
+revision's sources with ``scripts/mutant_equiv.sh --rtl build/eco2/src/rtl``,
+cases ``18`` (PDR, 10 s) and ``110`` (the method of 108, PDR, 35 s). The proof
+of 110 leaves the kill inputs of the lane dispatch free. The reads behind both
+proofs are the same in the final RTL. With the wrong loads, ``18-header`` fails at step 7,
+``18-payload`` at step 10 and ``110-channel0`` at step 6.
