@@ -1038,6 +1038,15 @@ and those registers sit within 30 ps of the mean clock arrival. The register por
 in its 5 ns period. Flops and clock buffers are LVT, SLVT is kept below 32% of
 cells, and hold is repaired at FF with the macros' 50 ps hold in mind.
 
+The flow repairs setup with a margin, because extracted parasitics give less
+slack than the estimates that the repairs read. In run ``closure-2`` global route
+read 25 ps more slack than the extracted route, and routing every net again after
+the post-route repair moved the worst slack by 16 ps. The repairs up to global
+route therefore keep 30 ps (``SETUP_MARGIN``) and the post-route repair keeps
+20 ps (``ROUTE_SETUP_MARGIN``). Hold repairs keep the same setup margin, because
+hold buffers at the burst buffer's input register otherwise took 20 ps of it
+back after global route.
+
 
 Floorplan
 =========
