@@ -199,3 +199,17 @@ Commands
      - The ECO's sign-off.
 
 ECO 2 reads the sign-off parasitics of ECO 1, so ECO 1's sign-off runs before ECO 2 is built.
+
+Trial on an unrouted base
+=========================
+
+For a trial before the base revision is routed, ``ECO_TRIAL_FROM`` names a build folder that has
+reached global route. ECO 1 then runs on a stand-in base in ``build/trial-base``: its
+``6_final.odb`` is that folder's ``5_1_grt.odb``, its ``6_final.v`` is written from that database
+(``eco/trial_base.tcl``), and its parasitics at both corners are estimated from the global route
+(``estimate_parasitics -global_routing``) instead of the sign-off extraction. The option is off
+when ``ECO_TRIAL_FROM`` is empty, which is the default, and figures from a trial must name it::
+
+    make build/eco1/fbd/6_2_shift.odb ECO_TRIAL_FROM=FOLDER THREADS=4
+    openroad -python -exit eco/count.py build/trial-base/6_final.odb build/eco1/fbd/6_2_shift.odb 1500
+

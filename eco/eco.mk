@@ -60,6 +60,27 @@ ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ISOLATION_SLACK ?= 30
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
+# Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
+# runs on a stand-in base in build/trial-base, with the netlist written from 5_1_grt.odb and parasitics
+# estimated from the global route instead of the sign-off extraction.
+ifneq ($(ECO_TRIAL_FROM),)
+ECO_TRIAL_BASE := build/trial-base
+ECO_BASE_eco1 := $(ECO_TRIAL_BASE)
+ECO_PARASITICS_eco1 := $(ECO_TRIAL_BASE)/parasitics
+
+$(ECO_TRIAL_BASE)/6_final.v: $(addprefix $(ECO_TRIAL_FROM)/,5_1_grt.odb 1_synth.v 3_2_scan_chains.json) eco/trial_base.tcl
+	rm -rf $(ECO_TRIAL_BASE)
+	mkdir -p $(ECO_TRIAL_BASE)
+	ln -s $(abspath $(ECO_TRIAL_FROM))/5_1_grt.odb $(ECO_TRIAL_BASE)/6_final.odb
+	ln -s $(abspath $(ECO_TRIAL_FROM))/1_synth.v $(ECO_TRIAL_BASE)/1_synth.v
+	ln -s $(abspath $(ECO_TRIAL_FROM))/3_2_scan_chains.json $(ECO_TRIAL_BASE)/3_2_scan_chains.json
+	INPUT=$(ECO_TRIAL_BASE)/6_final.odb OUTPUT=$(ECO_TRIAL_BASE) CORNERS="slow fast" \
+	  $(ECO_OPENROAD) -log $(ECO_TRIAL_BASE)/trial_base.log eco/trial_base.tcl
+
+$(addprefix $(ECO_TRIAL_BASE)/,6_final.odb 1_synth.v 3_2_scan_chains.json parasitics/SS.spef parasitics/FF.spef): \
+  $(ECO_TRIAL_BASE)/6_final.v ;
+endif
+
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS)) $(addsuffix -patch-check,$(ECOS))
 
 # $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics,
