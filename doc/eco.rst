@@ -116,11 +116,7 @@ port of the result against the ECO's synthesized netlist. Scan outputs are left 
 chains are stitched after synthesis and the scan flush checks them. The check fails on any sink
 that is not proved.
 
-A base net that feeds new logic gets one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) placed
-at its driver, and the new loads hang on the buffer. The base paths through that net then see one
-more pin and a short stub, not the wire to the new cells, at the cost of one buffer delay on the
-new logic. New flops are the flow's scan flop
-(``SCAN_FLOP``) under the new netlist's register name.
+New flops are the flow's scan flop (``SCAN_FLOP``) under the new netlist's register name.
 
 The stage stops when the change adds a clock gate or a macro, moves a register to another clock,
 removes a port's function or adds a port, since the clock tree and the pins are frozen.
@@ -128,9 +124,19 @@ removes a port's function or adds a port, since the clock tree and the pins are 
 Placement, clocks and scan
 ==========================
 
-A new cell is placed at the mean position of the cells it connects to and then legalized with
-every other cell locked, so that only new cells move. Fill is removed first and placed again in
-the final stage.
+A new cell is placed at the mean position of the drivers of its inputs and the loads of its
+output, over eight rounds, and then legalized with every other cell locked, so that only new cells
+move. The other loads of a base net are not counted, because they pull a new cell away from the
+driver and lengthen the base net. Fill is removed first and placed again in the final stage.
+
+A base net that feeds new logic can get one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) at
+its driver, with the new loads on the buffer. The base paths through the net then see one more pin
+and a short stub instead of the wire to the new cells, and the new logic sees one buffer delay more.
+The buffer is kept only where the worst slack at the net's base loads is under
+``ECO_ISOLATION_SLACK`` (30 ps) with the new loads on, and the buffer raises it by at least
+``ECO_ISOLATION_GAIN`` (2 ps). Nets are tried one at a time, and the new cells are taken out of
+timing (``set_disable_timing``) while the slack is read. The new paths are not repaired yet at
+that point, and through a base load they would show their own slack instead of the base path's.
 
 A new flop takes the clock leaf net and scan enable net of the nearest base flop with the same
 clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
@@ -153,9 +159,19 @@ used, because the resizer would then estimate every net again and drop the extra
 
 Repair may change only new cells and changed nets, and in one later pass the sizes of the
 drivers of changed nets. Hold repair may also buffer ahead of the loads of changed nets, since
-the resizer refuses a held load cell (RSZ-3009). Clock and scan enable nets are held. Hold on new
-scan links in shift mode is repaired by buffers inserted one at a time at the scan input
-(``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift endpoint.
+the resizer refuses a held load cell (RSZ-3009). Clock and scan enable nets are held.
+
+A base cell made wider by repair keeps its new size only where its row has room at the same place,
+because its neighbours are locked. Every other change to a base cell is then undone, one cell at a
+time, where the slack at the cell's outputs and flop input and at the outputs that drive it stays
+at ``SETUP_MARGIN``, or at the pin's own slack in the base less ``ECO_ISOLATION_GAIN`` where that
+was lower (never under zero unless the base was), or where the change gained less than 0.1 ps. The
+base slack is read at every cell output and flop input before the patch is applied. The new cells
+are then sized once more for what the base cells gave back.
+
+Hold on new scan links in shift mode is repaired by buffers inserted one at a time at the scan
+input (``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift
+endpoint.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs

@@ -17,6 +17,24 @@ touched = session.touched
 with open(setting("PATCH")) as file:
     patch = json.load(file)
 
+# the base's own setup slack at cell outputs and flop inputs, against which repair's changes to base cells
+# are put back
+session.parasitics(set())
+base_timing = os.path.join(session.folder, "6_1_eco_base_slack.txt")
+tcl("set eco_file [open " + base_timing + " w]\n"
+    "foreach pin [concat [get_pins -hierarchical -filter \"direction == output\" *] [get_pins -hierarchical */D]] {\n"
+    "  puts $eco_file \"[get_full_name $pin] [get_property $pin slack_max]\"\n"
+    "}\n"
+    "close $eco_file")
+base_pin_slack = {}
+with open(base_timing) as file:
+    for line in file:
+        name, value = line.rsplit(None, 1)
+        try:
+            base_pin_slack[plain(name)] = float(value)
+        except ValueError:
+            pass
+
 insts = {plain(inst.getName()): inst for inst in block.getInsts()}
 nets = {plain(net.getName()): net for net in block.getNets()}
 
@@ -121,7 +139,9 @@ def sweep(name):
 
 swept = sum(sweep(name) for name in dict.fromkeys(plain(net.getName()) for net in dead if net is not None))
 
-# first placement of new cells at the middle of what they connect to, settled over a few rounds
+# first placement of new cells at the middle of the drivers of their inputs and the loads of their
+# outputs, settled over a few rounds; the other loads of a base net are left out, because they pulled new
+# cells away from the driver and lengthened the base net (177 of 206 base nets then lost 10 ps or more)
 def neighbours(inst):
     points = []
     for iterm in inst.getITerms():
@@ -129,7 +149,7 @@ def neighbours(inst):
         if net is None or not signal(iterm) or net.isSpecial() or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
             continue
         for other in net.getITerms():
-            if other.getInst() != inst and other.getInst().isPlaced():
+            if other.getInst() != inst and other.getInst().isPlaced() and other.isOutputSignal() != iterm.isOutputSignal():
                 points.append(centre(other.getInst()))
         for bterm in net.getBTerms():
             box = bterm.getBBox()
@@ -341,27 +361,63 @@ while True:
 session.legalize()
 session.parasitics(set())
 
-# base nets that feed new logic and have little setup slack get one buffer at their driver, so that
-# base paths see a pin and a stub instead of the wire to the new cells (a trial lost 14 ps on a base
-# path through such a net without it); slack is read with the new loads on, before repair
+# A base net that feeds new logic keeps one buffer at its driver (named ecoN_isolation_K) only where its
+# base paths are under ECO_ISOLATION_SLACK with the new loads on and the buffer lifts them by at least
+# ECO_ISOLATION_GAIN. Both are read at the base loads, one net at a time, because the driver's own slack
+# includes the new paths, which are not repaired yet (a trial buffered 340 nets on the driver's slack).
 prefix = setting("ECO_NAME")
 buffer_master = find_master(setting("ECO_BUFFER"))
 isolation_slack = float(setting("ECO_ISOLATION_SLACK"))
+isolation_gain = float(setting("ECO_ISOLATION_GAIN"))
 new_names = {inst.getName() for inst in added}
 new_nets = {nets[name].getName() for name in patch["nets"]}
-anchored = []
+session.tcl("proc eco_worst_slack {objects} {\n"
+            "  set worst INF\n"
+            "  foreach object $objects {\n"
+            "    set slack [get_property $object slack_max]\n"
+            "    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }\n"
+            "  }\n"
+            "  return $worst\n"
+            "}")
+
+
+def worst_slack(pins, ports=()):
+    objects = []
+    if pins:
+        objects.append(f"[get_pins [list {' '.join('{' + pin + '}' for pin in pins)}]]")
+    if ports:
+        objects.append(f"[get_ports [list {' '.join('{' + port + '}' for port in ports)}]]")
+    if not objects:
+        return float("inf")
+    return float(session.value(f"eco_worst_slack [concat {' '.join(objects)}]"))
+
+
+def base_slack(net):
+    return worst_slack([f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+                        if iterm.isInputSignal() and iterm.getInst().getName() not in new_names],
+                       [bterm.getName() for bterm in net.getBTerms()])
+
+
+shared = []
 for net in list(block.getNets()):
     if net.getName() in new_nets or net.isSpecial() or net.getSigType() == "CLOCK":
         continue
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getName() in new_names
              and iterm.getMTerm().getName() not in ("CLK", "SE", "SI")]
     source = driver(net)
-    if not loads or source is None or not any(item.isInputSignal() for item in source.getInst().getITerms()):
+    if loads and source is not None and any(item.isInputSignal() for item in source.getInst().getITerms()):
+        shared.append((net, source, loads))
+# paths through new cells are cut while the base paths are read, so that only base paths count
+new_cells = f"[get_cells [list {' '.join('{' + inst.getName() + '}' for inst in added)}]]"
+tcl(f"set_disable_timing {new_cells}")
+anchored = []
+isolation_lines = []
+under = 0
+for net, source, loads in shared:
+    slack = base_slack(net)
+    if slack >= isolation_slack:
         continue
-    slack = session.value(f"get_property [get_pins {{{source.getInst().getName()}/{source.getMTerm().getName()}}}] "
-                          "slack_max")
-    if slack == "" or float(slack) >= isolation_slack:
-        continue
+    under += 1
     name = f"{prefix}_isolation_{len(anchored)}"
     buffer = odb.dbInst_create(block, buffer_master, name)
     output = odb.dbNet_create(block, f"{name}_net")
@@ -372,9 +428,24 @@ for net in list(block.getNets()):
     x, y = centre(source.getInst())
     buffer.setLocation(int(x - buffer_master.getWidth() / 2), int(y - buffer_master.getHeight() / 2))
     buffer.setPlacementStatus("PLACED")
-    anchored.append(buffer)
+    new_names.add(name)
+    session.lumped_loads([net, output])
+    isolated = base_slack(net)
+    if isolated - slack >= isolation_gain:
+        anchored.append(buffer)
+        isolation_lines.append(f"{plain(net.getName())} {slack:.1f} ps with the new loads, {isolated:.1f} ps isolated")
+        continue
+    for load in loads:
+        connect(load.getInst(), load.getMTerm().getName(), net)
+    new_names.discard(name)
+    odb.dbInst_destroy(buffer)
+    odb.dbNet_destroy(output)
+    session.lumped_loads([net])
+tcl(f"unset_disable_timing {new_cells}")
 session.legalize()
 session.lumped_loads()
+print(f"isolation: {len(shared)} base nets feed new logic, {under} under {isolation_slack:g} ps with the new loads on, "
+      f"{len(anchored)} of them gain {isolation_gain:g} ps or more from a buffer")
 
 
 # repair limited to what the change touched: new cells and changed nets first, then sizes alone on the
@@ -403,20 +474,120 @@ session.hold_still(session.new_insts() | drivers, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
 
-# a base cell keeps its width, since a wider one would push a locked neighbour aside
-reverted = 0
+# A base cell that repair made wider keeps the new size only where its row has room at the same place,
+# because its neighbours are locked. Every other base cell that repair changed goes back to its own
+# master wherever the paths through it and its drivers keep SETUP_MARGIN, or their own slack in the base
+# where that was less, since each changed base cell counts against the instance limit.
+bin_size = 5 * dbu
+occupied = {}
 for inst in block.getInsts():
-    master = session.base_masters.get(inst.getName())
-    if master is not None and inst.getMaster().getWidth() != master.getWidth():
-        inst.setDoNotTouch(False)
-        inst.swapMaster(master)
-        reverted += 1
-print(f"base cells kept at their width: {reverted}")
+    if inst.isPlaced() and inst.getName() in session.base_insts:
+        box = inst.getBBox()
+        halo = inst.getHalo() if inst.getMaster().isBlock() else None
+        grow = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo else (0, 0, 0, 0)
+        area = (box.xMin() - grow[0], box.yMin() - grow[1], box.xMax() + grow[2], box.yMax() + grow[3])
+        for column in range(area[0] // bin_size, area[2] // bin_size + 1):
+            for line in range(area[1] // bin_size, area[3] // bin_size + 1):
+                occupied.setdefault((column, line), []).append((area, inst))
+blocked = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+           for box in (blockage.getBBox() for blockage in block.getBlockages())]
+rows = [row.getBBox() for row in block.getRows()]
+
+
+def inside(area, box):
+    return box.xMin() <= area[0] and area[2] <= box.xMax() and box.yMin() <= area[1] and area[3] <= box.yMax()
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def room(inst):
+    box = inst.getBBox()
+    area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if not any(inside(area, row) for row in rows) or any(overlap(area, other) for other in blocked):
+        return False
+    group = inst.getGroup()
+    region = group.getRegion() if group is not None else None
+    if region is not None and not any(inside(area, boundary) for boundary in region.getBoundaries()):
+        return False
+    for column in range(area[0] // bin_size, area[2] // bin_size + 1):
+        for line in range(area[1] // bin_size, area[3] // bin_size + 1):
+            if any(other != inst and overlap(area, other_area) for other_area, other in occupied.get((column, line), ())):
+                return False
+    return True
+
+
+# the cell's outputs and flop input, and the outputs that drive it
+def near_pins(inst):
+    pins = []
+    for iterm in inst.getITerms():
+        if not signal(iterm) or iterm.getNet() is None:
+            continue
+        if iterm.isOutputSignal() or iterm.getMTerm().getName() == "D":
+            pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        source = driver(iterm.getNet()) if iterm.isInputSignal() else None
+        if source is not None:
+            pins.append(f"{source.getInst().getName()}/{source.getMTerm().getName()}")
+    return pins
+
+
+# how far the pins are under the margin, or under their own slack in the base less ECO_ISOLATION_GAIN
+# where that was less, but never under zero unless the base was
+def shortfall(pins, slacks):
+    worst = float("inf")
+    for pin, slack in zip(pins, slacks):
+        base = base_pin_slack.get(plain(pin), margin)
+        worst = min(worst, slack - min(margin, max(base - isolation_gain, min(base, 0.0))))
+    return worst
+
+
+def put_back(inst):
+    repaired = inst.getMaster()
+    inst.setDoNotTouch(False)
+    inst.swapMaster(session.base_masters[inst.getName()])
+    return repaired
+
+
+margin = float(setting("SETUP_MARGIN"))
+changed_base = [inst for inst in block.getInsts() if inst.getName() in session.base_masters
+                and inst.getMaster().getName() != session.base_masters[inst.getName()].getName()]
+no_room = 0
+for inst in changed_base:
+    if inst.getMaster().getWidth() > session.base_masters[inst.getName()].getWidth() and not room(inst):
+        put_back(inst)
+        no_room += 1
+put_backs = 0
+economy = []
+for inst in changed_base:
+    if inst.getMaster().getName() == session.base_masters[inst.getName()].getName():
+        continue
+    pins = near_pins(inst)
+    before = [worst_slack([pin]) for pin in pins]
+    repaired = put_back(inst)
+    after = [worst_slack([pin]) for pin in pins]
+    loss = max((first - second for first, second in zip(before, after)), default=0.0)
+    economy.append((shortfall(pins, after), loss))
+    if shortfall(pins, after) < 0 and loss > 0.1:
+        inst.swapMaster(repaired)
+    else:
+        put_backs += 1
+print(f"base cells changed by repair: {len(changed_base)}, {no_room} wider ones without room at their place, "
+      f"{put_backs} put back with the margin kept; losses of the kept " +
+      " ".join(f"{sum(1 for short, loss in economy if short < 0 and loss > limit)}>{limit}" for limit in (0.1, 0.5, 1, 2, 5)))
+
+# the new cells are sized once more for what the base cells gave back
+if no_room or put_backs:
+    session.hold_still(session.new_insts(), free_nets)
+    tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+        "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal")
 session.hold_still(session.new_insts() | loads, free_nets)
 tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
 session.release()
 changed = session.finish()
 repair_cells = len(session.new_insts()) - len(added) - len(anchored)
+resized = sum(1 for inst in block.getInsts() if inst.getName() in session.base_masters
+              and inst.getMaster().getName() != session.base_masters[inst.getName()].getName())
 
 # records
 records = []
@@ -444,7 +615,8 @@ with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     file.write(f"gates added {len(patch['cells'])}, flops added {len(new_flops)}, registers removed "
                f"{len(patch['remove'])}, pins reconnected {len(patch['connect']) + len(patch['ports'])}, "
                f"gates swept {swept}, isolation buffers {len(anchored)}, repair cells {repair_cells}, "
-               f"nets rerouted {len(changed)}\n")
+               f"base cells resized {resized}, nets rerouted {len(changed)}\n")
+    file.write("".join(f"isolated {line}\n" for line in isolation_lines))
     for inst, record in new_flops:
         file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}\n")
     for unit, index, cost in placements:

@@ -135,14 +135,14 @@ class Session:
             self.tcl(f"read_spef -corner {corner} {target}")
         self.lumped_loads()
 
-    def lumped_loads(self):
+    def lumped_loads(self, nets=None):
         with open(os.path.join(setting("PLATFORM_DIR"), "setRC.tcl")) as file:
             text = file.read()
         signal_cap = float(re.search(r"set_wire_rc -signal .*-capacitance (\S+)", text).group(1))
         clock_cap = float(re.search(rf"set_layer_rc -layer {setting('CTS_WIRE_LAYER')} .*-capacitance (\S+)",
                                     text).group(1))
         count = 0
-        for net in self.block.getNets():
+        for net in self.block.getNets() if nets is None else nets:
             if net.isSpecial() or plain(net.getName()) in self.extracted:
                 continue
             boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
@@ -154,7 +154,8 @@ class Session:
             cap = clock_cap if net.getSigType() == "CLOCK" else signal_cap
             self.tcl(f"set_load {span * cap:.4f} [sta::find_net {{{net.getName()}}}]")
             count += 1
-        print(f"lumped wire loads on {count} nets")
+        if nets is None:
+            print(f"lumped wire loads on {count} nets")
 
     # repair may change only the cells and nets named free and the nets it made itself; clock nets stay
     # as they are in any case
