@@ -24,7 +24,7 @@ Stages
    * - ``6_0_patch.json``
      - ``eco/patch.py``
      - The functional patch, computed from the base and new synthesized netlists and the base
-       revision's final netlist.
+       revision's final netlist, with the base's timing on its sign-off parasitics.
    * - ``6_1_eco.odb``
      - ``eco/apply.py``
      - The patch is applied, new cells are placed and legalized, new flops join clock leaves and
@@ -85,6 +85,16 @@ don't-use list. Because the ECO's limit counts instances, every cell's area is s
 hundredth of its true area, so that the mapper finds the fewest cells and breaks ties by area. The
 mapped gates replace the copied ones only when ABC proves every output equal and there are fewer of
 them. Otherwise the copied gates stay.
+
+The area mapping makes some cones much deeper than synthesis did. A row total of the header parser,
+which synthesis maps as a parallel-prefix adder, became a ripple of 19 gates in series. Each output
+of the area mapping therefore gets an estimated slack: the base's arrival time at the nets its cone
+reads, plus ``ECO_STAGE_DELAY`` (35 ps) for every gate on the longest way through the cone, against
+the base's required time at the pins and ports it drives (``eco/base_timing.tcl`` on the base
+database and its sign-off parasitics at SS). An output under ``ECO_DELAY_SLACK`` (50 ps) keeps the
+cone that synthesis mapped for delay, where that cone is the shallower one, and the rest of the
+copied gates are mapped for area with the kept nets as inputs. A new flop takes the required time of
+its first reference flop. ``ECO_DELAY_SLACK`` set empty turns the estimate off.
 
 .. list-table:: ECO 1 on the base revision, run eco1-patch
    :header-rows: 1

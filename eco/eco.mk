@@ -59,6 +59,8 @@ ECO_MAX_INSTANCES ?= 1500
 ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ISOLATION_SLACK ?= 30
 ECO_ISOLATION_GAIN ?= 2
+ECO_DELAY_SLACK ?= 50
+ECO_STAGE_DELAY ?= 35
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
@@ -99,8 +101,9 @@ $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 	  > build/$(1)/fbd/6_count.txt 2>&1; status=$$$$?; cat build/$(1)/fbd/6_count.txt; exit $$$$status
 	bash scripts/scan_flush.sh build/$(1)/fbd/6_final.v build/$(1)/fbd/3_2_scan_chains.json build/$(1)/fbd/scan_flush
 
-build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(4) FORCE
-	@$$(STAMP) $$@ eco/patch.py eco/netlist.py $$(filter-out FORCE,$$^) $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE)
+build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(2)/6_final.odb $(4) FORCE
+	@$$(STAMP) $$@ eco/patch.py eco/netlist.py eco/base_timing.tcl flow/load.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
+	  $(3)/SS.spef $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE ECO_DELAY_SLACK ECO_STAGE_DELAY)
 
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
@@ -121,7 +124,8 @@ build/$(1)/fbd/6_gds.stamp: build/$(1)/fbd/6_final.def FORCE
 	@$$(STAMP) $$@ flow/gds.sh $$< $$(call values,$$(GDS_SETTINGS))
 
 build/$(1)/fbd/6_0_patch.json: build/$(1)/fbd/6_0_patch.stamp
-	ECO_NAME=$(1) $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
+	ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) \
+	  $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
 	  > build/$(1)/fbd/6_0_patch.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_0_patch.log; exit $$$$status
 
 # the chains' record is written with the database
