@@ -168,8 +168,10 @@ and new nets get a lumped wire load from the span of their pins. ``estimate_para
 used, because the resizer would then estimate every net again and drop the extraction.
 
 Repair may change only new cells and changed nets, and in one later pass the sizes of the
-drivers of changed nets. Hold repair may also buffer ahead of the loads of changed nets, since
-the resizer refuses a held load cell (RSZ-3009). Clock and scan enable nets are held.
+drivers of changed nets. Setup repair first sizes the new cells alone, because every changed base
+cell counts against the instance limit and a new cell counts once however it is sized. Hold repair
+may also buffer ahead of the loads of changed nets, since the resizer refuses a held load cell
+(RSZ-3009). Clock and scan enable nets are held.
 
 A base cell made wider by repair keeps its new size only where its row has room at the same place,
 because its neighbours are locked. Every other change to a base cell is then undone, one cell at a

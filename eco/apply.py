@@ -467,7 +467,12 @@ loads = {iterm.getInst().getName() for net in block.getNets() if net.getName() i
          for iterm in net.getITerms() if iterm.isInputSignal()}
 session.hold_still(session.new_insts() | loads, free_nets)
 tcl("repair_design")
-# pin swaps and clones would reconnect held base nets (ODB-0373)
+# the new cells are sized first, since a changed base cell counts against the instance limit and a new
+# one does not; pin swaps and clones would reconnect held base nets (ODB-0373)
+session.hold_still(session.new_insts(), free_nets)
+tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+    "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal")
+session.hold_still(session.new_insts() | loads, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning")
 session.hold_still(session.new_insts() | drivers, free_nets)
