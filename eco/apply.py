@@ -26,6 +26,9 @@ tcl("set eco_file [open " + base_timing + " w]\n"
     "  puts $eco_file \"[get_full_name $pin] [get_property $pin slack_max]\"\n"
     "}\n"
     "close $eco_file")
+print("base before the patch:")
+tcl("report_worst_slack -max -digits 1")
+tcl("report_worst_slack -min -digits 1")
 base_pin_slack = {}
 with open(base_timing) as file:
     for line in file:
@@ -572,14 +575,15 @@ for inst in changed_base:
     repaired = put_back(inst)
     after = [worst_slack([pin]) for pin in pins]
     loss = max((first - second for first, second in zip(before, after)), default=0.0)
-    economy.append((shortfall(pins, after), loss))
+    economy.append((shortfall(pins, after), loss, min(before, default=float("inf"))))
     if shortfall(pins, after) < 0 and loss > 0.1:
         inst.swapMaster(repaired)
     else:
         put_backs += 1
 print(f"base cells changed by repair: {len(changed_base)}, {no_room} wider ones without room at their place, "
-      f"{put_backs} put back with the margin kept; losses of the kept " +
-      " ".join(f"{sum(1 for short, loss in economy if short < 0 and loss > limit)}>{limit}" for limit in (0.1, 0.5, 1, 2, 5)))
+      f"{put_backs} put back with the margin kept; slack at the kept " +
+      " ".join(f"{sum(1 for short, loss, slack in economy if short < 0 and loss > 0.1 and slack < limit)}<{limit}"
+               for limit in (0, 10, 20, 30)))
 
 # the new cells are sized once more for what the base cells gave back
 if no_room or put_backs:
