@@ -24,7 +24,7 @@ Stages
    * - ``6_0_patch.json``
      - ``eco/patch.py``
      - The functional patch, computed from the base and new synthesized netlists and the base
-       revision's final netlist.
+       revision's final netlist, with the base's timing on its sign-off parasitics.
    * - ``6_1_eco.odb``
      - ``eco/apply.py``
      - The patch is applied, new cells are placed and legalized, new flops join clock leaves and
@@ -86,6 +86,16 @@ hundredth of its true area, so that the mapper finds the fewest cells and breaks
 mapped gates replace the copied ones only when ABC proves every output equal and there are fewer of
 them. Otherwise the copied gates stay.
 
+The area mapping makes some cones much deeper than synthesis did. A row total of the header parser,
+which synthesis maps as a parallel-prefix adder, became a ripple of 19 gates in series. Each output
+of the area mapping therefore gets an estimated slack: the base's arrival time at the nets its cone
+reads, plus ``ECO_STAGE_DELAY`` (35 ps) for every gate on the longest way through the cone, against
+the base's required time at the pins and ports it drives (``eco/base_timing.tcl`` on the base
+database and its sign-off parasitics at SS). An output under ``ECO_DELAY_SLACK`` (50 ps) keeps the
+cone that synthesis mapped for delay, where that cone is the shallower one, and the rest of the
+copied gates are mapped for area with the kept nets as inputs. A new flop takes the required time of
+its first reference flop. ``ECO_DELAY_SLACK`` set empty turns the estimate off.
+
 .. list-table:: ECO 1 on the base revision, run eco1-patch
    :header-rows: 1
    :widths: 52 16 16 16
@@ -116,11 +126,7 @@ port of the result against the ECO's synthesized netlist. Scan outputs are left 
 chains are stitched after synthesis and the scan flush checks them. The check fails on any sink
 that is not proved.
 
-A base net that feeds new logic gets one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) placed
-at its driver, and the new loads hang on the buffer. The base paths through that net then see one
-more pin and a short stub, not the wire to the new cells, at the cost of one buffer delay on the
-new logic. New flops are the flow's scan flop
-(``SCAN_FLOP``) under the new netlist's register name.
+New flops are the flow's scan flop (``SCAN_FLOP``) under the new netlist's register name.
 
 The stage stops when the change adds a clock gate or a macro, moves a register to another clock,
 removes a port's function or adds a port, since the clock tree and the pins are frozen.
@@ -128,9 +134,19 @@ removes a port's function or adds a port, since the clock tree and the pins are 
 Placement, clocks and scan
 ==========================
 
-A new cell is placed at the mean position of the cells it connects to and then legalized with
-every other cell locked, so that only new cells move. Fill is removed first and placed again in
-the final stage.
+A new cell is placed at the mean position of the drivers of its inputs and the loads of its
+output, over eight rounds, and then legalized with every other cell locked, so that only new cells
+move. The other loads of a base net are not counted, because they pull a new cell away from the
+driver and lengthen the base net. Fill is removed first and placed again in the final stage.
+
+A base net that feeds new logic can get one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) at
+its driver, with the new loads on the buffer. The base paths through the net then see one more pin
+and a short stub instead of the wire to the new cells, and the new logic sees one buffer delay more.
+The buffer is kept only where the worst slack at the net's base loads is under
+``ECO_ISOLATION_SLACK`` (30 ps) with the new loads on, and the buffer raises it by at least
+``ECO_ISOLATION_GAIN`` (2 ps). Nets are tried one at a time, and the new cells are taken out of
+timing (``set_disable_timing``) while the slack is read. The new paths are not repaired yet at
+that point, and through a base load they would show their own slack instead of the base path's.
 
 A new flop takes the clock leaf net and scan enable net of the nearest base flop with the same
 clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
@@ -152,10 +168,22 @@ and new nets get a lumped wire load from the span of their pins. ``estimate_para
 used, because the resizer would then estimate every net again and drop the extraction.
 
 Repair may change only new cells and changed nets, and in one later pass the sizes of the
-drivers of changed nets. Hold repair may also buffer ahead of the loads of changed nets, since
-the resizer refuses a held load cell (RSZ-3009). Clock and scan enable nets are held. Hold on new
-scan links in shift mode is repaired by buffers inserted one at a time at the scan input
-(``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift endpoint.
+drivers of changed nets. Setup repair first sizes the new cells alone, because every changed base
+cell counts against the instance limit and a new cell counts once however it is sized. Hold repair
+may also buffer ahead of the loads of changed nets, since the resizer refuses a held load cell
+(RSZ-3009). Clock and scan enable nets are held.
+
+A base cell made wider by repair keeps its new size only where its row has room at the same place,
+because its neighbours are locked. Every other change to a base cell is then undone, one cell at a
+time, where the slack at the cell's outputs and flop input and at the outputs that drive it stays
+at ``SETUP_MARGIN``, or at the pin's own slack in the base less ``ECO_ISOLATION_GAIN`` where that
+was lower (never under zero unless the base was), or where the change gained less than 0.1 ps. The
+base slack is read at every cell output and flop input before the patch is applied. The new cells
+are then sized once more for what the base cells gave back.
+
+Hold on new scan links in shift mode is repaired by buffers inserted one at a time at the scan
+input (``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift
+endpoint.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs
@@ -199,3 +227,17 @@ Commands
      - The ECO's sign-off.
 
 ECO 2 reads the sign-off parasitics of ECO 1, so ECO 1's sign-off runs before ECO 2 is built.
+
+Trial on an unrouted base
+=========================
+
+For a trial before the base revision is routed, ``ECO_TRIAL_FROM`` names a build folder that has
+reached global route. ECO 1 then runs on a stand-in base in ``build/trial-base``: its
+``6_final.odb`` is that folder's ``5_1_grt.odb``, its ``6_final.v`` is written from that database
+(``eco/trial_base.tcl``), and its parasitics at both corners are estimated from the global route
+(``estimate_parasitics -global_routing``) instead of the sign-off extraction. The option is off
+when ``ECO_TRIAL_FROM`` is empty, which is the default, and figures from a trial must name it::
+
+    make build/eco1/fbd/6_2_shift.odb ECO_TRIAL_FROM=FOLDER THREADS=4
+    openroad -python -exit eco/count.py build/trial-base/6_final.odb build/eco1/fbd/6_2_shift.odb 1500
+

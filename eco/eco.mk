@@ -58,7 +58,31 @@ ECO_THREADS ?= $(THREADS)
 ECO_MAX_INSTANCES ?= 1500
 ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ISOLATION_SLACK ?= 30
+ECO_ISOLATION_GAIN ?= 2
+ECO_DELAY_SLACK ?= 50
+ECO_STAGE_DELAY ?= 35
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+
+# Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
+# runs on a stand-in base in build/trial-base, with the netlist written from 5_1_grt.odb and parasitics
+# estimated from the global route instead of the sign-off extraction.
+ifneq ($(ECO_TRIAL_FROM),)
+ECO_TRIAL_BASE := build/trial-base
+ECO_BASE_eco1 := $(ECO_TRIAL_BASE)
+ECO_PARASITICS_eco1 := $(ECO_TRIAL_BASE)/parasitics
+
+$(ECO_TRIAL_BASE)/6_final.v: $(addprefix $(ECO_TRIAL_FROM)/,5_1_grt.odb 1_synth.v 3_2_scan_chains.json) eco/trial_base.tcl
+	rm -rf $(ECO_TRIAL_BASE)
+	mkdir -p $(ECO_TRIAL_BASE)
+	ln -s $(abspath $(ECO_TRIAL_FROM))/5_1_grt.odb $(ECO_TRIAL_BASE)/6_final.odb
+	ln -s $(abspath $(ECO_TRIAL_FROM))/1_synth.v $(ECO_TRIAL_BASE)/1_synth.v
+	ln -s $(abspath $(ECO_TRIAL_FROM))/3_2_scan_chains.json $(ECO_TRIAL_BASE)/3_2_scan_chains.json
+	INPUT=$(ECO_TRIAL_BASE)/6_final.odb OUTPUT=$(ECO_TRIAL_BASE) CORNERS="slow fast" \
+	  $(ECO_OPENROAD) -log $(ECO_TRIAL_BASE)/trial_base.log eco/trial_base.tcl
+
+$(addprefix $(ECO_TRIAL_BASE)/,6_final.odb 1_synth.v 3_2_scan_chains.json parasitics/SS.spef parasitics/FF.spef): \
+  $(ECO_TRIAL_BASE)/6_final.v ;
+endif
 
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS)) $(addsuffix -patch-check,$(ECOS))
 
@@ -77,12 +101,13 @@ $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 	  > build/$(1)/fbd/6_count.txt 2>&1; status=$$$$?; cat build/$(1)/fbd/6_count.txt; exit $$$$status
 	bash scripts/scan_flush.sh build/$(1)/fbd/6_final.v build/$(1)/fbd/3_2_scan_chains.json build/$(1)/fbd/scan_flush
 
-build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(4) FORCE
-	@$$(STAMP) $$@ eco/patch.py eco/netlist.py $$(filter-out FORCE,$$^) $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE)
+build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(2)/6_final.odb $(4) FORCE
+	@$$(STAMP) $$@ eco/patch.py eco/netlist.py eco/base_timing.tcl flow/load.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
+	  $(3)/SS.spef $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE ECO_DELAY_SLACK ECO_STAGE_DELAY)
 
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
-	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK)
+	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK ECO_ISOLATION_GAIN)
 
 build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
@@ -99,7 +124,8 @@ build/$(1)/fbd/6_gds.stamp: build/$(1)/fbd/6_final.def FORCE
 	@$$(STAMP) $$@ flow/gds.sh $$< $$(call values,$$(GDS_SETTINGS))
 
 build/$(1)/fbd/6_0_patch.json: build/$(1)/fbd/6_0_patch.stamp
-	ECO_NAME=$(1) $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
+	ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) \
+	  $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
 	  > build/$(1)/fbd/6_0_patch.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_0_patch.log; exit $$$$status
 
 # the chains' record is written with the database
@@ -108,6 +134,7 @@ build/$(1)/fbd/3_2_scan_chains.json: build/$(1)/fbd/6_1_eco.odb ;
 build/$(1)/fbd/6_1_eco.odb: build/$(1)/fbd/6_1_eco.stamp
 	INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/fbd/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
 	  PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
+	  ECO_ISOLATION_GAIN=$(ECO_ISOLATION_GAIN) \
 	  $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
