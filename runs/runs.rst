@@ -79,6 +79,14 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 at global route
      - 0 router violations, 0 DRC
      - 12,256 um² cells (49.8% with macros and taps), die 29,132 um²
+   * - closure-3
+     - GDS and whole sign-off in both modes (RTL 684f42c, flow 157183e), SIGNOFF PASS
+     - func SS: +18.2 ps / 0 / 0 (sign-off)
+     - met in func at every corner (reg_clk has no failing endpoint)
+     - func +0.9 ps (FF); shift +10.6 ps (SS), +0.9 ps (FF)
+     - 0 at global route
+     - 0 router violations, 0 DRC
+     - 12,235 um² cells, die 29,002 um²
    * - eco-trial-1
      - ECO stage on fullpass-1 with a trial change, GDS and part of the sign-off
      - func SS: -21.0 ps / -196.7 ps / 38 (sign-off)

@@ -2,17 +2,17 @@ name,figure,value
 fbd,bench_lanes,12
 fbd,bench_latency_cycles,29
 fbd,bench_tile_cycles,22.6667
-fbd,cell_area_um2,12255.7
-fbd,core_area_um2,28354.7
-fbd,die_area_um2,29132.2
+fbd,cell_area_um2,12235
+fbd,core_area_um2,28226.3
+fbd,die_area_um2,29002
 fbd,excepted_endpoints,43
 fbd,exceptions,13
-fbd,hold_slack_ns,0.004195
+fbd,hold_slack_ns,0.000936
 fbd,max_delays_ns,2.6664
 fbd,period_ns,0.8888
-fbd,power_mw,153.291
-fbd,setup_slack_ns,-0.010712
+fbd,power_mw,153.109
+fbd,setup_slack_ns,0.018238
 fbd,synth_cells,82072
 fbd,tile_cycles_over_target,1
 fbd,timed_endpoints,63510
-fbd,wire_length_um,468300
+fbd,wire_length_um,464444

@@ -4,37 +4,40 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ![Routed block](doc/images/fbd_route.png)
 
-The picture shows the routed block of run `closure-2` (`make pictures`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
+The picture shows the routed base revision of run `closure-3` (`make pictures`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
 
 ## Status
 
-The design is not signed off. The closing run so far is `closure-2` (`runs/closure-2.rst`): the RTL frozen at commit 684f42c, the flow of commit ade878f, routed to GDS with no router or DRC violation. The whole sign-off passed 23 checks and missed two items, each in `signoff/pending`: setup in func at SS by 10.7 ps on 17 endpoints, all from one bank-write register, and the die of 29,132 um² against the locked outline of 29,001 to 29,003 um². The flow now fixes the die at the locked 240.84 x 120.42 um (commit cff36be), which no full run has used yet.
+The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c. The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
-The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 82,000 cells (82,072 in `closure-2`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
+The base revision is signed off. Run `closure-3` (`runs/closure-3.rst`) took it to GDS with the flow of commit 157183e on the locked outline of 240.84 x 120.42 um, and `signoff run signoff/fbd.toml` gave SIGNOFF PASS with the project's own scripts passing. `signoff/pending` is empty.
+
+The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1's physical stage on the `closure-3` database is recorded in `runs/eco1-apply.rst`. ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run, and no release run has been made.
+
+The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-The two ECOs of the final revision are patches in `eco/` with their function checks passing (`runs/eco1-function.rst`, `runs/eco2-function.rst`). Their physical stage on the routed database and their sign-off are not done.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Base revision | Final revision |
 |---|---|---|---|
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.666666666666668 cycles | `closure-2` (bench `+test=workload`) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (bench); 30 worst in the model's search | `closure-2`, `model/latency_search.py` |
-| Mutants caught | 85% all, 70% control | 96.7% and 90.0% (survivors 18, 108 and 109, each proved unobservable by `scripts/mutant_equiv.sh`) | `mutants-4` |
-| Line and branch coverage | 90% | 99.69% and 99.42% | `closure-2` |
-| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic | `closure-2` (size) |
-| Die | 29,001 to 29,003 um² | 29,132 um², open | `closure-2` |
-| Setup WNS, func, SS / TT / FF | 0 | -10.7 ps (17 endpoints) / +100.6 ps / +134.6 ps, open | `closure-2` |
-| Hold WNS, func, SS / TT / FF | 0 | +6.0 ps / +8.4 ps / +4.2 ps | `closure-2` |
-| Hold WNS, shift, SS / FF | 0 | +6.9 ps / +4.2 ps | `closure-2` |
-| Clock slew at TT | 60 ps | 34.4 ps | `closure-2` |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss | `closure-2` |
-| Static IR drop | 2% | 1.49% (10.4 mV) | `closure-2` |
-| Router and DRC violations | 0 | 0 and 0 | `closure-2` |
-| LVS, equivalence, crossings, gate-level bench | pass | pass | `closure-2` |
-| Power at 1.125 GHz (workload) | none set | 153.3 mW | `closure-2` |
-| SLVT share | 32% | 0.9% | `closure-2` (`scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles | `closure-2` (`scripts/scan_flush.sh`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco2-function`) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco2-function`) |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 95.0%, survivors 18 and 110 proved unobservable (`mutants-5`) |
+| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.70% and 99.27% (`eco2-function`) |
+| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | not run |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | not run |
+| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | not run |
+| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | not run |
+| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | not run |
+| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | not run |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | not run |
+| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | not run |
+| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | not run |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | not run |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | see `runs/eco1-apply.rst` for ECO 1; ECO 2 not run |
+| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | not run |
+| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | not run |
+| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | not run |
 
 The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
@@ -62,12 +65,13 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 |---|---|
 | `make test` | the landing checks: model self-test, `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
-| `make signoff` | the block from a clean checkout to GDS, then `signoff run signoff/fbd.toml` and the own checks above |
+| `make signoff` | every revision from a clean checkout: the base to GDS, `signoff run signoff/fbd.toml` and the own checks above (`make signoff-base`), then each ECO to GDS with its count, scan flush, `signoff run signoff/fbd_ecoN.toml`, four-state check and SLVT share (`make signoff-eco1`, `make signoff-eco2`) |
 | `make ir-estimate POWER_TABLE=FILE` | static IR drop of the placed grid with OpenROAD's `analyze_power_grid`, the chip's M8 feeds and a table of instance powers, ahead of sign-off |
 | `make pictures` | layout pictures of the floorplan, the placement, the routed block and its track use |
 | `make views` | the hand-off views of a revision's final stage in `BUILD_DIR/views` (GDS, abstract, SS and FF timing models and parasitics, netlist, constraints of each mode), then their check, which `make check-views` runs alone. It reads `6_final.odb`, `6_final.v` and `6_final.gds` and does not run the flow. |
 | `make eco1`, `make eco2` | a functional ECO from its patched RTL in `build/ecoN/src` to GDS, on the routed database of the revision before it (document *ECO stage*) |
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
+| `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
 | `make eco1-src`, `eco1-model`, `eco1-synth` | the base sources with `eco/eco1.patch` (constant alpha) in `build/eco1/src`, the model self-test of that copy in both revisions, and its synthesis in `build/eco1/fbd`; `signoff run signoff/fbd_eco1.toml` judges the copy |
 | `make eco2-src`, `eco2-model`, `eco2-synth` | the final revision, the base sources with `eco/eco1.patch` and then `eco/eco2.patch` (tile abort) in `build/eco2/src`, the model self-test of that copy in all three revisions, and its synthesis in `build/eco2/fbd`; `signoff run signoff/fbd_eco2.toml` judges the copy |
