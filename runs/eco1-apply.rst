@@ -2,7 +2,7 @@
 ECO 1 apply and shift stages, eco1-apply
 =====================================
 
-Run ``eco1-apply`` applied ECO 1 (constant alpha) to the routed base revision of build3
+Run ``eco1-apply`` applied ECO 1 (constant alpha) to the routed base revision of run ``closure-3``
 (``6_final.odb``, ``6_final.v``, sign-off parasitics ``SS.spef`` and ``FF.spef``) with the scripts of
 commit cc78d4c, up to the shift stage (``6_2_shift.odb``), at 3 threads. The old scripts (commit
 50da0bd) ran on the same base for comparison. Earlier trials used the global-route stand-in of the
@@ -77,4 +77,27 @@ barrel shifter (``stage_shift[8]``). Of the 145 base cells kept changed, 86 sit 
 zero. ``eco/count.py``, the detailed route, the final stage and sign-off were not run. The final
 stage places fill again, which added 441 and resized 28 fill cells in run eco-trial-1, so the count
 at sign-off will exceed 1,500 unless base fill is kept. ``make eco1-patch-check`` passed on the
-stand-in netlist (13,986 sinks) and was not run on the real base.
+stand-in netlist (13,986 sinks).
+
+Detailed route
+==============
+
+``make eco1 THREADS=8`` then ran the same scripts (commit b684fa3) on the same base from the patch to
+the detailed route. Its apply stage gave the figures above, with 57 repair cells where the run at 3
+threads made 56, so 1,416 instances before routing. The shift stage read hold +0.9 ps and added no
+buffer. The detailed route stopped in its second optimization iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7274.
+   [INFO DRT-0199]   Number of violations = 804.
+   [ERROR DRT-1231] Pin lanes\[10\].decode_lane.next_data\[67\]$_DFFE_PP_/SE does not have access point
+
+The pin is a base flop's scan enable, which the stage does not change. The router is known to stop
+this way on an ECO of a routed block, on pins of nets that were not touched. The remedy is to remove
+the wires of the nets whose pins it names as well and route again. That was not done in this run, so
+the final stage, ``make eco1-check``, the ECO's sign-off and ECO 2's physical stage were not run.
+
+``make eco1-patch-check`` was then run on the patch of this run against the base's final netlist::
+
+   check patch: 13986 sinks, 13986 proved equal, 0 not proved

@@ -95,3 +95,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - 0 router violations, DRC not run
      - 12,225 um² cells
+   * - eco1-apply
+     - ECO 1 on the closure-3 base: apply and shift stages, detailed route stopped (DRT-1231)
+     - func SS: -35.4 ps / -40.1 ps / 2 (apply stage, sign-off parasitics of the base)
+     - missing
+     - func +0.9 ps; shift +0.9 ps (apply and shift stages)
+     - missing
+     - 804 router violations when stopped, DRC not run
+     - 1,416 instances added or resized (stage report), cell area missing

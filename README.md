@@ -12,7 +12,7 @@ The customer receives two revisions. The base revision is the RTL frozen at comm
 
 The base revision is signed off. Run `closure-3` (`runs/closure-3.rst`) took it to GDS with the flow of commit 157183e on the locked outline of 240.84 x 120.42 um, and `signoff run signoff/fbd.toml` gave SIGNOFF PASS with the project's own scripts passing. `signoff/pending` is empty.
 
-The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1's physical stage on the `closure-3` database is recorded in `runs/eco1-apply.rst`. ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run, and no release run has been made.
+The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1's physical stage on the `closure-3` database (`runs/eco1-apply.rst`) adds 1,416 instances before routing, against the limit of 1,500, misses setup at SS by 35.4 ps on two endpoints behind the aligner's barrel shifter, and its detailed route stopped on DRT-1231 (a base scan enable pin without access point). ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run, and no release run has been made. `make signoff` therefore ends with an error at ECO 1's detailed route after the base's sign-off, and `make signoff-base` runs the base alone.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
@@ -34,7 +34,7 @@ The RTL was frozen first at commit 2d4d93a. The reference model's latency search
 | Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | not run |
 | Router and DRC violations | 0 | 0 and 0 (`closure-3`) | not run |
 | LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | not run |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | see `runs/eco1-apply.rst` for ECO 1; ECO 2 not run |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | ECO 1: 1,416 before routing, fill not counted (`eco1-apply`); ECO 2: not run |
 | Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | not run |
 | SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | not run |
 | Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | not run |
