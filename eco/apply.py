@@ -140,7 +140,14 @@ def sweep(name):
     return removed
 
 
-swept = sum(sweep(name) for name in dict.fromkeys(plain(net.getName()) for net in dead if net is not None))
+# Gates whose loads the patch took stay where they are, unloaded, as spares: removed, each left a gap that
+# the final stage filled with new fill cells, which count against the ECO's limit of instances, and the
+# nets they read would be routed again. ECO_SWEEP = 1 removes them.
+if setting("ECO_SWEEP", "0") == "1":
+    swept = sum(sweep(name) for name in dict.fromkeys(plain(net.getName()) for net in dead if net is not None))
+else:
+    swept = 0
+    print(f"eco apply: {sum(1 for net in dead if net is not None)} nets left without loads, their gates kept in place")
 
 # first placement of new cells at the middle of the drivers of their inputs and the loads of their
 # outputs, settled over a few rounds; the other loads of a base net are left out, because they pulled new

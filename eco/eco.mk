@@ -60,7 +60,11 @@ ECO_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ISOLATION_SLACK ?= 30
 ECO_ISOLATION_GAIN ?= 2
 ECO_DELAY_SLACK ?= 50
+ECO_POINT_SLACK ?= 50
 ECO_STAGE_DELAY ?= 35
+ECO_SWEEP ?= 0
+ECO_SNAP_ROWS ?= 6
+ECO_SNAP_UM ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
@@ -103,28 +107,31 @@ $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 
 build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(2)/6_final.odb $(4) FORCE
 	@$$(STAMP) $$@ eco/patch.py eco/netlist.py eco/base_timing.tcl flow/load.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
-	  $(3)/SS.spef $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE ECO_DELAY_SLACK ECO_STAGE_DELAY)
+	  $(3)/SS.spef $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE ECO_DELAY_SLACK ECO_STAGE_DELAY ECO_POINT_SLACK)
 
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
-	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK ECO_ISOLATION_GAIN)
+	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK ECO_ISOLATION_GAIN \
+	    ECO_SWEEP ECO_SNAP_ROWS ECO_SNAP_UM)
 
 build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
 	  build/$(1)/fbd/6_1_eco_nets.json $(3)/SS.spef $(3)/FF.spef \
-	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER)
+	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER ECO_SNAP_ROWS ECO_SNAP_UM)
 
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/detail_route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
 
-build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_3_route.odb FORCE
-	@$$(STAMP) $$@ flow/final.tcl $$< $$(call values,$$(FINAL_SETTINGS))
+build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
+	@$$(STAMP) $$@ eco/refill.py flow/final.tcl $$(filter-out FORCE,$$^) $$(call values,$$(FINAL_SETTINGS))
 
 build/$(1)/fbd/6_gds.stamp: build/$(1)/fbd/6_final.def FORCE
 	@$$(STAMP) $$@ flow/gds.sh $$< $$(call values,$$(GDS_SETTINGS))
 
+# Python's string hashing is fixed in the patch, apply and shift stages: with it free, two runs of the
+# patch gave the same gates named in another order
 build/$(1)/fbd/6_0_patch.json: build/$(1)/fbd/6_0_patch.stamp
-	ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) \
+	PYTHONHASHSEED=0 ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) ECO_POINT_SLACK=$(ECO_POINT_SLACK) \
 	  $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
 	  > build/$(1)/fbd/6_0_patch.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_0_patch.log; exit $$$$status
 
@@ -132,24 +139,28 @@ build/$(1)/fbd/6_0_patch.json: build/$(1)/fbd/6_0_patch.stamp
 build/$(1)/fbd/3_2_scan_chains.json: build/$(1)/fbd/6_1_eco.odb ;
 
 build/$(1)/fbd/6_1_eco.odb: build/$(1)/fbd/6_1_eco.stamp
-	INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/fbd/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
+	PYTHONHASHSEED=0 INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/fbd/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
 	  PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
-	  ECO_ISOLATION_GAIN=$(ECO_ISOLATION_GAIN) \
+	  ECO_ISOLATION_GAIN=$(ECO_ISOLATION_GAIN) ECO_SWEEP=$(ECO_SWEEP) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
 	  $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
 build/$(1)/fbd/6_2_shift.odb: build/$(1)/fbd/6_2_shift.stamp
-	INPUT=build/$(1)/fbd/6_1_eco.odb OUTPUT=$$@ NETS=build/$(1)/fbd/6_1_eco_nets.json PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd \
-	  CORNERS="slow fast" SDC_FILE=$$(SHIFT_SDC_FILE) ECO_BUFFER=$(ECO_BUFFER) \
+	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_1_eco.odb OUTPUT=$$@ NETS=build/$(1)/fbd/6_1_eco_nets.json PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd \
+	  CORNERS="slow fast" SDC_FILE=$$(SHIFT_SDC_FILE) ECO_BUFFER=$(ECO_BUFFER) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
 	  $$(OPENROAD_PYTHON) eco/shift_hold.py > build/$(1)/fbd/6_2_shift.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_2_shift.log; exit $$$$status
 
 # the router takes about 28 GB at 8 threads on this block
 build/$(1)/fbd/6_3_route.odb: build/$(1)/fbd/6_3_route.stamp
 	INPUT=build/$(1)/fbd/6_2_shift.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd \
-	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_3_route.log flow/detail_route.tcl
+	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_3_route.log eco/route.tcl
 
+# the fill of the revision before goes back in place first, so that only the gaps the ECO opened get new fill
 build/$(1)/fbd/6_final.odb: build/$(1)/fbd/6_final.stamp
-	INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ $$(ECO_OPENROAD) -log build/$(1)/fbd/6_final.log flow/final.tcl
+	BASE=$(2)/6_final.odb INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=build/$(1)/fbd/6_3_refill.odb \
+	  $$(OPENROAD_PYTHON) eco/refill.py > build/$(1)/fbd/6_3_refill.log 2>&1; status=$$$$?; tail -3 build/$(1)/fbd/6_3_refill.log; \
+	  [ $$$$status -eq 0 ] || exit $$$$status
+	INPUT=build/$(1)/fbd/6_3_refill.odb OUTPUT=$$@ $$(ECO_OPENROAD) -log build/$(1)/fbd/6_final.log flow/final.tcl
 
 build/$(1)/fbd/6_final.def build/$(1)/fbd/6_final.v: build/$(1)/fbd/6_final.odb ;
 

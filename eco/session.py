@@ -1,3 +1,4 @@
+import bisect
 import os
 import re
 import sys
@@ -69,6 +70,13 @@ class Session:
             self.tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 
         # fill goes back in the final stage; the router follows every change from here on
+        self.fill = {}
+        for inst in self.block.getInsts():
+            if inst.getMaster().getType() == "CORE_SPACER":
+                box = inst.getBBox()
+                self.fill.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getOrient()))
+        for cells in self.fill.values():
+            cells.sort()
         self.tcl("remove_fillers")
         self.before = {net.getName(): pins_of(net) for net in self.block.getNets() if not net.isSpecial()}
         self.base_insts = {inst.getName() for inst in self.block.getInsts()}
@@ -104,8 +112,94 @@ class Session:
                 locked.append(inst)
         self.tcl("join_regions")
         self.tcl("detailed_placement")
-        for inst in locked:
+        snapped = self.snap()
+        # cells that found no slot are legalized again around the ones that did
+        for inst in snapped:
+            inst.setPlacementStatus("LOCKED")
+        self.tcl("detailed_placement")
+        for inst in locked + snapped:
             inst.setPlacementStatus("PLACED")
+
+    # Each moving cell goes to the nearest run of whole fill cells of the database read whose width is its
+    # own, so that the final stage puts that fill back unchanged around it. The filler placer names fill by
+    # its row and site: a cell that covered part of a fill cell changed the fill beside it, and one pass of
+    # the filler placer after ECO 1's apply stage changed 2,406 fill cells with the old fill put back in
+    # place first, over the limit of 1,500 instances for the whole ECO.
+    def snap(self):
+        rows = int(setting("ECO_SNAP_ROWS", "6"))
+        reach = float(setting("ECO_SNAP_UM", "10")) * self.dbu
+        heights = sorted(self.fill)
+        taken = {}
+        moving = []
+        for inst in self.block.getInsts():
+            if inst.getMaster().getType() == "CORE_SPACER":
+                continue
+            if inst.getPlacementStatus() == "PLACED" and not inst.getMaster().isBlock():
+                moving.append(inst)
+                continue
+            box = inst.getBBox()
+            for y in heights[bisect.bisect_left(heights, box.yMin()):bisect.bisect_left(heights, box.yMax())]:
+                taken.setdefault(y, []).append((box.xMin(), box.xMax()))
+        # fill cells that no fixed or locked cell covers
+        free = {}
+        for y, cells in self.fill.items():
+            spans = sorted(taken.get(y, []))
+            row = []
+            index = 0
+            for x_min, x_max, orient in cells:
+                while index < len(spans) and spans[index][1] <= x_min:
+                    index += 1
+                if not any(a < x_max and b > x_min for a, b in spans[index:index + 4]):
+                    row.append([x_min, x_max, orient, False])
+            free[y] = row
+        starts = {y: [cell[0] for cell in row] for y, row in free.items()}
+        regions = {}
+        for region in self.block.getRegions():
+            for group in region.getGroups():
+                regions[group.getName()] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                            for box in region.getBoundaries()]
+
+        snapped = []
+        moving.sort(key=lambda inst: (-inst.getMaster().getWidth(), inst.getName()))
+        for inst in moving:
+            width = inst.getMaster().getWidth()
+            height = inst.getMaster().getHeight()
+            x, y = inst.getLocation()
+            group = inst.getGroup()
+            boxes = regions.get(group.getName()) if group is not None else None
+            place = bisect.bisect_left(heights, y)
+            best = None
+            for row_y in heights[max(0, place - rows):place + rows + 1]:
+                row = free[row_y]
+                first = bisect.bisect_left(starts[row_y], x - reach)
+                for start in range(first, len(row)):
+                    if row[start][0] > x + reach:
+                        break
+                    cost = abs(row[start][0] - x) + abs(row_y - y)
+                    if best is not None and cost >= best[0]:
+                        continue
+                    total = 0
+                    end = start
+                    while end < len(row) and not row[end][3] and total < width \
+                            and (end == start or row[end][0] == row[end - 1][1]):
+                        total += row[end][1] - row[end][0]
+                        end += 1
+                    if total != width:
+                        continue
+                    if boxes and not any(x0 <= row[start][0] and row[start][0] + width <= x1 and y0 <= row_y
+                                         and row_y + height <= y1 for x0, y0, x1, y1 in boxes):
+                        continue
+                    best = (cost, row_y, start, end)
+            if best is None:
+                continue
+            _cost, row_y, start, end = best
+            for cell in free[row_y][start:end]:
+                cell[3] = True
+            inst.setOrient(free[row_y][start][2])
+            inst.setLocation(free[row_y][start][0], row_y)
+            snapped.append(inst)
+        print(f"eco snap: {len(snapped)} of {len(moving)} moving cells on whole fill cells of the database read")
+        return snapped
 
     # signoff's extraction for the nets that the ECO left alone, a lumped wire load from the pins' span for the rest
     # No estimate_parasitics here, because the resizer would then estimate every net again and drop the extraction.
