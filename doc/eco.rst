@@ -35,11 +35,16 @@ Stages
      - The scan links that the ECO made are timed in mode ``shift`` and buffered where hold is
        under the margin.
    * - ``6_3_route.odb``
-     - ``flow/detail_route.tcl``
-     - Detailed route of the whole block, which keeps the existing wires where it can.
+     - ``eco/route.tcl``
+     - Detailed route of every signal net along its guides, antenna rounds, and timing on the new
+       extraction (``reports/6_3_route_*``).
+   * - ``6_3_refill.odb``
+     - ``eco/refill.py``
+     - The fill of the revision before, put back wherever no cell covers it.
    * - ``6_final.odb``, ``.def``, ``.v``, ``.gds``
      - ``flow/final.tcl``, ``flow/gds.sh``
-     - Fill, supply connection, netlist and stream-out, as for the base revision.
+     - Fill of the remaining gaps, supply connection, netlist and stream-out, as for the base
+       revision.
 
 Functional patch
 ================
@@ -64,7 +69,13 @@ gate inputs of the base anew. The gates in the base cones of the changed sinks a
 the registers and ports towards the sinks. An input is driven by a net of the new netlist, by its
 complement through an inverter (``ECO_INVERTER``) or by a constant when, on the random patterns,
 the sinks behind it then differ from the new functions less often and no sink that matched stops
-matching. Only new nets whose cones cost at most ``ECO_POINT_GATES`` (8) copied gates are offered.
+matching. Only new nets whose cones cost at most ``ECO_POINT_GATES`` (8) copied gates are offered,
+and only where the new net's estimated arrival leaves ``ECO_POINT_SLACK`` (50 ps) of the base's
+required time at the input. The arrival is the base's at the net's twin in the base, by structure or
+by signature, and ``ECO_STAGE_DELAY`` a gate on from its inputs where it has none; a new register's
+output counts as arriving at 400 ps. Without this estimate ECO 1 drove segment aligner inputs, which
+the base fed from early signals, with cones behind the shifter, and missed setup at
+``sub_data[80]`` by 35.4 ps (run eco1-apply).
 Inputs that fix no sink are dropped. Every sink behind the remaining inputs is then proved against
 the new netlist in ABC with the inputs in place. When a sink that matched on the patterns fails the
 proof, the inputs in front of it are taken back and the proof is repeated. A sink that is still not
@@ -76,8 +87,7 @@ For every other changed function the gates of the new netlist are copied into th
 to the first net that is known equal to a base net: by structure, or by an ABC proof of a
 candidate with the same signature. Base nets behind an input driven anew are not reused. Such a
 base net is found in the layout by the name of its driving cell, which placement repair and the
-clock tree keep. Buffers of the new netlist are not copied. The old drivers that no longer drive
-anything are removed, up to the first cell that still has a load. New cells are named
+clock tree keep. Buffers of the new netlist are not copied. New cells are named
 ``ecoN_cell_K`` and new nets ``ecoN_net_K``.
 
 The copied gates are then mapped again by ABC (``ECO_AREA_SCRIPT``) on the synthesis library and
@@ -139,6 +149,20 @@ output, over eight rounds, and then legalized with every other cell locked, so t
 move. The other loads of a base net are not counted, because they pull a new cell away from the
 driver and lengthen the base net. Fill is removed first and placed again in the final stage.
 
+Each legalization is followed by a snap (``Session.snap`` in ``eco/session.py``): every moving cell
+goes to the nearest run of whole fill cells of the database read whose width is its own, within
+``ECO_SNAP_ROWS`` (6) rows and ``ECO_SNAP_UM`` (10 um), inside its lane region, and the cells that
+find none are legalized again around the others. The final stage then puts the fill of the revision
+before back in place wherever no cell covers it (``eco/refill.py``), and the filler placer fills only
+what is left. The filler placer names a fill cell by its row and site, so a cell that covered part of
+a fill cell, or one fill pass over the whole block, changed the fill beside it: on ECO 1's first
+apply stage that came to about 2,400 fill cells with the old fill put back, and 5,700 without.
+
+The base gates whose loads the patch took stay in place, unloaded, with their inputs on the base
+nets as before. Removed, each left a gap that needed new fill; ``ECO_SWEEP = 1`` removes them. Their
+input loads stay on the base nets, which is one reason why more of those nets get an isolation
+buffer.
+
 A base net that feeds new logic can get one buffer (``ECO_BUFFER``, named ``ecoN_isolation_K``) at
 its driver, with the new loads on the buffer. The base paths through the net then see one more pin
 and a short stub instead of the wire to the new cells, and the new logic sees one buffer delay more.
@@ -186,9 +210,17 @@ input (``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block
 endpoint.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
-between ``global_route -start_incremental`` and ``-end_incremental``. The detailed router then runs
-on the whole block at ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on
-this block, so no other detailed route may run beside it.
+between ``global_route -start_incremental`` and ``-end_incremental``. The detailed route stage then
+removes the wires of every signal net and routes the whole block along the guides, as the flow's
+route repair does: the guides of untouched nets are those of the revision before. ECO 1's first
+route kept the untouched wires and stopped in its second iteration with DRT-1231 on a base flop's
+scan enable pin without access point, with 804 violations left. The router runs at
+``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on this block, so no other
+detailed route may run beside it.
+
+The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
+with it free, two runs of the patch gave the same gates and inputs driven anew, named in another
+order.
 
 Checks
 ======
@@ -204,9 +236,8 @@ the patched RTL. ``[frozen]`` compares the layout with the revision before it, a
 ``eco_instances`` bounds ``cells_added + cells_moved + cells_resized`` at 1,500. ``[frozen]`` keeps
 the ports, pins, pin order, outline and clock tree. The clock tree check reports each new flop as a
 new sink, so the new flops, printed at the end of ``reports/6_1_eco.txt``, are listed under
-``[frozen] except``. Placement is not kept, because the gates of a replaced function are removed
-(about a thousand for ECO 1). Moved cells count toward the instance goal instead, which is the
-limit that the requirements set.
+``[frozen] except``. Placement is not kept, because new cells take the places of fill cells; moved
+cells count toward the instance goal instead, which is the limit that the requirements set.
 
 Commands
 ========
