@@ -65,6 +65,7 @@ ECO_STAGE_DELAY ?= 35
 ECO_SWEEP ?= 0
 ECO_SNAP_ROWS ?= 6
 ECO_SNAP_UM ?= 10
+ECO_TIE_UM ?= 15
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
@@ -122,7 +123,15 @@ build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
 
-build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
+build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
+	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
+	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER)
+
+build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb FORCE
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
+
+build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_5_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/refill.py flow/final.tcl $$(filter-out FORCE,$$^) $$(call values,$$(FINAL_SETTINGS))
 
 build/$(1)/fbd/6_gds.stamp: build/$(1)/fbd/6_final.def FORCE
@@ -155,9 +164,26 @@ build/$(1)/fbd/6_3_route.odb: build/$(1)/fbd/6_3_route.stamp
 	INPUT=build/$(1)/fbd/6_2_shift.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd \
 	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_3_route.log eco/route.tcl
 
+# repair on the route stage's own extraction, which both corners read, since the kit has one set of
+# extraction rules
+build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
+	mkdir -p build/$(1)/fbd/6_3_parasitics
+	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/SS.spef
+	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/FF.spef
+	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
+	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
+	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
+	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
+
+# the second route writes its reports under 6_5/reports, with the names of the first
+build/$(1)/fbd/6_5_route.odb: build/$(1)/fbd/6_5_route.stamp
+	mkdir -p build/$(1)/fbd/6_5
+	INPUT=build/$(1)/fbd/6_4_repair.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd/6_5 \
+	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_5_route.log eco/route.tcl
+
 # the fill of the revision before goes back in place first, so that only the gaps the ECO opened get new fill
 build/$(1)/fbd/6_final.odb: build/$(1)/fbd/6_final.stamp
-	BASE=$(2)/6_final.odb INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=build/$(1)/fbd/6_3_refill.odb \
+	BASE=$(2)/6_final.odb INPUT=build/$(1)/fbd/6_5_route.odb OUTPUT=build/$(1)/fbd/6_3_refill.odb \
 	  $$(OPENROAD_PYTHON) eco/refill.py > build/$(1)/fbd/6_3_refill.log 2>&1; status=$$$$?; tail -3 build/$(1)/fbd/6_3_refill.log; \
 	  [ $$$$status -eq 0 ] || exit $$$$status
 	INPUT=build/$(1)/fbd/6_3_refill.odb OUTPUT=$$@ $$(ECO_OPENROAD) -log build/$(1)/fbd/6_final.log flow/final.tcl

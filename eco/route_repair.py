@@ -1,0 +1,171 @@
+# Repair of an ECO on its own routed extraction, as the flow's route repair does for the base.
+#
+# ECO 1's routed database read setup -32.2 ps and hold -20.0 ps on the route stage's extraction, where
+# the apply stage had read +18.2 and +0.9 ps with lumped wire loads on the changed nets, and 62 pins over
+# the slew limit: constants of the patch had been tied to the base's tie-high net, which drives 625 macro
+# pins (3.2 pF). Here the ECO's new loads on a tie net get tie cells of their own, and the cells of the
+# ECO, with the drivers of the nets they read, are repaired for setup and hold on the extraction.
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from session import Session, fail, plain, setting, signal  # noqa: E402
+
+session = Session("6_4_repair")
+block = session.block
+dbu = session.dbu
+eco = setting("ECO_NAME")
+
+# the revision before: its cell names, the loads of its nets and its fill, which the snap reuses
+before = odb.dbDatabase.create()
+if odb.read_db(before, setting("BASE")) is None:
+    fail(f"cannot read {setting('BASE')}")
+base_block = before.getChip().getBlock()
+base_names = {inst.getName() for inst in base_block.getInsts() if inst.getMaster().getType() != "CORE_SPACER"}
+base_loads = {net.getName(): {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+              for net in base_block.getNets() if not net.isSpecial()}
+session.fill = {}
+for inst in base_block.getInsts():
+    if inst.getMaster().getType() == "CORE_SPACER":
+        box = inst.getBBox()
+        session.fill.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getOrient()))
+for cells in session.fill.values():
+    cells.sort()
+# cells of this revision that the revision before lacks move in legalization; the rest stay locked
+session.base_insts = base_names
+
+session.parasitics(set())
+
+# tie cells of their own for the ECO's new loads on a tie net, one for the loads within ECO_TIE_UM
+reach = float(setting("ECO_TIE_UM", "15")) * dbu
+ties = []
+tied = 0
+for net in list(block.getNets()):
+    source = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    if source is None or not source.getInst().getMaster().getName().startswith("TIE"):
+        continue
+    old = base_loads.get(net.getName(), set())
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()
+             and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in old]
+    master = source.getInst().getMaster()
+    output = next(mterm.getName() for mterm in master.getMTerms()
+                  if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "OUTPUT")
+    own = []
+    for iterm in sorted(loads, key=lambda item: (item.getInst().getLocation(), item.getInst().getName())):
+        x, y = iterm.getInst().getLocation()
+        near = next((entry for entry in own if abs(entry[1] - x) + abs(entry[2] - y) <= reach), None)
+        if near is None:
+            name = f"{eco}_tie_{len(ties)}"
+            inst = odb.dbInst_create(block, master, name)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            tie_net = odb.dbNet_create(block, name)
+            session.connect(inst, output, tie_net)
+            near = (tie_net, x, y)
+            own.append(near)
+            ties.append(name)
+        session.connect(iterm.getInst(), iterm.getMTerm().getName(), near[0])
+        tied += 1
+print(f"route repair: {tied} new loads of tie nets on {len(ties)} tie cells of their own")
+session.legalize()
+session.lumped_loads()
+
+# repair on the extraction: the ECO's cells and nets, and hold buffers ahead of their loads; base cells
+# that drive the ECO's cells may be sized, without buffers
+eco_insts = {inst.getName() for inst in block.getInsts() if inst.getName() not in base_names
+             and inst.getMaster().getType() != "CORE_SPACER"}
+free_nets = set()
+drivers = set()
+loads = set()
+for inst in block.getInsts():
+    if inst.getName() not in eco_insts:
+        continue
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or not signal(iterm):
+            continue
+        if iterm.isOutputSignal():
+            free_nets.add(net.getName())
+            loads.update(other.getInst().getName() for other in net.getITerms() if other.isInputSignal())
+        else:
+            source = next((other for other in net.getITerms() if other.isOutputSignal()), None)
+            if source is not None and not source.getInst().getMaster().isSequential() \
+                    and not source.getInst().getMaster().isBlock() and net.getSigType() != "CLOCK":
+                drivers.add(source.getInst().getName())
+
+
+def tcl(command):
+    session.tcl(command)
+
+
+def widths():
+    return {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
+
+
+tcl("report_worst_slack -max -digits 1")
+tcl("report_worst_slack -min -digits 1")
+session.hold_still(eco_insts | loads, free_nets)
+tcl(f"repair_design -slew_margin {setting('ROUTE_SLEW_MARGIN')} -cap_margin {setting('ROUTE_CAP_MARGIN')}")
+session.hold_still(session.new_insts() | eco_insts, free_nets)
+tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+    "-skip_pin_swap -skip_gate_cloning")
+session.hold_still(session.new_insts() | eco_insts | drivers, free_nets)
+masters = widths()
+tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+    "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
+
+# A base cell made wider that overlaps its locked neighbours moves instead, to whole fill cells nearby,
+# and counts as moved and resized. Given back their sizes, three such cells left ECO 1 at -13.4 ps.
+placed = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    placed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
+back = 0
+for inst in block.getInsts():
+    name = inst.getName()
+    if name not in base_names or masters.get(name) == inst.getMaster().getName():
+        continue
+    box = inst.getBBox()
+    if any(other != name and x_min < box.xMax() and x_max > box.xMin()
+           for x_min, x_max, other in placed.get(box.yMin(), []) if other in base_names):
+        session.base_insts.discard(name)
+        back += 1
+print(f"route repair: {back} wider base cells without room at their place move")
+session.hold_still(session.new_insts() | eco_insts | loads, free_nets)
+tcl(f"repair_timing -hold -setup_margin {setting('ROUTE_SETUP_MARGIN')} -hold_margin {setting('ROUTE_HOLD_MARGIN')}")
+
+# Scan inputs of the ECO's flops that are still under the hold margin get buffers one at a time, since the
+# resizer does not buffer the held base net that feeds them (ECO 1: -5.0 ps at zero_constant[2]/SI).
+margin = float(setting("ROUTE_HOLD_MARGIN"))
+for inst in block.getInsts():
+    inst.setDoNotTouch(False)
+for net in block.getNets():
+    net.setDoNotTouch(False)
+scan_buffers = 0
+for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
+    if inst.getName() not in eco_insts or inst.findITerm("SI") is None:
+        continue
+    pin = f"{inst.getName()}/SI"
+    for _ in range(8):
+        slack = session.value(f"get_property [find_timing_paths -to [get_pins {{{pin}}}] -path_delay min] slack")
+        if slack == "" or float(slack) >= margin:
+            break
+        name = f"{session.stage}_hold_{scan_buffers}"
+        tcl(f"insert_buffer -buffer_cell {setting('ECO_BUFFER')} -load_pins [get_pins {{{pin}}}] "
+            f"-buffer_name {name} -net_name {name}")
+        session.touched.add(name)
+        session.lumped_loads()
+        scan_buffers += 1
+print(f"route repair: {scan_buffers} hold buffers at scan inputs of the ECO's flops")
+session.release()
+changed = session.finish()
+added = sorted(session.new_insts() - eco_insts)
+resized = sum(1 for inst in block.getInsts() if inst.getName() in base_names
+              and inst.getMaster().getName() != base_block.findInst(inst.getName()).getMaster().getName())
+with open(os.path.join(session.reports, "6_4_repair.txt"), "w") as file:
+    file.write(f"tie cells {len(ties)} for {tied} loads, cells added {len(added)}, base cells resized since the "
+               f"revision before {resized}, nets rerouted {len(changed)}\n")
+    file.write("".join(f"added {plain(name)}\n" for name in added))
+print(open(os.path.join(session.reports, "6_4_repair.txt")).readline())
