@@ -38,6 +38,13 @@ Stages
      - ``eco/route.tcl``
      - Detailed route of every signal net along its guides, antenna rounds, and timing on the new
        extraction (``reports/6_3_route_*``).
+   * - ``6_4_repair.odb``
+     - ``eco/route_repair.py``
+     - Tie cells of their own for the ECO's new loads on tie nets, and setup and hold repair of the
+       ECO's cells on the route stage's extraction (``6_3_parasitics``).
+   * - ``6_5_route.odb``
+     - ``eco/route.tcl``
+     - The second detailed route, as the first, with its reports in ``6_5/reports``.
    * - ``6_3_refill.odb``
      - ``eco/refill.py``
      - The fill of the revision before, put back wherever no cell covers it.
@@ -217,6 +224,18 @@ route kept the untouched wires and stopped in its second iteration with DRT-1231
 scan enable pin without access point, with 804 violations left. The router runs at
 ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on this block, so no other
 detailed route may run beside it.
+
+The first route's own extraction then drives a repair, as the flow's route repair does for the base
+(``eco/route_repair.py``). On ECO 1 the first route read setup -32.2 ps and hold -20.0 ps where the
+apply stage had read +18.2 and +0.9 ps: the lumped wire loads were light on the base nets with many
+new loads, and constants of the patch sat on the base's tie-high net, which drives 625 macro pins
+(3.2 pF) and left 62 pins over the slew limit. The repair gives the ECO's new loads on a tie net a tie
+cell of their own for the loads within ``ECO_TIE_UM`` (15 um), repairs slew, setup
+(``ROUTE_SETUP_MARGIN``) and hold (``ROUTE_HOLD_MARGIN``) on the ECO's cells, its nets and the base
+drivers of the nets it reads, and buffers the scan inputs of new flops still under the hold margin one
+at a time, since the resizer does not buffer the held base net that feeds them. A base cell made wider
+that overlaps its locked neighbours moves onto whole fill cells and counts as moved and resized. The
+block is then routed again in full.
 
 The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
 with it free, two runs of the patch gave the same gates and inputs driven anew, named in another
