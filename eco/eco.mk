@@ -66,6 +66,7 @@ ECO_SWEEP ?= 0
 ECO_SNAP_ROWS ?= 6
 ECO_SNAP_UM ?= 10
 ECO_TIE_UM ?= 15
+ECO_CLOCK_UM ?= 5
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
@@ -126,7 +127,7 @@ build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER)
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM)
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
@@ -172,7 +173,7 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/FF.spef
 	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
 	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
+	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 
 # the second route writes its reports under 6_5/reports, with the names of the first

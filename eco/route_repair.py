@@ -69,6 +69,26 @@ for net in list(block.getNets()):
         session.connect(iterm.getInst(), iterm.getMTerm().getName(), near[0])
         tied += 1
 print(f"route repair: {tied} new loads of tie nets on {len(ties)} tie cells of their own")
+
+# A new flop further than ECO_CLOCK_UM from every other sink of its clock leaf moves to the nearest of
+# them, since the clock tree is frozen: on ECO 1's first route the eight zero_constant flops of the lane
+# dispatch, placed by their logic, drew clock slew of 78.9 ps at TT on their leaf (limit 60 ps).
+reach = float(setting("ECO_CLOCK_UM", "5")) * dbu
+moved = 0
+for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
+    if inst.getName() in base_names or not inst.getMaster().isSequential() or inst.findITerm("CLK") is None:
+        continue
+    leaf = inst.findITerm("CLK").getNet()
+    sinks = [iterm.getInst() for iterm in leaf.getITerms()
+             if iterm.isInputSignal() and iterm.getInst().getName() in base_names]
+    if not sinks:
+        continue
+    x, y = inst.getLocation()
+    nearest = min(sinks, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
+    if abs(nearest.getLocation()[0] - x) + abs(nearest.getLocation()[1] - y) > reach:
+        inst.setLocation(*nearest.getLocation())
+        moved += 1
+print(f"route repair: {moved} new flops moved beside a sink of their clock leaf")
 session.legalize()
 session.lumped_loads()
 
