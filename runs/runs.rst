@@ -103,3 +103,19 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - 804 router violations when stopped, DRC not run
      - 1,416 instances added or resized (stage report), cell area missing
+   * - eco1-2, first route
+     - ECO 1 on the closure-3 base to GDS before route repair; sign-off of a copy (FAIL: electrical, slack, clocks)
+     - func SS: -32.2 ps / -279.5 ps / 15 (sign-off of the copy)
+     - met in func at every corner
+     - func +0.2 ps (SS), -12.8 ps (TT), -20.0 ps (FF), 5 endpoints at FF
+     - missing
+     - 0 router violations, 0 DRC
+     - 12,404 um² cells; 1,264 ECO instances (sign-off), 1,266 with fill (eco/count.py)
+   * - release-1
+     - release bars on the closure-3 database (``--release``), SIGNOFF PASS
+     - func SS: +18.2 ps / 0 / 0 (sign-off)
+     - met in func at every corner
+     - +0.9 ps (sign-off, worst of all corners and modes)
+     - missing
+     - 0 router violations, 0 DRC
+     - 12,235 um² cells, die 29,002 um²
