@@ -79,3 +79,37 @@ the block again:
    route repair: 4 hold buffers at scan inputs of the ECO's flops
    6_4_repair_wns_setup.txt: worst slack max 20.1
    6_4_repair_wns_hold.txt: worst slack min 0.6
+
+Second route
+============
+
+The second route (``6_5_route``) started at 16:51 and had not converged when it was stopped at 18:08,
+after 34 iterations, so that the session could land. Its violations fell to 34 at iteration 16 and
+then rose and fell between 40 and 238; the last table, 111 violations, was all on M5 to M7:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 111.
+   Viol/Layer          M5     V5     M6     V6     M7
+   CutSpcTbl            0      7      0      9      0
+   EOL                  1      0      4      0      0
+   Metal Spacing        1      0      6      0      0
+   Short                4      1     47      0      1
+   eolKeepOut           6      0     24      0      0
+
+The first route's tail was on the same layers (M6 shorts, 2 to 13 violations from iteration 6 to 29)
+but converged. Their cause was not found: the router's marker file is written only at the end, and
+no run reached it. What the second route changes over the first is the 14 moved flops, whose clock
+leaf nets were routed again globally, 6 tie cells, 4 scan-input buffers and the repair's resizing.
+
+Open
+====
+
+- ECO 1 is not signed off: the second route, its final stage and ``make signoff-eco1`` were not run
+  to the end. The best signed-off figures of ECO 1 are those of the first route above (setup -32.2 ps,
+  hold -20.0 ps, 62 slew and 8 clock slew misses; equiv, frozen, LVS, routing and DRC passing).
+- Next: read the markers of a route that ends (a lower ``DRT_END_ITERATION`` for the ECO's route
+  would write them sooner), and see whether the M6 violations sit on clock leaf nets with their
+  non-default rule or on the nets of the moved flops.
+- ECO 2's physical stage was not run, because it follows ECO 1's signed-off database and its
+  sign-off parasitics.

@@ -119,3 +119,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - 0 router violations, 0 DRC
      - 12,235 um² cells, die 29,002 um²
+   * - eco1-2, second route
+     - route repair on the first route's extraction, second full route stopped unconverged
+     - func SS: +20.1 ps / 0 / 0 (repair stage, first route's extraction)
+     - missing
+     - func +0.6 ps (repair stage, FF)
+     - missing
+     - 111 router violations after 34 iterations when stopped, DRC not run
+     - missing
