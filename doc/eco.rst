@@ -218,24 +218,47 @@ endpoint.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed route stage then
-removes the wires of every signal net and routes the whole block along the guides, as the flow's
-route repair does: the guides of untouched nets are those of the revision before. ECO 1's first
-route kept the untouched wires and stopped in its second iteration with DRT-1231 on a base flop's
-scan enable pin without access point, with 804 violations left. The router runs at
-``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on this block, so no other
-detailed route may run beside it.
+runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_eco2`` in
+``eco/eco.mk``:
+
+- ``full`` (``eco/route.tcl``) removes the wires of every signal net and routes the whole block along
+  the guides, as the flow's route repair does: the guides of untouched nets are those of the revision
+  before. ECO 1's first route runs so, because its first route that kept the untouched wires stopped
+  in its second iteration with DRT-1231 on a base flop's scan enable pin without access point, with
+  804 violations left.
+- ``keep`` (``eco/route_keep.py``) keeps every wire of the routed database before the stage's changes,
+  except on the nets of each cell that is new, moved, resized or turned since then, and of each cell
+  within ``ECO_CLEAR_UM`` (1 um) of one, so that the neighbours of a changed cell get new pin access
+  as well. ``eco/route_keep.sh`` runs it at most ``ECO_ROUTE_RUNS`` (4) times. A run that the router
+  stops with DRT-1231 writes the pins it names to ``route_pins.txt`` in the stage's folder, and the
+  next run clears those cells' nets and their neighbours' too. A run that ends with violations in the
+  router's report is followed by one on its own result, which routes again the signal nets that the
+  markers name and the nets of the cells within ``ECO_CLEAR_UM`` of each marker. A result that still
+  has violations after the last run is moved to a name ending in ``_failed.odb``, and the stage
+  fails. ECO 2's first route and every ECO's second route run so.
+
+The router runs at ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on this
+block, so no other detailed route may run beside it.
 
 The first route's own extraction then drives a repair, as the flow's route repair does for the base
 (``eco/route_repair.py``). On ECO 1 the first route read setup -32.2 ps and hold -20.0 ps where the
 apply stage had read +18.2 and +0.9 ps: the lumped wire loads were light on the base nets with many
 new loads, and constants of the patch sat on the base's tie-high net, which drives 625 macro pins
 (3.2 pF) and left 62 pins over the slew limit. The repair gives the ECO's new loads on a tie net a tie
-cell of their own for the loads within ``ECO_TIE_UM`` (15 um), repairs slew, setup
+cell of their own for the loads within ``ECO_TIE_UM`` (15 um), and on each clock leaf where a new
+flop's clock pin reads more than ``ECO_CLOCK_SLEW`` (60 ps at SS) it moves each new flop further than
+``ECO_CLOCK_UM`` (5 um) from every other sink of the leaf beside the nearest one. It repairs slew, setup
 (``ROUTE_SETUP_MARGIN``) and hold (``ROUTE_HOLD_MARGIN``) on the ECO's cells, its nets and the base
 drivers of the nets it reads, and buffers the scan inputs of new flops still under the hold margin one
-at a time, since the resizer does not buffer the held base net that feeds them. A base cell made wider
-that overlaps its locked neighbours moves onto whole fill cells and counts as moved and resized. The
-block is then routed again in full.
+at a time, since the resizer does not buffer the held base net that feeds them. Every cell of the
+routed database read stays locked in legalization except the moved flops and the cells made wider that
+overlap their locked neighbours, which move onto whole fill cells (a base cell so counts as moved and
+resized). A first version left every cell of the ECO free and moved the six constant-alpha flops of one
+leaf whose slew was 45 to 49 ps at SS as well; it moved 64 cells in all, crowded the bank write logic, and
+its second route did not converge (97 violations left after 64 iterations, all within 6 x 11 um there). The
+second route then keeps the first route's wires away from the cells that the repair changed. ECO 1's
+second route in full, every signal wire removed, had not converged after 38 iterations (111
+violations on M5 to M7), where its first route had converged after 32.
 
 The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
 with it free, two runs of the patch gave the same gates and inputs driven anew, named in another

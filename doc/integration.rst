@@ -209,7 +209,8 @@ revisions in their own folders (``make views BUILD_DIR=build/eco1/fbd``). The
 revision's name is the ECO's name, or ``base`` for ``build/fbd``, and can be
 set with ``REVISION``. It goes into the Liberty library names, while the file
 names stay the same in every revision. Run ``views-1`` built the views of the
-database of run ``fullpass-1``.
+database of run ``fullpass-1``; run ``release-1`` built them again for the base
+revision on the database of run ``closure-3``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -256,7 +257,7 @@ They hold the block's own delays without its derates and clock uncertainty, so
 the chip applies its own to the model's arcs. ``VDD`` and ``VSS`` appear in the
 models as inputs without arcs, and the chip ties them to its supply nets.
 
-.. list-table:: Clock-to-output at 5.76 fF (run ``views-1``)
+.. list-table:: Clock-to-output at 5.76 fF, base revision (run ``release-1``, database of ``closure-3``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -264,14 +265,14 @@ models as inputs without arcs, and the chip ties them to its supply nets.
      - SS, rise / fall
      - FF, rise / fall
    * - ``pixel_valid``
-     - 416.2 / 409.3 ps
-     - 237.2 / 236.0 ps
+     - 416.8 / 409.1 ps
+     - 238.6 / 237.5 ps
    * - ``pixel_data[0]``
-     - 395.8 / 387.8 ps
-     - 228.0 / 227.6 ps
+     - 388.2 / 380.5 ps
+     - 222.7 / 222.2 ps
    * - ``burst_ready``
-     - 443.6 / 431.9 ps
-     - 246.2 / 246.7 ps
+     - 424.0 / 413.8 ps
+     - 240.8 / 241.1 ps
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the same
 extraction, and the two corners differ only in the cell libraries. The extraction

@@ -67,7 +67,20 @@ ECO_SNAP_ROWS ?= 6
 ECO_SNAP_UM ?= 10
 ECO_TIE_UM ?= 15
 ECO_CLOCK_UM ?= 5
+ECO_CLOCK_SLEW ?= 60
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
+# The first route of an ECO: 'full' routes every signal net again along its guides (eco/route.tcl), 'keep'
+# keeps the wires of the revision before away from the ECO's cells (eco/route_keep.py). ECO 1's first
+# route ran full, after its first route that kept wires had stopped with DRT-1231; the second route of
+# every ECO, and ECO 2's first, keep wires.
+ECO_ROUTE_eco1 ?= full
+ECO_ROUTE_eco2 ?= keep
+ECO_CLEAR_UM ?= 1
+ECO_ROUTE_RUNS ?= 4
+# 0 keeps the pins that an earlier run of the stage wrote, to go on from its last run
+ECO_ROUTE_FRESH ?= 1
+ROUTE_KEEP_SETTINGS = $(call values,$(ROUTE_SETTINGS)) --ECO_CLEAR_UM=$(ECO_CLEAR_UM) --ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS)
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
 # runs on a stand-in base in build/trial-base, with the netlist written from 5_1_grt.odb and parasitics
@@ -93,7 +106,8 @@ endif
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS)) $(addsuffix -patch-check,$(ECOS))
 
 # $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics,
-# $(4) that revision's own patch if it is an ECO, for the layout names of registers it paired
+# $(4) that revision's own patch if it is an ECO, for the layout names of registers it paired, $(5) the
+# first route's kind
 define eco_stages
 $(1): build/$(1)/fbd/6_final.gds build/$(1)/fbd/6_final.v
 
@@ -121,16 +135,21 @@ build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 	  build/$(1)/fbd/6_1_eco_nets.json $(3)/SS.spef $(3)/FF.spef \
 	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER ECO_SNAP_ROWS ECO_SNAP_UM)
 
+ifeq ($(5),full)
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
+else
+build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb $(2)/6_final.odb FORCE
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
+endif
 
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM)
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW)
 
-build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
+build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
 
 build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_5_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/refill.py flow/final.tcl $$(filter-out FORCE,$$^) $$(call values,$$(FINAL_SETTINGS))
@@ -162,8 +181,12 @@ build/$(1)/fbd/6_2_shift.odb: build/$(1)/fbd/6_2_shift.stamp
 
 # the router takes about 28 GB at 8 threads on this block
 build/$(1)/fbd/6_3_route.odb: build/$(1)/fbd/6_3_route.stamp
+ifeq ($(5),full)
 	INPUT=build/$(1)/fbd/6_2_shift.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd \
 	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_3_route.log eco/route.tcl
+else
+	$$(call route_keep,build/$(1)/fbd/6_2_shift.odb,$$@,$(2)/6_final.odb,build/$(1)/fbd,build/$(1)/fbd/6_3_route.log)
+endif
 
 # repair on the route stage's own extraction, which both corners read, since the kit has one set of
 # extraction rules
@@ -173,14 +196,14 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/FF.spef
 	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
 	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
+	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 
 # the second route writes its reports under 6_5/reports, with the names of the first
 build/$(1)/fbd/6_5_route.odb: build/$(1)/fbd/6_5_route.stamp
 	mkdir -p build/$(1)/fbd/6_5
-	INPUT=build/$(1)/fbd/6_4_repair.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd/6_5 \
-	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_5_route.log eco/route.tcl
+	$$(call route_keep,build/$(1)/fbd/6_4_repair.odb,$$@,build/$(1)/fbd/6_3_route.odb,build/$(1)/fbd/6_5,build/$(1)/fbd/6_5_route.log)
 
 # the fill of the revision before goes back in place first, so that only the gaps the ECO opened get new fill
 build/$(1)/fbd/6_final.odb: build/$(1)/fbd/6_final.stamp
@@ -196,5 +219,13 @@ build/$(1)/fbd/6_final.gds: build/$(1)/fbd/6_gds.stamp
 	  flow/gds.sh > build/$(1)/fbd/6_gds.log 2>&1; status=$$$$?; cat build/$(1)/fbd/6_gds.log; exit $$$$status
 endef
 
+# A route that keeps wires (eco/route_keep.sh): $(1) the input, $(2) the output, $(3) the routed database
+# before the stage's changes, $(4) the stage's folder, $(5) the log. The pins that the router named in
+# DRT-1231 in earlier runs of the stage are cleared again unless ECO_ROUTE_FRESH is 1.
+define route_keep
+INPUT=$(1) OUTPUT=$(2) BEFORE=$(3) BUILD_DIR=$(4) LOG=$(5) CORNERS="slow fast" ECO_CLEAR_UM=$(ECO_CLEAR_UM) \
+  ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) OPENROAD_PYTHON="$(ECO_OPENROAD_PYTHON)" bash eco/route_keep.sh
+endef
+
 # a synthesis of an ECO runs the flow in its folder, whose rules it keeps
-$(foreach eco,$(filter-out $(patsubst build/%/fbd,%,$(BUILD_DIR)),$(ECOS)),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)),$(ECO_PATCH_$(eco)))))
+$(foreach eco,$(filter-out $(patsubst build/%/fbd,%,$(BUILD_DIR)),$(ECOS)),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)),$(ECO_PATCH_$(eco)),$(ECO_ROUTE_$(eco)))))

@@ -33,8 +33,11 @@ for inst in base_block.getInsts():
         session.fill.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getOrient()))
 for cells in session.fill.values():
     cells.sort()
-# cells of this revision that the revision before lacks move in legalization; the rest stay locked
-session.base_insts = base_names
+# The cells of the routed database read stay locked in legalization (the session's base_insts), apart from
+# the flops moved below and the wider cells without room; new cells move. With every cell of the ECO free,
+# ECO 1's repair moved 64 cells and its second route did not converge.
+read = set(session.base_insts)
+read_masters = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 
 session.parasitics(set())
 
@@ -70,15 +73,30 @@ for net in list(block.getNets()):
         tied += 1
 print(f"route repair: {tied} new loads of tie nets on {len(ties)} tie cells of their own")
 
-# A new flop further than ECO_CLOCK_UM from every other sink of its clock leaf moves to the nearest of
-# them, since the clock tree is frozen: on ECO 1's first route the eight zero_constant flops of the lane
-# dispatch, placed by their logic, drew clock slew of 78.9 ps at TT on their leaf (limit 60 ps).
+# On a clock leaf where a new flop's clock pin reads more than ECO_CLOCK_SLEW (ps, slow corner) on the
+# extraction, each new flop further than ECO_CLOCK_UM from every other sink of the leaf moves to the
+# nearest of them, since the clock tree is frozen. On ECO 1's first route the eight zero_constant flops of
+# the lane dispatch, placed by their logic, read 82 to 85 ps at SS and drew 78.9 ps at TT in sign-off
+# (limit 60 ps). The new flops on other leaves read 34 to 49 ps at SS; moving six of them as well
+# crowded the bank write logic, where the second route then did not converge.
 reach = float(setting("ECO_CLOCK_UM", "5")) * dbu
+slow_leaves = set()
+for inst in block.getInsts():
+    if inst.getName() in base_names or not inst.getMaster().isSequential() or inst.findITerm("CLK") is None:
+        continue
+    slew = session.value(f"get_property [get_pins {{{inst.getName()}/CLK}}] slew_max")
+    if slew == "":
+        fail(f"no slew at {plain(inst.getName())}/CLK")
+    if float(slew) > float(setting("ECO_CLOCK_SLEW")):
+        slow_leaves.add(inst.findITerm("CLK").getNet().getName())
+print(f"route repair: {len(slow_leaves)} clock leaves with a new flop over {setting('ECO_CLOCK_SLEW')} ps of slew")
 moved = 0
 for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
     if inst.getName() in base_names or not inst.getMaster().isSequential() or inst.findITerm("CLK") is None:
         continue
     leaf = inst.findITerm("CLK").getNet()
+    if leaf.getName() not in slow_leaves:
+        continue
     sinks = [iterm.getInst() for iterm in leaf.getITerms()
              if iterm.isInputSignal() and iterm.getInst().getName() in base_names]
     if not sinks:
@@ -87,6 +105,7 @@ for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
     nearest = min(sinks, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
     if abs(nearest.getLocation()[0] - x) + abs(nearest.getLocation()[1] - y) > reach:
         inst.setLocation(*nearest.getLocation())
+        session.base_insts.discard(inst.getName())
         moved += 1
 print(f"route repair: {moved} new flops moved beside a sink of their clock leaf")
 session.legalize()
@@ -120,10 +139,6 @@ def tcl(command):
     session.tcl(command)
 
 
-def widths():
-    return {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
-
-
 tcl("report_worst_slack -max -digits 1")
 tcl("report_worst_slack -min -digits 1")
 session.hold_still(eco_insts | loads, free_nets)
@@ -132,27 +147,32 @@ session.hold_still(session.new_insts() | eco_insts, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning")
 session.hold_still(session.new_insts() | eco_insts | drivers, free_nets)
-masters = widths()
 tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
 
-# A base cell made wider that overlaps its locked neighbours moves instead, to whole fill cells nearby,
-# and counts as moved and resized. Given back their sizes, three such cells left ECO 1 at -13.4 ps.
-placed = {}
-for inst in block.getInsts():
-    box = inst.getBBox()
-    placed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
-back = 0
-for inst in block.getInsts():
-    name = inst.getName()
-    if name not in base_names or masters.get(name) == inst.getMaster().getName():
-        continue
-    box = inst.getBBox()
-    if any(other != name and x_min < box.xMax() and x_max > box.xMin()
-           for x_min, x_max, other in placed.get(box.yMin(), []) if other in base_names):
-        session.base_insts.discard(name)
-        back += 1
-print(f"route repair: {back} wider base cells without room at their place move")
+# A cell made wider than in the database read that overlaps its locked neighbours moves instead, to whole
+# fill cells nearby; a base cell so counts as moved and resized. Given back their sizes, three such base
+# cells left ECO 1 at -13.4 ps. Checked after setup repair and again before the last legalization.
+def free_wider():
+    placed = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        placed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
+    count = 0
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name not in session.base_insts or read_masters.get(name) == inst.getMaster().getName():
+            continue
+        box = inst.getBBox()
+        if any(other != name and x_min < box.xMax() and x_max > box.xMin()
+               for x_min, x_max, other in placed.get(box.yMin(), []) if other in session.base_insts):
+            session.base_insts.discard(name)
+            count += 1
+    return count
+
+
+back = free_wider()
+print(f"route repair: {back} wider cells without room at their place move")
 session.hold_still(session.new_insts() | eco_insts | loads, free_nets)
 tcl(f"repair_timing -hold -setup_margin {setting('ROUTE_SETUP_MARGIN')} -hold_margin {setting('ROUTE_HOLD_MARGIN')}")
 
@@ -179,9 +199,10 @@ for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
         session.lumped_loads()
         scan_buffers += 1
 print(f"route repair: {scan_buffers} hold buffers at scan inputs of the ECO's flops")
+print(f"route repair: {free_wider()} more wider cells without room at their place move")
 session.release()
 changed = session.finish()
-added = sorted(session.new_insts() - eco_insts)
+added = sorted(name for name in session.new_insts() - eco_insts if name not in read)
 resized = sum(1 for inst in block.getInsts() if inst.getName() in base_names
               and inst.getMaster().getName() != base_block.findInst(inst.getName()).getMaster().getName())
 with open(os.path.join(session.reports, "6_4_repair.txt"), "w") as file:
