@@ -249,7 +249,9 @@ cell of their own for the loads within ``ECO_TIE_UM`` (15 um), and on each clock
 flop's clock pin reads more than ``ECO_CLOCK_SLEW`` (60 ps at SS) it moves each new flop further than
 ``ECO_CLOCK_UM`` (5 um) from every other sink of the leaf beside the nearest one. It repairs slew, setup
 (``ROUTE_SETUP_MARGIN``) and hold (``ROUTE_HOLD_MARGIN``) on the ECO's cells, its nets and the base
-drivers of the nets it reads, and buffers the scan inputs of new flops still under the hold margin one
+drivers of the nets it reads; for slew and capacitance, each base net with new loads is free too, with
+its driver and loads (on ECO 1 a base NAND2x1 with 9 new loads on its 10 drew 363 ps at SS, limit
+320 ps, while the repair held it), and buffers the scan inputs of new flops still under the hold margin one
 at a time, since the resizer does not buffer the held base net that feeds them. Every cell of the
 routed database read stays locked in legalization except the moved flops and the cells made wider that
 overlap their locked neighbours, which move onto whole fill cells (a base cell so counts as moved and

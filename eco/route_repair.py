@@ -141,7 +141,24 @@ def tcl(command):
 
 tcl("report_worst_slack -max -digits 1")
 tcl("report_worst_slack -min -digits 1")
-session.hold_still(eco_insts | loads, free_nets)
+# A base net that drives new loads of the ECO is free for slew and capacitance repair with its driver and
+# loads, since the resizer buffers only ahead of free loads: on
+# ECO 1 the base NAND2x1 bank_write.cell_4080, with 9 new loads on its 10, drew 363 ps at SS (limit 320)
+# after the repair had held it.
+grown = set()
+grown_drivers = set()
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() == "CLOCK" or net.getName() in free_nets:
+        continue
+    source = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    if source is None or source.getInst().getMaster().isBlock() or source.getInst().getName() not in base_names:
+        continue
+    if any((iterm.getInst().getName(), iterm.getMTerm().getName()) not in base_loads.get(net.getName(), set())
+           for iterm in net.getITerms() if iterm.isInputSignal()):
+        grown.add(net.getName())
+        grown_drivers.update(iterm.getInst().getName() for iterm in net.getITerms())
+print(f"route repair: {len(grown)} base nets with new loads are free for slew repair")
+session.hold_still(eco_insts | loads | grown_drivers, free_nets | grown)
 tcl(f"repair_design -slew_margin {setting('ROUTE_SLEW_MARGIN')} -cap_margin {setting('ROUTE_CAP_MARGIN')}")
 session.hold_still(session.new_insts() | eco_insts, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
