@@ -127,3 +127,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - 111 router violations after 34 iterations when stopped, DRC not run
      - missing
+   * - eco1-3
+     - route repair with cells locked, second route keeping wires; 65 pins over the slew limit at SS on base nets with new loads
+     - func SS: +17.4 ps / 0 / 0 (second route's own extraction)
+     - missing
+     - func +0.6 ps (second route's own extraction, FF)
+     - missing
+     - 1 router violation (M6 spacing to VDD) after the second run's 64 iterations; DRC not run
+     - missing
