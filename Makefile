@@ -13,7 +13,7 @@ include flow/views.mk
 include eco/eco.mk
 
 # landing checks, run by CI
-test: model bench-check xcheck ci-flow early check-floorplan
+test: model eco-test bench-check xcheck ci-flow early check-floorplan
 
 model:
 	$(PYTHON) -m model.selftest

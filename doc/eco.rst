@@ -229,13 +229,22 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
 - ``keep`` (``eco/route_keep.py``) keeps every wire of the routed database before the stage's changes,
   except on the nets of each cell that is new, moved, resized or turned since then, and of each cell
   within ``ECO_CLEAR_UM`` (1 um) of one, so that the neighbours of a changed cell get new pin access
-  as well. ``eco/route_keep.sh`` runs it at most ``ECO_ROUTE_RUNS`` (4) times. A run that the router
+  as well. A macro is nobody's neighbour: its pins lie on its left edge, and its write-data pins hold
+  the base revision's thinnest hold margin. ``eco/route_keep.sh`` runs it at most ``ECO_ROUTE_RUNS`` (4) times. A run that the router
   stops with DRT-1231 writes the pins it names to ``route_pins.txt`` in the stage's folder, and the
   next run clears those cells' nets and their neighbours' too. A run that ends with violations in the
   router's report is followed by one on its own result, which routes again the signal nets that the
-  markers name and the nets of the cells within ``ECO_CLEAR_UM`` of each marker. A result that still
+  markers name, the nets of the cells within ``ECO_CLEAR_UM`` of each marker and the nets with a wire
+  within ``ECO_CLEAR_UM`` of it: around the one violation left by run eco1-3 (M6 spacing to VDD over a
+  bank memory) the wires in the way belonged to nets whose cells lay elsewhere. A result that still
   has violations after the last run is moved to a name ending in ``_failed.odb``, and the stage
   fails. ECO 2's first route and every ECO's second route run so.
+
+Both ways share the route with its antenna rounds and the extraction with its reports
+(``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of
+DRT-1231 in its log, and refuses a report without violation, a marker without box and a log that
+names no new pin; ``make eco-test`` (part of ``make test``) runs it on good and bad text
+(``eco/route_log_test.py``).
 
 The router runs at ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs about 28 GB on this
 block, so no other detailed route may run beside it.

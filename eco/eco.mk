@@ -36,7 +36,12 @@ endef
 $(eval $(call eco_sources,eco1,eco/eco1.patch))
 $(eval $(call eco_sources,eco2,eco/eco1.patch eco/eco2.patch))
 
-.PHONY: eco1-model eco2-model
+.PHONY: eco1-model eco2-model eco-test
+
+# the readers of the router's report and log that the ECO routes use, on good and bad text
+eco-test:
+	$(PYTHON) eco/route_log_test.py
+
 
 eco1-model: build/eco1/src/design.json
 	cd build/eco1/src && FBD_REVISION=base $(PYTHON) -m model.selftest
@@ -137,10 +142,10 @@ build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 
 ifeq ($(5),full)
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl eco/route_common.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
 else
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb $(2)/6_final.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
 endif
 
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
@@ -149,7 +154,7 @@ build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb F
 	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW)
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
 
 build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_5_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/refill.py flow/final.tcl $$(filter-out FORCE,$$^) $$(call values,$$(FINAL_SETTINGS))

@@ -25,22 +25,7 @@ foreach net [$block getNets] {
 }
 puts "eco route: wires of $destroyed signal nets are routed again along their guides"
 
-set route_args [list -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-detailed_route -output_drc $reports/6_3_route_drc.rpt {*}$route_args
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $reports/6_3_route_drc.rpt {*}$route_args
-}
-check_antennas -report_file $reports/6_3_route_antennas.txt
-check_placement -verbose
+source eco/route_common.tcl
+eco_route $reports
 write_db $::env(OUTPUT)
-
-# timing on the routed wires, extracted with the rules that sign-off uses
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/6_3_routed.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $reports/6_3_routed.spef
-}
-source flow/reports.tcl
-report_stage $reports 6_3_route
+eco_route_timing $reports

@@ -10,15 +10,19 @@
 # DRT-1231, the pin is written to PINS and the script stops with status 3; the next run clears that
 # cell's nets and its neighbours' too. The router prints the pins to the log LOG, which this script's
 # output is appended to. A route that ends with violations is taken again from its own result, with the
-# nets that its markers (MARKERS, the router's report) name, and the nets of the cells within
-# ECO_CLEAR_UM of each marker, routed again. eco/route_keep.sh runs the script so, at most
+# nets that its markers (MARKERS, the router's report) name, the nets of the cells within ECO_CLEAR_UM
+# of each marker and the nets with a wire within ECO_CLEAR_UM of it routed again. Macros count as
+# neighbours of neither. eco/route_keep.sh runs the script so, at most
 # ECO_ROUTE_RUNS times.
 import os
-import re
 import sys
 
 import odb
 from openroad import Design, Tech
+
+# run from the project's root
+sys.path.insert(0, "eco")
+import route_log  # noqa: E402
 
 setting = os.environ.get
 
@@ -106,25 +110,27 @@ if os.path.isfile(setting("PINS")):
 marker_nets = set()
 marker_boxes = []
 if setting("MARKERS"):
-    text = open(setting("MARKERS")).read()
-    blocks = text.split("violation type:")[1:]
-    if not blocks:
-        fail(f"{setting('MARKERS')} has no violation")
-    for entry in blocks:
-        box = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", entry)
-        if box is None:
-            fail(f"a marker in {setting('MARKERS')} has no box: {entry[:200]!r}")
-        marker_boxes.append([float(value) * dbu for value in box.groups()])
-        for name in re.findall(r"net:(\S+)", entry):
+    try:
+        entries = route_log.markers(open(setting("MARKERS")).read())
+    except ValueError as error:
+        fail(f"{setting('MARKERS')}: {error}")
+    for box, names in entries:
+        marker_boxes.append([value * dbu for value in box])
+        for name in names:
             net = block.findNet(name)
             if net is not None and not net.isSpecial():
                 marker_nets.add(name)
 
-# neighbours by a grid of 5 um squares
+# neighbours by a grid of 5 um squares. A macro is no neighbour: its pins are wired from its left edge
+# alone, over 17 um or more from most of its outline, and its write-data pins hold the base revision's
+# thinnest hold margin (+0.9 ps at FF in run closure-3), which new wires would change. The marker left by
+# run eco1-3 lay over a bank memory, so that its marker run routed again every net of that macro.
 reach = float(setting("ECO_CLEAR_UM")) * dbu
 square = 5 * dbu
 grid = {}
 for inst in insts:
+    if inst.getMaster().isBlock():
+        continue
     box = inst.getBBox()
     for gx in range(box.xMin() // square, box.xMax() // square + 1):
         for gy in range(box.yMin() // square, box.yMax() // square + 1):
@@ -146,6 +152,32 @@ for name in cleared_insts:
         net = iterm.getNet()
         if net is not None and not net.isSpecial() and iterm.getSigType() not in ("POWER", "GROUND"):
             nets[net.getName()] = net
+# Around a marker the wires in the way belong mostly to nets whose cells lie elsewhere, above all on
+# the upper layers: the nets with a wire shape within ECO_CLEAR_UM of a marker are routed again too. In
+# run eco1-3 a marker run that cleared only the cells' nets held at 1 to 13 violations for 44 iterations
+# (M6 spacing to VDD, with no cell of the nets in the way near the marker).
+near_marker = set()
+if marker_boxes:
+    reach_boxes = [(xa - reach, ya - reach, xb + reach, yb + reach) for xa, ya, xb, yb in marker_boxes]
+
+    def meets(box):
+        return any(box.xMax() >= x0 and box.xMin() <= x1 and box.yMax() >= y0 and box.yMin() <= y1
+                   for x0, y0, x1, y1 in reach_boxes)
+
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None or net.getName() in nets:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while net.getName() not in near_marker and paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if meets(shape.shape.getBox()):
+                    nets[net.getName()] = net
+                    near_marker.add(net.getName())
+                    break
 destroyed = 0
 for net in nets.values():
     if net.getWire() is not None:
@@ -154,49 +186,28 @@ for net in nets.values():
 unrouted = sum(1 for net in block.getNets() if not net.isSpecial() and net.getWire() is None
                and net.getITermCount() + net.getBTermCount() > 1)
 print(f"route keep: {len(changed)} cells new, moved, turned or of another footprint since {setting('BEFORE')}, {len(named)} named by the router "
-      f"before, {len(marker_boxes)} markers naming {len(marker_nets)} nets; wires of {destroyed} nets on {len(cleared_insts)} cells within {setting('ECO_CLEAR_UM')} um are routed again; "
+      f"before, {len(marker_boxes)} markers naming {len(marker_nets)} nets with {len(near_marker)} other nets' wires near them; wires of {destroyed} nets on {len(cleared_insts)} cells within {setting('ECO_CLEAR_UM')} um are routed again; "
       f"{unrouted} nets to route in all")
 
 must(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
      f"-clock {setting('MIN_CLOCK_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
-# the reports keep the names of the flow's first ECO route
-route = f"detailed_route -output_drc {reports}/6_3_route_drc.rpt -droute_end_iter {setting('DRT_END_ITERATION')} -verbose 1"
+must("source eco/route_common.tcl")
 
-
-def detailed_route():
-    message = tcl(route)
-    if message is None:
-        return
+# the route with its antenna rounds; on DRT-1231 the pins go to PINS and the script stops with status 3
+message = tcl(f"eco_route {reports}")
+if message is not None:
     if "DRT-1231" not in message:
         fail(f"detailed_route: {message}")
     # the error's text goes to the log only, so the pins are read there
     sys.stdout.flush()
-    pins = re.findall(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point", open(setting("LOG")).read())
-    known = set(open(setting("PINS")).read().split()) if os.path.isfile(setting("PINS")) else set()
-    new = [pin for pin in dict.fromkeys(pins) if pin not in known]
-    if not new:
-        fail(f"the router stopped with DRT-1231, and {setting('LOG')} names no pin that {setting('PINS')} lacks")
+    known = open(setting("PINS")).read().split() if os.path.isfile(setting("PINS")) else []
+    try:
+        new = route_log.new_pins(open(setting("LOG")).read(), known)
+    except ValueError as error:
+        fail(f"the router stopped with DRT-1231, and {setting('LOG')}: {error}")
     with open(setting("PINS"), "a") as file:
         file.writelines(pin + "\n" for pin in new)
     print(f"route keep: the router stopped with DRT-1231 on {', '.join(new)}; written to {setting('PINS')}", flush=True)
     sys.exit(3)
-
-
-detailed_route()
-for _ in range(int(setting("ANTENNA_ROUNDS"))):
-    must("set ::route_antennas [check_antennas]")
-    if design.evalTclString("set ::route_antennas") == "0":
-        break
-    must(f"repair_antennas -ratio_margin {setting('ANTENNA_MARGIN')}")
-    detailed_route()
-must(f"check_antennas -report_file {reports}/6_3_route_antennas.txt")
-must("check_placement -verbose")
 must(f"write_db {setting('OUTPUT')}")
-
-# timing on the routed wires, extracted with the rules that sign-off uses
-must("define_process_corner -ext_model_index 0 rules")
-must(f"extract_parasitics -ext_model_file {setting('RCX_RULES')}")
-must(f"write_spef {reports}/6_3_routed.spef")
-must("foreach corner $corner_names { read_spef -corner $corner " + f"{reports}/6_3_routed.spef" + " }")
-must("source flow/reports.tcl")
-must(f"report_stage {reports} 6_3_route")
+must(f"eco_route_timing {reports}")

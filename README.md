@@ -65,7 +65,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 | Command | Does |
 |---|---|
-| `make test` | the landing checks: model self-test, `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
+| `make test` | the landing checks: model self-test, the test of the ECO routes' readers of router reports (`make eco-test`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
 | `make signoff` | every revision from a clean checkout: the base to GDS, `signoff run signoff/fbd.toml` and the own checks above (`make signoff-base`), then each ECO to GDS with its count, scan flush, `signoff run signoff/fbd_ecoN.toml`, four-state check and SLVT share (`make signoff-eco1`, `make signoff-eco2`) |
 | `make ir-estimate POWER_TABLE=FILE` | static IR drop of the placed grid with OpenROAD's `analyze_power_grid`, the chip's M8 feeds and a table of instance powers, ahead of sign-off |
