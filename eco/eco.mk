@@ -154,7 +154,8 @@ build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb F
 	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW)
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
+	  $$(wildcard eco/$(1)_route2_pins.txt) $$(ROUTE_KEEP_SETTINGS)
 
 build/$(1)/fbd/6_final.stamp: build/$(1)/fbd/6_5_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/refill.py flow/final.tcl $$(filter-out FORCE,$$^) $$(call values,$$(FINAL_SETTINGS))
@@ -205,10 +206,13 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 
-# the second route writes its reports under 6_5/reports, with the names of the first
+# the second route writes its reports under 6_5/reports, with the names of the first. eco/NAME_route2_pins.txt,
+# where it exists, lists the pins that stopped the second route's first run with DRT-1231 in an earlier build;
+# their cells are cleared from the first run, which saves a run (about 30 minutes on ECO 1).
 build/$(1)/fbd/6_5_route.odb: build/$(1)/fbd/6_5_route.stamp
 	mkdir -p build/$(1)/fbd/6_5
-	$$(call route_keep,build/$(1)/fbd/6_4_repair.odb,$$@,build/$(1)/fbd/6_3_route.odb,build/$(1)/fbd/6_5,build/$(1)/fbd/6_5_route.log)
+	PINS_SEED=$$(wildcard eco/$(1)_route2_pins.txt) \
+	  $$(call route_keep,build/$(1)/fbd/6_4_repair.odb,$$@,build/$(1)/fbd/6_3_route.odb,build/$(1)/fbd/6_5,build/$(1)/fbd/6_5_route.log)
 
 # the fill of the revision before goes back in place first, so that only the gaps the ECO opened get new fill
 build/$(1)/fbd/6_final.odb: build/$(1)/fbd/6_final.stamp

@@ -3,7 +3,7 @@
 #   status 3: the router stopped with DRT-1231, and the pins it named are in PINS; the same input again
 #   status 0 with violations left in the router's report: the result again, with the nets at its markers
 # INPUT, OUTPUT, BEFORE, BUILD_DIR and LOG as for eco/route_keep.py, and OPENROAD_PYTHON the command that
-# runs it. PINS from an earlier run are kept unless ECO_ROUTE_FRESH is 1. Ends with status 1 when the last
+# runs it; PINS_SEED, if set, the pins to clear from the first run. PINS from an earlier run are kept unless ECO_ROUTE_FRESH is 1. Ends with status 1 when the last
 # run leaves violations, with its result moved to OUTPUT's name ending in _failed.odb.
 set -u
 : "${INPUT:?}" "${OUTPUT:?}" "${BEFORE:?}" "${BUILD_DIR:?}" "${LOG:?}" "${ECO_ROUTE_RUNS:?}" "${OPENROAD_PYTHON:?}"
@@ -11,6 +11,10 @@ export PINS=$BUILD_DIR/route_pins.txt
 report=$BUILD_DIR/reports/6_3_route_drc.rpt
 if [ "${ECO_ROUTE_FRESH:-1}" = 1 ]; then
   rm -f "$PINS" "$LOG" "$BUILD_DIR"/route_markers_*.rpt
+fi
+# PINS_SEED: pins that DRT-1231 named in an earlier build of the same stage, cleared from the first run
+if [ -n "${PINS_SEED:-}" ] && [ ! -f "$PINS" ]; then
+  cp "$PINS_SEED" "$PINS" || exit 1
 fi
 input=$INPUT
 before=$BEFORE
