@@ -229,7 +229,9 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
 - ``keep`` (``eco/route_keep.py``) keeps every wire of the routed database before the stage's changes,
   except on the nets of each cell that is new, moved, resized or turned since then, and of each cell
   within ``ECO_CLEAR_UM`` (1 um) of one, so that the neighbours of a changed cell get new pin access
-  as well. A macro is nobody's neighbour: its pins lie on its left edge, and its write-data pins hold
+  as well. Each run stops after ``ECO_KEEP_ITERATIONS`` (32) iterations of the router, since its
+  last violations sit in one spot that the router then works on one thread at a time. A macro is
+  nobody's neighbour: its pins lie on its left edge, and its write-data pins hold
   the base revision's thinnest hold margin. ``eco/route_keep.sh`` runs it at most ``ECO_ROUTE_RUNS`` (4) times. A run that the router
   stops with DRT-1231 writes the pins it names to ``route_pins.txt`` in the stage's folder, and the
   next run clears those cells' nets and their neighbours' too. A run that ends with violations in the
@@ -239,6 +241,15 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
   bank memory) the wires in the way belonged to nets whose cells lay elsewhere. A result that still
   has violations after the last run is moved to a name ending in ``_failed.odb``, and the stage
   fails. ECO 2's first route and every ECO's second route run so.
+
+DRT-1231 stopped every first run of ECO 1's second route on the same two base flop pins (run
+``eco1-3``). A probe of the keep route's selection on the repair of run ``eco1-4`` found both pins on
+nets that the route keeps, with no changed cell on them and neither cell cleared; the router names
+them later, when it takes those nets up again in its repair iterations. Clearing the neighbours of
+every pin of every net routed again, which would have covered such a case, would add 39,202 nets to
+the 4,263 cleared. Instead ``eco/NAME_route2_pins.txt``, where it exists, lists the pins that DRT-1231
+named in the second route of an earlier build, copied from its ``route_pins.txt``; the second route
+clears their cells from its first run, which saves a run of about 30 minutes on ECO 1.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of

@@ -83,9 +83,16 @@ ECO_ROUTE_eco1 ?= full
 ECO_ROUTE_eco2 ?= keep
 ECO_CLEAR_UM ?= 1
 ECO_ROUTE_RUNS ?= 4
+# Iterations of each run of a route that keeps wires. Its last violations sit in one spot and the
+# router then works on one thread (2.5 minutes an iteration on ECO 1): eco1-3's second route held at 3
+# to 13 violations from its 21st iteration to its 64th, and eco1-4's at 12 or 13 from its 7th, while
+# ECO 1's full first route converged at its 30th. A run that ends with violations is followed by one
+# that also routes again the nets at and near its markers.
+ECO_KEEP_ITERATIONS ?= 32
 # 0 keeps the pins that an earlier run of the stage wrote, to go on from its last run
 ECO_ROUTE_FRESH ?= 1
-ROUTE_KEEP_SETTINGS = $(call values,$(ROUTE_SETTINGS)) --ECO_CLEAR_UM=$(ECO_CLEAR_UM) --ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS)
+ROUTE_KEEP_SETTINGS = $(call values,$(ROUTE_SETTINGS)) --ECO_CLEAR_UM=$(ECO_CLEAR_UM) --ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS) \
+  --ECO_KEEP_ITERATIONS=$(ECO_KEEP_ITERATIONS)
 
 # Trial only, off unless ECO_TRIAL_FROM names a build folder that has reached global route: ECO 1 then
 # runs on a stand-in base in build/trial-base, with the netlist written from 5_1_grt.odb and parasitics
@@ -232,7 +239,7 @@ endef
 # before the stage's changes, $(4) the stage's folder, $(5) the log. The pins that the router named in
 # DRT-1231 in earlier runs of the stage are cleared again unless ECO_ROUTE_FRESH is 1.
 define route_keep
-INPUT=$(1) OUTPUT=$(2) BEFORE=$(3) BUILD_DIR=$(4) LOG=$(5) CORNERS="slow fast" ECO_CLEAR_UM=$(ECO_CLEAR_UM) \
+INPUT=$(1) OUTPUT=$(2) BEFORE=$(3) BUILD_DIR=$(4) LOG=$(5) CORNERS="slow fast" ECO_CLEAR_UM=$(ECO_CLEAR_UM) DRT_END_ITERATION=$(ECO_KEEP_ITERATIONS) \
   ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) OPENROAD_PYTHON="$(ECO_OPENROAD_PYTHON)" bash eco/route_keep.sh
 endef
 

@@ -135,3 +135,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - 1 router violation (M6 spacing to VDD) after the second run's 64 iterations; DRC not run
      - missing
+   * - eco1-4
+     - base rebuilt from committed files (closure-3's stage figures); ECO 1 repeated to the route repair; second route keeping wires stopped unconverged to land
+     - func SS: +20.1 ps / 0 / 0 (repair stage, first route's extraction)
+     - missing
+     - func +0.6 ps (repair stage, FF)
+     - missing
+     - second route: 6 router violations (M6) at its 14th iteration, still running at this record; DRC not run
+     - 14,280 um² (repair stage, 51%)
