@@ -127,7 +127,10 @@ Each run of a keep route now stops after ``ECO_KEEP_ITERATIONS`` (32) iterations
 so that a run held in one spot gives way to a run that routes again the nets at and near its
 markers, instead of running to the flow's 64 iterations on one thread.
 
-The run had not ended when this record was written (06:22 UTC).
+The run had started before that limit was set, with the flow's 64 iterations. From its 16th
+iteration it held between 4 and 6 violations, then rose to 23 at its 32nd and 19 at its 41st, and
+it was stopped at 06:36 for the session to land. So no marker file was written, and the iteration
+limit and the marker run that clears nets with wires near a marker have not been run yet.
 
 Open
 ====

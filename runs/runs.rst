@@ -141,5 +141,5 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - func +0.6 ps (repair stage, FF)
      - missing
-     - second route: 6 router violations (M6) at its 14th iteration, still running at this record; DRC not run
+     - second route: 4 to 23 router violations (M6, one spot) from its 16th iteration to its 41st, stopped; DRC not run
      - 14,280 um² (repair stage, 51%)
