@@ -229,7 +229,7 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
 - ``keep`` (``eco/route_keep.py``) keeps every wire of the routed database before the stage's changes,
   except on the nets of each cell that is new, moved, resized or turned since then, and of each cell
   within ``ECO_CLEAR_UM`` (1 um) of one, so that the neighbours of a changed cell get new pin access
-  as well. Each run stops after ``ECO_KEEP_ITERATIONS`` (32) iterations of the router, since its
+  as well. Each run stops after ``ECO_KEEP_ITERATIONS`` (20) iterations of the router, since its
   last violations sit in one spot that the router then works on one thread at a time. A macro is
   nobody's neighbour: its pins lie on its left edge, and its write-data pins hold
   the base revision's thinnest hold margin. ``eco/route_keep.sh`` runs it at most ``ECO_ROUTE_RUNS`` (4) times. A run that the router

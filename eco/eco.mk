@@ -86,9 +86,10 @@ ECO_ROUTE_RUNS ?= 4
 # Iterations of each run of a route that keeps wires. Its last violations sit in one spot and the
 # router then works on one thread (2.5 minutes an iteration on ECO 1): eco1-3's second route held at 3
 # to 13 violations from its 21st iteration to its 64th, and eco1-4's at 12 or 13 from its 7th, while
-# ECO 1's full first route converged at its 30th. A run that ends with violations is followed by one
-# that also routes again the nets at and near its markers.
-ECO_KEEP_ITERATIONS ?= 32
+# ECO 1's full first route converged at its 30th. eco1-4's second route came to 4 violations at its
+# 16th iteration and to no fewer up to its 41st, so a run stops after 20. A run that ends with
+# violations is followed by one that also routes again the nets at and near its markers.
+ECO_KEEP_ITERATIONS ?= 20
 # 0 keeps the pins that an earlier run of the stage wrote, to go on from its last run
 ECO_ROUTE_FRESH ?= 1
 ROUTE_KEEP_SETTINGS = $(call values,$(ROUTE_SETTINGS)) --ECO_CLEAR_UM=$(ECO_CLEAR_UM) --ECO_ROUTE_RUNS=$(ECO_ROUTE_RUNS) \
