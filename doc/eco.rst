@@ -216,6 +216,17 @@ Hold on new scan links in shift mode is repaired by buffers inserted one at a ti
 input (``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block's worst shift
 endpoint.
 
+The route repair (``eco/route_repair.py``) frees each base net with new loads of the ECO for slew
+and capacitance repair. A buffer that this repair inserts farther than ``ECO_BUFFER_UM`` (5 um) from
+the middle of its loads (median x and y) moves there before timing repair, since the resizer puts it
+beside the driver. ECO 1's bank write logic lies on both sides of the bank memory
+``plane_banks.macro[6]``; with the buffers at the drivers on its east side, the driver's net and the
+buffer's net both crossed the memory on M6 to loads on its west side. There the memory's grid straps
+leave four or five tracks in every 1.08 um: the first route carried 74 signal wires on M6 across it
+at x = 193 um, the second route, asked for 79, ended every run with 4 to 13 shorts or spacing misses
+there (run ``eco1-5``), and the global router, which counts the tracks between the straps, saw no
+overflow.
+
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed route stage then
 runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_eco2`` in

@@ -73,6 +73,8 @@ ECO_SNAP_UM ?= 10
 ECO_TIE_UM ?= 15
 ECO_CLOCK_UM ?= 5
 ECO_CLOCK_SLEW ?= 60
+# a buffer of the route repair's slew repair farther from the middle of its loads moves there (eco/route_repair.py)
+ECO_BUFFER_UM ?= 5
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 # The first route of an ECO: 'full' routes every signal net again along its guides (eco/route.tcl), 'keep'
@@ -159,7 +161,7 @@ endif
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW)
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM)
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
@@ -210,7 +212,7 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/FF.spef
 	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
 	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BUFFER_UM=$(ECO_BUFFER_UM) \
 	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 

@@ -159,7 +159,36 @@ for net in block.getNets():
         grown_drivers.update(iterm.getInst().getName() for iterm in net.getITerms())
 print(f"route repair: {len(grown)} base nets with new loads are free for slew repair")
 session.hold_still(eco_insts | loads | grown_drivers, free_nets | grown)
+before_design = session.new_insts()
 tcl(f"repair_design -slew_margin {setting('ROUTE_SLEW_MARGIN')} -cap_margin {setting('ROUTE_CAP_MARGIN')}")
+# A buffer of the slew repair more than ECO_BUFFER_UM from the middle of its loads (median x and y) goes
+# there; the resizer puts it
+# beside the driver. ECO 1's bank write logic lies on both sides of plane_banks.macro[6]: the repair
+# buffered base nets on the east side whose new loads lie on the west side, so that the driver's net and
+# the buffer's net both crossed the memory on M6, where its grid straps leave four or five tracks in
+# every 1.08 um. The second route, asked for 79 wires across it at x = 193 um where the first route had
+# carried 74, ended every run with 4 to 13 shorts or spacing misses there (run eco1-5).
+buffer_reach = float(setting("ECO_BUFFER_UM", "5")) * dbu
+centred = 0
+for name in sorted(session.new_insts() - before_design):
+    inst = block.findInst(name)
+    if inst is None or not inst.getMaster().getName().startswith("BUF"):
+        continue
+    output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+    sinks = [iterm.getInst() for iterm in output.getNet().getITerms()
+             if iterm.isInputSignal()] if output is not None and output.getNet() is not None else []
+    if not sinks:
+        continue
+    xs = sorted(sink.getLocation()[0] for sink in sinks)
+    ys = sorted(sink.getLocation()[1] for sink in sinks)
+    x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+    if abs(x - inst.getLocation()[0]) + abs(y - inst.getLocation()[1]) > buffer_reach:
+        inst.setLocation(x, y)
+        centred += 1
+print(f"route repair: {centred} buffers of the slew repair moved to the middle of their loads")
+if centred:
+    session.legalize()
+    session.lumped_loads()
 session.hold_still(session.new_insts() | eco_insts, free_nets)
 tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
     "-skip_pin_swap -skip_gate_cloning")
