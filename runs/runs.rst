@@ -143,3 +143,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - second route: 4 to 23 router violations (M6, one spot) from its 16th iteration to its 41st, stopped; DRC not run
      - 14,280 um² (repair stage, 51%)
+   * - eco1-5
+     - ECO 1's second route from eco1-4's build folder: 20 iterations a run, then a marker run; slew buffers of the repair moved to their loads; stopped unconverged
+     - func SS: +20.1 ps / 0 / 0 (repair stage, first route's extraction)
+     - missing
+     - func +0.6 ps (repair stage, FF)
+     - missing
+     - second route: 4 router violations after the first run (M6 over plane_banks.macro[6]), 6 after its marker run; with the buffers moved, 7 after the first run; DRC not run
+     - missing
