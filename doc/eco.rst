@@ -183,6 +183,26 @@ A new flop takes the clock leaf net and scan enable net of the nearest base flop
 clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
 port. Among those, the flops of the same unit (the longest common name prefix) are preferred.
 
+A new flop farther than ``ECO_CLOCK_FAR_UM`` (20 um) from every base sink of the leaf it joined goes
+beside the nearest of them, and the other new cells settle again around it before the scan stitching,
+so that the first route, which takes every signal net anew, carries its data and scan nets. Up to run
+``eco1-5`` the route repair made this move after the first route: it moved ECO 1's eight
+``lane_dispatch.zero_constant`` flops, whose clock pins read 82 to 85 ps at SS on the first route's
+extraction, up to 52.4 um, and their scan links then crossed the bank memory ``plane_banks.macro[6]``
+in the second route, where every second route ended with M6 misses. The new loads of a base tie net
+get tie cells of their own in the apply stage as well (below).
+
+New cells settle at the middle of the pins they connect to, a macro's pins counted where they lie. A cell
+whose middle falls on a macro or its halo (``MACRO_HALO``) leaves it by the side with the least wire to
+those pins, not by the nearest side, which the legalizer would take. ECO 1's bank write logic for
+``plane_banks.macro[6]``, whose pins all lie on its east edge, had settled over the memory and gone to
+both sides in turn, so that 61 nets had M6 guides across it (19 in the base) where its grid straps leave
+four or five M6 tracks in every 1.08 um. Every incremental global route of an ECO also lowers the global
+router's capacity over each macro by ``ECO_MACRO_ADJUSTMENTS`` (M6 by half), set before the route starts:
+set later, it changed nothing. In a trial of ECO 1's apply stage on the base's global route
+(``ECO_TRIAL_FROM``), 38 nets took M6 guides across the memory with the new settling and 27 with the
+adjustment as well; the adjustment alone, at 0.5 or 0.7, gave 40.
+
 New flops join the chains by location, at the link where they add the least scan wire. A core
 flop goes to one of the shortest core chains, so the core chains stay within one flop of each
 other; a register-domain flop goes to chain 8. A flop whose only load is the D pin of another
@@ -275,8 +295,9 @@ The first route's own extraction then drives a repair, as the flow's route repai
 (``eco/route_repair.py``). On ECO 1 the first route read setup -32.2 ps and hold -20.0 ps where the
 apply stage had read +18.2 and +0.9 ps: the lumped wire loads were light on the base nets with many
 new loads, and constants of the patch sat on the base's tie-high net, which drives 625 macro pins
-(3.2 pF) and left 62 pins over the slew limit. The repair gives the ECO's new loads on a tie net a tie
-cell of their own for the loads within ``ECO_TIE_UM`` (15 um), and on each clock leaf where a new
+(3.2 pF) and left 62 pins over the slew limit. The ECO's new loads on a base tie net get a tie cell of
+their own for the loads within ``ECO_TIE_UM`` (15 um), since run ``eco1-6`` in the apply stage (before,
+in the repair, which still does it for any such load left), and on each clock leaf where a new
 flop's clock pin reads more than ``ECO_CLOCK_SLEW`` (60 ps at SS) it moves each new flop further than
 ``ECO_CLOCK_UM`` (5 um) from every other sink of the leaf beside the nearest one. It repairs slew, setup
 (``ROUTE_SETUP_MARGIN``) and hold (``ROUTE_HOLD_MARGIN``) on the ECO's cells, its nets and the base

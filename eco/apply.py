@@ -66,6 +66,12 @@ def find_master(name):
     return master
 
 
+# the loads of the base's tie nets, whose new loads get tie cells of their own below
+tie_loads = {net.getName(): {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+             for net in block.getNets() if not net.isSpecial() and any(
+                 iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE")
+                 for iterm in net.getITerms())}
+
 # new nets, gates and flops
 for name in patch["nets"]:
     if name in nets:
@@ -160,7 +166,11 @@ def neighbours(inst):
             continue
         for other in net.getITerms():
             if other.getInst() != inst and other.getInst().isPlaced() and other.isOutputSignal() != iterm.isOutputSignal():
-                points.append(centre(other.getInst()))
+                if other.getInst().getMaster().isBlock():
+                    box = other.getBBox()
+                    points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+                else:
+                    points.append(centre(other.getInst()))
         for bterm in net.getBTerms():
             box = bterm.getBBox()
             points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
@@ -171,19 +181,53 @@ core = block.getCoreArea()
 for inst in added:
     inst.setLocation(core.xMin(), core.yMin())
 placed = set()
-for _ in range(8):
-    for inst in added:
-        points = neighbours(inst)
-        if not points:
-            continue
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        master = inst.getMaster()
-        x = min(max(x - master.getWidth() / 2, core.xMin()), core.xMax() - master.getWidth())
-        y = min(max(y - master.getHeight() / 2, core.yMin()), core.yMax() - master.getHeight())
-        inst.setLocation(int(x), int(y))
-        inst.setPlacementStatus("PLACED")
-        placed.add(inst.getName())
+
+
+# A cell whose middle of neighbours falls on a macro or its halo leaves it by the side with the least wire
+# to its neighbours, rather than by the nearest side, which the legalizer would take. A macro's pins count
+# where they are, not at its middle. On ECO 1 the bank write logic for plane_banks.macro[6], whose pins all
+# lie on its east edge, settled over the memory and was legalized to both sides in turn (an inverter west at
+# x 185.4 um, the OA211 it drives east at 198.5 um, the OA21 that one drives west at 187.4 um), and 61 nets
+# took M6 guides across the memory (19 in the base), where the grid straps leave four or five tracks in
+# 1.08 um. With this rule, 38 did in the same trial on the base's global route (27 with the macro
+# adjustment of eco/eco.mk).
+halo = float(setting("MACRO_HALO", "0")) * dbu
+macro_boxes = [(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+               for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
+
+
+def wire(point, width, height, points):
+    return sum(abs(point[0] + width / 2 - x) + abs(point[1] + height / 2 - y) for x, y in points)
+
+
+# one cell to the middle of its neighbours, inside the core and off the macros
+def settle_one(inst):
+    points = neighbours(inst)
+    if not points:
+        return
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    x = sum(point[0] for point in points) / len(points) - width / 2
+    y = sum(point[1] for point in points) / len(points) - height / 2
+    for x_min, y_min, x_max, y_max in macro_boxes:
+        if x < x_max and x + width > x_min and y < y_max and y + height > y_min:
+            exits = [(x_min - width, y), (x_max, y), (x, y_min - height), (x, y_max)]
+            x, y = min(exits, key=lambda point: (wire(point, width, height, points), abs(point[0] - x) + abs(point[1] - y)))
+            break
+    x = min(max(x, core.xMin()), core.xMax() - width)
+    y = min(max(y, core.yMin()), core.yMax() - height)
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+    placed.add(inst.getName())
+
+
+def settle(cells):
+    for _ in range(8):
+        for inst in cells:
+            settle_one(inst)
+
+
+settle(added)
 unplaced = [plain(inst.getName()) for inst in added if inst.getName() not in placed]
 if unplaced:
     fail(f"new cells with no placed neighbour: {unplaced[:5]}")
@@ -196,6 +240,31 @@ for inst, record in new_flops:
     connect(inst, "SE", nearest.findITerm("SE").getNet())
     record["leaf"] = nearest.findITerm("CLK").getNet().getName()
     record["reference"] = plain(nearest.getName())
+
+# A new flop farther than ECO_CLOCK_FAR_UM from every base sink of the clock leaf it joined goes beside the
+# nearest of them, since the clock tree is frozen, and the other new cells settle again around it before
+# the scan stitching, so that the first route carries its data and scan nets. On ECO 1 the route repair had
+# moved the eight lane_dispatch.zero_constant flops, placed by their logic, up to 52.4 um to their leaf
+# after the first route (their clock pins read 82 to 85 ps at SS, limit 60): their scan links and data nets
+# then crossed the bank memory plane_banks.macro[6] in the second route, which ended every run with M6
+# misses over that memory (runs eco1-3 to eco1-5). The route repair still moves a new flop whose clock slew
+# is over the limit on the extraction.
+clock_far = float(setting("ECO_CLOCK_FAR_UM")) * dbu
+new_names = {inst.getName() for inst, _record in new_flops}
+pinned = set()
+for inst, record in new_flops:
+    sinks = [iterm.getInst() for iterm in inst.findITerm("CLK").getNet().getITerms()
+             if iterm.isInputSignal() and iterm.getInst().getName() not in new_names]
+    nearest = min(sinks, key=lambda other: distance(centre(other), centre(inst)))
+    record["clock_um"] = distance(centre(nearest), centre(inst)) / dbu
+    if record["clock_um"] > clock_far / dbu:
+        inst.setLocation(*nearest.getLocation())
+        pinned.add(inst.getName())
+        record["clock_sink"] = plain(nearest.getName())
+if pinned:
+    settle([inst for inst in added if inst.getName() not in pinned])
+ties, tied = session.own_ties(tie_loads, f"{setting('ECO_NAME')}_tie")
+print(f"eco apply: {tied} new loads of tie nets on {len(ties)} tie cells of their own")
 
 # scan chains from the record of the revision before, checked against the connectivity
 with open(setting("CHAINS")) as file:
@@ -601,7 +670,7 @@ session.hold_still(session.new_insts() | loads, free_nets)
 tcl(f"repair_timing -hold -hold_margin {setting('HOLD_MARGIN')}")
 session.release()
 changed = session.finish()
-repair_cells = len(session.new_insts()) - len(added) - len(anchored)
+repair_cells = len(session.new_insts()) - len(added) - len(anchored) - len(ties)
 resized = sum(1 for inst in block.getInsts() if inst.getName() in session.base_masters
               and inst.getMaster().getName() != session.base_masters[inst.getName()].getName())
 
@@ -630,11 +699,14 @@ with open(os.path.join(session.folder, "6_1_eco_nets.json"), "w") as file:
 with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     file.write(f"gates added {len(patch['cells'])}, flops added {len(new_flops)}, registers removed "
                f"{len(patch['remove'])}, pins reconnected {len(patch['connect']) + len(patch['ports'])}, "
-               f"gates swept {swept}, isolation buffers {len(anchored)}, repair cells {repair_cells}, "
+               f"gates swept {swept}, tie cells {len(ties)} for {tied} loads, isolation buffers {len(anchored)}, "
+               f"repair cells {repair_cells}, "
                f"base cells resized {resized}, nets rerouted {len(changed)}\n")
     file.write("".join(f"isolated {line}\n" for line in isolation_lines))
     for inst, record in new_flops:
-        file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}\n")
+        moved = f", moved beside {record['clock_sink']}" if "clock_sink" in record else ""
+        file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}, "
+                   f"{record['clock_um']:.1f} um from the leaf's nearest base sink{moved}\n")
     for unit, index, cost in placements:
         file.write(f"chain {index} takes {' '.join(plain(inst.getName()) for inst in unit)}, {cost:.1f} um more\n")
     for name, source, target, cost in moves:

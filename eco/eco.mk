@@ -72,9 +72,19 @@ ECO_SNAP_ROWS ?= 6
 ECO_SNAP_UM ?= 10
 ECO_TIE_UM ?= 15
 ECO_CLOCK_UM ?= 5
+# a new flop farther than this from every base sink of its clock leaf goes beside one in the apply stage
+# (eco/apply.py)
+ECO_CLOCK_FAR_UM ?= 20
 ECO_CLOCK_SLEW ?= 60
 # a buffer of the route repair's slew repair farther from the middle of its loads moves there (eco/route_repair.py)
 ECO_BUFFER_UM ?= 5
+# The global router's capacity over every macro is lowered by these layer and fraction pairs in the ECO's
+# incremental global routes (eco/session.py). Over plane_banks.macro[6] the grid straps leave four or five
+# M6 tracks in every 1.08 um, fewer than the global router counted: with no adjustment, a trial of ECO 1's
+# apply stage on the base's global route gave 61 nets M6 guides across that memory, with M6 0.5 or 0.7 it
+# gave 40 (the base's global route has 19).
+ECO_MACRO_ADJUSTMENTS ?= M6 0.5
+export ECO_MACRO_ADJUSTMENTS
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 # The first route of an ECO: 'full' routes every signal net again along its guides (eco/route.tcl), 'keep'
@@ -143,12 +153,12 @@ build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_f
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
 	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK ECO_ISOLATION_GAIN \
-	    ECO_SWEEP ECO_SNAP_ROWS ECO_SNAP_UM)
+	    ECO_SWEEP ECO_SNAP_ROWS ECO_SNAP_UM ECO_CLOCK_FAR_UM ECO_TIE_UM ECO_MACRO_ADJUSTMENTS MACRO_HALO)
 
 build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
 	  build/$(1)/fbd/6_1_eco_nets.json $(3)/SS.spef $(3)/FF.spef \
-	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER ECO_SNAP_ROWS ECO_SNAP_UM)
+	  $$(call values,$$(CTS_SETTINGS) $$(call section,global route) ECO_BUFFER ECO_SNAP_ROWS ECO_SNAP_UM ECO_MACRO_ADJUSTMENTS)
 
 ifeq ($(5),full)
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
@@ -161,7 +171,7 @@ endif
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM)
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM ECO_MACRO_ADJUSTMENTS)
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
@@ -187,7 +197,7 @@ build/$(1)/fbd/6_1_eco.odb: build/$(1)/fbd/6_1_eco.stamp
 	PYTHONHASHSEED=0 INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/fbd/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
 	  PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
 	  ECO_ISOLATION_GAIN=$(ECO_ISOLATION_GAIN) ECO_SWEEP=$(ECO_SWEEP) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
+	  ECO_CLOCK_FAR_UM=$(ECO_CLOCK_FAR_UM) ECO_TIE_UM=$(ECO_TIE_UM) $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
 build/$(1)/fbd/6_2_shift.odb: build/$(1)/fbd/6_2_shift.stamp

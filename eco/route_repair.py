@@ -41,36 +41,9 @@ read_masters = {inst.getName(): inst.getMaster().getName() for inst in block.get
 
 session.parasitics(set())
 
-# tie cells of their own for the ECO's new loads on a tie net, one for the loads within ECO_TIE_UM
-reach = float(setting("ECO_TIE_UM", "15")) * dbu
-ties = []
-tied = 0
-for net in list(block.getNets()):
-    source = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-    if source is None or not source.getInst().getMaster().getName().startswith("TIE"):
-        continue
-    old = base_loads.get(net.getName(), set())
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()
-             and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in old]
-    master = source.getInst().getMaster()
-    output = next(mterm.getName() for mterm in master.getMTerms()
-                  if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "OUTPUT")
-    own = []
-    for iterm in sorted(loads, key=lambda item: (item.getInst().getLocation(), item.getInst().getName())):
-        x, y = iterm.getInst().getLocation()
-        near = next((entry for entry in own if abs(entry[1] - x) + abs(entry[2] - y) <= reach), None)
-        if near is None:
-            name = f"{eco}_tie_{len(ties)}"
-            inst = odb.dbInst_create(block, master, name)
-            inst.setLocation(x, y)
-            inst.setPlacementStatus("PLACED")
-            tie_net = odb.dbNet_create(block, name)
-            session.connect(inst, output, tie_net)
-            near = (tie_net, x, y)
-            own.append(near)
-            ties.append(name)
-        session.connect(iterm.getInst(), iterm.getMTerm().getName(), near[0])
-        tied += 1
+# tie cells of their own for new loads on a base tie net that the apply stage left (none where it gave
+# them their own)
+ties, tied = session.own_ties(base_loads, f"{eco}_repair_tie")
 print(f"route repair: {tied} new loads of tie nets on {len(ties)} tie cells of their own")
 
 # On a clock leaf where a new flop's clock pin reads more than ECO_CLOCK_SLEW (ps, slow corner) on the

@@ -68,6 +68,16 @@ class Session:
         adjustments = setting("GRT_LAYER_ADJUSTMENTS").split()
         for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
             self.tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+        # ECO_MACRO_ADJUSTMENTS (layer and fraction pairs) lowers the global router's capacity over every
+        # macro, set before the incremental global route starts
+        adjustments = setting("ECO_MACRO_ADJUSTMENTS", "").split()
+        for inst in self.block.getInsts():
+            if not inst.getMaster().isBlock():
+                continue
+            box = inst.getBBox()
+            area = " ".join(f"{value / self.dbu:g}" for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
+                self.tcl(f"set_global_routing_region_adjustment {{{area}}} -layer {layer} -adjustment {adjustment}")
 
         # fill goes back in the final stage; the router follows every change from here on
         self.fill = {}
@@ -269,6 +279,46 @@ class Session:
         self.legalize()
         self.lumped_loads()
         self.tcl("check_placement -verbose")
+
+    # The new loads of a base tie net get tie cells of their own, one for the loads within ECO_TIE_UM, named
+    # PREFIX_N: the patch ties its constants to the base's tie nets, and ECO 1's went on the tie-high net
+    # that drives 625 macro pins (3.2 pF), whose 62 pins then read over the slew limit on the first route's
+    # extraction (run eco1-2). base_loads maps each base net to its (cell, pin) loads before the ECO; nets
+    # not in it are the ECO's own. Returns the new tie cells and the count of loads moved to them.
+    def own_ties(self, base_loads, prefix):
+        reach = float(setting("ECO_TIE_UM", "15")) * self.dbu
+        ties = []
+        tied = 0
+        for net in list(self.block.getNets()):
+            if net.getName() not in base_loads:
+                continue
+            source = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+            if source is None or not source.getInst().getMaster().getName().startswith("TIE"):
+                continue
+            old = base_loads[net.getName()]
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                     and not iterm.getInst().getMaster().isBlock()
+                     and (iterm.getInst().getName(), iterm.getMTerm().getName()) not in old]
+            master = source.getInst().getMaster()
+            output = next(mterm.getName() for mterm in master.getMTerms()
+                          if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "OUTPUT")
+            own = []
+            for iterm in sorted(loads, key=lambda item: (item.getInst().getLocation(), item.getInst().getName())):
+                x, y = iterm.getInst().getLocation()
+                near = next((entry for entry in own if abs(entry[1] - x) + abs(entry[2] - y) <= reach), None)
+                if near is None:
+                    name = f"{prefix}_{len(ties)}"
+                    inst = odb.dbInst_create(self.block, master, name)
+                    inst.setLocation(x, y)
+                    inst.setPlacementStatus("PLACED")
+                    tie_net = odb.dbNet_create(self.block, name)
+                    self.connect(inst, output, tie_net)
+                    near = (tie_net, x, y)
+                    own.append(near)
+                    ties.append(name)
+                self.connect(iterm.getInst(), iterm.getMTerm().getName(), near[0])
+                tied += 1
+        return ties, tied
 
     def new_insts(self):
         return {inst.getName() for inst in self.block.getInsts() if inst.getName() not in self.base_insts}
