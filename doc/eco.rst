@@ -203,12 +203,18 @@ set later, it changed nothing. In a trial of ECO 1's apply stage on the base's g
 (``ECO_TRIAL_FROM``), 38 nets took M6 guides across the memory with the new settling and 27 with the
 adjustment as well; the adjustment alone, at 0.5 or 0.7, gave 40.
 
-New flops join the chains by location, at the link where they add the least scan wire. A core
-flop goes to one of the shortest core chains, so the core chains stay within one flop of each
-other; a register-domain flop goes to chain 8. A flop whose only load is the D pin of another
-flop, such as a synchronizer's first stage, is inserted directly ahead of that flop, and no flop
-is inserted between such a pair. A removed register leaves its chain, and a flop moves from the
-longest to the shortest core chain while they differ by more than one.
+New flops join the chains by location, each at the link of any chain of its domain where it adds the least
+scan wire; a register-domain flop goes to chain 8. A flop whose only load is the D pin of another flop,
+such as a synchronizer's first stage, is inserted directly ahead of that flop, and no flop is inserted
+between such a pair. A removed register leaves its chain. The core chains each cover one region of the
+die, so the new flops gather in the chains of their regions; the core chains are then balanced to within
+one flop: while one chain is at least two longer than another, one flop passes from it to the shorter
+one along the cheapest path of single moves between chains, each hop costing the scan wire that its
+cheapest move adds (a move that shortens the wire counts as free). When each new flop instead went to
+one of the shortest chains, a trial of ECO 1's apply stage on the base's global route added 1,549 um of
+scan wire, with links of up to 349 um; with the paths, the same trial made 145 single-flop moves of at
+most 0.5 um each, and the scan wire came out 316.5 um shorter than the base's, at the cost of 58 more
+hold buffers on the new short links (69 against 11).
 
 Repair and routing
 ==================

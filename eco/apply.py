@@ -2,6 +2,8 @@ import json
 import os
 import sys
 
+import numpy
+
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -319,10 +321,6 @@ def follower(inst):
     return None
 
 
-def open_links(members):
-    return [position for position in range(len(members) - 1) if follower(members[position]) != members[position + 1]]
-
-
 def insertion_cost(members, position, unit):
     points = [centre(inst) for inst in unit]
     inside = sum(distance(first, second) for first, second in zip(points, points[1:]))
@@ -379,13 +377,31 @@ for name in patch["remove"]:
     touched.update(nets[name].getName() for name in nets_out if name in nets)
     swept += sum(sweep(name) for name in dict.fromkeys(nets_out))
 
-# new flops join by location, synchronizer stages as one unit, core chains kept balanced
+# New flops join by location, synchronizer stages as one unit: each unit at the link of any chain of its
+# domain where it adds the least scan wire. The core chains are then balanced to within one flop (below),
+# so that a chain far from the new flops takes base flops from a neighbour instead of a link to them. The core chains each cover
+# one region of the die: when every new flop had to go to one of the shortest chains, ECO 1's 40 new flops
+# added 1,549 um of scan wire, with links of up to 349 um (a trial on the base's global route).
 new_set = {inst.getName() for inst, _record in new_flops}
 leading = {}
 for inst, _record in new_flops:
     target = follower(inst)
     if target is not None:
         leading[target.getName()] = inst
+followers = {}
+
+
+def follows(first, second):
+    if first.getName() not in followers:
+        found = follower(first)
+        followers[first.getName()] = found.getName() if found is not None else None
+    return followers[first.getName()] == second.getName()
+
+
+def free_links(members):
+    return [position for position in range(len(members) - 1) if not follows(members[position], members[position + 1])]
+
+
 placements = []
 for inst, record in sorted(new_flops, key=lambda item: item[0].getName()):
     target = follower(inst)
@@ -403,38 +419,76 @@ for inst, record in sorted(new_flops, key=lambda item: item[0].getName()):
         continue
     domain = domain_of[record["reference"]]
     options = [register_chain] if domain == "register" else core_chains
-    if domain == "core":
-        shortest = min(len(chains[index]) for index in core_chains)
-        options = [index for index in core_chains if len(chains[index]) == shortest]
     cost, index, position = min((insertion_cost(chains[index], position, unit), index, position)
-                                for index in options for position in open_links(chains[index]))
+                                for index in options for position in free_links(chains[index]))
     insert(chains[index], position, unit)
     placements.append((unit, index, cost / dbu))
 
+
+# the cheapest move of one flop from chain source to chain target: (cost, flop, link of the target)
+def cheapest_move(source, target):
+    members = chains[source]
+    points = numpy.array([centre(inst) for inst in members])
+    movable = [position for position in range(1, len(members) - 1)
+               if not follows(members[position - 1], members[position]) and not follows(members[position], members[position + 1])]
+    links = free_links(chains[target])
+    if not movable or not links:
+        return None
+    here = points[movable]
+    saved = (numpy.abs(points[[position - 1 for position in movable]] - here).sum(1)
+             + numpy.abs(points[[position + 1 for position in movable]] - here).sum(1)
+             - numpy.abs(points[[position - 1 for position in movable]] - points[[position + 1 for position in movable]]).sum(1))
+    others = numpy.array([centre(inst) for inst in chains[target]])
+    first, second = others[links], others[[link + 1 for link in links]]
+    cost = (numpy.abs(first[None, :, :] - here[:, None, :]).sum(2) + numpy.abs(second[None, :, :] - here[:, None, :]).sum(2)
+            - numpy.abs(first - second).sum(1)[None, :] - saved[:, None])
+    row, column = numpy.unravel_index(numpy.argmin(cost), cost.shape)
+    return float(cost[row, column]), members[movable[row]], links[column]
+
+
+# A flop goes from a chain to one at least two shorter along the cheapest path of single moves between the
+# core chains, each hop's cost the cheapest move of one flop between the two (a move that shortens the scan
+# wire counts as free), so that flops pass through the chains between them; a move straight between the
+# two had cost up to 210 um in the trial above.
 moves = []
+known = {}
+
+
+def move_cost(source, target):
+    if (source, target) not in known:
+        known[(source, target)] = cheapest_move(source, target)
+    move = known[(source, target)]
+    return float("inf") if move is None else max(move[0], 0.0)
+
+
 while True:
     lengths = {index: len(chains[index]) for index in core_chains}
-    longest = max(lengths, key=lambda index: (lengths[index], -index))
-    shortest = min(lengths, key=lambda index: (lengths[index], index))
-    if lengths[longest] - lengths[shortest] <= 1:
+    if max(lengths.values()) - min(lengths.values()) <= 1:
         break
-    members = chains[longest]
-    best = None
-    for position in range(1, len(members) - 1):
-        inst = members[position]
-        if follower(members[position - 1]) == inst or follower(inst) == members[position + 1]:
-            continue
-        saved = (distance(centre(members[position - 1]), centre(inst)) + distance(centre(inst), centre(members[position + 1]))
-                 - distance(centre(members[position - 1]), centre(members[position + 1])))
-        for target in open_links(chains[shortest]):
-            cost = insertion_cost(chains[shortest], target, [inst]) - saved
-            if best is None or cost < best[0]:
-                best = (cost, inst, target)
-    if best is None:
-        fail(f"no flop of chain {longest} can move to chain {shortest}")
-    take_out(members, best[1])
-    insert(chains[shortest], best[2], [best[1]])
-    moves.append((plain(best[1].getName()), longest, shortest, best[0] / dbu))
+    cost = {(source, target): 0.0 if source == target else move_cost(source, target)
+            for source in core_chains for target in core_chains}
+    path = {(source, target): [source, target] for source in core_chains for target in core_chains}
+    for middle in core_chains:
+        for source in core_chains:
+            for target in core_chains:
+                if cost[(source, middle)] + cost[(middle, target)] < cost[(source, target)]:
+                    cost[(source, target)] = cost[(source, middle)] + cost[(middle, target)]
+                    path[(source, target)] = path[(source, middle)] + path[(middle, target)][1:]
+    options = [(cost[(source, target)], source, target) for source in core_chains for target in core_chains
+               if lengths[source] - lengths[target] >= 2 and cost[(source, target)] < float("inf")]
+    if not options:
+        fail(f"no flop can move between the core chains of lengths {sorted(lengths.values())}")
+    _cost, source, target = min(options)
+    hops = path[(source, target)]
+    for first, second in zip(hops, hops[1:]):
+        move = cheapest_move(first, second)
+        if move is None:
+            fail(f"no flop can move from chain {first} to chain {second}")
+        hop_cost, inst, link = move
+        take_out(chains[first], inst)
+        insert(chains[second], link, [inst])
+        known = {pair: entry for pair, entry in known.items() if first not in pair and second not in pair}
+        moves.append((plain(inst.getName()), first, second, hop_cost / dbu))
 
 
 session.legalize()
