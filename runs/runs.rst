@@ -151,3 +151,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - second route: 4 router violations after the first run (M6 over plane_banks.macro[6]), 6 after its marker run; with the buffers moved, 7 after the first run; DRC not run
      - missing
+   * - eco1-6
+     - base rebuilt (closure-3's stage figures); ECO 1 with new flops at their clock leaf, cells off the macros, half M6 capacity over macros in global route, scan chains balanced by local moves; first route clean, second route not ended when recorded
+     - func SS: +20.5 ps / 0 / 0 (repair stage, first route's extraction); -11.4 ps / -42.3 ps before repair
+     - missing
+     - func +0.4 ps (repair stage, FF); -12.5 ps before repair
+     - missing
+     - first route: 0 router violations after 8 iterations; second route: two runs stopped with DRT-1231 at their third iteration; DRC not run
+     - 14,283 um² (repair stage, 51%)

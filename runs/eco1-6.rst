@@ -1,0 +1,133 @@
+=====================================================
+ECO 1 with its cells kept off the bank memory, eco1-6
+=====================================================
+
+Run ``eco1-6`` is the sixth attempt at ECO 1 (constant alpha). The machine's build folder was lost again,
+so the run rebuilt the base revision from committed files and took ECO 1 from its patch through both
+routes at 8 threads, with the apply stage of commits 99ff06f and 3134fdc. It started at 14:35 UTC.
+
+Base revision rebuilt
+=====================
+
+``make build/fbd/6_final.gds build/fbd/6_final.v THREADS=8`` on commit 312fb13 (no change under
+``flow/``, ``constraints/``, ``rtl/``, ``signoff/`` or ``design.json`` since release-1) ran from
+synthesis to GDS in 2 h 34 min (14:35 to 17:08 UTC) and repeated every stage figure of run
+``closure-3`` and of the rebuild in run ``eco1-4``:
+
+.. code-block:: text
+
+   5_1_grt_wns_setup.txt: worst slack max 25.7
+   5_1_grt_wns_hold.txt: worst slack min 9.8
+   5_3_extracted: worst slack max 15.2, min -3.3
+   5_3_repair_wns_setup.txt: worst slack max 18.2
+   5_3_repair_wns_hold.txt: worst slack min 0.9
+
+``signoff run signoff/fbd.toml --only parasitics -j 8 --out build/signoff/fbd``: PASS parasitics, 3 of
+3 items, 296 s (SIGNOFF PARTIAL, as ``--only`` gives).
+
+Trials on the base's global route
+=================================
+
+While the base routed, ECO 1's patch and apply stage ran on a stand-in base made from its
+``5_1_grt.odb`` (``ECO_TRIAL_FROM=build/fbd``), and the nets with an M6 global route guide across
+``plane_banks.macro[6]`` (x = 193 um, y 84.24 to 101.04 um) were counted with a scratch script:
+
+.. code-block:: text
+
+   base global route                                                  19
+   apply stage of run eco1-5                                          61
+   the same, capacity over macros lowered (M6 0.5 or 0.7)             40
+   new cells leave a macro by the side with the least wire            38
+   both                                                               27
+
+In the apply stage of run eco1-5 the bank write logic of the memory, whose pins all lie on its east
+edge, had settled over the memory and gone to both sides in turn: an inverter at x 185.4 um drove an
+OA211 at 198.5 um, which drove an OA21 at 187.4 um. The global router's capacity over the memory is
+lowered only when it is set before the incremental route starts; set later, as in run eco1-5, it
+changed nothing.
+
+The same trials gave the eight ``lane_dispatch.zero_constant`` flops 55.6 to 57.6 um to the nearest
+sink of their clock leaf, and every other new flop 2.2 to 6.1 um, so a flop farther than 20 um
+(``ECO_CLOCK_FAR_UM``) now goes beside its leaf in the apply stage. They also showed that the scan
+stitching, which gave every new flop to one of the shortest chains, added 1,549 um of scan wire with
+links of up to 349 um, because each core chain covers one region of the die. With the stitching of
+commit 3134fdc the trial made 145 single-flop moves of at most 0.5 um each between neighbouring
+chains; the scan wire came out 316.5 um shorter than the base's, and the apply stage's hold repair
+added 69 buffers instead of 11.
+
+Patch, apply, shift and first route
+===================================
+
+.. code-block:: text
+
+   eco patch: 283 next-state and output functions changed, 5079 rebuilt by synthesis and proved equal, 3 of those not proved;
+     14 registers renamed, 40 added, 0 removed; ... 1182 gates copied, 1099 after area mapping
+   gates added 1099, flops added 40, registers removed 0, pins reconnected 209, gates swept 0,
+     tie cells 6 for 18 loads, isolation buffers 96, repair cells 78, base cells resized 4, nets rerouted 2513
+   zero_constant flops 64.2 to 64.8 um from their leaf, moved beside lanes[2].decode_lane.result_valid
+   145 single-flop moves between chains; chain lengths 1541 1540 1541 1541 1541 1541 1541 1541 51
+   6_1_eco: worst slack max 18.2, min 0.9 (func)
+   6_2_shift: hold buffers 0 on 310 scan inputs
+   M6 guides across plane_banks.macro[6]: 27 (6_1 and 6_2), 19 in the base
+   6_3 detailed route: 18,332, 3,913, 2,880, 78, 11, 9, 9, 0 violations; 50 min 33 s
+   6_3_route_wns_setup.txt: worst slack max -11.4 (TNS -42.3 ps)
+   6_3_route_wns_hold.txt: worst slack min -12.5 (TNS -14.4 ps)
+
+The first route converged at its 8th iteration, where runs eco1-2 and eco1-4 took 30 and 32, and read
+-11.4 ps and -12.5 ps on its extraction where those read -32.2 ps and -20.0 ps.
+
+Route repair
+============
+
+.. code-block:: text
+
+   route repair: 0 new loads of tie nets on 0 tie cells of their own
+   route repair: 1 clock leaves with a new flop over 60 ps of slew
+   route repair: 18 new flops moved beside a sink of their clock leaf
+   route repair: 8 buffers of the slew repair moved to the middle of their loads
+   6_4_repair_wns_setup.txt: worst slack max 20.5 (TNS 0)
+   6_4_repair_wns_hold.txt: worst slack min 0.4 (TNS 0)
+   tie cells 0 for 0 loads, cells added 17, base cells resized since the revision before 16, nets rerouted 26
+   M6 guides across plane_banks.macro[6]: 27
+
+The slow leaf was ``clknet_leaf_188_clk_regs``, whose ``bank_write.constant_queue`` flops lie from x
+162 to 211 um, on both sides of the memory; after legalization 12 of the 18 stood in another place
+than in the first route, 2.0 to 13.8 um away (read from both databases with a scratch script).
+
+Second route
+============
+
+The second route started at 18:50 from the repair, keeping the first route's wires away from 105
+changed cells and clearing the two pins of ``eco/eco1_route2_pins.txt`` (3,992 nets to route). Its
+first two runs each stopped at their third iteration with DRT-1231 on a base flop's scan pin, after
+about 20 minutes:
+
+.. code-block:: text
+
+   run 1: 5134, 395 violations, then DRT-1231 on segment_aligner.beat[4].held[37]$_DFF_P_/SI
+   run 2: 5142, 397 violations, then DRT-1231 on lanes[6].decode_lane.result_coefficients[79]$_DFFE_PP_/SE
+   run 3: started at 19:32, clearing the four pins named so far (4,039 nets to route)
+
+Both pins are on nets that the ECO did not change (a hold buffer's net and a scan enable net, read
+from the repair's database), as were the two pins of eco1-3 and eco1-4: the router names them when its
+repair iterations take up their neighbourhood, not because the ECO touched them. The third run was
+still at its first iterations when this record was written (19:45); its end is not known here.
+
+.. image:: ../doc/images/eco1_repair.png
+
+The picture is the repair's database (``make build/eco1/fbd/6_4_repair.png BUILD_DIR=build/eco1/fbd``),
+cells coloured by unit.
+
+Open
+====
+
+- ECO 1's second route has not ended; the final stage, ``make eco1-check`` (instance count and scan
+  flush) and ``make signoff-eco1`` were not run. ECO 1 has no signed-off layout.
+- The two new DRT-1231 pins are not in ``eco/eco1_route2_pins.txt``; with them, a rebuild would save
+  the two first runs (about 40 minutes).
+- The repair still moved 18 ``constant_queue`` flops on ``clknet_leaf_188_clk_regs``, whose sinks lie
+  on both sides of ``plane_banks.macro[6]``; the apply stage's 20 um rule does not catch a leaf whose
+  new flops are each near one of its sinks.
+- The scan stitching of commit 3134fdc moves 145 base flops between chains and adds 58 hold buffers in
+  the trial; its effect on the instance count has not been counted on a final layout.
+- ECO 2's physical stages, the final revision's sign-off and views were not run.
