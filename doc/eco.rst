@@ -286,7 +286,9 @@ them later, when it takes those nets up again in its repair iterations. Clearing
 every pin of every net routed again, which would have covered such a case, would add 39,202 nets to
 the 4,263 cleared. Instead ``eco/NAME_route2_pins.txt``, where it exists, lists the pins that DRT-1231
 named in the second route of an earlier build, copied from its ``route_pins.txt``; the second route
-clears their cells from its first run, which saves a run of about 30 minutes on ECO 1.
+clears their cells from its first run, which saves a run of about 30 minutes on ECO 1. Run ``eco1-6``,
+with the apply stage changed, named two more (a hold buffer's net and a scan enable net, neither
+changed by the ECO), which the list now holds too.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of

@@ -106,12 +106,50 @@ about 20 minutes:
 
    run 1: 5134, 395 violations, then DRT-1231 on segment_aligner.beat[4].held[37]$_DFF_P_/SI
    run 2: 5142, 397 violations, then DRT-1231 on lanes[6].decode_lane.result_coefficients[79]$_DFFE_PP_/SE
-   run 3: started at 19:32, clearing the four pins named so far (4,039 nets to route)
+   run 3: 5400, 417, 254, 4, 0 violations (started 19:32, clearing the four pins named so far, 4,039 nets)
+   route keep: run 3 ends with 0 violations
+   6_5 extraction: worst slack max 18.6, min 1.0; tns max 0.0, min 0.0
 
-Both pins are on nets that the ECO did not change (a hold buffer's net and a scan enable net, read
-from the repair's database), as were the two pins of eco1-3 and eco1-4: the router names them when its
-repair iterations take up their neighbourhood, not because the ECO touched them. The third run was
-still at its first iterations when this record was written (19:45); its end is not known here.
+Both DRT-1231 pins are on nets that the ECO did not change (a hold buffer's net and a scan enable net,
+read from the repair's database), as were the two pins of eco1-3 and eco1-4: the router names them when
+its repair iterations take up their neighbourhood, not because the ECO touched them. The third run
+routed clean at its 5th iteration, in 27 min 05 s of routing. So ECO 1's second route converged for
+the first time, 1 h 13 min after it started, once the two new pins were cleared.
+
+Final stage and count
+=====================
+
+The final stage put back 438,503 fill cells of the base in place (6,289 covered by the ECO's cells),
+placed 18 new fill cells and wrote the GDS at 20:05. ``make eco1-check`` (``eco/count.py`` against the
+base) gave:
+
+.. code-block:: text
+
+   kind                     added     moved   resized   removed
+   buffer or inverter         267         0         5         0
+   fill                        15         0         3      6286
+   flop                        40         0         0         0
+   logic                     1023         4        11         0
+   tie                          6         0         0         0
+   all                       1351         4        19      6286
+   instances added, moved or resized: 1374 of at most 1500 (fill included)
+
+The scan flush that follows in the same target failed to compile the netlist:
+
+.. code-block:: text
+
+   build/eco1/fbd/6_final.v:153304: error: 'eco1_tie_0' has already been declared in this scope.
+   build/eco1/fbd/6_final.v:87711:      : It was declared here as a net.
+
+The tie cells that the apply stage made (``Session.own_ties``) gave each tie cell's net the cell's own
+name, so the written netlist declares ``eco1_tie_0`` to ``eco1_tie_5`` twice; the route repair had
+made its tie cells so since run eco1-3, but no run had reached the netlist until this one. The
+four-state check on the netlist failed on the same lines. The net is now named ``<cell>_net`` (eco/session.py);
+this changes the apply stage, so ECO 1 must run again from it.
+
+``make signoff-eco1 SIGNOFF_FLAGS="--release --record"`` stopped with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``: ``--record`` and
+``--release`` go in separate runs.
 
 .. image:: ../doc/images/eco1_repair.png
 
@@ -121,10 +159,10 @@ cells coloured by unit.
 Open
 ====
 
-- ECO 1's second route has not ended; the final stage, ``make eco1-check`` (instance count and scan
-  flush) and ``make signoff-eco1`` were not run. ECO 1 has no signed-off layout.
-- The two new DRT-1231 pins are not in ``eco/eco1_route2_pins.txt``; with them, a rebuild would save
-  the two first runs (about 40 minutes).
+- ECO 1's layout of this run has a netlist that declares six names twice (above); it must be built
+  again from the apply stage with the renamed tie nets. ECO 1 has no signed-off layout.
+- The two new DRT-1231 pins are now in ``eco/eco1_route2_pins.txt``, which should save the two first
+  runs (about 40 minutes) of the next build; whether the router names other pins then is not known.
 - The repair still moved 18 ``constant_queue`` flops on ``clknet_leaf_188_clk_regs``, whose sinks lie
   on both sides of ``plane_banks.macro[6]``; the apply stage's 20 um rule does not catch a leaf whose
   new flops are each near one of its sinks.
