@@ -182,6 +182,11 @@ that point, and through a base load they would show their own slack instead of t
 A new flop takes the clock leaf net and scan enable net of the nearest base flop with the same
 clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
 port. Among those, the flops of the same unit (the longest common name prefix) are preferred.
+The leaf is chosen again once the new cells are legal, by each flop's legal place, and a leaf takes at
+most ``ECO_LEAF_NEW`` (8) new flops, the flops nearest to a base flop of theirs choosing first. In run
+``eco1-6`` the leaf was chosen only before legalization: 30 ``constant_queue`` flops joined one leaf of
+20 base sinks, legalization spread them over x 162 to 211 um on both sides of
+``plane_banks.macro[6]``, and sign-off read 98 ps of clock slew at TT on 13 clock pins (limit 60 ps).
 
 A new flop farther than ``ECO_CLOCK_FAR_UM`` (20 um) from every base sink of the leaf it joined goes
 beside the nearest of them, and the other new cells settle again around it before the scan stitching,

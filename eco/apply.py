@@ -492,6 +492,33 @@ while True:
 
 
 session.legalize()
+
+# At its legal place each new flop takes the clock leaf and scan enable of the nearest base flop of the
+# same source and unit whose leaf has fewer than ECO_LEAF_NEW new flops yet, the flops nearest to a
+# reference first. In run eco1-6 the 30 constant_queue flops joined one leaf by their places before
+# legalization, within 2 um of its sinks; legalization spread them over x 162 to 211 um on both sides of
+# plane_banks.macro[6], and the leaf, with 20 base sinks, read 98 ps of slew at TT in sign-off (limit 60).
+leaf_cap = int(setting("ECO_LEAF_NEW"))
+taken = {}
+order = sorted(new_flops, key=lambda item: (min(distance(centre(find_inst(name)), centre(item[0]))
+                                                for name in item[1]["references"]), item[0].getName()))
+for inst, record in order:
+    references = sorted((find_inst(name) for name in record["references"]),
+                        key=lambda other: (distance(centre(other), centre(inst)), other.getName()))
+    chosen = next((other for other in references
+                   if taken.get(other.findITerm("CLK").getNet().getName(), 0) < leaf_cap), None)
+    if chosen is None:
+        fail(f"every clock leaf of the references of {plain(inst.getName())} has {leaf_cap} new flops")
+    leaf = chosen.findITerm("CLK").getNet()
+    taken[leaf.getName()] = taken.get(leaf.getName(), 0) + 1
+    if inst.findITerm("CLK").getNet() != leaf:
+        connect(inst, "CLK", leaf)
+    if inst.findITerm("SE").getNet() != chosen.findITerm("SE").getNet():
+        connect(inst, "SE", chosen.findITerm("SE").getNet())
+    record["leaf"] = leaf.getName()
+    record["reference"] = plain(chosen.getName())
+    record["clock_um"] = min(distance(centre(iterm.getInst()), centre(inst)) for iterm in leaf.getITerms()
+                             if iterm.isInputSignal() and iterm.getInst().getName() not in new_names) / dbu
 session.parasitics(set())
 
 # A base net that feeds new logic keeps one buffer at its driver (named ecoN_isolation_K) only where its
@@ -760,7 +787,7 @@ with open(os.path.join(session.reports, "6_1_eco.txt"), "w") as file:
     for inst, record in new_flops:
         moved = f", moved beside {record['clock_sink']}" if "clock_sink" in record else ""
         file.write(f"flop {record['name']} on {plain(record['leaf'])} with {record['reference']}, "
-                   f"{record['clock_um']:.1f} um from the leaf's nearest base sink{moved}\n")
+                   f"{record['clock_um']:.1f} um from the leaf's nearest base sink when placed{moved}\n")
     for unit, index, cost in placements:
         file.write(f"chain {index} takes {' '.join(plain(inst.getName()) for inst in unit)}, {cost:.1f} um more\n")
     for name, source, target, cost in moves:

@@ -75,6 +75,8 @@ ECO_CLOCK_UM ?= 5
 # a new flop farther than this from every base sink of its clock leaf goes beside one in the apply stage
 # (eco/apply.py)
 ECO_CLOCK_FAR_UM ?= 20
+# new flops that may join one clock leaf (eco/apply.py)
+ECO_LEAF_NEW ?= 8
 ECO_CLOCK_SLEW ?= 60
 # a buffer of the route repair's slew repair farther from the middle of its loads moves there (eco/route_repair.py)
 ECO_BUFFER_UM ?= 5
@@ -153,7 +155,7 @@ build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_f
 build/$(1)/fbd/6_1_eco.stamp: build/$(1)/fbd/6_0_patch.json $(2)/6_final.odb $(2)/3_2_scan_chains.json FORCE
 	@$$(STAMP) $$@ eco/apply.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
 	  $(3)/SS.spef $(3)/FF.spef $$(call values,$$(CTS_SETTINGS) $$(call section,global route) SCAN_FLOP ECO_BUFFER ECO_ISOLATION_SLACK ECO_ISOLATION_GAIN \
-	    ECO_SWEEP ECO_SNAP_ROWS ECO_SNAP_UM ECO_CLOCK_FAR_UM ECO_TIE_UM ECO_MACRO_ADJUSTMENTS MACRO_HALO)
+	    ECO_SWEEP ECO_SNAP_ROWS ECO_SNAP_UM ECO_CLOCK_FAR_UM ECO_TIE_UM ECO_MACRO_ADJUSTMENTS MACRO_HALO ECO_LEAF_NEW)
 
 build/$(1)/fbd/6_2_shift.stamp: build/$(1)/fbd/6_1_eco.odb FORCE
 	@$$(STAMP) $$@ eco/shift_hold.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SHIFT_SDC_FILE) $$< \
@@ -197,7 +199,7 @@ build/$(1)/fbd/6_1_eco.odb: build/$(1)/fbd/6_1_eco.stamp
 	PYTHONHASHSEED=0 INPUT=$(2)/6_final.odb OUTPUT=$$@ PATCH=build/$(1)/fbd/6_0_patch.json CHAINS=$(2)/3_2_scan_chains.json \
 	  PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_BUFFER=$(ECO_BUFFER) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
 	  ECO_ISOLATION_GAIN=$(ECO_ISOLATION_GAIN) ECO_SWEEP=$(ECO_SWEEP) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  ECO_CLOCK_FAR_UM=$(ECO_CLOCK_FAR_UM) ECO_TIE_UM=$(ECO_TIE_UM) $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
+	  ECO_CLOCK_FAR_UM=$(ECO_CLOCK_FAR_UM) ECO_TIE_UM=$(ECO_TIE_UM) ECO_LEAF_NEW=$(ECO_LEAF_NEW) $$(OPENROAD_PYTHON) eco/apply.py > build/$(1)/fbd/6_1_eco.log 2>&1; status=$$$$?; tail -20 build/$(1)/fbd/6_1_eco.log; exit $$$$status
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
 build/$(1)/fbd/6_2_shift.odb: build/$(1)/fbd/6_2_shift.stamp

@@ -156,16 +156,48 @@ releases compare figures with the record; write it in a run of your own``: ``--r
 The picture is the repair's database (``make build/eco1/fbd/6_4_repair.png BUILD_DIR=build/eco1/fbd``),
 cells coloured by unit.
 
+Sign-off of this layout
+=======================
+
+``signoff run signoff/fbd_eco1.toml -j 8 --out build/signoff/fbd-eco1`` on the layout above (20:19 to
+20:50 UTC, 1,288 s for its longest check) gave ``SIGNOFF FAIL fbd-eco1 (not signed off): 18 passed;
+failed: gatesim, equiv, rtl, structure, crossings, frozen, power, ir, parasitics, clocks, goals,
+record``. Passed: lock, size, bench, design, coverage, placement, grid, lvs, electrical, slack, corners,
+macros, drc, mutants, constrained, exceptions, sdc, routing; its figures read setup slack 18.6 ps and
+hold slack 1.0 ps. The failures:
+
+.. code-block:: text
+
+   ERROR rtl, structure, crossings, equiv, frozen, power, ir, gatesim (final/build):
+     yosys exited with 1: .../layout/final.v:153304: ERROR: Cannot add cell `\eco1_tie_0' because a
+     signal with the same name was already created
+   FAIL  parasitics: 6 of 88068 loaded nets have no or partial parasitics: eco1_tie_0, eco1_tie_1, ...
+   FAIL  clocks: slew/func/TT: 98.113 ps (at most 60), bank_write.constant_queue[0][4]$_DFFE_PP_/CLK; 13 of 12378 pins over
+   ERROR goals: eco_instances: this run measured no figure cells_added
+   ERROR record: runs/signoff.csv has no row for fbd-eco1
+
+All but two come from the doubled tie names. The clock slew is a fault of its own: the apply stage
+had given 30 of the 32 ``constant_queue`` flops the leaf ``clknet_leaf_188_clk_regs``, whose 20 base
+sinks lie at x 199 to 209 um, by their places before legalization (0.8 to 1.8 um from a sink);
+legalization then spread them over x 162 to 211 um, and the repair's move brought back 12 of the 18
+it moved. The apply stage now chooses each new flop's leaf again at its legal place, with at most
+``ECO_LEAF_NEW`` (8) new flops on a leaf. ``goals`` measures ``cells_added`` in the frozen check, which
+did not run, and ``record`` needs a run with ``--record``.
+
 Open
 ====
 
-- ECO 1's layout of this run has a netlist that declares six names twice (above); it must be built
-  again from the apply stage with the renamed tie nets. ECO 1 has no signed-off layout.
+- ECO 1's layout of this run failed sign-off on its doubled tie names and on clock slew (above); it
+  must be built again from the apply stage with the renamed tie nets and the leaf choice at legal
+  places. ECO 1 has no signed-off layout.
 - The two new DRT-1231 pins are now in ``eco/eco1_route2_pins.txt``, which should save the two first
   runs (about 40 minutes) of the next build; whether the router names other pins then is not known.
-- The repair still moved 18 ``constant_queue`` flops on ``clknet_leaf_188_clk_regs``, whose sinks lie
-  on both sides of ``plane_banks.macro[6]``; the apply stage's 20 um rule does not catch a leaf whose
-  new flops are each near one of its sinks.
-- The scan stitching of commit 3134fdc moves 145 base flops between chains and adds 58 hold buffers in
-  the trial; its effect on the instance count has not been counted on a final layout.
+- The leaf choice at legal places with ``ECO_LEAF_NEW`` ran once, in the apply stage started at 20:56:
+  the 40 new flops went to 10 leaves (at most 8 each, 3 on ``clknet_leaf_188_clk_regs``), each 7.4 um
+  or less from a base sink of its leaf; setup +18.2 ps and hold +0.9 ps, 27 nets with M6 guides across
+  ``plane_banks.macro[6]``. Its first route was running when this record was written; it has not been
+  through a route, the repair or sign-off, so whether 8 new flops a leaf keep every clock pin under
+  60 ps is not known.
+- The scan stitching of commit 3134fdc moved 145 base flops between chains; this layout, with it,
+  counted 1,374 instances of 1,500, so the budget held.
 - ECO 2's physical stages, the final revision's sign-off and views were not run.
