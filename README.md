@@ -14,7 +14,7 @@ The base revision is signed off. Run `closure-3` (`runs/closure-3.rst`) took it 
 
 The base revision also passed the release bars: `signoff run signoff/fbd.toml --release` gave "SIGNOFF PASS fbd: 29 passed" on the `closure-3` database at commit 5320790 (`runs/release-1.rst`).
 
-The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1 has been taken to GDS on the `closure-3` database (run `eco1-2`, `runs/eco1-2.rst`). A sign-off of its first route found it within the instance limit (1,264 instances added or resized, 1,266 with fill) and passing frozen, equiv, LVS, routing and DRC, but missing setup by 32.2 ps at SS, hold by 20.0 ps at FF, the slew limit on 62 pins of the base's tie-high net and the clock slew limit on eight new flops. A route repair stage and a second route that keeps the first route's wires away from the changed cells followed (run `eco1-3`, `runs/eco1-3.rst`): the second route reached one router violation after 64 iterations, with setup +17.4 ps and hold +0.6 ps on its own extraction, but 65 pins over the slew limit on base nets with new loads, which the repair had held. The repair now frees those nets and reads no slew miss (setup +20.1 ps, hold +0.6 ps). Run `eco1-4` (`runs/eco1-4.rst`) rebuilt the base from committed files on a new machine, with every recorded stage figure of `closure-3` repeated, and took ECO 1 again to that repair; its second route came down to 4 router violations (M6, in one spot) by its 16th iteration, then held between 4 and 23 up to its 41st, and was stopped unconverged so that the session could land. Run `eco1-5` (`runs/eco1-5.rst`) placed those misses over the bank memory `plane_banks.macro[6]`, where ECO 1's bank write logic lies on both sides and the signal wires across it on M6, between the grid straps, went from 30 in the base to 74 in the first route and 79 in the second; its second route ended its first run of 20 iterations with 4 violations there, and with 7 after the repair's slew buffers were moved to their loads. Run `eco1-6` (`runs/eco1-6.rst`) rebuilt the base again (same figures) and changed ECO 1's apply stage: new flops far from their clock leaf go beside it before scan stitching, new cells leave the macros by the side with the least wire, the incremental global routes see half the M6 capacity over macros, and the scan chains are balanced by local moves. The nets with M6 guides across the memory fell from 61 to 27 (19 in the base), the first route converged at its 8th iteration instead of its 30th, and the repair read setup +20.5 ps and hold +0.4 ps; the second route's first two runs stopped with DRT-1231 on base scan pins, and its third routed clean at its 5th iteration (setup +18.6 ps, hold +1.0 ps on its own extraction). The final stage wrote the GDS, and `eco/count.py` counted 1,374 instances added, moved or resized of at most 1,500, but the written netlist declares the six new tie cells' names twice (each tie net had its cell's name), so the scan flush and the four-state check could not compile it. The tie nets are now named apart, and ECO 1 must be built again from its apply stage; ECO 1 has no final layout that passed sign-off. ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run. `make signoff` runs every stage of both ECOs, but only the base's part has given SIGNOFF PASS; `make signoff-base` runs the base alone.
+The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1 has been taken to GDS on the `closure-3` database (run `eco1-2`, `runs/eco1-2.rst`). A sign-off of its first route found it within the instance limit (1,264 instances added or resized, 1,266 with fill) and passing frozen, equiv, LVS, routing and DRC, but missing setup by 32.2 ps at SS, hold by 20.0 ps at FF, the slew limit on 62 pins of the base's tie-high net and the clock slew limit on eight new flops. A route repair stage and a second route that keeps the first route's wires away from the changed cells followed (run `eco1-3`, `runs/eco1-3.rst`): the second route reached one router violation after 64 iterations, with setup +17.4 ps and hold +0.6 ps on its own extraction, but 65 pins over the slew limit on base nets with new loads, which the repair had held. The repair now frees those nets and reads no slew miss (setup +20.1 ps, hold +0.6 ps). Run `eco1-4` (`runs/eco1-4.rst`) rebuilt the base from committed files on a new machine, with every recorded stage figure of `closure-3` repeated, and took ECO 1 again to that repair; its second route came down to 4 router violations (M6, in one spot) by its 16th iteration, then held between 4 and 23 up to its 41st, and was stopped unconverged so that the session could land. Run `eco1-5` (`runs/eco1-5.rst`) placed those misses over the bank memory `plane_banks.macro[6]`, where ECO 1's bank write logic lies on both sides and the signal wires across it on M6, between the grid straps, went from 30 in the base to 74 in the first route and 79 in the second; its second route ended its first run of 20 iterations with 4 violations there, and with 7 after the repair's slew buffers were moved to their loads. Run `eco1-6` (`runs/eco1-6.rst`) rebuilt the base again (same figures) and changed ECO 1's apply stage: new flops far from their clock leaf go beside it before scan stitching, new cells leave the macros by the side with the least wire, the incremental global routes see half the M6 capacity over macros, and the scan chains are balanced by local moves. The nets with M6 guides across the memory fell from 61 to 27 (19 in the base), the first route converged at its 8th iteration instead of its 30th, and the repair read setup +20.5 ps and hold +0.4 ps; the second route's first two runs stopped with DRT-1231 on base scan pins, and its third routed clean at its 5th iteration (setup +18.6 ps, hold +1.0 ps on its own extraction). The final stage wrote the GDS, and `eco/count.py` counted 1,374 instances added, moved or resized of at most 1,500, but the written netlist declares the six new tie cells' names twice (each tie net had its cell's name), so the scan flush and the four-state check could not compile it. `signoff run signoff/fbd_eco1.toml` on that layout gave SIGNOFF FAIL: 18 checks passed (DRC, LVS, routing, slack with setup +18.6 ps and hold +1.0 ps, electrical and others), eight failed to read the netlist for the same doubled names, and clocks failed with 98 ps of slew at TT on 13 clock pins of one leaf that had taken 30 new flops. The tie nets are now named apart and each new flop chooses its clock leaf at its legal place, at most 8 new flops a leaf; ECO 1 must be built again from its apply stage, and has no final layout that passed sign-off. ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run. `make signoff` runs every stage of both ECOs, but only the base's part has given SIGNOFF PASS; `make signoff-base` runs the base alone.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
