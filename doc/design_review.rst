@@ -131,8 +131,8 @@ runs are those of run ``eco2-function``.
        next tile's beats as the rest of this one.
      - Serious
      - Built in the final revision (ECO 2). The output is not touched: the
-       killed tile's remaining subblocks skip the lanes and write zeros, its rows
-       complete, it sends all its remaining beats up to ``pixel_last`` and then
+       killed tile's remaining subblocks enter the lanes with their data
+       cleared and write zeros, its rows complete, it sends all its remaining beats up to ``pixel_last`` and then
        frees its slot.
      - Final-revision bench ``+test=abort``, passed in run ``eco2-function``:
        the seventh beat waits with ``pixel_ready`` low through the abort and

@@ -513,7 +513,9 @@ rows that need no payload, which can be queued before the abort and then carry
 their pixels. The burst port takes the killed tile's remaining beats under its normal rules up to ``burst_last``, admission control included, and drops
 their contents, so the framing with the L2 slice is kept. The killed tile sets its
 STATUS flags and BUSY as any tile does. Every later tile decodes exactly and keeps
-the 31-cycle latency limit.
+the 31-cycle latency limit. The abort does not shorten the killed tile's decode:
+its subblocks take the lane cycles they would have taken, so the tiles behind it
+are timed as if there had been no abort.
 
 .. list-table:: Aborts that meet other events
    :header-rows: 1

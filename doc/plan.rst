@@ -1460,13 +1460,9 @@ and adds the 12 flops below.
      - ``fbd_pixel_out``
      - core
      - A tile is killed, and its slot
-   * - ``lanes_active[4]``
-     - ``fbd_lane_dispatch``
-     - core
-     - Top bit of the reported planes, constant 0 in the base revision
 
 The flow's synthesis of the final revision's sources (``make eco2-synth``, run
-``eco2-function``) gives 81,546 cells and 12,390 flops, against 82,481 and 12,378
+``eco2-trial-1``) gives 81,672 cells and 12,389 flops, against 82,481 and 12,378
 for ``make eco1-synth`` of ECO 1 on the same base. The cell count is not the size
 of the change, because ABC maps every unit again and moves units that the patch
 leaves alone.
@@ -1527,21 +1523,22 @@ ends when the killed tile's last row is issued, and a second abort before that
 names the same tile and changes nothing.
 
 While the kill holds, an entry of ``kill_slot`` that enters the dispatch queue
-from the subblock stream is queued with zero planes. It skips the lanes, takes the
-direct-write path and writes zero coefficients to the banks four cycles after it
-leaves the stream. Entries already in the dispatch queue or in a lane finish
-normally. Every row of the killed tile therefore completes through its own writes,
-the output sends the tile's 16 beats under the normal valid/ready rules, and the
-slot is released after the 16th beat as for any tile. A row whose four entries
-all skipped the lanes is zero in every channel and leaves as zero pixels whatever
-TRANSFORM and FORMAT are, so a tile killed before its first payload beat is
-accepted leaves as 16 zero beats.
+from the subblock stream is queued with its data cleared and its planes kept. A
+lane decodes it as any entry, and all-zero plane bits decode to zero coefficients,
+so the entry writes zeros to the banks; an entry without planes writes a zero
+constant through the direct path. Entries already in the dispatch queue or in a
+lane finish normally. Every row of the killed tile therefore completes through its
+own writes, the output sends the tile's 16 beats under the normal valid/ready
+rules, and the slot is released after the 16th beat as for any tile. A row whose
+four entries were all cleared is zero in every channel and leaves as zero pixels
+whatever TRANSFORM and FORMAT are, so a tile killed before its first payload beat
+is accepted leaves as 16 zero beats.
 
-The planes of a skipped entry are added to ``lanes_active`` in the next cycle as
-if decoded, so that W stays the lane backlog and admission control treats the
-following tiles as before. ``lanes_active`` is ceil(log2(L + 19)) bits wide, for L
-decoded planes and two skipped entries of nine planes, which is 5 bits at L = 12
-as in the base revision.
+The lanes report the planes of a cleared entry in ``lanes_active`` as for any
+decoded plane, so W stays the lane backlog, ``lanes_active`` keeps the base
+revision's width and admission control is not changed. The kill therefore does
+not shorten the killed tile's decode: its entries take their lane cycles, and a
+tile behind it is timed as if there had been no abort.
 
 The burst port is not changed. The killed tile's remaining beats are accepted as
 usual, its expected final beat still waits for admission control, and their
@@ -1556,21 +1553,26 @@ which comes after that row is read.
 
 The first rule of section ECO rules names the tile-slot term in the valids of the
 lane work and the bank writes, with the killed tile's unfinished rows counted as
-complete. That form was not built, for two reasons. A result of the killed tile
-that is still in a lane or a queue when its slot is released can no longer be told
-from a result of the next tile in that slot, and would mark one of that tile's rows
-complete. A lane that drops a segment reports no planes for it, so W would keep
-them, and once W - N stays above L x (32 - D) admission control holds every later
-tile's last beat for good. The patched RTL with the report of skipped planes taken
-out hung in this way in the bench. The final revision uses the slot term once, at
-the dispatch queue, where the entries are still in tile order, and the killed
-tile's rows complete by its own zero writes.
+complete. That form was not built. A result of the killed tile that is still in a
+lane or a queue when its slot is released can no longer be told from a result of
+the next tile in that slot, and would mark one of that tile's rows complete. A
+lane that drops a segment reports no planes for it, so W would keep them, and once
+W - N stays above L x (32 - D) admission control holds every later tile's last beat
+for good; an earlier patch that dropped the segments hung in this way in the bench.
+That patch then sent killed entries past the lanes with zero planes and reported
+their planes to W through ``lanes_active``, which took a fifth bit. The fifth bit
+changed the W sums in ``fbd_burst_buffer``, whose setup slack is about 40 ps in the
+base revision, and a trial of ECO 2's apply stage on ECO 1's layout read -519 ps
+of setup slack at ``burst_buffer.work[6]`` (run eco2-trial-1). The final revision
+uses the slot term once, at the dispatch queue, where the entries are still in
+tile order, clears the killed entries' data there and leaves the lanes, W and
+admission control as they are.
 
 ECO 1's direct path writes bits 7:0 of an entry without planes to the alpha bank
-as the row's constant. A killed entry therefore also has those bits cleared as it
-enters the dispatch queue, so its alpha is written as zero. Without that, the
-abort run fails at the first tile killed before its payload, whose 16 beats carry
-non-zero alpha.
+as the row's constant. Clearing all of a killed entry's data clears those bits
+too, so a constant-alpha entry of the killed tile writes its alpha as zero. An
+earlier patch that left them in place failed the abort run at the first tile
+killed before its payload, whose 16 beats carried non-zero alpha.
 
 Model
 -----
@@ -1581,7 +1583,7 @@ final revision's sources. The codec decodes revision eco2 as eco1. ``Block`` tak
 its revision from the switch or from its ``revision`` argument, and
 ``run(..., aborts=...)`` takes the cycles in which the core sees the synchronized
 request rise. Revisions base and eco1 ignore them. ``killed_beats`` gives the pixel
-beats of a killed tile from the entries that skipped the lanes.
+beats of a killed tile from the entries that the abort cleared.
 ``make eco2-model`` runs ``python3 -m model.selftest`` in all three revisions.
 
 With one to six aborts in each of 300 random streams per lane count, the tiles
@@ -1601,11 +1603,11 @@ every L, and W returns to 0 at the end of every stream. The figures come from
    * - 12 to 19
      - 29
      - 29
-     - 72 to 97
+     - 158 to 198
    * - 20
      - 32
      - 32
-     - 75
+     - 168
 
 These streams draw their tiles after the abort cycles from one generator, so they
 differ from those of section Soundness.

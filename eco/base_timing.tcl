@@ -8,10 +8,12 @@ set output [open $::env(OUTPUT) w]
 foreach name [split [string trim [read $input]] "\n"] {
   set objects [get_pins -quiet $name]
   if {[llength $objects] == 0} {
-    set objects [get_ports -quiet $name]
-  }
-  if {[llength $objects] == 0} {
-    error "base timing: no pin or port $name"
+    # a port has no arrival property in the timer, its pin has
+    set ports [get_ports -quiet $name]
+    if {[llength $ports] != 1} {
+      error "base timing: [llength $ports] pins or ports named $name"
+    }
+    set objects [sta::get_port_pin $ports]
   }
   set arrival [get_property $objects arrival_max_rise]
   set fall [get_property $objects arrival_max_fall]

@@ -58,7 +58,7 @@ index 9530f47..c38fe40 100644
      offset = 0
      for s in range(SUBBLOCKS):
 diff --git a/model/fbd_cycle.py b/model/fbd_cycle.py
-index e1f8f73..dc8df70 100644
+index e1f8f73..cdab837 100644
 --- a/model/fbd_cycle.py
 +++ b/model/fbd_cycle.py
 @@ -25,6 +25,9 @@ DISPATCH_QUEUE = 4
@@ -75,7 +75,7 @@ index e1f8f73..dc8df70 100644
      last_accept: int = -1
      first_pixel: int = -1
      last_pixel: int = -1
-+    # entries that an abort sent past the lanes, which write zeros
++    # entries that an abort cleared, which write zeros
 +    killed: set = field(default_factory=set)
  
      @property
@@ -125,23 +125,20 @@ index e1f8f73..dc8df70 100644
              prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
              admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
                                              and countdown + rule.arbitration_margin <= rule.threshold)
-@@ -367,6 +383,15 @@ class Block:
+@@ -367,6 +383,12 @@ class Block:
                      if seg.index == ENTRIES - 1:
                          buffered -= tiles[seg.tile].shape.last_index + 1
  
-+            # entries of the killed tile enter the dispatch queue without planes, and their
-+            # planes are reported to W a cycle later as if decoded
-+            skipped = 0
++            # entries of the killed tile enter the dispatch queue with their data cleared, and the
++            # lanes decode them as any entry, to zero coefficients
 +            for seg in sent:
-+                if kill_active and seg.slot == kill_slot and seg.planes:
-+                    skipped += seg.planes
++                if kill_active and seg.slot == kill_slot:
 +                    tiles[seg.tile].killed.add(seg.index)
-+                    seg.planes = 0
 +
              # dispatch: lane state seen by the two entries at the queue head
              load = [None] * lane_total
              for g in range(GROUPS):
-@@ -502,8 +527,22 @@ class Block:
+@@ -502,6 +524,17 @@ class Block:
  
              # registers for the next cycle
  
@@ -158,13 +155,8 @@ index e1f8f73..dc8df70 100644
 +
              # admission
              decoded[cycle] = active
-+            if skipped:
-+                decoded[cycle + 1 - st.active_report] = (
-+                    decoded.get(cycle + 1 - st.active_report, 0) + skipped)
              header0 = header_sums.pop(cycle, None)
-             added = header1_planes + (header0.header_planes[0] if header0 is not None else 0)
-             reported = decoded.pop(cycle - st.active_report, 0)
-@@ -531,7 +570,6 @@ class Block:
+@@ -531,7 +564,6 @@ class Block:
                  row0 = max(row0 - 1, 0)
  
              # burst port
@@ -172,7 +164,7 @@ index e1f8f73..dc8df70 100644
              tiles_in_system -= released
              if rule.drain and final_taken and shape.beats < shape.expected:
                  draining = tiles_in_system
-@@ -617,6 +655,7 @@ class Block:
+@@ -617,6 +649,7 @@ class Block:
              bank_write = writes
              cycle += 1
  
@@ -180,12 +172,12 @@ index e1f8f73..dc8df70 100644
          return tiles
  
      def entry_ready(self, tiles, seg):
-@@ -983,6 +1022,42 @@ def print_random(stages, count, seed, lane_counts, margin, kind="random"):
+@@ -983,6 +1016,42 @@ def print_random(stages, count, seed, lane_counts, margin, kind="random"):
          print(f"lanes {lanes:2}: worst latency {worst}, streams above {LATENCY_LIMIT}: {over}")
  
  
 +def killed_beats(beats, killed, transform=1, pixel_format=0):
-+    # pixel beats of a killed tile: the entries that skipped the lanes read as zero
++    # pixel beats of a killed tile: the entries that an abort cleared read as zero
 +    decoded = codec.decode_tile(beats, transform, pixel_format)
 +    coefficients = [[0] * 8 if s in killed else values for s, values in enumerate(decoded.coefficients)]
 +    return codec.pixel_beats(codec.coefficients_to_pixels(coefficients, transform), pixel_format)
@@ -223,7 +215,7 @@ index e1f8f73..dc8df70 100644
  def main(argv=None):
      parser = argparse.ArgumentParser()
      parser.add_argument("--lanes", type=int, default=16, choices=range(12, 21))
-@@ -996,6 +1071,8 @@ def main(argv=None):
+@@ -996,6 +1065,8 @@ def main(argv=None):
                          help="N random streams per lane count")
      parser.add_argument("--skewed", type=int, default=0, metavar="N",
                          help="N streams of skewed tiles per lane count")
@@ -232,7 +224,7 @@ index e1f8f73..dc8df70 100644
      parser.add_argument("--seed", type=int, default=1)
      args = parser.parse_args(argv)
  
-@@ -1009,6 +1086,9 @@ def main(argv=None):
+@@ -1009,6 +1080,9 @@ def main(argv=None):
      if args.skewed:
          print_random(stages, args.skewed, args.seed, range(12, 21), args.margin, "skewed")
          return
@@ -313,16 +305,10 @@ index 3f3d543..7f36e1b 100644
          print(f"FAIL {message}")
      if failures:
 diff --git a/rtl/fbd.sv b/rtl/fbd.sv
-index daa3593..6683d2e 100644
+index daa3593..67aa23f 100644
 --- a/rtl/fbd.sv
 +++ b/rtl/fbd.sv
-@@ -29,9 +29,16 @@ module fbd #(
-   output logic [8:0]   scan_out
- );
- 
-+  // decoded planes of a cycle, and the planes of two skipped entries
-+  localparam int ACTIVE_BITS = $clog2(LANES + 2 * 9 + 1);
-+
+@@ -32,6 +32,10 @@ module fbd #(
    logic core_reset;
    logic core_port_reset;
    logic [4:0] oldest_row;
@@ -333,7 +319,7 @@ index daa3593..6683d2e 100644
  
    // register domain clock
    logic register_clock;
-@@ -71,11 +78,12 @@ module fbd #(
+@@ -71,7 +75,8 @@ module fbd #(
      .ctrl_transform (ctrl_transform),
      .ctrl_format    (ctrl_format),
      .core_busy      (core_busy),
@@ -343,22 +329,7 @@ index daa3593..6683d2e 100644
    );
  
    // burst buffer
--  logic [4:0]   lanes_active;
-+  logic [ACTIVE_BITS-1:0] lanes_active;
-   logic         slot_release;
-   logic         framing_flag;
-   logic [255:0] buffer_read_data;
-@@ -90,7 +98,8 @@ module fbd #(
-   logic         payload_pop;
- 
-   fbd_burst_buffer #(
--    .LANES (LANES)
-+    .LANES       (LANES),
-+    .ACTIVE_BITS (ACTIVE_BITS)
-   ) burst_buffer (
-     .clk                (clk),
-     .core_reset         (core_reset),
-@@ -106,6 +115,7 @@ module fbd #(
+@@ -106,6 +111,7 @@ module fbd #(
      .lanes_active       (lanes_active),
      .slot_release       (slot_release),
      .core_busy          (core_busy),
@@ -366,17 +337,7 @@ index daa3593..6683d2e 100644
      .framing_flag       (framing_flag),
      .read_data          (buffer_read_data),
      .header_valid       (header_valid),
-@@ -214,7 +224,8 @@ module fbd #(
-   logic [3:0]             zero_taken;
- 
-   fbd_lane_dispatch #(
--    .LANES (LANES)
-+    .LANES       (LANES),
-+    .ACTIVE_BITS (ACTIVE_BITS)
-   ) lane_dispatch (
-     .clk                (clk),
-     .core_reset         (core_reset),
-@@ -224,6 +235,8 @@ module fbd #(
+@@ -224,6 +230,8 @@ module fbd #(
      .sub_index          (sub_index),
      .sub_planes         (sub_planes),
      .sub_data           (sub_data),
@@ -385,7 +346,7 @@ index daa3593..6683d2e 100644
      .lane_next_full     (lane_next_full),
      .lane_planes_left   (lane_planes_left),
      .lane_plane_decoded (lane_plane_decoded),
-@@ -322,6 +335,10 @@ module fbd #(
+@@ -322,6 +330,10 @@ module fbd #(
      .tile_transform     (tile_transform),
      .tile_format        (tile_format),
      .slot_release       (slot_release),
@@ -397,32 +358,18 @@ index daa3593..6683d2e 100644
      .bank_write_enable  (bank_write_enable),
      .bank_write_address (bank_write_address),
 diff --git a/rtl/fbd_burst_buffer.sv b/rtl/fbd_burst_buffer.sv
-index 33cf44e..7d56419 100644
+index 33cf44e..93610fd 100644
 --- a/rtl/fbd_burst_buffer.sv
 +++ b/rtl/fbd_burst_buffer.sv
-@@ -7,7 +7,8 @@ module fbd_burst_buffer #(
-   parameter int ARBITRATION_MARGIN = 2,
-   parameter int OUTPUT_BEATS = 16,
-   parameter int HEADER_CREDITS = 2,
--  parameter int PAYLOAD_CREDITS = 6
-+  parameter int PAYLOAD_CREDITS = 6,
-+  parameter int ACTIVE_BITS = 5
- ) (
-   input  logic         clk,
-   input  logic         core_reset,
-@@ -23,9 +24,10 @@ module fbd_burst_buffer #(
-   input  logic         ctrl_transform,
-   input  logic [1:0]   ctrl_format,
- 
--  input  logic [4:0]   lanes_active,
-+  input  logic [ACTIVE_BITS-1:0] lanes_active,
+@@ -26,6 +26,7 @@ module fbd_burst_buffer #(
+   input  logic [4:0]   lanes_active,
    input  logic         slot_release,
    output logic         core_busy,
 +  output logic [3:0]   tile_count,
    output logic         framing_flag,
  
    output logic [255:0] read_data,
-@@ -397,6 +399,8 @@ module fbd_burst_buffer #(
+@@ -397,6 +398,8 @@ module fbd_burst_buffer #(
      end
    end
  
@@ -431,38 +378,11 @@ index 33cf44e..7d56419 100644
    always_ff @(posedge clk) begin
      if (core_reset) begin
        core_busy <= 1'b0;
-@@ -866,7 +870,7 @@ module fbd_burst_buffer #(
-   assign header1_here = effective_position == HEAD1;
-   assign header0_planes = header0_stage ? plane_quad0_sum : 8'd0;
-   assign header1_planes = header1_here ? plane_quad1_sum : 8'd0;
--  assign work_kept_sum = {2'd0, work} + {5'd0, header0_planes} - {8'd0, lanes_active};
-+  assign work_kept_sum = {2'd0, work} + {5'd0, header0_planes} - 13'(lanes_active);
-   assign work_taken_sum = work_kept_sum + {5'd0, header1_planes};
- 
-   function automatic logic [10:0] work_limit(logic [12:0] sum);
-@@ -901,7 +905,7 @@ module fbd_burst_buffer #(
-   // to W outside row 0, so neither the port nor the later rows enter the difference. A W that
-   // saturates high or low gives the same difference after the limits below. The value is held
-   // at AHEAD_CAP, where the lane term alone reaches PREDICTION_LIMIT.
--  assign ahead_sum = {2'd0, work} - {8'd0, lanes_active}
-+  assign ahead_sum = {2'd0, work} - 13'(lanes_active)
-                    + (header0_stage ? {7'd0, plane_quad0[0]} : -{5'd0, newest});
-   assign ahead_next = ahead_sum[12] ? '0
-                     : ((ahead_sum > 13'(AHEAD_CAP)) ? AHEAD_BITS'(AHEAD_CAP) : ahead_sum[AHEAD_BITS-1:0]);
 diff --git a/rtl/fbd_lane_dispatch.sv b/rtl/fbd_lane_dispatch.sv
-index bbf2400..6ff12a2 100644
+index bbf2400..98ad48a 100644
 --- a/rtl/fbd_lane_dispatch.sv
 +++ b/rtl/fbd_lane_dispatch.sv
-@@ -1,6 +1,7 @@
- module fbd_lane_dispatch #(
-   parameter int LANES = 16,
--  parameter int ZERO_QUEUE_DEPTH = 4
-+  parameter int ZERO_QUEUE_DEPTH = 4,
-+  parameter int ACTIVE_BITS = 5
- ) (
-   input  logic                   clk,
-   input  logic                   core_reset,
-@@ -12,6 +13,9 @@ module fbd_lane_dispatch #(
+@@ -12,6 +12,9 @@ module fbd_lane_dispatch #(
    input  logic [1:0][3:0]        sub_planes,
    input  logic [1:0][79:0]       sub_data,
  
@@ -472,54 +392,30 @@ index bbf2400..6ff12a2 100644
    input  logic [LANES-1:0]       lane_next_full,
    input  logic [LANES-1:0][3:0]  lane_planes_left,
    input  logic [LANES-1:0]       lane_plane_decoded,
-@@ -27,7 +31,7 @@ module fbd_lane_dispatch #(
-   output logic [7:0]             zero_constant,
-   input  logic [3:0]             zero_taken,
- 
--  output logic [4:0]             lanes_active
-+  output logic [ACTIVE_BITS-1:0] lanes_active
- );
- 
-   localparam int GROUP_SIZE = (LANES + 3) / 4;
-@@ -41,6 +45,9 @@ module fbd_lane_dispatch #(
+@@ -41,6 +44,8 @@ module fbd_lane_dispatch #(
    logic [2:0]  queue_count;
    logic [1:0]  accepted_count;
    logic [10:0] incoming_tag [2];
 +  logic [1:0]  incoming_killed;
 +  logic [79:0] incoming_data [2];
-+  logic [4:0]  skipped_planes;
  
    logic [10:0] entry_tag [2];
    logic [1:0]  entry_slot [2];
-@@ -53,18 +60,36 @@ module fbd_lane_dispatch #(
- 
-   assign accepted_count = (sub_ready && sub_valid[0]) ? (sub_valid[1] ? 2'd2 : 2'd1) : 2'd0;
- 
-+  // An entry of a killed tile enters the queue without planes, so it skips the lanes and writes
-+  // zeros through the direct path. Its planes are reported as decoded, which keeps the admission
-+  // backlog exact.
-+  always_comb begin
-+    for (int e = 0; e < 2; e++) begin
-+      incoming_killed[e] = kill_active && sub_slot[e] == kill_slot;
-+      incoming_tag[e] = {sub_slot[e], sub_index[e], incoming_killed[e] ? 4'd0 : sub_planes[e]};
-+    end
-+  end
-+
-+  assign skipped_planes = ((accepted_count != 2'd0 && incoming_killed[0]) ? {1'b0, sub_planes[0]} : 5'd0)
-+                        + ((accepted_count == 2'd2 && incoming_killed[1]) ? {1'b0, sub_planes[1]} : 5'd0);
-+
-+  // The direct path writes bits 7:0 of an entry without planes to alpha as its constant, so a
-+  // killed entry has them cleared to write zeros.
-   always_comb begin
-     for (int e = 0; e < 2; e++) begin
--      incoming_tag[e] = {sub_slot[e], sub_index[e], sub_planes[e]};
-+      incoming_data[e] = sub_data[e];
-+      if (incoming_killed[e]) begin
-+        incoming_data[e][7:0] = '0;
-+      end
+@@ -59,12 +64,23 @@ module fbd_lane_dispatch #(
      end
    end
  
++  // An entry of a killed tile enters the queue with its planes and with its data cleared. The lanes
++  // decode it as any entry, to zero coefficients, so that its planes leave W through lanes_active as
++  // decoded and its row completes through its own writes; an entry without planes writes a zero
++  // constant through the direct path.
++  always_comb begin
++    for (int e = 0; e < 2; e++) begin
++      incoming_killed[e] = kill_active && sub_slot[e] == kill_slot;
++      incoming_data[e] = incoming_killed[e] ? '0 : sub_data[e];
++    end
++  end
++
    always_ff @(posedge clk) begin
      if (accepted_count != 2'd0) begin
 -      queue_data[queue_head + queue_count[1:0]] <= sub_data[0];
@@ -528,15 +424,6 @@ index bbf2400..6ff12a2 100644
      if (accepted_count == 2'd2) begin
 -      queue_data[queue_head + queue_count[1:0] + 2'd1] <= sub_data[1];
 +      queue_data[queue_head + queue_count[1:0] + 2'd1] <= incoming_data[1];
-     end
-   end
- 
-@@ -389,7 +414,7 @@ module fbd_lane_dispatch #(
-       lanes_active <= '0;
-     end
-     else begin
--      lanes_active <= decoded_sum;
-+      lanes_active <= ACTIVE_BITS'(decoded_sum) + ACTIVE_BITS'(skipped_planes);
      end
    end
  
@@ -675,7 +562,7 @@ index e07dab8..34f6e19 100644
    fbd_sync #(.WIDTH(4)) ctrl_sync (
      .clk (clk),
 diff --git a/tb/fbd_tb.sv b/tb/fbd_tb.sv
-index 67b081f..4601896 100644
+index 5d5ec41..1922ae9 100644
 --- a/tb/fbd_tb.sv
 +++ b/tb/fbd_tb.sv
 @@ -15,6 +15,13 @@ module fbd_tb;
@@ -707,7 +594,7 @@ index 67b081f..4601896 100644
    longint completion_cycle [$];
    longint previous_completion;
    longint burst_stall_cycles;
-@@ -213,6 +228,12 @@ module fbd_tb;
+@@ -217,6 +232,12 @@ module fbd_tb;
      held_data = 0;
      held_last = 0;
      tiles_checked = 0;
@@ -719,8 +606,8 @@ index 67b081f..4601896 100644
 +    tiles_killed = 0;
      previous_completion = -1;
      burst_stall_cycles = 0;
-     pixel_valid_cycles = 0;
-@@ -334,7 +355,13 @@ module fbd_tb;
+     source_waiting = 0;
+@@ -348,7 +369,13 @@ module fbd_tb;
          matching[index] = 1;
        end
      end
@@ -735,7 +622,7 @@ index 67b081f..4601896 100644
        int index = 0;
        while (!receive_matches[index] && index < 7) begin
          index++;
-@@ -349,6 +376,8 @@ module fbd_tb;
+@@ -363,6 +390,8 @@ module fbd_tb;
            break;
          end
        end
@@ -744,7 +631,7 @@ index 67b081f..4601896 100644
        matching = receive_matches;
      end
      receive_matches = matching;
-@@ -364,8 +393,12 @@ module fbd_tb;
+@@ -378,8 +407,12 @@ module fbd_tb;
        void'(expected_q.pop_front());
        tiles_checked++;
        completion_cycle.push_back(cycle);
@@ -759,7 +646,7 @@ index 67b081f..4601896 100644
          int latency = int'(tile.first_valid_cycle - tile.last_accept_cycle);
          if (report_latency) begin
            $display("latency of %s: %0d cycles", tile.kind, latency);
-@@ -390,6 +423,46 @@ module fbd_tb;
+@@ -404,6 +437,46 @@ module fbd_tb;
      end
    endfunction
  
@@ -806,7 +693,7 @@ index 67b081f..4601896 100644
    // core clock domain: reset, burst source, pixel receiver
    always @(posedge clk) begin
      cycle <= cycle + 1;
-@@ -485,9 +558,27 @@ module fbd_tb;
+@@ -500,9 +573,27 @@ module fbd_tb;
        held_valid = pixel_valid && !pixel_ready;
        held_data = pixel_data;
        held_last = pixel_last;
@@ -834,7 +721,7 @@ index 67b081f..4601896 100644
      // watchdogs
      if (cycle > cycle_limit) begin
        fail($sformatf("watchdog: run longer than %0d core cycles", cycle_limit));
-@@ -1664,12 +1755,12 @@ module fbd_tb;
+@@ -1798,12 +1889,12 @@ module fbd_tb;
      wait_reg(FLAG_VISIBLE_REG_CYCLES);
      reg_expect(1, 32'h0, "BUSY after the tiles left");
  
@@ -849,7 +736,7 @@ index 67b081f..4601896 100644
      reg_expect(2, 0, "COMMAND");
      drain(4000);
  
-@@ -1688,6 +1779,252 @@ module fbd_tb;
+@@ -1822,6 +1913,252 @@ module fbd_tb;
      pixel_stall_percent = 0;
    endtask
  
@@ -1102,7 +989,7 @@ index 67b081f..4601896 100644
    // vectors from the reference model: the bench decoder must agree with them, then the design with both
    logic [256:0] vector_burst [512];
    logic [128:0] vector_pixel [512];
-@@ -1897,6 +2234,18 @@ module fbd_tb;
+@@ -2031,6 +2368,18 @@ module fbd_tb;
          cycle_limit = 60000;
          run_constant_alpha();
        end

@@ -159,3 +159,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - first route: 0 router violations after 8 iterations; second route: two runs stopped with DRT-1231 at their third iteration; DRC not run
      - 14,283 um² (repair stage, 51%)
+   * - eco2-trial-1
+     - ECO 2's patch, apply and shift stages on a stand-in for ECO 1's layout (its placed cells, global-route parasitics); patch pairing and port timing fixed; RTL with the skipped-planes report read -345 ps, then -518.9 ps; final RTL (killed entries' data cleared, planes kept) read -8.8 ps after the apply stage's repair
+     - func SS: -8.8 ps / -53.6 ps / missing (apply stage, global-route estimate; -3.7 ps on the stand-in before the patch)
+     - missing
+     - func +6.0 ps (apply stage, FF)
+     - missing
+     - not routed
+     - 14,428 um² (apply stage, 51%)
