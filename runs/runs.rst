@@ -159,6 +159,14 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - first route: 0 router violations after 8 iterations; second route: two runs stopped with DRT-1231 at their third iteration; DRC not run
      - 14,283 um² (repair stage, 51%)
+   * - eco1-7
+     - ECO 1 from the apply stage of 20b83d4 (new flops on 10 leaves, tie nets named apart); both routes clean; GDS; SIGNOFF PASS fbd-eco1 (29 passed), recorded
+     - func SS: +15.3 ps (sign-off: setup_slack_ns 0.015314); +20.2 ps / 0 after route repair; -10.7 ps / -35.2 ps before it
+     - missing
+     - +1.4 ps (sign-off: hold_slack_ns 0.001371)
+     - missing
+     - first route: 0 violations at its fifth iteration; second route: run 1 stopped with DRT-1231 on one base scan pin, run 2 clean; sign-off drc, lvs and routing passed
+     - 12,411 um² (sign-off cell_area_um2)
    * - eco2-trial-1
      - ECO 2's patch, apply and shift stages on a stand-in for ECO 1's layout (its placed cells, global-route parasitics); patch pairing and port timing fixed; RTL with the skipped-planes report read -345 ps, then -518.9 ps; final RTL (killed entries' data cleared, planes kept) read -8.8 ps after the apply stage's repair
      - func SS: -8.8 ps / -53.6 ps / missing (apply stage, global-route estimate; -3.7 ps on the stand-in before the patch)

@@ -16,3 +16,21 @@ fbd,synth_cells,82072
 fbd,tile_cycles_over_target,1
 fbd,timed_endpoints,63510
 fbd,wire_length_um,464444
+fbd-eco1,bench_lanes,12
+fbd-eco1,bench_latency_cycles,29
+fbd-eco1,bench_tile_cycles,22.6667
+fbd-eco1,cell_area_um2,12411
+fbd-eco1,core_area_um2,28226.3
+fbd-eco1,die_area_um2,29002
+fbd-eco1,eco_instances,1355
+fbd-eco1,excepted_endpoints,43
+fbd-eco1,exceptions,13
+fbd-eco1,hold_slack_ns,0.001371
+fbd-eco1,max_delays_ns,2.6664
+fbd-eco1,period_ns,0.8888
+fbd-eco1,power_mw,153.585
+fbd-eco1,setup_slack_ns,0.015314
+fbd-eco1,synth_cells,82469
+fbd-eco1,tile_cycles_over_target,1
+fbd-eco1,timed_endpoints,63710
+fbd-eco1,wire_length_um,487745
