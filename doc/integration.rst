@@ -309,7 +309,10 @@ synchronized acknowledge returns (four-phase), and the core then kills the oldes
 tile in the block once. The killed tile still sends all its remaining pixel beats
 up to ``pixel_last``, with data that need not be the decoded pixels, and the
 burst port takes any of its beats still to come up to ``burst_last`` and drops
-them, so neither the receiver nor the L2 slice loses a tile boundary. A core reset never
+them, so neither the receiver nor the L2 slice loses a tile boundary. The abort
+does not shorten the killed tile's decode, whose subblocks take their lane cycles
+with their data cleared, so the tiles behind it keep the latency limit and the
+rate of section Request scheduling as if there had been no abort. A core reset never
 kills a tile. Header code p = 15, RESERVED in the base revision, becomes constant
 alpha on the alpha channel, where every pixel of the row takes the 8-bit constant
 in header bits 11:4. On the other channels p = 15 stays RESERVED.

@@ -129,3 +129,39 @@ Layout
 .. image:: ../doc/images/eco1_final.png
 
 ``doc/images/eco1_final.png`` is drawn by ``flow/picture.py`` from ``build/eco1/fbd/6_final.odb``.
+
+Release run and the project's own checks
+========================================
+
+``signoff run signoff/fbd_eco1.toml --release -j 4 --out build/signoff/fbd-eco1-release`` on the same
+database, at commit cf16eaa, 00:40 to 01:16 UTC:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 442 s
+   PASS  slack        36 of 36 items passed, 672 s
+   PASS  equiv        6 of 6 items passed, 834 s
+   PASS  routing      5 of 5 items passed, 1593 s
+   PASS  drc          3 of 3 items passed, 1935 s
+   PASS  mutants      2 of 2 items passed, 2013 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fbd-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures line is the same text as the recorded run's above.
+
+The own scripts of ``make signoff-eco1``, run one by one on the same files:
+
+.. code-block:: text
+
+   bash scripts/xcheck.sh build/xcheck_eco1 build/eco1/fbd/6_final.v: XCHECK PASS
+   scripts/slvt_share.py build/eco1/fbd/6_final.odb: slvt_pct 1.1 (989 of 87638 cells, at most 32)
+   scan flush and eco/count.py: above
+
+``make views BUILD_DIR=build/eco1/fbd THREADS=4`` built every view of ECO 1 in
+``build/eco1/fbd/views``, and its check passed for both corners:
+
+.. code-block:: text
+
+   views: 485 signal pins of the abstract in fbd_SS.lib, supplies VSS VDD on M7
+   views: 485 signal pins of the abstract in fbd_FF.lib, supplies VSS VDD on M7
+   views: eco1 in build/eco1/fbd/views

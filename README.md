@@ -14,32 +14,34 @@ The base revision is signed off. Run `closure-3` (`runs/closure-3.rst`) took it 
 
 The base revision also passed the release bars: `signoff run signoff/fbd.toml --release` gave "SIGNOFF PASS fbd: 29 passed" on the `closure-3` database at commit 5320790 (`runs/release-1.rst`).
 
-The final revision is not signed off. Its RTL, model and bench pass their function checks (`runs/eco1-function.rst`, `runs/eco2-function.rst`, `runs/mutants-5.rst`). ECO 1 has been taken to GDS on the `closure-3` database (run `eco1-2`, `runs/eco1-2.rst`). A sign-off of its first route found it within the instance limit (1,264 instances added or resized, 1,266 with fill) and passing frozen, equiv, LVS, routing and DRC, but missing setup by 32.2 ps at SS, hold by 20.0 ps at FF, the slew limit on 62 pins of the base's tie-high net and the clock slew limit on eight new flops. A route repair stage and a second route that keeps the first route's wires away from the changed cells followed (run `eco1-3`, `runs/eco1-3.rst`): the second route reached one router violation after 64 iterations, with setup +17.4 ps and hold +0.6 ps on its own extraction, but 65 pins over the slew limit on base nets with new loads, which the repair had held. The repair now frees those nets and reads no slew miss (setup +20.1 ps, hold +0.6 ps). Run `eco1-4` (`runs/eco1-4.rst`) rebuilt the base from committed files on a new machine, with every recorded stage figure of `closure-3` repeated, and took ECO 1 again to that repair; its second route came down to 4 router violations (M6, in one spot) by its 16th iteration, then held between 4 and 23 up to its 41st, and was stopped unconverged so that the session could land. Run `eco1-5` (`runs/eco1-5.rst`) placed those misses over the bank memory `plane_banks.macro[6]`, where ECO 1's bank write logic lies on both sides and the signal wires across it on M6, between the grid straps, went from 30 in the base to 74 in the first route and 79 in the second; its second route ended its first run of 20 iterations with 4 violations there, and with 7 after the repair's slew buffers were moved to their loads. Run `eco1-6` (`runs/eco1-6.rst`) rebuilt the base again (same figures) and changed ECO 1's apply stage: new flops far from their clock leaf go beside it before scan stitching, new cells leave the macros by the side with the least wire, the incremental global routes see half the M6 capacity over macros, and the scan chains are balanced by local moves. The nets with M6 guides across the memory fell from 61 to 27 (19 in the base), the first route converged at its 8th iteration instead of its 30th, and the repair read setup +20.5 ps and hold +0.4 ps; the second route's first two runs stopped with DRT-1231 on base scan pins, and its third routed clean at its 5th iteration (setup +18.6 ps, hold +1.0 ps on its own extraction). The final stage wrote the GDS, and `eco/count.py` counted 1,374 instances added, moved or resized of at most 1,500, but the written netlist declares the six new tie cells' names twice (each tie net had its cell's name), so the scan flush and the four-state check could not compile it. `signoff run signoff/fbd_eco1.toml` on that layout gave SIGNOFF FAIL: 18 checks passed (DRC, LVS, routing, slack with setup +18.6 ps and hold +1.0 ps, electrical and others), eight failed to read the netlist for the same doubled names, and clocks failed with 98 ps of slew at TT on 13 clock pins of one leaf that had taken 30 new flops. The tie nets are now named apart and each new flop chooses its clock leaf at its legal place, at most 8 new flops a leaf; ECO 1 must be built again from its apply stage, and has no final layout that passed sign-off. ECO 2's physical stage, the final revision's layout, its sign-off and its views have not been run. `make signoff` runs every stage of both ECOs, but only the base's part has given SIGNOFF PASS; `make signoff-base` runs the base alone.
+ECO 1 is signed off on its own. Run `eco1-7` (`runs/eco1-7.rst`) took it from the apply stage through both routes to GDS on the base's database, and `signoff run signoff/fbd_eco1.toml --record` gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +15.3 ps and hold +1.4 ps, 1,355 instances added, moved or resized by the tool's count (1,376 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
+
+The final revision (ECO 2 on ECO 1's database) is not signed off. Its RTL was changed in this work: a killed tile's entries now enter the dispatch queue with their data cleared and their planes kept, because the earlier form that sent them past the lanes and reported their planes in `lanes_active` put the W sums of the burst buffer 519 ps over the period (run `eco2-trial-1`, `runs/eco2-trial-1.rst`). Its bench, model and synthesis pass on the new RTL; its physical stages are being run on ECO 1's signed-off database. `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; the base and ECO 1 have passed it part by part, the final revision has not.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision | Final revision |
-|---|---|---|---|
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco2-function`) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco2-function`) |
-| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 95.0%, survivors 18 and 110 proved unobservable (`mutants-5`) |
-| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.70% and 99.27% (`eco2-function`) |
-| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | not run |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | not run |
-| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | not run |
-| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | not run |
-| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | not run |
-| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | not run |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | not run |
-| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | not run |
-| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | not run |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | not run |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | ECO 1: 1,264 by sign-off, 1,266 with fill by `eco/count.py` (`eco1-2`, first route); 1,374 with fill by `eco/count.py` (`eco1-6`, both routes, netlist not valid); ECO 2: not run |
-| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | not run |
-| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | not run |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | not run |
+| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) |
+| --- | --- | --- | --- | --- |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-trial-1`, bench) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-trial-1`, bench) |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% on the earlier ECO 2 RTL (`mutants-5`); not run on the current RTL |
+| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% on the earlier ECO 2 RTL (`eco2-function`); not run on the current RTL |
+| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,672 synthesized (`eco2-trial-1`) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | 29,002 um² (`eco1-7`) | not run |
+| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | not run |
+| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | not run |
+| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | +12.9 / +1.4 ps (`eco1-7`) | not run |
+| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | 45.8 ps (`eco1-7`) | not run |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | not run |
+| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | 1.63% (11.4 mV) (`eco1-7`) | not run |
+| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | 0 and 0 (`eco1-7`) | not run |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | pass (`eco1-7`) | not run |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | not run |
+| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | 153.6 mW (`eco1-7`) | not run |
+| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | not run |
+| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | not run |
 
 The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
