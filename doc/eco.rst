@@ -64,7 +64,14 @@ Registers are paired by name first. Registers that only one netlist names (enume
 as ``burst_buffer.cell_5615``, and twins that synthesis merged under the other name) are paired
 by clock source and next-state function, and a base register that pairs with a new name keeps
 its base name in the layout. The patch records these layout names (``layout_names`` in
-``6_0_patch.json``), and ECO 2 reads them from ECO 1's patch, since its base netlist is ECO 1's. Every next-state function, clock gate enable, macro input and output
+``6_0_patch.json``), and ECO 2 reads them from ECO 1's patch, since its base netlist is ECO 1's.
+Synthesis can also give one name to another register in each netlist: ECO 2's packs
+``pixel_out.transform_third`` two words to a name and ECO 1's one, so ECO 2's
+``transform_third[1][0]`` holds ECO 1's ``transform_third[2][0]``. When base registers are left
+without a pair, the registers of both netlists whose next state differs join the pairing, by
+their next state and by their next state with their own output held at 0 (a register that loads
+itself when disabled); one that pairs with no other keeps its name as a register the ECO changed
+(``match_swapped`` in ``eco/patch.py``, run ``eco2-trial-1``). Every next-state function, clock gate enable, macro input and output
 port of the new netlist is then compared with the base's, with register outputs, ports and macro
 outputs as shared inputs. Equal structure settles most of them. The rest with equal signatures
 under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not
