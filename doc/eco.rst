@@ -300,7 +300,11 @@ the 4,263 cleared. Instead ``eco/NAME_route2_pins.txt``, where it exists, lists 
 named in the second route of an earlier build, copied from its ``route_pins.txt``; the second route
 clears their cells from its first run, which saves a run of about 30 minutes on ECO 1. Run ``eco1-6``,
 with the apply stage changed, named two more (a hold buffer's net and a scan enable net, neither
-changed by the ECO), which the list now holds too.
+changed by the ECO), which the list now holds too. Run ``eco1-7`` named a fifth,
+``burst_buffer.read_register[136]/SI``, which ECO 1's list does not hold, since the list is an input
+of the second route's stamp and adding it would route ECO 1 again. ECO 2 starts from ECO 1's layout,
+and its first route stopped on one of the four (run ``eco2-1``), so ``eco/eco2_route2_pins.txt`` holds
+all five for ECO 2's second route; the first route has no such list.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of

@@ -12,8 +12,8 @@ gds = "build/eco2/fbd/6_final.gds"
 [frozen]
 start = "build/eco1/fbd/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["lane_dispatch.lanes_active[4]$_SDFF_PP0_", "lane_dispatch.skipped_count[0][0]$_DFF_P_", "lane_dispatch.skipped_count[0][1]$_DFF_P_", "lane_dispatch.skipped_count[0][2]$_DFF_P_", "lane_dispatch.skipped_count[0][3]$_DFF_P_", "lane_dispatch.skipped_count[0][4]$_DFF_P_", "lane_dispatch.skipped_count[0][5]$_DFF_P_", "lane_dispatch.skipped_count[0][6]$_DFF_P_", "lane_dispatch.skipped_count[0][7]$_DFF_P_", "lane_dispatch.skipped_taken[0]$_SDFF_PP0_", "lane_dispatch.skipped_taken[1]$_SDFF_PP0_", "pixel_out.kill_active$_SDFFE_PP0P_", "pixel_out.kill_slot[0]$_DFFE_PP_", "pixel_out.kill_slot[1]$_DFFE_PP_", "pixel_out.tile_leaving$_SDFF_PP0_", "reg_port.abort_ack$_DFF_P_", "reg_port.abort_ack_sync.first_stage$_DFF_P_", "reg_port.abort_ack_sync.q$_DFF_P_", "reg_port.abort_pending$_SDFF_PP0_", "reg_port.abort_request$_SDFF_PP0_", "reg_port.abort_request_sync.first_stage$_DFF_P_", "reg_port.abort_request_sync.q$_DFF_P_"]
-reason = "the ECO adds gates and flops on the routed database of the revision before it, which keeps its macros, pins, outline and clock tree; the new flops of the tile abort (its handshake, the kill and the report of skipped planes) join existing leaves of that tree, and the gates it replaces are removed, so placement is bounded by the instance goal instead"
+except = ["pixel_out.kill_active$_SDFFE_PP0P_", "pixel_out.kill_slot[0]$_DFFE_PP_", "pixel_out.kill_slot[1]$_DFFE_PP_", "pixel_out.tile_leaving$_SDFF_PP0_", "reg_port.abort_ack$_DFF_P_", "reg_port.abort_ack_sync.first_stage$_DFF_P_", "reg_port.abort_ack_sync.q$_DFF_P_", "reg_port.abort_pending$_SDFF_PP0_", "reg_port.abort_request$_SDFF_PP0_", "reg_port.abort_request_sync.first_stage$_DFF_P_", "reg_port.abort_request_sync.q$_DFF_P_"]
+reason = "the ECO adds gates and flops on the routed database of the revision before it, which keeps its macros, pins, outline and clock tree; the new flops of the tile abort (its handshake and the kill) join existing leaves of that tree, and the gates it replaces are removed, so placement is bounded by the instance goal instead"
 
 [[goal]]
 figure = "eco_instances"
