@@ -175,3 +175,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - not routed
      - 14,428 um² (apply stage, 51%)
+   * - eco2-1
+     - ECO 2 on ECO 1's signed-off database: patch, apply, shift, first route (keep; one start killed by the kernel for memory beside a sign-off run, one run stopped by DRT-1231, the next clean) and route repair; second route stopped; not signed off
+     - func SS: -41.7 ps / -1,820 ps / 110 (repair stage, first route's extraction); -61.3 ps / -4,715 ps before repair; -28.9 ps after the apply stage
+     - missing
+     - func +1.4 ps (repair stage, FF)
+     - missing
+     - first route: 0 violations at the eighth iteration of its second run; second route not run to an end; DRC not run
+     - 14,437 um² (repair stage, 51%)
