@@ -64,7 +64,7 @@ Registers are paired by name first. Registers that only one netlist names (enume
 as ``burst_buffer.cell_5615``, and twins that synthesis merged under the other name) are paired
 by clock source and next-state function, and a base register that pairs with a new name keeps
 its base name in the layout. The patch records these layout names (``layout_names`` in
-``6_0_patch.json``), and ECO 2 reads them from ECO 1's patch, since its base netlist is ECO 1's.
+``6_0_patch.json``). ECO 2's base netlist carries the layout's names (below) and needs none of them.
 Synthesis can also give one name to another register in each netlist: ECO 2's packs
 ``pixel_out.transform_third`` two words to a name and ECO 1's one, so ECO 2's
 ``transform_third[1][0]`` holds ECO 1's ``transform_third[2][0]``. When base registers are left
@@ -76,6 +76,18 @@ port of the new netlist is then compared with the base's, with register outputs,
 outputs as shared inputs. Equal structure settles most of them. The rest with equal signatures
 under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not
 proved counts as changed.
+
+The base netlist of ECO 1 is the base revision's synthesis, whose gates keep their names in the
+layout. The base netlist of ECO 2 is not ECO 1's own synthesis, which names every gate afresh, but
+the base revision's synthesis with ECO 1's patch applied (``ECO_EARLIER_SYNTH_eco2`` and
+``patched`` in ``eco/patch.py``): the logic that ECO 1's layout holds, under the layout's names. A net
+of the layout that ECO 1's patch names is taken as the synthesis net on the same driver pin, a new
+flop gets the clock net of its first reference flop, and a net or instance that can't be found, or
+a new flop whose clock is not the one the patch records, stops the stage; both faults were seen to
+stop it on a changed copy of ECO 1's patch. With ECO 1's synthesis as the base, no gate of the base
+netlist had its name in the layout, and run ``eco2-1`` could drive no base gate input anew: it
+copied the queue's select logic with ECO 2's kill term into it and missed setup by 41.7 ps. Run
+``eco2-2`` drove 604 inputs anew with the base netlist of ECO 1's layout.
 
 A small change often reaches many sinks through base logic that stays correct, such as the row
 registers of the header parser behind the field checks. The stage therefore first drives single

@@ -59,6 +59,9 @@ ECO_BASE_eco2 ?= build/eco1/fbd
 ECO_PARASITICS_eco1 ?= build/signoff/fbd/parasitics
 ECO_PARASITICS_eco2 ?= build/signoff/fbd-eco1/parasitics
 ECO_PATCH_eco2 ?= build/eco1/fbd/6_0_patch.json
+# the synthesis that the earlier ECO's patch was made on: with that patch, the netlist that the earlier
+# ECO's layout holds, under the layout's names (eco/patch.py)
+ECO_EARLIER_SYNTH_eco2 ?= $(ECO_BASE_eco1)/1_synth.v
 ECO_THREADS ?= $(THREADS)
 ECO_MAX_INSTANCES ?= 1500
 ECO_BUFFER ?= BUFx2_ASAP7_75t_L
@@ -133,8 +136,8 @@ endif
 .PHONY: $(ECOS) $(addsuffix -check,$(ECOS)) $(addsuffix -patch-check,$(ECOS))
 
 # $(1) the ECO, $(2) the folder of the revision it follows, $(3) that revision's sign-off parasitics,
-# $(4) that revision's own patch if it is an ECO, for the layout names of registers it paired, $(5) the
-# first route's kind
+# $(4) that revision's own patch if it is an ECO, $(5) the first route's kind, $(6) the synthesis that
+# patch was made on
 define eco_stages
 $(1): build/$(1)/fbd/6_final.gds build/$(1)/fbd/6_final.v
 
@@ -148,7 +151,7 @@ $(1)-check: build/$(1)/fbd/6_final.odb build/$(1)/fbd/6_final.v
 	  > build/$(1)/fbd/6_count.txt 2>&1; status=$$$$?; cat build/$(1)/fbd/6_count.txt; exit $$$$status
 	bash scripts/scan_flush.sh build/$(1)/fbd/6_final.v build/$(1)/fbd/3_2_scan_chains.json build/$(1)/fbd/scan_flush
 
-build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(2)/6_final.odb $(4) FORCE
+build/$(1)/fbd/6_0_patch.stamp: build/$(1)/fbd/1_synth.v $(2)/1_synth.v $(2)/6_final.v $(2)/6_final.odb $(4) $(6) FORCE
 	@$$(STAMP) $$@ eco/patch.py eco/netlist.py eco/base_timing.tcl flow/load.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
 	  $(3)/SS.spef $$(call values,$$(KIT_SETTINGS) SYNTH_VT SYNTH_DONT_USE ECO_DELAY_SLACK ECO_STAGE_DELAY ECO_POINT_SLACK)
 
@@ -188,7 +191,7 @@ build/$(1)/fbd/6_gds.stamp: build/$(1)/fbd/6_final.def FORCE
 # Python's string hashing is fixed in the patch, apply and shift stages: with it free, two runs of the
 # patch gave the same gates named in another order
 build/$(1)/fbd/6_0_patch.json: build/$(1)/fbd/6_0_patch.stamp
-	PYTHONHASHSEED=0 ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) ECO_POINT_SLACK=$(ECO_POINT_SLACK) \
+	PYTHONHASHSEED=0 ECO_NAME=$(1) BASE_ODB=$(2)/6_final.odb PARASITICS=$(3) ECO_EARLIER_SYNTH=$(6) ECO_DELAY_SLACK=$(ECO_DELAY_SLACK) ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) ECO_POINT_SLACK=$(ECO_POINT_SLACK) \
 	  $$(PYTHON) eco/patch.py $(2)/1_synth.v build/$(1)/fbd/1_synth.v $(2)/6_final.v $$@ $(4) \
 	  > build/$(1)/fbd/6_0_patch.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_0_patch.log; exit $$$$status
 
@@ -259,4 +262,4 @@ INPUT=$(1) OUTPUT=$(2) BEFORE=$(3) BUILD_DIR=$(4) LOG=$(5) CORNERS="slow fast" E
 endef
 
 # a synthesis of an ECO runs the flow in its folder, whose rules it keeps
-$(foreach eco,$(filter-out $(patsubst build/%/fbd,%,$(BUILD_DIR)),$(ECOS)),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)),$(ECO_PATCH_$(eco)),$(ECO_ROUTE_$(eco)))))
+$(foreach eco,$(filter-out $(patsubst build/%/fbd,%,$(BUILD_DIR)),$(ECOS)),$(eval $(call eco_stages,$(eco),$(ECO_BASE_$(eco)),$(ECO_PARASITICS_$(eco)),$(ECO_PATCH_$(eco)),$(ECO_ROUTE_$(eco)),$(ECO_EARLIER_SYNTH_$(eco)))))

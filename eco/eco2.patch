@@ -379,7 +379,7 @@ index 33cf44e..93610fd 100644
      if (core_reset) begin
        core_busy <= 1'b0;
 diff --git a/rtl/fbd_lane_dispatch.sv b/rtl/fbd_lane_dispatch.sv
-index bbf2400..98ad48a 100644
+index bbf2400..aa650de 100644
 --- a/rtl/fbd_lane_dispatch.sv
 +++ b/rtl/fbd_lane_dispatch.sv
 @@ -12,6 +12,9 @@ module fbd_lane_dispatch #(
@@ -392,16 +392,20 @@ index bbf2400..98ad48a 100644
    input  logic [LANES-1:0]       lane_next_full,
    input  logic [LANES-1:0][3:0]  lane_planes_left,
    input  logic [LANES-1:0]       lane_plane_decoded,
-@@ -41,6 +44,8 @@ module fbd_lane_dispatch #(
+@@ -41,6 +44,12 @@ module fbd_lane_dispatch #(
    logic [2:0]  queue_count;
    logic [1:0]  accepted_count;
    logic [10:0] incoming_tag [2];
-+  logic [1:0]  incoming_killed;
-+  logic [79:0] incoming_data [2];
++  // The kill term and the cleared data are nets of their own in synthesis (keep), so that the
++  // clear sits on the data side of the queue's write multiplexers, where sub_data arrives early,
++  // and the queue's accept and select logic, which ends late in the cycle, is the base revision's.
++  // Run eco2-1 rebuilt the select logic around the clear and missed setup at queue_data by 41.7 ps.
++  (* keep *) logic [1:0]  incoming_killed;
++  (* keep *) logic [79:0] incoming_data [2];
  
    logic [10:0] entry_tag [2];
    logic [1:0]  entry_slot [2];
-@@ -59,12 +64,23 @@ module fbd_lane_dispatch #(
+@@ -59,12 +68,23 @@ module fbd_lane_dispatch #(
      end
    end
  
