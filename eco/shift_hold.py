@@ -5,22 +5,30 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import Session, plain, setting  # noqa: E402
 
-# shift mode, for the scan links that the ECO made
-# Buffers go in by hand, one at a time at the scan input, because repair_timing spends its passes on
-# the worst endpoint of the block (scan_in[8], a known miss) and never reaches these.
+# shift mode, for the scan links that the ECO made and the flop data inputs on the nets it changed
+# Buffers go in by hand, one at a time at the scan or data input, because repair_timing spends its
+# passes on the worst endpoint of the block (scan_in[8], a known miss) and never reaches these. A data
+# input counts because in shift mode both clocks come from the scan clock: ECO 2's new crossing from
+# reg_port.abort_ack to its synchronizer in the register clock's domain read -79.7 ps of hold at SS,
+# with the register clock's branch 230 ps later (run eco2-2); the base's crossings carry hold buffers
+# for the same reason.
 session = Session("6_2_shift")
 with open(setting("NETS")) as file:
     record = json.load(file)
 session.parasitics(set(record["changed"]))
 names = set(record["links"])
+changed_nets = set(record["changed"])
 endpoints = [iterm for net in session.block.getNets() if net.getName() in names
              for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+scan_inputs = len(endpoints)
+endpoints += [iterm for net in session.block.getNets() if net.getName() in changed_nets and net.getName() not in names
+              for iterm in net.getITerms() if iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().isSequential()]
 margin = float(setting("HOLD_MARGIN"))
 buffer_cell = setting("ECO_BUFFER")
 added = 0
 lines = []
 for iterm in endpoints:
-    pin = f"{iterm.getInst().getName()}/SI"
+    pin = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
     for _ in range(12):
         slack = session.value(f"get_property [find_timing_paths -to [get_pins {{{pin}}}] -path_delay min] slack")
         if slack == "" or float(slack) >= margin:
@@ -40,6 +48,7 @@ with open(os.path.join(session.folder, "6_2_shift_nets.json"), "w") as file:
     json.dump({"changed": sorted(set(record["changed"]) | set(changed)), "links": sorted(names)}, file, indent=1)
     file.write("\n")
 with open(os.path.join(session.reports, "6_2_shift.txt"), "w") as file:
-    file.write(f"hold buffers {added} on {len(endpoints)} scan inputs, nets rerouted {len(changed)}\n")
+    file.write(f"hold buffers {added} on {scan_inputs} scan inputs and {len(endpoints) - scan_inputs} data inputs, "
+               f"nets rerouted {len(changed)}\n")
     file.write("".join(line + "\n" for line in lines))
 print(open(os.path.join(session.reports, "6_2_shift.txt")).read())
