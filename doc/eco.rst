@@ -32,8 +32,11 @@ Stages
        routed again globally. The chain record ``3_2_scan_chains.json`` is written here.
    * - ``6_2_shift.odb``
      - ``eco/shift_hold.py``
-     - The scan links that the ECO made are timed in mode ``shift`` and buffered where hold is
-       under the margin.
+     - The scan links that the ECO made, and the flop data inputs on the nets it changed, are
+       timed in mode ``shift`` and buffered where hold is under the margin. In that mode both
+       clocks come from the scan clock, so a new crossing into the register clock's domain is a
+       hold path with the register clock's later branch (ECO 2's ``reg_port.abort_ack`` to its
+       synchronizer: -79.7 ps at SS, 8 buffers, run ``eco2-2``).
    * - ``6_3_route.odb``
      - ``eco/route.tcl``
      - Detailed route of every signal net along its guides, antenna rounds, and timing on the new
