@@ -170,7 +170,8 @@ build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route.tcl eco/route_common.tcl $$(SDC_FILE) $$< $$(call values,$$(ROUTE_SETTINGS))
 else
 build/$(1)/fbd/6_3_route.stamp: build/$(1)/fbd/6_2_shift.odb $(2)/6_final.odb FORCE
-	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) $$(ROUTE_KEEP_SETTINGS)
+	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
+	  $$(wildcard eco/$(1)_route1_pins.txt) $$(ROUTE_KEEP_SETTINGS)
 endif
 
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
@@ -216,7 +217,8 @@ ifeq ($(5),full)
 	INPUT=build/$(1)/fbd/6_2_shift.odb OUTPUT=$$@ CORNERS="slow fast" BUILD_DIR=build/$(1)/fbd \
 	  $$(ECO_OPENROAD) -log build/$(1)/fbd/6_3_route.log eco/route.tcl
 else
-	$$(call route_keep,build/$(1)/fbd/6_2_shift.odb,$$@,$(2)/6_final.odb,build/$(1)/fbd,build/$(1)/fbd/6_3_route.log)
+	PINS_SEED=$$(wildcard eco/$(1)_route1_pins.txt) \
+	  $$(call route_keep,build/$(1)/fbd/6_2_shift.odb,$$@,$(2)/6_final.odb,build/$(1)/fbd,build/$(1)/fbd/6_3_route.log)
 endif
 
 # repair on the route stage's own extraction, which both corners read, since the kit has one set of
@@ -231,6 +233,8 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 
+# eco/NAME_route1_pins.txt, where it exists, does the same for the first route: ECO 2's lists the pins that
+# stopped its first route in runs eco2-1 and eco2-2 and those of its second route's list.
 # the second route writes its reports under 6_5/reports, with the names of the first. eco/NAME_route2_pins.txt,
 # where it exists, lists the pins that stopped the second route's first run with DRT-1231 in an earlier build;
 # their cells are cleared from the first run, which saves a run (about 30 minutes on ECO 1).
