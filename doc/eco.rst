@@ -319,7 +319,11 @@ changed by the ECO), which the list now holds too. Run ``eco1-7`` named a fifth,
 ``burst_buffer.read_register[136]/SI``, which ECO 1's list does not hold, since the list is an input
 of the second route's stamp and adding it would route ECO 1 again. ECO 2 starts from ECO 1's layout,
 and its first route stopped on one of the four (run ``eco2-1``), so ``eco/eco2_route2_pins.txt`` holds
-all five for ECO 2's second route; the first route has no such list.
+all five for ECO 2's second route. In run ``eco2-2`` two starts of ECO 2's first route stopped, on
+``lanes[2].decode_lane.current_index[1]/SI`` (a pin no route had named before) and then on
+``lanes[6].decode_lane.result_coefficients[79]/SE``, at about 25 minutes a start. The first route
+now takes a list of its own, ``eco/NAME_route1_pins.txt`` (``PINS_SEED``), and ECO 2's holds those two
+and the other four; ECO 2's second route list holds all six.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of
