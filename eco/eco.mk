@@ -98,6 +98,12 @@ ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 # every ECO, and ECO 2's first, keep wires.
 ECO_ROUTE_eco1 ?= full
 ECO_ROUTE_eco2 ?= keep
+# The route repair's setup margin of an ECO, where it is not ROUTE_SETUP_MARGIN. On ECO 2's first route
+# (run eco2-2) the only endpoints under 20 ps were base paths of the header parser at +17.2 ps, whose
+# cells the repair holds; the resizer, trying them, stopped with RSZ-0074 on the base net _19801_, whose
+# global route guides reach 1 of its 10 pins in ECO 1's database. The setup repair of ECO 2's cells
+# works to 10 ps.
+ECO_ROUTE_SETUP_MARGIN_eco2 ?= 10
 ECO_CLEAR_UM ?= 1
 ECO_ROUTE_RUNS ?= 4
 # Iterations of each run of a route that keeps wires. Its last violations sit in one spot and the
@@ -177,7 +183,8 @@ endif
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM ECO_MACRO_ADJUSTMENTS)
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM ECO_MACRO_ADJUSTMENTS) \
+	  $$(if $$(ECO_ROUTE_SETUP_MARGIN_$(1)),--ECO_ROUTE_SETUP_MARGIN_$(1)=$$(ECO_ROUTE_SETUP_MARGIN_$(1)))
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
 	@$$(STAMP) $$@ flow/load.tcl flow/reports.tcl eco/route_keep.py eco/route_keep.sh eco/route_log.py eco/route_common.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^) \
@@ -227,6 +234,7 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	mkdir -p build/$(1)/fbd/6_3_parasitics
 	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/SS.spef
 	ln -sf ../reports/6_3_routed.spef build/$(1)/fbd/6_3_parasitics/FF.spef
+	$$(if $$(ECO_ROUTE_SETUP_MARGIN_$(1)),ROUTE_SETUP_MARGIN=$$(ECO_ROUTE_SETUP_MARGIN_$(1))) \
 	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
 	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
 	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BUFFER_UM=$(ECO_BUFFER_UM) \
