@@ -214,7 +214,7 @@ build/$(1)/fbd/6_1_eco.odb: build/$(1)/fbd/6_1_eco.stamp
 
 # new scan links are repaired for hold in shift mode, as the flow's shift stage does
 build/$(1)/fbd/6_2_shift.odb: build/$(1)/fbd/6_2_shift.stamp
-	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_1_eco.odb OUTPUT=$$@ NETS=build/$(1)/fbd/6_1_eco_nets.json PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd \
+	PYTHONHASHSEED=0 ECO_NAME=$(1) INPUT=build/$(1)/fbd/6_1_eco.odb OUTPUT=$$@ NETS=build/$(1)/fbd/6_1_eco_nets.json PARASITICS=$(3) BUILD_DIR=build/$(1)/fbd \
 	  CORNERS="slow fast" SDC_FILE=$$(SHIFT_SDC_FILE) ECO_BUFFER=$(ECO_BUFFER) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
 	  $$(OPENROAD_PYTHON) eco/shift_hold.py > build/$(1)/fbd/6_2_shift.log 2>&1; status=$$$$?; tail -5 build/$(1)/fbd/6_2_shift.log; exit $$$$status
 

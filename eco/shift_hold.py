@@ -33,7 +33,9 @@ for iterm in endpoints:
         slack = session.value(f"get_property [find_timing_paths -to [get_pins {{{pin}}}] -path_delay min] slack")
         if slack == "" or float(slack) >= margin:
             break
-        name = f"{session.stage}_hold_{added}"
+        # a name of the ECO's own that starts with a letter: run eco2-2 named them 6_2_shift_hold_N, which
+        # no Verilog reader takes, and its netlist failed every sign-off check that reads it
+        name = f"{setting('ECO_NAME')}_shift_hold_{added}"
         session.tcl(f"insert_buffer -buffer_cell {buffer_cell} -load_pins [get_pins {{{pin}}}] "
                     f"-buffer_name {name} -net_name {name}")
         session.touched.add(name)
