@@ -186,8 +186,8 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
    * - eco2-2
      - ECO 2 on ECO 1's signed-off database with ECO 1's layout netlist as the patch's base (604 base inputs driven anew, 190 gates, 11 flops), shift hold at the new crossing, first route with its own pin list; GDS; sign-off FAIL on the shift stage's hold buffer names (a leading digit), 19 checks passed
      - func SS: +17.1 ps / 0 ps / 0 (second route's extraction); +15.3 ps after the apply stage
-     - missing (sign-off could not read the netlist)
+     - missing (the sign-off run could not read the netlist)
      - func +1.3 ps (second route's extraction); shift +14.0 ps at the new crossing (shift stage)
      - missing
      - both routes 0 violations; sign-off DRC check passed
-     - 281 instances added, moved or resized with fill (``eco/count.py``)
+     - 14,334 um² (second route, 51%)
