@@ -33,12 +33,14 @@ for iterm in endpoints:
         slack = session.value(f"get_property [find_timing_paths -to [get_pins {{{pin}}}] -path_delay min] slack")
         if slack == "" or float(slack) >= margin:
             break
-        # a name of the ECO's own that starts with a letter: run eco2-2 named them 6_2_shift_hold_N, which
-        # no Verilog reader takes, and its netlist failed every sign-off check that reads it
+        # names of the ECO's own that start with a letter, and another for the net than for the buffer:
+        # run eco2-2 named both 6_2_shift_hold_N, which no Verilog reader takes, and run eco2-3 gave the
+        # buffer and its net one name, which a Verilog reader takes as declared twice; each time the
+        # netlist failed every sign-off check that reads it
         name = f"{setting('ECO_NAME')}_shift_hold_{added}"
         session.tcl(f"insert_buffer -buffer_cell {buffer_cell} -load_pins [get_pins {{{pin}}}] "
-                    f"-buffer_name {name} -net_name {name}")
-        session.touched.add(name)
+                    f"-buffer_name {name} -net_name {name}_net")
+        session.touched.add(f"{name}_net")
         session.lumped_loads()
         added += 1
     lines.append(f"{plain(pin)} {slack or 'unconstrained'} ps")
