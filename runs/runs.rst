@@ -191,3 +191,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - both routes 0 violations; sign-off DRC check passed
      - 14,334 um² (second route, 51%)
+   * - eco2-3
+     - ECO 2 rebuilt from its apply stage with the shift buffers renamed; same figures as eco2-2; GDS; netlist declares each shift buffer's name twice (buffer and net), sign-off stopped after its parasitics check failed on them, 12 checks passed by then
+     - func SS: +17.1 ps / 0 ps / 0 (second route's extraction)
+     - missing (no sign-off verdict)
+     - func +1.3 ps (second route's extraction)
+     - missing
+     - both routes 0 violations
+     - 14,334 um² (second route, 51%)

@@ -16,7 +16,7 @@ The base revision also passed the release bars: `signoff run signoff/fbd.toml --
 
 ECO 1 is signed off on its own. Run `eco1-7` (`runs/eco1-7.rst`) took it from the apply stage through both routes to GDS on the base's database, and `signoff run signoff/fbd_eco1.toml --record` gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +15.3 ps and hold +1.4 ps, 1,355 instances added, moved or resized by the tool's count (1,376 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco1.toml --release` on the same database at commit cf16eaa gave "SIGNOFF PASS fbd-eco1: 30 passed", and `make views BUILD_DIR=build/eco1/fbd` built ECO 1's views. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
 
-The final revision (ECO 2 on ECO 1's database) is not signed off. Its RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base. The patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. The run reached GDS with both routes clean, setup +17.1 ps and hold +1.3 ps on the router's extraction, and 281 instances added, moved or resized of 1,500. Its sign-off failed on one cause: the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes. Every check that reads the netlist stopped; the 19 checks that don't read it passed. Commit b9970b6 fixes the names. ECO 2 must be built again from its apply stage, then signed off, released and given its views; none of that has been done. `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; the base and ECO 1 have passed it part by part, the final revision has not.
+The final revision (ECO 2 on ECO 1's database) is not signed off. Its RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base. The patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. The run reached GDS with both routes clean, setup +17.1 ps and hold +1.3 ps on the router's extraction, and 281 instances added, moved or resized of 1,500. Its sign-off failed on one cause: the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes. Every check that reads the netlist stopped; the 19 checks that don't read it passed. Commit b9970b6 fixed the leading digit. Run `eco2-3` (`runs/eco2-3.rst`) rebuilt ECO 2 from its apply stage with the same figures, and its netlist failed again: the buffer and its net shared one name, which a Verilog reader takes as declared twice. Commit 4197612 names the net apart. ECO 2 still has to be built from its shift stage, then signed off, released and given its views; none of that has been done. `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; the base and ECO 1 have passed it part by part, the final revision has not.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
