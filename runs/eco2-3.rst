@@ -38,3 +38,11 @@ the cause. Its checks that had ended by then:
 
 Run ``eco2-4`` started at 10:10 from the shift stage, with the buffer's net named apart from the
 buffer (``ecoN_shift_hold_K_net``, commit 4197612).
+
+Layout
+======
+
+.. image:: ../doc/images/eco2_final.png
+
+``doc/images/eco2_final.png`` is drawn by ``flow/picture.py`` from ``build/eco2/fbd/6_final.odb`` of
+this run; the layout differs from ECO 1's only in ECO 2's 277 added cells and their wires.
