@@ -45,4 +45,4 @@ Layout
 .. image:: ../doc/images/eco2_final.png
 
 ``doc/images/eco2_final.png`` is drawn by ``flow/picture.py`` from ``build/eco2/fbd/6_final.odb`` of
-this run; the layout differs from ECO 1's only in ECO 2's 277 added cells and their wires.
+this run, in which ECO 2 added 277 cells to ECO 1's layout (``eco/count.py``).
