@@ -199,3 +199,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - both routes 0 violations
      - 14,334 um² (second route, 51%)
+   * - eco2-4
+     - ECO 2 rebuilt from its shift stage with each shift hold buffer's net named apart; GDS; SIGNOFF PASS (29 passed, recorded)
+     - func SS: +17.1 ps / 0 ps / 0 (sign-off); TT +111.7 ps, FF +144.5 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +10.1 / +8.0 / +1.3 ps; shift SS / FF +12.3 / +1.3 ps (sign-off)
+     - missing
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,462 um² (sign-off cell_area_um2); 14,334 um² in the second route's report (51%)
