@@ -211,10 +211,13 @@ for inst in sorted(block.getInsts(), key=lambda item: item.getName()):
         slack = session.value(f"get_property [find_timing_paths -to [get_pins {{{pin}}}] -path_delay min] slack")
         if slack == "" or float(slack) >= margin:
             break
-        name = f"{session.stage}_hold_{scan_buffers}"
+        # a name that starts with a letter, and one of its own for the net, as in eco/shift_hold.py: the
+        # stage's name (6_4_repair) starts with a digit, and one name for both is declared twice in
+        # the netlist
+        name = f"{eco}_repair_hold_{scan_buffers}"
         tcl(f"insert_buffer -buffer_cell {setting('ECO_BUFFER')} -load_pins [get_pins {{{pin}}}] "
-            f"-buffer_name {name} -net_name {name}")
-        session.touched.add(name)
+            f"-buffer_name {name} -net_name {name}_net")
+        session.touched.add(f"{name}_net")
         session.lumped_loads()
         scan_buffers += 1
 print(f"route repair: {scan_buffers} hold buffers at scan inputs of the ECO's flops")
