@@ -210,7 +210,9 @@ revision's name is the ECO's name, or ``base`` for ``build/fbd``, and can be
 set with ``REVISION``. It goes into the Liberty library names, while the file
 names stay the same in every revision. Run ``views-1`` built the views of the
 database of run ``fullpass-1``; run ``release-1`` built them again for the base
-revision on the database of run ``closure-3``.
+revision on the database of run ``closure-3``. Run ``eco1-7`` built ECO 1's views
+and run ``eco2-4`` those of the final revision (``make views
+BUILD_DIR=build/eco2/fbd``), each with its check passing for both corners.
 
 .. list-table:: Views
    :header-rows: 1
@@ -316,3 +318,40 @@ rate of section Request scheduling as if there had been no abort. A core reset n
 kills a tile. Header code p = 15, RESERVED in the base revision, becomes constant
 alpha on the alpha channel, where every pixel of the row takes the 8-bit constant
 in header bits 11:4. On the other channels p = 15 stays RESERVED.
+
+The final revision keeps the block's pins, outline and clock tree. Its clock
+insertion (the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs) and clock-to-output, read from ``fbd_SS.lib`` and ``fbd_FF.lib`` of run
+``eco2-4``, are these. The chip's clock tree and port timing take them, not the
+base revision's:
+
+.. list-table:: Clock insertion of the final revision, earliest and latest arrival, rise / fall (run ``eco2-4``)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - SS
+     - FF
+   * - ``clk``
+     - 150.4 / 155.3 to 293.3 / 315.8 ps
+     - 93.2 / 95.5 to 186.6 / 195.4 ps
+   * - ``reg_clk``
+     - 75.3 / 81.9 to 82.2 / 94.9 ps
+     - 44.7 / 44.4 to 48.4 / 52.0 ps
+
+.. list-table:: Clock-to-output at 5.76 fF, final revision (run ``eco2-4``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pin
+     - SS, rise / fall
+     - FF, rise / fall
+   * - ``pixel_valid``
+     - 419.4 / 411.6 ps
+     - 239.8 / 238.6 ps
+   * - ``pixel_data[0]``
+     - 388.5 / 380.8 ps
+     - 222.3 / 221.8 ps
+   * - ``burst_ready``
+     - 425.5 / 415.5 ps
+     - 241.7 / 241.9 ps
