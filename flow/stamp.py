@@ -8,7 +8,13 @@ for argument in sys.argv[2:]:
     digest.update(argument.encode() + b"\0")
     path = Path(argument)
     if path.is_file():
-        digest.update(path.read_bytes())
+        content = path.read_bytes()
+        if path.suffix == ".spef":
+            # a SPEF's *DATE line is the time of its writing, not its content: without this, a sign-off
+            # run again on the same database would give the ECO stages that read its parasitics new
+            # stamps and rebuild both ECOs
+            content = b"".join(line for line in content.splitlines(keepends=True) if not line.startswith(b"*DATE "))
+        digest.update(content)
     elif not argument.startswith("--"):
         sys.exit(f"stamp: missing input {argument}")
 text = digest.hexdigest() + "\n"
