@@ -137,3 +137,33 @@ Layout
 
 ``doc/images/eco2_final.png``, drawn by ``flow/picture.py`` from ``build/eco2/fbd/6_final.odb`` of
 this run, is byte-equal to the picture committed with run ``eco2-3``.
+
+Release run and views
+=====================
+
+``signoff run signoff/fbd_eco2.toml --release -j 8 --out build/signoff/fbd-eco2-release`` on the same
+database at commit b571f21 (which committed the recorded figures), 12:24 to 12:48 UTC:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 450 s
+   PASS  slack        36 of 36 items passed, 660 s
+   PASS  equiv        6 of 6 items passed, 790 s
+   PASS  drc          3 of 3 items passed, 1041 s
+   PASS  routing      5 of 5 items passed, 1450 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fbd-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures line is the same text as the recorded run's above.
+
+``make views BUILD_DIR=build/eco2/fbd`` (12:24 to 12:31, beside the release run) built every view of
+the final revision in ``build/eco2/fbd/views``, and its check passed for both corners:
+
+.. code-block:: text
+
+   views: 485 signal pins of the abstract in fbd_SS.lib, supplies VSS VDD on M7
+   views: 485 signal pins of the abstract in fbd_FF.lib, supplies VSS VDD on M7
+   views: eco2 in build/eco2/fbd/views
+
+The clock insertion and clock-to-output of these models are in the integration notes, section Final
+revision.

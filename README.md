@@ -8,6 +8,8 @@ The picture shows the routed base revision of run `closure-3` (`make pictures`):
 
 ## Status
 
+Release 1.0 is the state of main that carries this paragraph. Its figures come from three runs: the base revision from `closure-3` (release run at commit 5320790, `runs/release-1.rst`), ECO 1 from `eco1-7` (release run at commit cf16eaa) and the final revision from `eco2-4` (sign-off at commit cc64287, release run at commit b571f21). All three configurations gave SIGNOFF PASS, with and without `--release`.
+
 The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c. The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
 The base revision is signed off. Run `closure-3` (`runs/closure-3.rst`) took it to GDS with the flow of commit 157183e on the locked outline of 240.84 x 120.42 um, and `signoff run signoff/fbd.toml` gave SIGNOFF PASS with the project's own scripts passing. `signoff/pending` is empty.
@@ -16,7 +18,9 @@ The base revision also passed the release bars: `signoff run signoff/fbd.toml --
 
 ECO 1 is signed off on its own. Run `eco1-7` (`runs/eco1-7.rst`) took it from the apply stage through both routes to GDS on the base's database, and `signoff run signoff/fbd_eco1.toml --record` gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +15.3 ps and hold +1.4 ps, 1,355 instances added, moved or resized by the tool's count (1,376 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco1.toml --release` on the same database at commit cf16eaa gave "SIGNOFF PASS fbd-eco1: 30 passed", and `make views BUILD_DIR=build/eco1/fbd` built ECO 1's views. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
 
-The final revision (ECO 2 on ECO 1's database) is not signed off. Its RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base. The patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. The run reached GDS with both routes clean, setup +17.1 ps and hold +1.3 ps on the router's extraction, and 281 instances added, moved or resized of 1,500. Its sign-off failed on one cause: the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes. Every check that reads the netlist stopped; the 19 checks that don't read it passed. Commit b9970b6 fixed the leading digit. Run `eco2-3` (`runs/eco2-3.rst`) rebuilt ECO 2 from its apply stage with the same figures, and its netlist failed again: the buffer and its net shared one name, which a Verilog reader takes as declared twice. Commit 4197612 names the net apart. ECO 2 still has to be built from its shift stage, then signed off, released and given its views; none of that has been done. `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; the base and ECO 1 have passed it part by part, the final revision has not.
+The final revision (ECO 2 on ECO 1's database) is signed off. Run `eco2-4` (`runs/eco2-4.rst`) built it to GDS on ECO 1's database of `eco1-7`, and `signoff run signoff/fbd_eco2.toml --record` gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +17.1 ps and hold +1.3 ps, 275 instances added, moved or resized by the tool's count (281 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco2.toml --release` on the same database at commit b571f21 gave "SIGNOFF PASS fbd-eco2: 30 passed", and `make views BUILD_DIR=build/eco2/fbd` built the final revision's views.
+
+Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; each revision has passed it part by part, and the whole target has not been run in one go.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
@@ -24,24 +28,24 @@ The RTL was frozen first at commit 2d4d93a. The reference model's latency search
 
 | Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) |
 | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-2` sign-off run, bench) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-2` sign-off run, bench) |
-| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% (`eco2-2` sign-off run) |
-| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% (`eco2-2`, `signoff --only` on the current RTL) |
-| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,739 synthesized (`eco2-2` sign-off run) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | 29,002 um² (`eco1-7`) | 29,002 um² (`eco2-2` sign-off run) |
-| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | SS +17.1 ps on the second route's extraction (`eco2-2`); sign-off failed on the netlist's names |
-| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | +1.3 ps on the second route's extraction (`eco2-2`); sign-off failed on the netlist's names |
-| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | +12.9 / +1.4 ps (`eco1-7`) | not run |
-| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | 45.8 ps (`eco1-7`) | not run |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | not run |
-| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | 1.63% (11.4 mV) (`eco1-7`) | not run |
-| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | 0 and 0 (`eco1-7`) | 0 and 0 (`eco2-2` routes and its sign-off run's DRC check) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | pass (`eco1-7`) | not run |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | 281 with fill by `eco/count.py` (`eco2-2`); the tool's count needs the netlist |
-| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | 153.6 mW (`eco1-7`) | not run |
-| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | 1.2% (`eco2-2`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | failed: the netlist did not compile (`eco2-2`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-4` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-4` sign-off) |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% (`eco2-4` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% (`eco2-4` sign-off) |
+| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,739 synthesized, 73,410 logic (`eco2-4` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | 29,002 um² (`eco1-7`) | 29,002 um² (`eco2-4`) |
+| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | +17.1 / +111.7 / +144.5 ps (`eco2-4`) |
+| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | +10.1 / +8.0 / +1.3 ps (`eco2-4`) |
+| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | +12.9 / +1.4 ps (`eco1-7`) | +12.3 / +1.3 ps (`eco2-4`) |
+| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | 45.8 ps (`eco1-7`) | 45.1 ps (`eco2-4`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | no miss, worst slew 0.306 ns at SS (`eco2-4`) |
+| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | 1.63% (11.4 mV) (`eco1-7`) | 1.63% (11.4 mV) (`eco2-4`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | 0 and 0 (`eco1-7`) | 0 and 0 (`eco2-4`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | pass (`eco1-7`) | pass (`eco2-4`) |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | 275 by sign-off, 281 with fill by `eco/count.py` (`eco2-4`) |
+| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | 153.6 mW (`eco1-7`) | 153.7 mW (`eco2-4`) |
+| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | 1.2% (`eco2-4`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-4`, `scripts/scan_flush.sh`) |
 
 The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
