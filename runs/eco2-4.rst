@@ -130,6 +130,19 @@ The worst setup path ends in the header parser and the worst hold path at FF in 
 macro; both name base registers only. The tool's ``eco_instances``
 (275) leaves out the fill that ``eco/count.py`` counts (281).
 
+Stages run again after the release run
+======================================
+
+Two commits after the release run changed inputs of ECO stages: 5c6ec14 the route repair's names for
+scan-input hold buffers (``eco/route_repair.py``), and 158a9c8 the stamps, which now read a SPEF
+without its ``*DATE`` line and so gave every ECO stage that reads sign-off parasitics a new stamp.
+Before 5c6ec14 landed, the route repair of each ECO ran with the changed script into a folder of its
+own and wrote a database byte-equal to the one of its run. Then ``make build/eco2/fbd/6_final.gds
+build/eco2/fbd/6_final.v THREADS=8`` (12:49 to 13:24 UTC) ran the patch, apply, shift and repair
+stages of ECO 1 and of ECO 2 again; each wrote a file byte-equal (``cmp``) to a copy of its output
+taken before the run (``6_0_patch.json``, ``6_1_eco.odb``, ``6_2_shift.odb``, ``6_4_repair.odb``),
+so neither route ran again and the databases signed off above are unchanged.
+
 Layout
 ======
 
