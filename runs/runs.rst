@@ -207,3 +207,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - both routes 0 violations; sign-off DRC and routing checks passed
      - 12,462 um² (sign-off cell_area_um2); 14,334 um² in the second route's report (51%)
+   * - signoff-all-1
+     - ``make signoff`` as one command on the build of closure-3, eco1-7 and eco2-4 (no flow stage out of date): SIGNOFF PASS for fbd, fbd-eco1 and fbd-eco2, every own check passing
+     - func SS: +18.2 ps (base), +15.3 ps (ECO 1), +17.1 ps (final) (sign-off)
+     - missing
+     - +0.9 ps (base), +1.4 ps (ECO 1), +1.3 ps (final) (sign-off, worst of all corners and modes)
+     - missing
+     - sign-off DRC and routing checks passed for all three
+     - 12,235 / 12,411 / 12,462 um² cells (sign-off cell_area_um2)

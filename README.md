@@ -20,7 +20,7 @@ ECO 1 is signed off on its own. Run `eco1-7` (`runs/eco1-7.rst`) took it from th
 
 The final revision (ECO 2 on ECO 1's database) is signed off. Run `eco2-4` (`runs/eco2-4.rst`) built it to GDS on ECO 1's database of `eco1-7`, and `signoff run signoff/fbd_eco2.toml --record` gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +17.1 ps and hold +1.3 ps, 275 instances added, moved or resized by the tool's count (281 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco2.toml --release` on the same database at commit b571f21 gave "SIGNOFF PASS fbd-eco2: 30 passed", and `make views BUILD_DIR=build/eco2/fbd` built the final revision's views.
 
-Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both ECOs and the sign-off of all three configurations; each revision has passed it part by part, and the whole target has not been run in one go.
+Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. Run `signoff-all-1` (`runs/signoff-all-1.rst`) ran it as one command at commit 32eaf6e on the build that holds the three signed-off databases: no flow stage was out of date, and all three sign-offs gave SIGNOFF PASS with every own check passing. It has not been run from an empty build folder, which takes about 6 to 7 hours of flow before the sign-off.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
