@@ -397,6 +397,9 @@ Commands
      - The ECO's sign-off.
 
 ECO 2 reads the sign-off parasitics of ECO 1, so ECO 1's sign-off runs before ECO 2 is built.
+Every stage is redone when the content of one of its inputs changes (``flow/stamp.py``). A SPEF is
+read without its ``*DATE`` line, so a sign-off run again on an unchanged database, as ``make signoff``
+does, leaves the ECO stages that read its parasitics current (run ``signoff-all-1``).
 
 Trial on an unrouted base
 =========================
