@@ -22,7 +22,7 @@ The final revision (ECO 2 on ECO 1's database) is signed off. Run `eco2-4` (`run
 
 Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. Run `signoff-all-1` (`runs/signoff-all-1.rst`) ran it as one command at commit 32eaf6e on the build that holds the three signed-off databases: no flow stage was out of date, and all three sign-offs gave SIGNOFF PASS with every own check passing. It has not been run from an empty build folder, which takes about 6 to 7 hours of flow before the sign-off.
 
-Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); ECO 1's second-route pin list lacks `burst_buffer.read_register[136]/SI`, so a rebuild of ECO 1 pays one more router run of about 30 minutes (`runs/eco1-7.rst`); the area mapping of ECO 2's patch put 7 CKINVDCx10 inverters on data nets (the base layout holds 96 such cells); and the ECO routes' pin lists hold only pins that a route has named before, so a changed layout can still stop a route on DRT-1231 and cost a restart of about 25 minutes.
+Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); ECO 1's second-route pin list lacks `burst_buffer.read_register[136]/SI`, so a rebuild of ECO 1 pays one more router run of about 30 minutes (`runs/eco1-7.rst`); the area mapping of the ECO patches puts large CKINVDC inverters on data nets (the netlists hold 42 CKINVDC cells in the base revision, 96 after ECO 1 and 103 after ECO 2, by a count of the cell name in each `6_final.v`); and the ECO routes' pin lists hold only pins that a route has named before, so a changed layout can still stop a route on DRT-1231 and cost a restart of about 25 minutes.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
