@@ -35,7 +35,7 @@ The chip's clock tree must allow for the insertion delay inside the block. The
 timing models give it as the earliest and latest arrival at the block's clock
 sinks:
 
-.. list-table:: Clock insertion inside the block (run ``views-1``)
+.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-3`` database, built after run ``signoff-all-1``)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -43,11 +43,14 @@ sinks:
      - SS
      - FF
    * - ``clk``
-     - 151.9 to 301.9 ps
-     - 93.6 to 185.6 ps
+     - 147.0 / 152.1 to 293.7 / 316.2 ps
+     - 90.9 / 93.1 to 187.2 / 196.1 ps
    * - ``reg_clk``
-     - 74.3 to 80.8 ps
-     - 44.1 to 47.6 ps
+     - 74.7 / 81.4 to 81.6 / 94.4 ps
+     - 44.4 / 44.1 to 48.0 / 51.6 ps
+
+The figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. The final revision's are in section Final revision.
 
 .. list-table:: Port budgets (functional mode, outside the block)
    :header-rows: 1

@@ -82,3 +82,19 @@ Final revision (``make signoff-eco2``)
 The target ended at 15:05 with no error from make. Each configuration's record check compared its
 figures with those recorded in ``runs/signoff.csv`` from the sign-offs of runs ``closure-3``,
 ``eco1-7`` and ``eco2-4``, and passed.
+
+Base revision's views
+=====================
+
+After the target, ``make views THREADS=4`` (15:07 to 15:12 UTC) built the base revision's views in
+``build/fbd/views`` from the ``closure-3`` database, and its check passed for both corners:
+
+.. code-block:: text
+
+   views: 485 signal pins of the abstract in fbd_SS.lib, supplies VSS VDD on M7
+   views: 485 signal pins of the abstract in fbd_FF.lib, supplies VSS VDD on M7
+   views: base in build/fbd/views
+
+Their clock-to-output at 5.76 fF equals the table of run ``release-1`` in the integration notes to
+0.1 ps (``pixel_valid`` 416.8 / 409.1 ps at SS); their clock insertion replaces the figures of run
+``views-1`` there, which came from the database of run ``fullpass-1``.
