@@ -11,9 +11,10 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/fbd1200.mk
 
 # landing checks, run by CI
-test: model eco-test bench-check xcheck ci-flow early check-floorplan
+test: model eco-test speed-grade-sdc-check bench-check xcheck ci-flow early check-floorplan
 
 model:
 	$(PYTHON) -m model.selftest
@@ -38,14 +39,19 @@ signoff:
 signoff-base: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/fbd $(SIGNOFF_FLAGS) || status=1; \
-	bash scripts/scan_flush.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/3_2_scan_chains.json build/scan_flush || status=1; \
 	bash scripts/xcheck.sh build/xcheck || status=1; \
-	bash scripts/xcheck.sh build/xcheck_netlist $(BUILD_DIR)/6_final.v || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/settings.mk $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_1_place_gp.odb || status=1; \
-	$(OPENROAD_PYTHON) scripts/slvt_share.py $(BUILD_DIR)/6_final.odb || status=1; \
-	$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb build/fbd.power.toml && \
-	  cmp build/fbd.power.toml signoff/fbd.power.toml || { echo "signoff/fbd.power.toml is not the floorplan's"; status=1; }; \
+	$(call own_checks,$(BUILD_DIR)); \
 	exit $$status
+
+# the project's own checks on a layout that the flow's stages built in the folder $(1), their outputs
+# under build/ with the suffix $(2): scan flush, four-state check of the netlist, floorplan, SLVT share,
+# and the IR sources of the sign-off against the floorplan's; each failure sets status
+own_checks = bash scripts/scan_flush.sh $(1)/6_final.v $(1)/3_2_scan_chains.json build/scan_flush$(2) || status=1; \
+	bash scripts/xcheck.sh build/xcheck_netlist$(2) $(1)/6_final.v || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/settings.mk $(1)/2_floorplan.odb $(1)/3_1_place_gp.odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(1)/6_final.odb || status=1; \
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(1)/2_floorplan.odb build/fbd$(2).power.toml && \
+	  cmp build/fbd$(2).power.toml signoff/fbd.power.toml || { echo "signoff/fbd.power.toml is not the floorplan's of $(1)"; status=1; }
 
 # an ECO's count and scan flush, its sign-off, and the four-state check on its netlist
 define eco_signoff

@@ -1048,6 +1048,95 @@ hold buffers at the burst buffer's input register otherwise took 20 ps of it
 back after global route.
 
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.1 adds a speed grade: the final revision's function (the base with ECO 1
+and ECO 2) implemented anew from synthesis at a core period of 833.3 ps, on the
+same outline, pins, macro plan and grid (``make fbd1200-gds``, sign-off
+configuration ``fbd1200``). The register clock (5 ns), the scan shift clock
+(10 ns), the uncertainties, the derates and the corners are release 1.0's. The
+port budgets stay in absolute time, because the neighbours' delays do not
+shrink with the clock. The tile rate in cycles is unchanged, so the worst-case
+tile takes 22.67 x 0.8333 = 18.9 ns against 20.1 ns at 1.125 GHz, and the
+latency limit stays 31 cycles. The constraints are release 1.0's with the core
+period line changed, written by ``scripts/speed_grade_sdc.py`` into
+``constraints/fbd1200/``.
+
+A register-to-register stage then has about 657 ps of logic and wire::
+
+    (833.3 - 27 uncertainty - 24 setup - 15 derate on ~150 ps of clock) / 1.05
+        - 70 clock-to-Q of SDFHx1 = 657 ps
+
+The burst port keeps 833.3 - 355 - 27 = 451 ps inside the block (507 ps at
+1.125 GHz) and the pixel port 361 ps (417 ps).
+
+The trial (run ``fbd1200-1``, ``runs/fbd1200-1.rst``) synthesized the final
+revision at 833.3 ps to 81,751 cells and placed it with scan flops, clock gates,
+derates and uncertainty. Before setup repair at placement the worst slack was
+-446.8 ps and the total -147.8 ns; the repair of the placement stage closed it to
++0.9 ps with ideal clocks, resizing 769 cells, 549 of them to SLVT (0.6% of
+cells). After the tree, with propagated clocks and placement parasitics, the
+classes stood as follows (``scripts/path_classes.tcl`` on ``4_cts.odb``, worst
+setup slack at SS):
+
+.. list-table:: Path classes after the clock tree, speed grade trial
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Class
+     - Worst slack
+     - Endpoints under 60 ps
+   * - Burst port input (``burst_valid``) to the burst buffer's drain state
+     - +11.2 ps
+     - 4
+   * - Pixel port input (``pixel_ready``) to the output registers
+     - +14.3 ps
+     - 73
+   * - Burst buffer read register into the header parser
+     - +22.5 ps
+     - 45
+   * - Bank write queue to the lane-to-bank transpose registers
+     - +23.0 ps
+     - 186
+   * - Segment aligner beat count into its queue and beats
+     - +23.6 ps
+     - 29
+   * - Lanes to the dispatch queue (refill bus)
+     - +24.0 ps
+     - 15
+   * - Lanes' one-cycle plane loop
+     - +33.4 ps
+     - 32
+   * - Macro read and write paths
+     - more than +60 ps
+     - 0
+
+The plan for the speed grade follows from these classes.
+
+* Vt. The repairs swap cells to SLVT by slack, under the specification's cap
+  of 32% of cells. Release 1.0 used 1.2%; the trial used 0.6% at placement.
+  Flops, clock buffers and hold cells stay LVT.
+* Sizing. The repairs size and buffer by slack; no class needs hand sizing.
+* Region densities. The lane regions keep release 1.0's density of 0.5 and the
+  block 0.62. No class is limited by wire detours in the trial.
+* Clock arrival. No class needs useful skew: the worst classes are the two
+  ports, whose budgets count from the mean clock arrival, and the port
+  registers stay within 30 ps of it.
+* RTL. No class needs a change: every class met timing after the clock tree's
+  repair, so the speed grade keeps release 1.0's RTL.
+* Hold. The dont-use pattern ``*xp*_ASAP7*`` bars the kit's hold cells HB1xp67
+  to HB4xp67 from every repair. In the speed grade a hook of each stage with
+  hold repair (``flow/hold_cells.tcl``) frees them for ``repair_timing -hold``
+  alone, which then takes HB4xp67, the cell of the most hold delay per area. The
+  classes of the hold cells are counted by ``scripts/hold_cells.py``.
+* Clock cells. CKINVDC, the kit's clock inverter, is barred in synthesis and in
+  every repair of the speed grade, so no clock-tree cell stands in a data path.
+* Spare cells. Groups of spare cells for changes in metal only are placed after
+  global placement (``flow/spares.tcl``, section Spare cells of the
+  integration notes).
+
+
 Floorplan
 =========
 

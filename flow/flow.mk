@@ -23,9 +23,15 @@ ROUTE_REPAIR_SETTINGS := $(call section,route repair)
 FINAL_SETTINGS := $(call section,final)
 GDS_SETTINGS := $(KIT_SETTINGS) $(call section,gds)
 values = $(foreach name,$(1),'--$(name)=$($(name))')
+# A revision may wrap a stage's script in a hook of its own (HOOK_STAGE), which sources the stage's
+# script, named in STAGE_TCL, itself. The hook and the settings of every hook then join the stage's
+# stamp. Unset, as in release 1.0, a stage runs its own script and its stamp is unchanged.
+HOOK_SETTINGS := $(call section,hooks)
+hook = $(if $(HOOK_$(1)),$(HOOK_$(1)) $(call values,$(HOOK_SETTINGS)))
+stage_script = STAGE_TCL=$(2) $(3) $(or $(HOOK_$(1)),$(2))
 
 export DESIGN THREADS FLOW_HOME BUILD_DIR RTL_FILES SDC_FILE
-export $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(ROUTE_REPAIR_SETTINGS) $(FINAL_SETTINGS) \
+export $(HOOK_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(ROUTE_REPAIR_SETTINGS) $(FINAL_SETTINGS) \
   $(GDS_SETTINGS)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -60,29 +66,29 @@ $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	  $(call values,$(FLOORPLAN_SETTINGS))
 
 $(BUILD_DIR)/3_1_place_gp.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/global_place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
+	@$(STAMP) $@ $(call hook,GLOBAL_PLACE) flow/load.tcl flow/global_place.tcl $(SDC_FILE) $< $(call values,$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/3_2_scan.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
 	@$(STAMP) $@ flow/scan.py $< $(call values,$(PLACE_SETTINGS) SCAN_ENABLE_PORT SCAN_PORT_BUFFER)
 
 $(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_2_scan.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_REPAIR_SETTINGS))
+	@$(STAMP) $@ $(call hook,PLACE) flow/load.tcl flow/regions.tcl flow/place.tcl $(SDC_FILE) $< $(call values,$(PLACE_REPAIR_SETTINGS))
 
 $(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILE) $< $(call values,$(CTS_SETTINGS))
+	@$(STAMP) $@ $(call hook,CTS) flow/load.tcl flow/regions.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILE) $< $(call values,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/4_1_cts.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $< $(call values,$(CTS_SETTINGS))
+	@$(STAMP) $@ $(call hook,SHIFT_HOLD) flow/load.tcl flow/regions.tcl flow/reports.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) $< $(call values,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/global_route.tcl $(SDC_FILE) $< $(call values,$(ROUTE_SETTINGS))
+	@$(STAMP) $@ $(call hook,GLOBAL_ROUTE) flow/load.tcl flow/regions.tcl flow/reports.tcl flow/global_route.tcl $(SDC_FILE) $< $(call values,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/load.tcl flow/detail_route.tcl flow/shift_check.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $< \
 	  $(call values,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/5_3_repair.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ flow/load.tcl flow/regions.tcl flow/reports.tcl flow/route_repair.tcl $(SDC_FILE) $(RCX_RULES) $< \
+	@$(STAMP) $@ $(call hook,ROUTE_REPAIR) flow/load.tcl flow/regions.tcl flow/reports.tcl flow/route_repair.tcl $(SDC_FILE) $(RCX_RULES) $< \
 	  $(call values,$(ROUTE_SETTINGS) $(ROUTE_REPAIR_SETTINGS))
 
 $(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_repair.odb FORCE
@@ -106,7 +112,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 
 $(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/3_1_place_gp.stamp
 	INPUT=$(BUILD_DIR)/2_floorplan.odb OUTPUT=$@ \
-	  $(OPENROAD) -log $(BUILD_DIR)/3_1_place_gp.log flow/global_place.tcl
+	  $(call stage_script,GLOBAL_PLACE,flow/global_place.tcl,$(OPENROAD) -log $(BUILD_DIR)/3_1_place_gp.log)
 
 # chains are stitched by location once the cells have their places
 $(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_2_scan.stamp
@@ -115,20 +121,20 @@ $(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_2_scan.stamp
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	INPUT=$(BUILD_DIR)/3_2_scan.odb OUTPUT=$@ \
-	  $(OPENROAD) -log $(BUILD_DIR)/3_place.log flow/place.tcl
+	  $(call stage_script,PLACE,flow/place.tcl,$(OPENROAD) -log $(BUILD_DIR)/3_place.log)
 
 # hold is repaired at the fast corner from the clock tree on
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.stamp
 	INPUT=$(BUILD_DIR)/3_place.odb OUTPUT=$@ CORNERS="slow fast" \
-	  $(OPENROAD) -log $(BUILD_DIR)/4_1_cts.log flow/cts.tcl
+	  $(call stage_script,CTS,flow/cts.tcl,$(OPENROAD) -log $(BUILD_DIR)/4_1_cts.log)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	INPUT=$(BUILD_DIR)/4_1_cts.odb OUTPUT=$@ CORNERS="slow fast" SDC_FILE=$(SHIFT_SDC_FILE) \
-	  $(OPENROAD) -log $(BUILD_DIR)/4_2_shift_hold.log flow/shift_hold.tcl
+	  $(call stage_script,SHIFT_HOLD,flow/shift_hold.tcl,$(OPENROAD) -log $(BUILD_DIR)/4_2_shift_hold.log)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
 	INPUT=$(BUILD_DIR)/4_cts.odb OUTPUT=$@ CORNERS="slow fast" \
-	  $(OPENROAD) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl
+	  $(call stage_script,GLOBAL_ROUTE,flow/global_route.tcl,$(OPENROAD) -log $(BUILD_DIR)/5_1_grt.log)
 
 # the functional repairs of global route must leave shift hold met before the long route starts
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
@@ -140,7 +146,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
 # the last repair reads parasitics extracted from the routed wires, as sign-off does
 $(BUILD_DIR)/5_3_repair.odb: $(BUILD_DIR)/5_3_repair.stamp
 	INPUT=$(BUILD_DIR)/5_2_route.odb OUTPUT=$@ CORNERS="slow fast" RCX_RULES=$(RCX_RULES) \
-	  $(OPENROAD) -log $(BUILD_DIR)/5_3_repair.log flow/route_repair.tcl
+	  $(call stage_script,ROUTE_REPAIR,flow/route_repair.tcl,$(OPENROAD) -log $(BUILD_DIR)/5_3_repair.log)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	INPUT=$(BUILD_DIR)/5_3_repair.odb OUTPUT=$@ \

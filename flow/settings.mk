@@ -108,3 +108,15 @@ VIEW_CORNERS = SS FF
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 ABSTRACT_ARGS = -bloat_occupied_layers
 SUPPLY_PIN_LAYER = M7
+
+# hooks
+# a revision's own settings for the hooks that wrap a stage (HOOK_STAGE in flow/flow.mk); release 1.0
+# sets no hook, so none of these reaches its stages
+# hold cells that each hold repair of a hooked stage may use, and no other repair
+HOLD_CELLS =
+# spare cells: their kinds, one of each a group, the bin in which a group stands, and the cells a bin
+# needs for a group
+SPARE_KINDS =
+SPARE_TIE = TIELOx1_ASAP7_75t_L
+SPARE_BIN_UM = 20
+SPARE_MIN_CELLS = 400

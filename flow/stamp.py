@@ -6,6 +6,9 @@ stamp = Path(sys.argv[1])
 digest = hashlib.sha256()
 for argument in sys.argv[2:]:
     digest.update(argument.encode() + b"\0")
+    if argument.startswith("--"):
+        # a setting's value, which may be longer than a file name can be
+        continue
     path = Path(argument)
     if path.is_file():
         content = path.read_bytes()
@@ -15,7 +18,7 @@ for argument in sys.argv[2:]:
             # stamps and rebuild both ECOs
             content = b"".join(line for line in content.splitlines(keepends=True) if not line.startswith(b"*DATE "))
         digest.update(content)
-    elif not argument.startswith("--"):
+    else:
         sys.exit(f"stamp: missing input {argument}")
 text = digest.hexdigest() + "\n"
 if not stamp.exists() or stamp.read_text() != text:

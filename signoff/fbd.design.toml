@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/fbd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fbd_shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

@@ -1,4 +1,4 @@
-include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml"]
+include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml", "signoff/fbd.modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml"]
+include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml", "signoff/fbd.modes.toml"]
 name = "fbd-eco1"
 
 # the base sources with eco/eco1.patch applied (make eco1-src)

@@ -1,4 +1,4 @@
-include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml"]
+include = ["signoff/fbd.limits.toml", "signoff/fbd.power.toml", "signoff/fbd.design.toml", "signoff/fbd.modes.toml", "signoff/eco2.crossings.toml"]
 name = "fbd-eco2"
 
 # the base sources with eco/eco1.patch and eco/eco2.patch applied (make eco2-src)
@@ -19,8 +19,3 @@ reason = "the ECO adds gates and flops on the routed database of the revision be
 figure = "eco_instances"
 value = "cells_added + cells_moved + cells_resized"
 max = 1500
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["reg_port.abort_request", "reg_port.abort_ack"]
-reason = "the abort request and its acknowledge form a four-phase handshake, each a level held until the other side's synchronized answer, and each with its own two-flop synchronizer; the core acts once on the rising edge of the synchronized request"
