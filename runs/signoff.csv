@@ -52,3 +52,20 @@ fbd-eco2,synth_cells,81739
 fbd-eco2,tile_cycles_over_target,1
 fbd-eco2,timed_endpoints,63765
 fbd-eco2,wire_length_um,493239
+fbd1200,bench_lanes,12
+fbd1200,bench_latency_cycles,29
+fbd1200,bench_tile_cycles,22.6667
+fbd1200,cell_area_um2,12214.6
+fbd1200,core_area_um2,28226.3
+fbd1200,die_area_um2,29002
+fbd1200,excepted_endpoints,47
+fbd1200,exceptions,13
+fbd1200,hold_slack_ns,0.002944
+fbd1200,max_delays_ns,2.4999
+fbd1200,period_ns,0.8333
+fbd1200,power_mw,161.155
+fbd1200,setup_slack_ns,0.011212
+fbd1200,synth_cells,81739
+fbd1200,tile_cycles_over_target,1
+fbd1200,timed_endpoints,64383
+fbd1200,wire_length_um,454286

@@ -9,3 +9,8 @@ design = "build/eco2/src/design.json"
 synth = "build/fbd1200/1_synth.v"
 odb = "build/fbd1200/6_final.odb"
 gds = "build/fbd1200/6_final.gds"
+
+# the workload's activity at the speed grade's clock: the bench runs clk at the period that its first
+# plusarg names (tb/fbd_tb.sv reads +period_ns), ahead of the one that sign-off adds for release 1.0's
+[power]
+workload = "test=workload +period_ns=0.8333"

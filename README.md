@@ -24,30 +24,38 @@ Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch 
 
 Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); ECO 1's second-route pin list lacks `burst_buffer.read_register[136]/SI`, so a rebuild of ECO 1 pays one more router run of about 30 minutes (`runs/eco1-7.rst`); the area mapping of the ECO patches puts large CKINVDC inverters on data nets (the netlists hold 42 CKINVDC cells in the base revision, 96 after ECO 1 and 103 after ECO 2, by a count of the cell name in each `6_final.v`); and the ECO routes' pin lists hold only pins that a route has named before, so a changed layout can still stop a route on DRT-1231 and cost a restart of about 25 minutes.
 
+Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database. Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
+
+![Routed speed grade](doc/images/fbd1200_final.png)
+
+The picture shows the speed grade's final database of run `fbd1200-1` (`flow/picture.py`), with the same macro plan and lane regions as release 1.0.
+
+Open points of release 1.1. The four-state check of the speed grade's netlist fails (`scripts/xcheck.sh` on `6_final.v` and on `1_synth.v`): `burst_ready` is unknown after reset. The cause is the netlist's gate-level pessimism: during reset the data input of `burst_buffer.work[7]` simulates as unknown, while an exact evaluation of its 374-gate cone (`scripts/xtrace.py`, with z3) gives 0 under every value of its 49 unknown leaves, and the unknown then reaches `burst_ready` through `burst_buffer.ahead`. So `make signoff-fbd1200` ends with a failure, though its sign-off passes. The scan hops still take most of the hold cells (2,348 of 3,955 in the final database), because the chains are stitched by location before the tree and neighbours in a chain often hang on leaves of different gated branches; stitching them again leaf by leaf after the tree is not done. The speed grade was built stage by stage with `make fbd1200-STAGE` targets and then `make signoff-fbd1200`, which found every stage current, not as that one command from an empty folder; its first sign-off failed only on the workload's clock period, which `signoff/fbd1200.toml` now passes to the bench. Release 1.0 was not rebuilt on this machine, whose build folder was empty: its `make signoff` takes about 6 to 7 hours and has not been run again.
+
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) |
-| --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-4` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-4` sign-off) |
-| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% (`eco2-4` sign-off) |
-| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% (`eco2-4` sign-off) |
-| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,739 synthesized, 73,410 logic (`eco2-4` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | 29,002 um² (`eco1-7`) | 29,002 um² (`eco2-4`) |
-| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | +17.1 / +111.7 / +144.5 ps (`eco2-4`) |
-| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | +10.1 / +8.0 / +1.3 ps (`eco2-4`) |
-| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | +12.9 / +1.4 ps (`eco1-7`) | +12.3 / +1.3 ps (`eco2-4`) |
-| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | 45.8 ps (`eco1-7`) | 45.1 ps (`eco2-4`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | no miss, worst slew 0.306 ns at SS (`eco2-4`) |
-| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | 1.63% (11.4 mV) (`eco1-7`) | 1.63% (11.4 mV) (`eco2-4`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | 0 and 0 (`eco1-7`) | 0 and 0 (`eco2-4`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | pass (`eco1-7`) | pass (`eco2-4`) |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | 275 by sign-off, 281 with fill by `eco/count.py` (`eco2-4`) |
-| Power at 1.125 GHz (workload) | none set | 153.1 mW (`closure-3`) | 153.6 mW (`eco1-7`) | 153.7 mW (`eco2-4`) |
-| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | 1.2% (`eco2-4`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-4`, `scripts/scan_flush.sh`) |
+| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) | Speed grade, 1.2 GHz (release 1.1) |
+| --- | --- | --- | --- | --- | --- |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-3`, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-4` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-3`); 30 worst in the model's search (`model/latency_search.py`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-4` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-3`, `mutants-4`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% (`eco2-4` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 99.42% (`closure-3`) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% (`eco2-4` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 82,072 synthesized, 73,505 logic (`closure-3`) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,739 synthesized, 73,410 logic (`eco2-4` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-3`) | 29,002 um² (`eco1-7`) | 29,002 um² (`eco2-4`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF | 0 | +18.2 / +112.2 / +146.0 ps (`closure-3`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | +17.1 / +111.7 / +144.5 ps (`eco2-4`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF | 0 | +9.9 / +7.7 / +0.9 ps (`closure-3`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | +10.1 / +8.0 / +1.3 ps (`eco2-4`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF | 0 | +10.6 / +0.9 ps (`closure-3`) | +12.9 / +1.4 ps (`eco1-7`) | +12.3 / +1.3 ps (`eco2-4`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 37.1 ps (`closure-3`) | 45.8 ps (`eco1-7`) | 45.1 ps (`eco2-4`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.302 ns at SS (`closure-3`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | no miss, worst slew 0.306 ns at SS (`eco2-4`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop | 2% | 1.63% (11.4 mV) (`closure-3`) | 1.63% (11.4 mV) (`eco1-7`) | 1.63% (11.4 mV) (`eco2-4`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-3`) | 0 and 0 (`eco1-7`) | 0 and 0 (`eco2-4`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-3`) | pass (`eco1-7`) | pass (`eco2-4`) | pass (`fbd1200-1`) |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | 275 by sign-off, 281 with fill by `eco/count.py` (`eco2-4`) | not applicable (a new implementation) |
+| Power at the grade's clock (workload) | none set | 153.1 mW (`closure-3`) | 153.6 mW (`eco1-7`) | 153.7 mW (`eco2-4`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 0.8% (`closure-3`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | 1.2% (`eco2-4`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-3`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-4`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
@@ -73,7 +81,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 | Command | Does |
 |---|---|
-| `make test` | the landing checks: model self-test, the test of the ECO routes' readers of router reports (`make eco-test`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
+| `make test` | the landing checks: model self-test, the test of the ECO routes' readers of router reports (`make eco-test`), the speed grade's constraints against their generator (`make speed-grade-sdc-check`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
 | `make signoff` | every revision from a clean checkout: the base to GDS, `signoff run signoff/fbd.toml` and the own checks above (`make signoff-base`), then each ECO to GDS with its count, scan flush, `signoff run signoff/fbd_ecoN.toml`, four-state check and SLVT share (`make signoff-eco1`, `make signoff-eco2`) |
 | `make ir-estimate POWER_TABLE=FILE` | static IR drop of the placed grid with OpenROAD's `analyze_power_grid`, the chip's M8 feeds and a table of instance powers, ahead of sign-off |
@@ -85,5 +93,12 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
 | `make eco1-src`, `eco1-model`, `eco1-synth` | the base sources with `eco/eco1.patch` (constant alpha) in `build/eco1/src`, the model self-test of that copy in both revisions, and its synthesis in `build/eco1/fbd`; `signoff run signoff/fbd_eco1.toml` judges the copy |
 | `make eco2-src`, `eco2-model`, `eco2-synth` | the final revision, the base sources with `eco/eco1.patch` and then `eco/eco2.patch` (tile abort) in `build/eco2/src`, the model self-test of that copy in all three revisions, and its synthesis in `build/eco2/fbd`; `signoff run signoff/fbd_eco2.toml` judges the copy |
+| `make fbd1200-STAGE` | a flow stage of the speed grade at 1.2 GHz in `build/fbd1200`, from the final revision's sources (`make eco2-src`), for example `make fbd1200-place` or `make fbd1200-gds`; `make fbd1200-views` writes its views |
+| `make signoff-fbd1200` | the speed grade to GDS, `signoff run signoff/fbd1200.toml` and the own checks of `make signoff-base` on its netlist and floorplan |
+| `make speed-grade-sdc-check` | writes the speed grade's constraints again with `scripts/speed_grade_sdc.py` and compares them with `constraints/fbd1200/` |
+| `openroad -python scripts/hold_cells.py ODB` | the hold cells of a layout, with their area and the class of the pins they delay |
+| `SLACK_MAX_PS=60 INPUT=ODB OUTPUT=FILE SDC_FILE=SDC openroad scripts/path_classes.tcl` | the worst setup slack of each path class (start unit to end unit) of a layout, inside the flow's environment |
+| `openroad -python scripts/spare_list.py ODB OUT.rst` | the spare cells of a layout by location, as in the integration notes |
+| `python3 scripts/view_figures.py LIB` | clock insertion and clock-to-output of a timing model |
 
 The test command of the project is `make test`.
