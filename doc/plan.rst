@@ -1115,8 +1115,10 @@ setup slack at SS):
 The plan for the speed grade follows from these classes.
 
 * Vt. The repairs swap cells to SLVT by slack, under the specification's cap
-  of 32% of cells. Release 1.0 used 1.2%; the trial used 0.6% at placement.
-  Flops, clock buffers and hold cells stay LVT.
+  of 32% of cells. Release 1.0 used 1.2%; the trial used 0.6% at placement,
+  and its final database 2.4% (2,020 of 84,407 cells, ``scripts/slvt_share.py``).
+  Clock buffers and hold cells are inserted as LVT; the setup repairs swapped
+  198 flops and 2 hold cells to SLVT in run ``fbd1200-1``.
 * Sizing. The repairs size and buffer by slack; no class needs hand sizing.
 * Region densities. The lane regions keep release 1.0's density of 0.5 and the
   block 0.62. No class is limited by wire detours in the trial.
