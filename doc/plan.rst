@@ -1121,10 +1121,11 @@ The plan for the speed grade follows from these classes.
   198 flops and 2 hold cells to SLVT in run ``fbd1200-1``.
 * Sizing. The repairs size and buffer by slack; no class needs hand sizing.
 * Region densities. The lane regions keep release 1.0's density of 0.5 and the
-  block 0.62. No class is limited by wire detours in the trial.
+  block 0.62; the trial met timing with them, so they are kept.
 * Clock arrival. No class needs useful skew: the worst classes are the two
   ports, whose budgets count from the mean clock arrival, and the port
-  registers stay within 30 ps of it.
+  registers stay within 5% of the period of it (32.3 ps of 41.7 ps at SS in the
+  sign-off of run ``fbd1200-1``).
 * RTL. No class needs a change: every class met timing after the clock tree's
   repair, so the speed grade keeps release 1.0's RTL.
 * Hold. The dont-use pattern ``*xp*_ASAP7*`` bars the kit's hold cells HB1xp67
