@@ -203,7 +203,14 @@ followed the unknown back:
 
 ``work[7]`` is unknown during reset in the simulation, while its data input is 0 under every value of
 its unknown leaves: gate-level pessimism of this synthesis, which then makes ``ahead`` and
-``burst_ready`` unknown after reset in the simulation. Release 1.0's netlists passed the same check.
+``burst_ready`` unknown after reset in the simulation. Two probes synthesized the final revision's
+sources again and ran the check on their netlists: at 888.8 ps with CKINVDC barred
+(``build/xprobe888``) and at 833.3 ps with release 1.0's dont-use list (``build/xprobe833ck``). Both
+failed in the same way, so neither the period nor the CKINVDC bar causes it: it comes with
+synthesizing the final revision's sources whole. Release 1.0's final netlist passed the check because
+it is the base revision's synthesis with the ECOs' cones patched in, never a synthesis of these
+sources. The gate-level bench of the sign-off (``gatesim``, from random starts and from all ones)
+passed on both netlists of the speed grade.
 The check stays as it is and fails; the miss is open (README). The flush, the floorplan check, the
 SLVT share and the IR sources pass.
 

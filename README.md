@@ -30,7 +30,7 @@ Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two 
 
 The picture shows the speed grade's final database of run `fbd1200-1` (`flow/picture.py`), with the same macro plan and lane regions as release 1.0.
 
-Open points of release 1.1. The four-state check of the speed grade's netlist fails (`scripts/xcheck.sh` on `6_final.v` and on `1_synth.v`): `burst_ready` is unknown after reset. The cause is the netlist's gate-level pessimism: during reset the data input of `burst_buffer.work[7]` simulates as unknown, while an exact evaluation of its 374-gate cone (`scripts/xtrace.py`, with z3) gives 0 under every value of its 49 unknown leaves, and the unknown then reaches `burst_ready` through `burst_buffer.ahead`. So `make signoff-fbd1200` ends with a failure, though its sign-off passes. The scan hops still take most of the hold cells (2,348 of 3,955 in the final database), because the chains are stitched by location before the tree and neighbours in a chain often hang on leaves of different gated branches; stitching them again leaf by leaf after the tree is not done. The speed grade was built stage by stage with `make fbd1200-STAGE` targets and then `make signoff-fbd1200`, which found every stage current, not as that one command from an empty folder; its first sign-off failed only on the workload's clock period, which `signoff/fbd1200.toml` now passes to the bench. Release 1.0 was not rebuilt on this machine, whose build folder was empty: its `make signoff` takes about 6 to 7 hours and has not been run again.
+Open points of release 1.1. The four-state check of the speed grade's netlist fails (`scripts/xcheck.sh` on `6_final.v` and on `1_synth.v`): `burst_ready` is unknown after reset. The cause is the netlist's gate-level pessimism: during reset the data input of `burst_buffer.work[7]` simulates as unknown, while an exact evaluation of its 374-gate cone (`scripts/xtrace.py`, with z3) gives 0 under every value of its 49 unknown leaves, and the unknown then reaches `burst_ready` through `burst_buffer.ahead`. The final revision's sources synthesized whole give the same at 888.8 ps and with release 1.0's dont-use list, while release 1.0's final netlist, the base synthesis with the ECOs' cones patched in, passed; the sign-off's gate-level bench passes on the speed grade. So `make signoff-fbd1200` ends with a failure, though its sign-off passes. The scan hops still take most of the hold cells (2,348 of 3,955 in the final database), because the chains are stitched by location before the tree and neighbours in a chain often hang on leaves of different gated branches; stitching them again leaf by leaf after the tree is not done. The speed grade was built stage by stage with `make fbd1200-STAGE` targets and then `make signoff-fbd1200`, which found every stage current, not as that one command from an empty folder; its first sign-off failed only on the workload's clock period, which `signoff/fbd1200.toml` now passes to the bench. Release 1.0 was not rebuilt on this machine, whose build folder was empty: its `make signoff` takes about 6 to 7 hours and has not been run again.
 
 The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 83,000 cells (82,072 in `closure-3`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
