@@ -180,6 +180,14 @@ database then gave:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fbd1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release run ``signoff run signoff/fbd1200.toml --release`` on the same database at commit
+ffa832e compared the figures with the record:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fbd1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks of ``make signoff-fbd1200``:
 
 .. code-block:: text

@@ -216,7 +216,7 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - sign-off DRC and routing checks passed for all three
      - 12,235 / 12,411 / 12,462 um² cells (sign-off cell_area_um2)
    * - fbd1200-1
-     - speed grade at 1.2 GHz (clk 833.3 ps): the final revision's sources from synthesis to GDS on an empty build folder; SIGNOFF PASS (28 passed, recorded); own four-state check of the netlist fails (gate-level pessimism)
+     - speed grade at 1.2 GHz (clk 833.3 ps): the final revision's sources from synthesis to GDS on an empty build folder; SIGNOFF PASS (28 passed, recorded; release run 29 passed); own four-state check of the netlist fails (gate-level pessimism)
      - func SS: +11.2 ps / 0 ps / 0 at 833.3 ps (sign-off); TT +130.4 ps, FF +167.4 ps
      - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
      - func SS / TT / FF +17.0 / +12.7 / +2.9 ps; shift SS / FF +17.0 / +4.0 ps (sign-off)

@@ -24,7 +24,7 @@ Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch 
 
 Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); ECO 1's second-route pin list lacks `burst_buffer.read_register[136]/SI`, so a rebuild of ECO 1 pays one more router run of about 30 minutes (`runs/eco1-7.rst`); the area mapping of the ECO patches puts large CKINVDC inverters on data nets (the netlists hold 42 CKINVDC cells in the base revision, 96 after ECO 1 and 103 after ECO 2, by a count of the cell name in each `6_final.v`); and the ECO routes' pin lists hold only pins that a route has named before, so a changed layout can still stop a route on DRT-1231 and cost a restart of about 25 minutes.
 
-Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database. Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
+Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
 ![Routed speed grade](doc/images/fbd1200_final.png)
 
