@@ -8,7 +8,7 @@ The picture shows the routed base revision of run `closure-3` (`make pictures`):
 
 ## Status
 
-Release 1.0 is the state of main at commit 890025a; release 1.1, below, adds the speed grade at 1.2 GHz and leaves release 1.0's revisions as they were. Its figures come from three runs: the base revision from `closure-3` (release run at commit 5320790, `runs/release-1.rst`), ECO 1 from `eco1-7` (release run at commit cf16eaa) and the final revision from `eco2-4` (sign-off at commit cc64287, release run at commit b571f21). All three configurations gave SIGNOFF PASS, with and without `--release`.
+Release 1.0 is the state of main at commit 890025a; release 1.1, below, adds the speed grade at 1.2 GHz and leaves release 1.0's revisions as they were. Release 1.0's figures come from three runs: the base revision from `closure-3` (release run at commit 5320790, `runs/release-1.rst`), ECO 1 from `eco1-7` (release run at commit cf16eaa) and the final revision from `eco2-4` (sign-off at commit cc64287, release run at commit b571f21). All three configurations gave SIGNOFF PASS, with and without `--release`.
 
 The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c. The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
