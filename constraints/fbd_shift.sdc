@@ -21,9 +21,12 @@ set_case_analysis 0 [get_ports reg_clk]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the macros have a typical view only, so they take a 10% derate
+# the macros have a typical view only, so their delays and their setup and hold times take a 10% derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+# a check's early derate scales its hold time and its late derate its setup time, so both are 1.10
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]

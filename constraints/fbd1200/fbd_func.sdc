@@ -28,9 +28,12 @@ set_case_analysis 0 [get_ports scan_en]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the macros have a typical view only, so they take a 10% derate
+# the macros have a typical view only, so their delays and their setup and hold times take a 10% derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+# a check's early derate scales its hold time and its late derate its setup time, so both are 1.10
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
@@ -90,6 +93,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get
 # the two clocks have no phase relation, so hold between them is meaningless
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The filter applies CTRL after two equal samples, so the four bits must reach their synchronizers
+# within one sample of each other. Their paths, and the clear request and mask, are bound to 800 ps.
+set_max_delay -ignore_clock_latency 800 -from [get_cells reg_port.ctrl_register*] -to [get_cells reg_port.ctrl_sync.first_stage*]
+set_max_delay -ignore_clock_latency 800 -from [get_cells {reg_port.clear_request$*}] -to [get_cells reg_port.clear_request_sync.first_stage*]
+set_max_delay -ignore_clock_latency 800 -from [get_cells reg_port.clear_mask*] -to [get_clocks clk]
 # Chain 8 enters the register domain at scan_in[8], whose input delay already carries over 240 ps of
 # reference latency. scan_en is low here, so those SI pins are ignored and the port gets a looser bound
 # of two core periods. The bound of one period left no room for the hold delay that shift mode needs there.
