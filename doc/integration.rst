@@ -196,7 +196,7 @@ per rail with each of the 12 SRAMs counted at its own power plus 2.5 mW. The chi
 M8 adds to the block's, so the 2% is the block's share of the chip budget and must
 be agreed with the chip's power grid.
 
-In the abstract, ``VDD`` and ``VSS`` are pins on the block's M7 straps, 22 each,
+In the abstract, ``VDD`` and ``VSS`` are pins on the block's M7 straps, 88 each,
 running from y = 1.07 to 119.35 um. The chip joins its M8 straps to them with V7
 vias where they cross. Signal routing stays on M2 to M7, so nothing of the
 block's signals uses M8 or M9.

@@ -167,20 +167,30 @@ the next beat is header beat 0 of the next tile.
      - Until at most 8 ``clk`` cycles after ``rst_n`` rises
    * - After header beat 0 is accepted, while the lengths in header beat 1
        are summed from the port
-     - Three cycles at the least. Header beat 1 is accepted no earlier than the
-       third cycle after it is first offered.
+     - Three cycles. Header beat 1 is accepted in the third cycle after it is
+       first offered, unless another row of this table holds it.
    * - A beat that may be the tile's last, while the tile's first pixel beat
        would be more than 31 cycles away
      - Until the prediction allows it (admission control)
    * - ENABLE is 0 and the next beat would start a tile
      - Until ENABLE is 1 again
+   * - Seven tiles in the block, each counted from its header beat 0 accepted
+       to its 16th pixel beat accepted, and the next beat would start a tile
+     - Until a tile leaves
+   * - A new tile may not start (ENABLE 0 applied, seven tiles in the block, or
+       63 of the buffer's 64 beats in use)
+     - The cycle after each accepted beat, so the rest of the tile is taken
+       every other cycle
+   * - The beat after one with an early ``burst_last``
+     - One cycle after header beat 0, and after the beat before the expected
+       final beat while admission control holds that beat
    * - The 64-beat buffer is full
      - Until beats are freed
 
 Admission control holds two beats: header beat 1 of a tile whose 32 coded lengths
 are all zero, and the expected final beat of any other tile. The other beats of a
-tile are taken at full rate, so a well-formed tile of n beats takes at least
-n + 3 cycles at the port. The rule is specified in the Rugbyne-FBD specification (section
+tile are taken at full rate, except while a new tile may not start (table above),
+so a well-formed tile of n beats takes at least n + 3 cycles at the port. The rule is specified in the Rugbyne-FBD specification (section
 Admission control).
 
 
@@ -309,7 +319,9 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The block performs the access once, in the first ``reg_clk`` cycle in which it
    sees ``reg_req`` high and ``reg_ack`` low, and raises ``reg_ack`` at the end of
    that cycle. A write takes effect at the same edge. Read data is on
-   ``reg_rdata`` while ``reg_ack`` is high.
+   ``reg_rdata`` while ``reg_ack`` is high. ``reg_req`` is registered, so
+   ``reg_ack`` rises one ``reg_clk`` cycle after the first edge that samples
+   ``reg_req`` high, and falls one cycle after the first edge that samples it low.
 #. The requester drops ``reg_req`` after it sees ``reg_ack``.
 #. The block drops ``reg_ack`` the cycle after it sees ``reg_req`` low.
 
@@ -357,13 +369,15 @@ Register map
 Unused bits read 0 and ignore writes. TRANSFORM = 1 selects the inverse YCoCg-R,
 and TRANSFORM = 0 takes channels 0, 1 and 2 as R, G and B.
 
-BUSY is high while any beat of a tile is in the block: from the acceptance of its
-first beat until its 16th pixel beat is accepted. It reaches STATUS through two
+BUSY is high from the acceptance of a tile's first beat until its 16th pixel beat
+is accepted. Extra beats of a late tile do not hold it. It reaches STATUS through two
 ``reg_clk`` flops, so a read sees a change two to three ``reg_clk`` cycles late.
 
 A flag is set by the tile that has the fault and stays set until cleared. It is
 visible in STATUS no later than 3 ``reg_clk`` cycles after the tile's first pixel
-beat is offered. Writing 1 to a flag bit clears it, and writing 0 leaves it alone. The
+beat is offered. A FRAMING fault shown by a beat accepted after the tile's first
+pixel beat is offered is visible no later than 4 ``reg_clk`` cycles after that
+beat is accepted. Writing 1 to a flag bit clears it, and writing 0 leaves it alone. The
 write completes at once on the register port, and the cleared value is visible in
 STATUS no later than 8 ``reg_clk`` cycles after ``reg_ack`` rises. A read in that
 window may return either value.
@@ -382,8 +396,8 @@ and new bits.
 
 ENABLE = 0 stops the block from taking a new tile: ``burst_ready`` stays low at
 the next tile boundary once the value is applied. A tile whose first beat was
-taken is taken to its end, and every tile in the block completes on the pixel
-port. ENABLE = 1 resumes at the next header beat 0.
+taken is taken to its end, one beat every other cycle while ENABLE 0 is applied,
+and every tile in the block completes on the pixel port. ENABLE = 1 resumes at the next header beat 0.
 
 
 Requests that meet

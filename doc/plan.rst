@@ -997,8 +997,9 @@ Crossings
 The maximum delays are set in the constraints with ``set_max_delay
 -ignore_clock_latency``. The CTRL bound of 800 ps, below one core period, keeps
 the skew between the four bits under one sample, which the two-sample filter
-needs. The mask is written a register cycle before the request rises, so it is
-stable when the core samples it.
+needs. The mask and the request are loaded at the same ``reg_clk`` edge. The
+core reads the mask only after the request has passed its two synchronizer flops,
+so the mask is stable by then.
 
 A flag set in the same core cycle as its clear stays set. A clear written while
 an earlier clear is still in flight is merged into the next request. Register
