@@ -4,7 +4,7 @@ export THREADS
 SIGNOFF_CONFIG := signoff/fbd.toml
 PYTHON ?= python3
 
-.PHONY: all test model bench-check xcheck early signoff signoff-base signoff-eco1 signoff-eco2 clean
+.PHONY: all test model lane-pair bench-check xcheck early signoff signoff-base signoff-eco1 signoff-eco2 clean
 
 all: place
 
@@ -14,10 +14,17 @@ include eco/eco.mk
 include flow/fbd1200.mk
 
 # landing checks, run by CI
-test: model eco-test speed-grade-sdc-check bench-check xcheck ci-flow early check-floorplan
+test: model lane-pair eco-test speed-grade-sdc-check bench-check xcheck ci-flow early check-floorplan
 
 model:
 	$(PYTHON) -m model.selftest
+
+# the model's lane pairs through the RTL at every lane count that LANES accepts
+LANE_COUNTS = $(shell $(PYTHON) -c 'from model.fbd_cycle import LANE_COUNTS; print(*LANE_COUNTS)')
+
+lane-pair:
+	test -n "$(LANE_COUNTS)"
+	for lanes in $(LANE_COUNTS); do bash scripts/lane_pair.sh $$lanes build/lane_pair/$$lanes || exit 1; done
 
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function

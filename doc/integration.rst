@@ -120,9 +120,12 @@ beat on ``burst_ready`` while its first pixel beat would be more than 31 cycles
 away. Stalls on ``pixel_ready`` add to the latency, and a tile that ends early
 (FRAMING) is not bounded.
 
-Worst-case tiles sent back to back leave at max(272 / L, 16) cycles each, which
-is 272 / 12 = 22.67 cycles a tile at L = 12. The scheduler may count on this rate
-for sustained traffic.
+Worst-case tiles sent back to back leave at 272 / 12 = 22.67 cycles a tile at
+L = 12, and the scheduler may count on this rate for sustained traffic. A build
+with more lanes is slower than max(272 / L, 16), because dispatch keeps each
+entry for its home lane group and the admission hold on F sets the pace at
+L = 16. The model gives 23.32, 22.61, 21.52, 17.45, 18.00, 17.00 and 16.97 cycles
+a tile at L = 13 to 19 (``python3 model/fbd_cycle.py --summary``).
 
 .. list-table:: Limits and measured figures at L = 12
    :header-rows: 1

@@ -13,7 +13,7 @@ bit-exact reference.
 Ports
 =====
 
-The top module has one parameter, ``LANES`` (12, range 12 to 20).
+The top module has one parameter, ``LANES`` (12, range 12 to 19).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -460,8 +460,10 @@ Latency and throughput
 Latency is counted from the acceptance of a tile's last beat to its first pixel
 beat valid, with ``pixel_ready`` high. The limit is 31 cycles for every
 well-formed tile. A tile that ends early (FRAMING) is not held, so its latency is
-not bounded. The sustained rate for worst-case tiles sent back to back is max(272
-/ L, 16) cycles per tile, 22.67 at L = 12.
+not bounded. The sustained rate for worst-case tiles sent back to back is 272 / L
+cycles per tile at L = 12, 22.67 cycles. At L = 13 to 19 it is 23.32, 22.61,
+21.52, 17.45, 18.00, 17.00 and 16.97 cycles, slower than max(272 / L, 16)
+(specification, section Dispatch and lanes).
 
 .. list-table:: Figures at L = 12
    :header-rows: 1
@@ -482,22 +484,23 @@ not bounded. The sustained rate for worst-case tiles sent back to back is max(27
    * - Short and header-only tiles behind worst-case tiles, worst tile
      - 29
      - 27
-   * - Header-only tile behind a tile with one 9-plane row 0 segment, worst tile
-     - 29
-     - 29
+   * - Tile with one 9-plane row 0 segment, then a header-only tile: first
+       tile, header-only tile
+     - 28, 27
+     - 28, 27
    * - Header-only tile behind a tile whose row 0 ends in a late last beat,
        worst tile
      -
-     - 30
+     - 29
    * - Every tile of the latency run, worst tile
      -
-     - 30
+     - 29
    * - Sustained worst-case tiles, cycles per tile
      - 22.61
      - 22.666666666666668
 
 The model figures come from ``python3 model/fbd_cycle.py --lanes 12``, and those
-for every L from 12 to 20 are in the Rugbyne-FBD specification (section Latency
+for every L from 12 to 19 are in the Rugbyne-FBD specification (section Latency
 and throughput). The testbench figures come from its latency and workload runs
 (``+test=latency`` and ``+test=workload`` in ``signoff run signoff/fbd.toml --only
 lock,design,bench``). The two use different tiles for the short-tile cases: the

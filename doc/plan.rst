@@ -6,7 +6,7 @@ Rugbyne-FBD decodes compressed 8x8 RGBA8 tiles for a mobile GPU's texture and
 display read path. Tiles arrive from the L2 slice on the west edge as 256-bit
 beats, are decoded plane by plane in a row of L decode lanes in the middle of the
 block, and leave on the east edge toward the crossbar as 128-bit beats of four
-pixels. L is set by the parameter ``LANES`` anywhere from 12 to 20 and is built
+pixels. L is set by the parameter ``LANES`` anywhere from 12 to 19 and is built
 at 12. The block is one flat level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps),
 with 84,958 cells at L = 12 (``make synth``) and 12 SRAM macros. The ports and
 registers are specified in the Rugbyne-FBD interface specification.
@@ -312,7 +312,7 @@ when the lane count is not a multiple of 4. Without admission control the model
 gives 23.32, 22.61 and 21.52 cycles per worst-case tile at L = 13, 14 and 15
 against targets of 20.92, 19.43 and 18.13, and 18.00, 17.00 and 16.58 at L = 17,
 18 and 19 against 16.00 (``python3 model/fbd_cycle.py --rule open --lanes L``).
-L = 12, 16 and 20 meet their targets.
+L = 12 and 16 meet their targets.
 
 Group buses, banks and output
 -----------------------------
@@ -447,8 +447,8 @@ row spread of the newest tile is G = max(0, d of the deepest of rows 1 to 7 - d
 of row 0). Three 4-bit registers hold d of row 0 and of the deepest of rows 1 to
 3, taken from header beat 0 in the input register, and of the deepest of rows 4
 to 7, taken from header beat 1 while it waits on the port. The output margin m is
-1 when a lane group's share of a worst-case tile, 68 planes, takes its
-floor(L / 4) lanes more than 16 cycles (L from 12 to 19), and 0 at L = 20.
+1, because a lane group's share of a worst-case tile, 68 planes, takes its
+floor(L / 4) lanes more than 16 cycles at every L.
 
 Prediction and hold
 -------------------
@@ -459,32 +459,32 @@ In every cycle the front end forms::
 
 with D = 23. P counts from the current cycle to the predicted first pixel beat
 of a tile whose last beat is accepted in the next cycle. ``burst_ready`` for a
-beat that may be the tile's last is set only when P <= 32, F <= 30 and C = 0, so
-the tile's first pixel beat is predicted at most 31 cycles after its last beat.
+beat that may be the tile's last is set only when P <= 32, F <= 30, S <= 8 and
+C = 0, so the tile's first pixel beat is predicted at most 31 cycles after its
+last beat.
 The terms bound, in turn, the end of output of earlier tiles, the lanes' work
 ahead of the newest tile's row 0 (W - N is the backlog of earlier tiles plus the
 newest tile's row 0), the path of the newest tile's row 0, and the subblock
 stream ahead of the next tile's row 0.
 
 The hold tests the terms one at a time (F <= 30, W - N <= L x (32 - D), R <= 32
-and S <= 10), which keeps the division off the ``burst_ready`` path. P itself is
+and S <= 8), which keeps the division off the ``burst_ready`` path. P itself is
 registered for the load of F. The division by the constant L is a reciprocal
 multiply that is exact over the whole range of W, and a shift at L = 16.
 
-F is held two cycles below the other terms (the arbitration margin A = 2). A row
-0 result that reaches its group bus while the output still waits for the
-previous tile's row 7 is not urgent yet, so it can queue behind a result of a
-later row, which in turn can lose its channel bank to direct writes for a few
-cycles. The margin keeps the next tile's row 0 from arriving in that window when
-F decides. It enters the hold only, not P, so the load of F and the rate at
-which F admits tiles are unchanged.
+F and S are held two cycles below the other terms (the arbitration margin
+A = 2). A row 0 result that reaches its group bus while the output still waits
+for the previous tile's row 7 is not urgent yet, so it can queue behind a result
+of a later row, which in turn can lose its channel bank to direct writes for a
+few cycles. The margin keeps the next tile's row 0 from arriving in that window
+when F or S decides. It enters the hold only, not P, so the load of F and the
+sustained rates are unchanged.
 
 The load of F adds G because a subblock stream that sets the pace delivers one
 row every two cycles, as fast as the output takes them, so a row that is deeper
-than row 0 reaches the output late by the difference. It adds m because where a
-lane group needs more than 16 cycles for its share of a worst-case tile, the
-tile's output takes about 17 cycles. At L = 20 the output's 16 beats set the
-rate, and a load of P' + 15 would cap it at 17 cycles per tile.
+than row 0 reaches the output late by the difference. It adds m because a lane
+group needs more than 16 cycles for its share of a worst-case tile, so the
+tile's output takes about 17 cycles.
 
 Beats that may be a tile's last
 -------------------------------
@@ -548,12 +548,13 @@ after P(t) <= 32 has its first pixel beat by cycle t + 32 when the deciding term
 is exact, which is 31 cycles of latency. R is exact for a tile whose row 0 ends
 in its last beat at an idle block (29 cycles, R reads 30 at the hold). S is exact
 for a row 0 of 9 planes in the second stream cycle behind a tile whose 32
-entries all wait for its last beat: with S = 10 at the hold the stream is free 10
-cycles after cycle t and the pixel beat follows 22 cycles later, 31 cycles after
+entries all wait for its last beat: with S = 8 at the hold the stream is free 8
+cycles after cycle t and the pixel beat follows 22 cycles later, 29 cycles after
 the last beat. F is exact only when the previous tile's output runs without a
-gap, and then the margin A leaves the next tile 29 cycles. The lane term is not
-exact, because D is 5 cycles above its floor of 18. The bound of 31 cycles
-therefore holds where the terms are upper bounds. That rests on the stage
+gap, and then the margin A also leaves the next tile 29 cycles. With F or S
+deciding, A covers the arbitration of the group buses and the crossbar. The lane
+term is not exact, because D is 5 cycles above its floor of 18. The bound of 31
+cycles therefore holds where the terms are upper bounds. That rests on the stage
 depths, which the comparison with the testbench fixes, and on the arbitration
 of the group buses and the crossbar, which only the model shows (section
 Soundness).
@@ -622,23 +623,15 @@ max(272 / L, 16) cycles each, or the back end's own rate where that is slower
      - none
      - 0 to 30
      - none
-   * - 20
-     - 16.00
-     - 16.00
-     - 0 to 22
-     - 0 to 30
-     - none
 
 D = 23 was chosen with the rule of the freeze, as the largest value that passed
 at every L except 19. With the hold on F at 30 it still passes at L = 12 to 15
-and 17 to 18, but at L = 16 and 20, where F sets the pace of worst-case tiles, it
-gives 17.45 and 16.32 cycles per tile against 17.00 and 16.00
-(``python3 model/fbd_cycle.py --summary``). D from 19 to 21 passes at every L
-except 19. The block is built at L = 12, where D = 23 is covered by the search
-and the testbench, so D stays at 23. A build at L = 16 or 20 must take D = 21 and
-repeat the search and the testbench runs. At L = 19 no D keeps the back end's
-own 16.58 cycles per tile, because m lets F admit one tile per 17 cycles at the
-most (16.97 at D = 23).
+and 17 to 18, but at L = 16, where F sets the pace of worst-case tiles, it gives
+17.45 cycles per tile against 17.00 (``python3 model/fbd_cycle.py --summary``).
+D from 19 to 21 passes at every L except 19. D is 23 at every L, which the
+streams and searches of section Soundness cover. At L = 19 no D keeps the back
+end's own 16.58 cycles per tile, because m lets F admit one tile per 17 cycles
+at the most (16.97 at D = 23).
 
 The simpler rule P = max(F, ceil(W / L) + D), with F loaded with P' + 14, passes
 at no L. Its score ignores the remaining pipeline of the tile ahead, so a
@@ -668,10 +661,29 @@ both are now in the vectors of the testbench (section Test plan):
   cut tiles that took a later tile to 38 cycles, and one without S found a tile
   whose entries all waited for its last beat at 33 cycles.
 
-``python3 model/latency_search.py --seed N`` searches for the worst stream at
-L = 12 and prints it with its latency. Each run draws streams of 2 to 12 tiles
-and climbs on single changes, 150 steps from each start, for 4,000 model runs by
-default. The changes are the planes and lengths of a subblock or a row (with 5%
+The same queueing delays a row 0 that S admits, so S has the margin A too. The
+lane pairs of the model's self-test are two pairs of tiles sent back to back,
+the second tile's row 0 decoding while the first tile's last rows are still
+being written. In the second pair at L = 15 to 17, S and F both stand at their
+limits when the second tile's last beat is decided, and the first tile's output
+ends three cycles after F. With the hold at S <= 10 the second tile takes 32
+cycles, and with the hold at S <= 8 it takes 30. ``python3 -m model.selftest``
+runs both pairs at L = 13 to 19, and ``scripts/lane_pair.sh`` runs them through
+the RTL at any L, because the testbench runs only the L that the block is built
+with.
+
+L = 20 is not accepted, and ``fbd`` fails to elaborate outside 12 to 19. At
+L = 20 m is 0, and the search finds streams in which the output of the tile
+ahead ends three cycles after F, so that a well-formed tile takes 32 cycles
+(``python3 model/latency_search.py --lanes 20 --seed 2 --evaluations 8000``).
+Its three tiles take 32 cycles also with every length made legal and without
+the late ``burst_last``. A third cycle of margin on F would slow back-to-back
+worst-case tiles there from 16.32 to 17.00 cycles each.
+
+``python3 model/latency_search.py --seed N --lanes L`` searches for the worst
+stream at L (12 by default) and prints it with its latency. Each run draws
+streams of 2 to 12 tiles and climbs on single changes, 150 steps from each
+start, for 4,000 model runs by default. The changes are the planes and lengths of a subblock or a row (with 5%
 of lengths outside 8p to 8p + 8), the gap before a tile, early ``burst_last``
 on any of the last four expected beats or late ``burst_last`` one to three beats
 after the expected final beat, and the insertion, removal and swap of tiles. A
@@ -689,19 +701,47 @@ cut tile's own latency is left out, as the rule allows.
        --drain 0``)
      - 62
      - A 7-beat tile behind three cut tiles
-   * - This rule, seed 1 (``--seed 1 --evaluations 8000``)
-     - 29
-     -
-   * - This rule, seed 2 (``--seed 2 --evaluations 8000``)
-     - 30
-     - 11 tiles with late and early ``burst_last``, vectors ``latency_search``
-   * - This rule, seed 3 (``--seed 3 --evaluations 8000``)
+   * - This rule, seeds 1 to 3 and 6 to 8 (``--seed N --evaluations 8000``)
      - 29
      -
 
-The worst found, 30 cycles, is one cycle inside the bound. It agrees with the
-derivation, which allows 31 cycles only where S or R is exact at the hold. The
-search did not reach such a stream, so whether 31 cycles occur at all is open.
+The vectors ``latency_search`` hold 11 tiles with late and early
+``burst_last`` in which tile 9 takes 30 cycles at L = 12.
+
+.. list-table:: Worst latency found by the search at every L, cycles (``--seed N --evaluations 8000 --lanes L``)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - L
+     - Seeds
+     - Worst
+   * - 12
+     - 1 to 3, 6 to 8
+     - 29
+   * - 13
+     - 1 to 3, 6 to 8
+     - 30
+   * - 14
+     - 1 to 3, 6 to 8
+     - 29
+   * - 15
+     - 1 to 3, 6 to 8
+     - 30
+   * - 16
+     - 1 to 8
+     - 30
+   * - 17
+     - 1 to 4, 6 to 8
+     - 29
+   * - 18
+     - 1 to 4, 6 to 8
+     - 30
+   * - 19
+     - 1 to 8
+     - 30
+
+No search at L = 12 to 19 reached 31 cycles, so whether 31 cycles occur at all
+is open.
 
 The testbench checks that every tile of the six ``latency_*`` vector files shows
 exactly the model's latency (section Test plan). The model takes the source's
@@ -712,26 +752,23 @@ on the per-tile latencies above and on the testbench runs.
 
 .. list-table:: Worst latency in generated streams, cycles
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 40 15 15 15 15
 
    * - Streams (command)
      - L = 12
      - L = 13 to 15
      - L = 16
      - L = 17 to 19
-     - L = 20
    * - 300 random streams per L, seed 1 (``python3 model/fbd_cycle.py --random 300 --seed 1``)
      - 29
      - 29
      - 29
      - 29
-     - 30
    * - 300 skewed streams per L, seed 1 (``--skewed 300 --seed 1``)
      - 28
-     - 29
-     - 29
-     - 29
-     - 29
+     - 28
+     - 28
+     - 28
 
 Random streams hold 20 well-formed tiles each, mixing worst-case,
 random-pixel, sparse, short and header-only tiles with random gaps. Skewed
@@ -830,14 +867,6 @@ D = 23, R loaded with 28 and m as in section Admission control.
      - 28
      - 16.97
      - 16.00
-   * - 20
-     - 20
-     - 29
-     - 20
-     - 29
-     - 28
-     - 16.32
-     - 16.00
 
 The short tile codes only row 0 (Y, Co and Cg at full precision) in one payload
 beat, so row 0 ends in the tile's last beat. The mixed case sends six worst-case
@@ -848,7 +877,7 @@ followed at once by a header-only tile. The cycles per tile are averaged over
 tiles 16 to 47 of 48. At L = 12 the rate meets its target with the lanes busy in
 100.0% of the window's lane-cycles. The model's 22.61 lies below 272 / 12 because
 its 31-tile window is not a whole number of the three-tile period of dispatch. At
-L = 16 and 20 the hold on F misses the target with D = 23 (section Derivation),
+L = 16 the hold on F misses the target with D = 23 (section Derivation),
 and at the other lane counts the home groups of dispatch set the rate (section
 Dispatch and lanes).
 ``python3 model/fbd_cycle.py --lanes 12`` prints the latency of every tile in each
@@ -1697,10 +1726,6 @@ every L, and W returns to 0 at the end of every stream. The figures come from
      - 29
      - 29
      - 158 to 198
-   * - 20
-     - 32
-     - 32
-     - 168
 
 These streams draw their tiles after the abort cycles from one generator, so they
 differ from those of section Soundness.
@@ -1762,7 +1787,9 @@ reference decoder and runs once for each entry below. Each run is one of the
 Beside the bench, ``scripts/xcheck.sh`` checks on the RTL and on the final
 netlist that no control output is unknown after reset, and
 ``scripts/scan_flush.sh`` shifts a pattern through every one of the nine chains
-of the final netlist.
+of the final netlist. ``scripts/lane_pair.sh L`` runs the lane pairs of the
+model's self-test through the RTL built with ``LANES`` = L (19 by default) and
+fails when a tile's latency is above 31 cycles or differs from the model's.
 
 The final revision's bench adds the constant_alpha run of ECO 1 and two sets of
 cases for the tile abort. A bench may have twelve runs, so the three random seeds

@@ -10,6 +10,8 @@ if __package__ in (None, ""):
 from model import fbd_codec as codec
 
 LATENCY_LIMIT = 31
+# lane counts at which the admission rule keeps LATENCY_LIMIT
+LANE_COUNTS = range(12, 20)
 OUTPUT_BEATS = 16
 BUFFER_BEATS = 64
 TILE_LIMIT = 8
@@ -322,6 +324,9 @@ class Block:
             prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
             admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
                                             and countdown + rule.arbitration_margin <= rule.threshold)
+            # S keeps the margin of F, because a row 0 that it admits can queue behind a later row too
+            if rule.stream_depth and stream + rule.stream_depth + rule.arbitration_margin > rule.threshold:
+                admit = False
 
             # burst port
             take = None
@@ -921,7 +926,7 @@ def print_summary(stages, rule, margin):
     print(describe(admission_for(rule, stages, 16, margin)))
     print(f"{'lanes':>5} " + " ".join(f"{name:>12}" for name in short_names)
           + f" {'cycles/tile':>12} {'target':>7}")
-    for lanes in range(12, 21):
+    for lanes in LANE_COUNTS:
         admission = admission_for(rule, stages, lanes, margin)
         worst = []
         rate = None
@@ -945,7 +950,7 @@ def print_derivation(stages, margins):
     print(f"{'lanes':>5} {'target':>7} {'back end':>8}  {'derived: D passing':19} "
           f"{'latency alone':14} {'stated: D passing':18} stated, best latency with the rate met")
     common = set(margins)
-    for lanes in range(12, 21):
+    for lanes in LANE_COUNTS:
         goal = max(rate_target(lanes), back_end_rate(lanes, stages, case_list))
         derived = feasible_margins(lanes, stages, "derived", case_list, margins, goal)
         stated = feasible_margins(lanes, stages, "stated", case_list, margins, goal)
@@ -985,7 +990,7 @@ def print_random(stages, count, seed, lane_counts, margin, kind="random"):
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=16, choices=range(12, 21))
+    parser.add_argument("--lanes", type=int, default=16, choices=LANE_COUNTS)
     parser.add_argument("--summary", action="store_true",
                         help="worst latency of each case at every lane count")
     parser.add_argument("--rule", choices=("derived", "stated", "open"), default="derived")
@@ -1004,10 +1009,10 @@ def main(argv=None):
         print_derivation(stages, range(0, 31))
         return
     if args.random:
-        print_random(stages, args.random, args.seed, range(12, 21), args.margin)
+        print_random(stages, args.random, args.seed, LANE_COUNTS, args.margin)
         return
     if args.skewed:
-        print_random(stages, args.skewed, args.seed, range(12, 21), args.margin, "skewed")
+        print_random(stages, args.skewed, args.seed, LANE_COUNTS, args.margin, "skewed")
         return
     if args.summary:
         print_summary(stages, args.rule, args.margin)

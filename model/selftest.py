@@ -115,6 +115,57 @@ def windows(tile, label):
         check(used <= codec.WINDOW_BITS, f"{label}: subblock {sub.index} reads {used} bits")
 
 
+# two tiles sent back to back whose second row 0 decodes while the first tile's last rows are
+# still being written: plane counts and coded lengths (the constant for p = 15) of each tile
+LANE_PAIRS = (
+    (((7, 8, 3, 8, 0, 9, 0, 0, 4, 0, 5, 1, 0, 0, 9, 8, 0, 2, 9, 1, 3, 5, 0, 3, 8, 0, 0, 0, 3, 5, 9, 0),
+      (62, 71, 30, 70, 0, 79, 0, 0, 40, 0, 47, 13, 0, 0, 79, 68, 0, 21, 78, 13, 32, 47, 0, 31, 69, 0, 0, 0,
+       29, 44, 79, 0)),
+     ((0, 0, 9, 8, 3, 0, 6, 4, 3, 9, 9, 3, 8, 9, 4, 3, 2, 0, 3, 4, 0, 1, 0, 0, 3, 9, 6, 15, 8, 2, 9, 8),
+      (0, 0, 78, 70, 31, 0, 55, 38, 30, 78, 79, 31, 69, 76, 38, 29, 21, 0, 29, 40, 0, 14, 0, 0, 31, 78, 54, 0,
+       72, 22, 77, 71))),
+    (((6, 9, 4, 3, 6, 0, 0, 4, 1, 9, 6, 15, 7, 0, 9, 5, 3, 8, 9, 0, 5, 7, 7, 6, 0, 9, 3, 4, 8, 4, 0, 0),
+      (54, 74, 38, 26, 55, 0, 0, 34, 11, 75, 52, 51, 59, 0, 77, 47, 27, 68, 79, 0, 41, 60, 62, 52, 0, 74, 28, 39,
+       68, 36, 0, 0)),
+     ((0, 6, 0, 4, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 5, 3, 0, 0, 15, 0, 0, 9, 0, 0, 0, 0, 1, 0, 0, 0, 0),
+      (0, 56, 0, 33, 0, 14, 0, 0, 0, 0, 0, 0, 0, 0, 0, 41, 32, 0, 0, 162, 0, 0, 80, 0, 0, 0, 0, 12, 0, 0, 0, 0))),
+)
+
+
+def lane_pair_tiles(pair):
+    # coefficient 0 sets the top plane, the others fill the rest of the nonzero count
+    rng = random.Random(3)
+    tiles = []
+    for planes, lengths in LANE_PAIRS[pair]:
+        coefficients = [[0] * 8 for _ in range(codec.SUBBLOCKS)]
+        headers = [None] * codec.SUBBLOCKS
+        for s, (count, length) in enumerate(zip(planes, lengths)):
+            if count == codec.CONSTANT_CODE:
+                headers[s] = (count, length)
+            elif count:
+                magnitudes = [rng.randrange(1 << (count - 1), 1 << count)]
+                magnitudes += [rng.randrange(1, 1 << count) for _ in range(length - 8 * count - 1)]
+                coefficients[s][:len(magnitudes)] = [rng.choice((-1, 1)) * m for m in magnitudes]
+        tile = codec.encode_tile(coefficients, planes, headers=headers)
+        fields = [codec.header_fields(tile.beats, s) for s in range(codec.SUBBLOCKS)]
+        check(all(field == (count, length) or field[0] == count == codec.CONSTANT_CODE
+                  for field, count, length in zip(fields, planes, lengths)), f"lane pair {pair}: header fields")
+        tiles.append(tile)
+    return tiles
+
+
+def lane_pair_latency():
+    from model import fbd_cycle as cycle_model
+
+    for pair in range(len(LANE_PAIRS)):
+        shapes = [cycle_model.shape_tile("T", tile.beats) for tile in lane_pair_tiles(pair)]
+        # the testbench covers the built count of 12
+        for lanes in cycle_model.LANE_COUNTS[1:]:
+            latencies = [record.latency for record in cycle_model.Block(lanes).run(shapes)]
+            check(all(value is not None and value <= cycle_model.LATENCY_LIMIT for value in latencies),
+                  f"lane pair {pair} at {lanes} lanes: latencies {latencies}")
+
+
 def error_rules(rng):
     pixels = random_pixels(rng)
     coefficients = codec.pixels_to_coefficients(pixels, 1)
@@ -223,6 +274,7 @@ def main():
     round_trip(rng, 300)
     byte_orders()
     lossless_transform()
+    lane_pair_latency()
     narrow_datapath(rng)
     worst = worst_case(rng)
     windows(worst, "worst-case")

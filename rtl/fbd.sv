@@ -335,4 +335,9 @@ module fbd #(
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // admission control keeps the latency limit only at these lane counts
+  if (LANES < 12 || LANES > 19) begin : lanes_range
+    $error("LANES is %0d, outside 12 to 19", LANES);
+  end
+
 endmodule

@@ -60,7 +60,7 @@ module fbd_burst_buffer #(
   localparam int ENTRY_CYCLES = 16;
   localparam int STREAM_AFTER_HEADER0 = 27;
   localparam int STREAM_AFTER_BEAT = 23;
-  localparam int STREAM_LIMIT = THRESHOLD - STREAM_DEPTH;
+  localparam int STREAM_LIMIT = THRESHOLD - STREAM_DEPTH - ARBITRATION_MARGIN;
 
   // smallest reciprocal that divides exactly below 64 * LANES
   function automatic int reciprocal_shift();
@@ -1019,8 +1019,8 @@ module fbd_burst_buffer #(
   assign prediction = (lane_prediction > held_limited) ? lane_prediction : held_limited;
 
   // P <= THRESHOLD, term by term so that the divider stays off the burst_ready path
-  // F is held two cycles lower. A row 0 result that reaches its group bus while the output still
-  // waits for the previous tile's last row is not yet urgent, and can queue behind a later row.
+  // F and S are held two cycles lower. A row 0 result that reaches its group bus while the output
+  // still waits for the previous tile's last row is not yet urgent, and can queue behind a later row.
   assign admit = (countdown <= 7'(THRESHOLD - ARBITRATION_MARGIN)) & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
                & (stream <= 6'(STREAM_LIMIT)) & (draining == 4'd0);
 

@@ -1,0 +1,162 @@
+`timescale 1ns/1ps
+
+module fbd_lane_pair_tb #(
+  parameter int LANES = 19,
+  parameter int BEAT_LIMIT = 256,
+  parameter int TILE_LIMIT = 16
+);
+
+  logic         clk;
+  logic         reg_clk;
+  logic         rst_n;
+  logic         reg_rst_n;
+  logic         burst_valid;
+  logic         burst_ready;
+  logic [255:0] burst_data;
+  logic         burst_last;
+  logic         pixel_valid;
+  logic [127:0] pixel_data;
+  logic         pixel_last;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [8:0]   scan_out;
+
+  fbd #(
+    .LANES (LANES)
+  ) dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .burst_valid (burst_valid),
+    .burst_ready (burst_ready),
+    .burst_data  (burst_data),
+    .burst_last  (burst_last),
+    .pixel_valid (pixel_valid),
+    .pixel_ready (1'b1),
+    .pixel_data  (pixel_data),
+    .pixel_last  (pixel_last),
+    .reg_req     (1'b0),
+    .reg_write   (1'b0),
+    .reg_addr    (4'd0),
+    .reg_wdata   (32'd0),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (9'd0),
+    .scan_out    (scan_out)
+  );
+
+  initial begin
+    clk = 0;
+    forever #0.4444 clk = !clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #1.37;
+    forever #2.5 reg_clk = !reg_clk;
+  end
+
+  // stimulus: bit 256 burst_last, bits 255:0 burst_data; expected pixel beats with pixel_last in bit 128
+  logic [256:0] burst [BEAT_LIMIT];
+  logic [128:0] pixel [16 * TILE_LIMIT];
+  int beat_count;
+  int tile_count;
+  string burst_file;
+  string pixel_file;
+
+  longint cycle;
+  int sent;
+  int received;
+  int tile_sent;
+  int tile_received;
+  int failures;
+  longint last_accept [TILE_LIMIT];
+  longint first_valid [TILE_LIMIT];
+
+  initial begin
+    if (!$value$plusargs("burst=%s", burst_file) || !$value$plusargs("pixel=%s", pixel_file)
+        || !$value$plusargs("beats=%d", beat_count) || !$value$plusargs("tiles=%d", tile_count)) begin
+      $display("PAIR FAIL: +burst, +pixel, +beats and +tiles are required");
+      $finish;
+    end
+    if (beat_count > BEAT_LIMIT || tile_count > TILE_LIMIT) begin
+      $display("PAIR FAIL: %0d beats and %0d tiles exceed the bench's arrays", beat_count, tile_count);
+      $finish;
+    end
+    $readmemh(burst_file, burst, 0, beat_count - 1);
+    $readmemh(pixel_file, pixel, 0, 16 * tile_count - 1);
+    $display("lanes %0d, %0d tiles, %0d beats", LANES, tile_count, beat_count);
+  end
+
+  // both resets released together, CTRL left at its reset value
+  initial begin
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (10) @(posedge clk);
+    rst_n <= 1;
+    reg_rst_n <= 1;
+  end
+
+  // each beat offered as soon as the one before it is taken
+  always_ff @(posedge clk) begin
+    cycle <= rst_n ? cycle + 1 : 0;
+  end
+
+  assign burst_valid = rst_n && sent < beat_count && cycle > 20;
+  assign burst_data = burst[sent][255:0];
+  assign burst_last = burst[sent][256];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent = 0;
+      received = 0;
+      tile_sent = 0;
+      tile_received = 0;
+      failures = 0;
+    end else begin
+      if (burst_valid && burst_ready) begin
+        if (burst_last) begin
+          last_accept[tile_sent] = cycle;
+          tile_sent++;
+        end
+        sent++;
+      end
+      if (pixel_valid) begin
+        if (received % 16 == 0) begin
+          first_valid[tile_received] = cycle;
+        end
+        if ({pixel_last, pixel_data} !== pixel[received]) begin
+          $display("PAIR FAIL: pixel beat %0d is %h, expected %h", received, {pixel_last, pixel_data},
+                   pixel[received]);
+          failures++;
+        end
+        received++;
+        if (received % 16 == 0) begin
+          $display("tile %0d: last beat accepted in cycle %0d, first pixel beat in cycle %0d, latency %0d",
+                   tile_received, last_accept[tile_received], first_valid[tile_received],
+                   first_valid[tile_received] - last_accept[tile_received]);
+          tile_received++;
+        end
+      end
+    end
+  end
+
+  initial begin
+    wait (rst_n);
+    while (received < 16 * tile_count && cycle < 2000) begin
+      @(posedge clk);
+    end
+    if (received < 16 * tile_count) begin
+      $display("PAIR FAIL: %0d of %0d pixel beats in %0d cycles", received, 16 * tile_count, cycle);
+    end else if (failures != 0) begin
+      $display("PAIR FAIL: %0d pixel beats differ", failures);
+    end else begin
+      $display("PAIR DONE");
+    end
+    $finish;
+  end
+
+endmodule
