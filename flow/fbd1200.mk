@@ -5,8 +5,6 @@ FBD1200_DIR := build/fbd1200
 FBD1200_SRC := build/eco2/src
 FBD1200_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FBD1200_SRC)/design.json"))["files"]))')
 
-# the kit's hold cells, free for hold repair only
-FBD1200_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # one spare group: two scan flops and the gates that synthesis maps most, which made the ECO patches too
 FBD1200_SPARE_KINDS = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L \
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO21x1_ASAP7_75t_L \
@@ -18,9 +16,7 @@ FBD1200_SETTINGS = CLOCK_PERIOD=833.3 \
   SHIFT_SDC_FILE=constraints/fbd1200/fbd_shift.sdc \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE) CKINVDC*' \
   PLACE_DONT_USE='$(PLACE_DONT_USE) CKINVDC*' \
-  HOOK_GLOBAL_PLACE=flow/spares.tcl SPARE_KINDS='$(FBD1200_SPARE_KINDS)' SPARE_BIN_UM=15 SPARE_MIN_CELLS=300 \
-  HOOK_CTS=flow/hold_cells.tcl HOOK_SHIFT_HOLD=flow/hold_cells.tcl HOOK_GLOBAL_ROUTE=flow/hold_cells.tcl \
-  HOOK_ROUTE_REPAIR=flow/hold_cells.tcl HOLD_CELLS='$(FBD1200_HOLD_CELLS)'
+  HOOK_GLOBAL_PLACE=flow/spares.tcl SPARE_KINDS='$(FBD1200_SPARE_KINDS)' SPARE_BIN_UM=15 SPARE_MIN_CELLS=300
 
 .PHONY: fbd1200-%
 

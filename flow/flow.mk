@@ -23,9 +23,9 @@ ROUTE_REPAIR_SETTINGS := $(call section,route repair)
 FINAL_SETTINGS := $(call section,final)
 GDS_SETTINGS := $(KIT_SETTINGS) $(call section,gds)
 values = $(foreach name,$(1),'--$(name)=$($(name))')
-# A revision may wrap a stage's script in a hook of its own (HOOK_STAGE), which sources the stage's
-# script, named in STAGE_TCL, itself. The hook and the settings of every hook then join the stage's
-# stamp. Unset, as in release 1.0, a stage runs its own script and its stamp is unchanged.
+# A stage's script may be wrapped in a hook (HOOK_STAGE), which sources the stage's script, named in
+# STAGE_TCL, itself. The hook and the settings of every hook then join the stage's stamp. Unset, a
+# stage runs its own script.
 HOOK_SETTINGS := $(call section,hooks)
 hook = $(if $(HOOK_$(1)),$(HOOK_$(1)) $(call values,$(HOOK_SETTINGS)))
 stage_script = STAGE_TCL=$(2) $(3) $(or $(HOOK_$(1)),$(2))

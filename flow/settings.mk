@@ -110,13 +110,22 @@ ABSTRACT_ARGS = -bloat_occupied_layers
 SUPPLY_PIN_LAYER = M7
 
 # hooks
-# a revision's own settings for the hooks that wrap a stage (HOOK_STAGE in flow/flow.mk); release 1.0
-# sets no hook, so none of these reaches its stages
+# settings of the hooks that wrap a stage (HOOK_STAGE in flow/flow.mk), which join the stamps of the
+# hooked stages only
 # hold cells that each hold repair of a hooked stage may use, and no other repair
-HOLD_CELLS =
+HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # spare cells: their kinds, one of each a group, the bin in which a group stands, and the cells a bin
 # needs for a group
 SPARE_KINDS =
 SPARE_TIE = TIELOx1_ASAP7_75t_L
 SPARE_BIN_UM = 20
 SPARE_MIN_CELLS = 400
+
+# hold repair
+# Every hold repair may take the kit's hold cells. The macros' hold time, derated to 55 ps, needs
+# several buffers at each data pin on a macro's west edge, and buffers alone crowded those pins
+# until a hold buffer could not be placed (DPL-0036 in the clock tree stage).
+HOOK_CTS = flow/hold_cells.tcl
+HOOK_SHIFT_HOLD = flow/hold_cells.tcl
+HOOK_GLOBAL_ROUTE = flow/hold_cells.tcl
+HOOK_ROUTE_REPAIR = flow/hold_cells.tcl
