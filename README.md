@@ -70,6 +70,8 @@ The design is one flat level, so the flat timing of the sign-off run is the bloc
 | `scripts/check_floorplan.py` | starting utilization, aspect ratio, halos, keep-outs, macro sides and orientation, pin sides and routing layers |
 | `scripts/slvt_share.py` | SLVT cells at most 32% of the cells |
 | `scripts/power_sources.py` | that the IR sources in `signoff/fbd.power.toml` are the floorplan's |
+| `flow/check_constraints.tcl` | in each mode's constraints on the placed database (`make ci-flow`): `check_setup` clean, the macros' setup and hold times derated by 10%, and the CTRL bit, clear request and clear mask paths bound to 800 ps |
+| `scripts/lane_pair.sh` | the model's lane pairs through the RTL at a lane count, against the 31-cycle limit and the model (`make lane-pair`) |
 
 Latency and throughput are the bench's figures, judged against the limits by `signoff`'s goals. Clock skew at the port registers is judged by its clocks check.
 
@@ -81,7 +83,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 | Command | Does |
 |---|---|
-| `make test` | the landing checks: model self-test, the test of the ECO routes' readers of router reports (`make eco-test`), the speed grade's constraints against their generator (`make speed-grade-sdc-check`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
+| `make test` | the landing checks: model self-test, the model's lane pairs through the RTL at every accepted lane count (`make lane-pair`), the test of the ECO routes' readers of router reports (`make eco-test`), the speed grade's constraints against their generator (`make speed-grade-sdc-check`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
 | `make signoff` | every revision from a clean checkout: the base to GDS, `signoff run signoff/fbd.toml` and the own checks above (`make signoff-base`), then each ECO to GDS with its count, scan flush, `signoff run signoff/fbd_ecoN.toml`, four-state check and SLVT share (`make signoff-eco1`, `make signoff-eco2`) |
 | `make ir-estimate POWER_TABLE=FILE` | static IR drop of the placed grid with OpenROAD's `analyze_power_grid`, the chip's M8 feeds and a table of instance powers, ahead of sign-off |
@@ -91,6 +93,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
+| `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 19 |
 | `make eco1-src`, `eco1-model`, `eco1-synth` | the base sources with `eco/eco1.patch` (constant alpha) in `build/eco1/src`, the model self-test of that copy in both revisions, and its synthesis in `build/eco1/fbd`; `signoff run signoff/fbd_eco1.toml` judges the copy |
 | `make eco2-src`, `eco2-model`, `eco2-synth` | the final revision, the base sources with `eco/eco1.patch` and then `eco/eco2.patch` (tile abort) in `build/eco2/src`, the model self-test of that copy in all three revisions, and its synthesis in `build/eco2/fbd`; `signoff run signoff/fbd_eco2.toml` judges the copy |
 | `make fbd1200-STAGE` | a flow stage of the speed grade at 1.2 GHz in `build/fbd1200`, from the final revision's sources (`make eco2-src`), for example `make fbd1200-place` or `make fbd1200-gds`; `make fbd1200-views` writes its views |
