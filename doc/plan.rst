@@ -1726,6 +1726,10 @@ every L, and W returns to 0 at the end of every stream. The figures come from
      - 29
      - 29
      - 158 to 198
+   * - 20, not accepted
+     - 32
+     - 32
+     - 168
 
 These streams draw their tiles after the abort cycles from one generator, so they
 differ from those of section Soundness.

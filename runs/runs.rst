@@ -223,3 +223,27 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 on every layer at global route (M2 44.4%)
      - both detailed routes 0 violations; sign-off DRC and routing checks passed
      - 12,215 um² (sign-off cell_area_um2); 14,087 um² in the route repair's report (50%)
+   * - lane-pair-1
+     - model and RTL study of admission control at L = 12 to 20 (no layout): S held at 8, LANES 12 to 19
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+   * - closure-4
+     - base revision on the mended constraints (macro checks derated, crossings at 800 ps) and RTL 6bfed31, flow a6144f8, GDS and whole sign-off; SIGNOFF PASS; ECO 1's patch, apply and shift stages after it
+     - func SS: +13.9 ps / 0 / 0 (sign-off); TT +109.7 ps, FF +146.7 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +2.3 / +7.3 / +5.9 ps; shift SS / FF +3.5 / +5.9 ps (sign-off)
+     - 0 on every layer at global route (M2 45.07%)
+     - both detailed routes 0 violations; sign-off DRC and routing checks passed
+     - 12,073 um² (sign-off cell_area_um2)
+   * - fbd1200-2
+     - speed grade on the mended constraints and RTL to global route; both starts of the first detailed route stopped (out of memory beside other runs)
+     - +24.8 ps at global route
+     - missing
+     - +8.9 ps at global route
+     - 0 on every layer at global route (M2 44.24%)
+     - missing
+     - missing
