@@ -247,3 +247,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 on every layer at global route (M2 44.24%)
      - missing
      - missing
+   * - eco1-8
+     - ECO 1 on ``closure-4``'s database (current constraints and RTL): both routes, GDS and whole sign-off at commit 004d909; SIGNOFF PASS fbd-eco1
+     - func SS: +17.3 ps / 0 / 0 (sign-off); TT +107.7 ps, FF +144.4 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +8.0 / +13.0 / +5.2 ps; shift SS / FF +7.0 / +5.2 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,245 um² (sign-off cell_area_um2)
