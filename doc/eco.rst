@@ -323,7 +323,11 @@ all five for ECO 2's second route. In run ``eco2-2`` two starts of ECO 2's first
 ``lanes[2].decode_lane.current_index[1]/SI`` (a pin no route had named before) and then on
 ``lanes[6].decode_lane.result_coefficients[79]/SE``, at about 25 minutes a start. The first route
 now takes a list of its own, ``eco/NAME_route1_pins.txt`` (``PINS_SEED``), and ECO 2's holds those two
-and the other four; ECO 2's second route list holds all six.
+and the other four; ECO 2's second route list holds all six. All these pins were named on release 1.0's
+base layout. On the base layout of run ``closure-4``, ECO 1's second route stopped once more, on
+``lane_dispatch.queue_data[1][35]/D``, which no earlier run had named (run ``eco1-8``), and ECO 2's
+first route ended clean in its first run (run ``eco2-5``). The lists were not changed, since each is an
+input of its route's stamp.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of

@@ -35,7 +35,7 @@ The chip's clock tree must allow for the insertion delay inside the block. The
 timing models give it as the earliest and latest arrival at the block's clock
 sinks:
 
-.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-3`` database, built after run ``signoff-all-1``)
+.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-4`` database, built in the session of run ``eco1-8``)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -43,11 +43,11 @@ sinks:
      - SS
      - FF
    * - ``clk``
-     - 147.0 / 152.1 to 293.7 / 316.2 ps
-     - 90.9 / 93.1 to 187.2 / 196.1 ps
+     - 146.5 / 151.8 to 288.8 / 305.0 ps
+     - 91.2 / 93.3 to 174.2 / 181.2 ps
    * - ``reg_clk``
-     - 74.7 / 81.4 to 81.6 / 94.4 ps
-     - 44.4 / 44.1 to 48.0 / 51.6 ps
+     - 74.8 / 81.6 to 81.4 / 94.3 ps
+     - 44.5 / 44.3 to 48.0 / 51.7 ps
 
 The figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The final revision's are in section Final revision.
@@ -216,9 +216,12 @@ revision's name is the ECO's name, or ``base`` for ``build/fbd``, and can be
 set with ``REVISION``. It goes into the Liberty library names, while the file
 names stay the same in every revision. Run ``views-1`` built the views of the
 database of run ``fullpass-1``; run ``release-1`` built them again for the base
-revision on the database of run ``closure-3``. Run ``eco1-7`` built ECO 1's views
-and run ``eco2-4`` those of the final revision (``make views
-BUILD_DIR=build/eco2/fbd``), each with its check passing for both corners.
+revision on the database of run ``closure-3``, and runs ``eco1-7`` and ``eco2-4``
+built those of ECO 1 and of the final revision (``make views
+BUILD_DIR=build/eco2/fbd``). On the current sources, ``make views`` built them
+for the base revision on the database of run ``closure-4``, for ECO 1 on that of
+run ``eco1-8`` and for the final revision on that of run ``eco2-5``, each with its
+check passing for both corners. The figures below are those views'.
 
 .. list-table:: Views
    :header-rows: 1
@@ -265,7 +268,7 @@ They hold the block's own delays without its derates and clock uncertainty, so
 the chip applies its own to the model's arcs. ``VDD`` and ``VSS`` appear in the
 models as inputs without arcs, and the chip ties them to its supply nets.
 
-.. list-table:: Clock-to-output at 5.76 fF, base revision (run ``release-1``, database of ``closure-3``)
+.. list-table:: Clock-to-output at 5.76 fF, base revision (views of the ``closure-4`` database)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -273,14 +276,14 @@ models as inputs without arcs, and the chip ties them to its supply nets.
      - SS, rise / fall
      - FF, rise / fall
    * - ``pixel_valid``
-     - 416.8 / 409.1 ps
-     - 238.6 / 237.5 ps
+     - 414.0 / 406.8 ps
+     - 233.8 / 232.5 ps
    * - ``pixel_data[0]``
-     - 388.2 / 380.5 ps
-     - 222.7 / 222.2 ps
+     - 392.1 / 384.6 ps
+     - 222.8 / 222.3 ps
    * - ``burst_ready``
-     - 424.0 / 413.8 ps
-     - 240.8 / 241.1 ps
+     - 408.9 / 401.6 ps
+     - 236.4 / 236.0 ps
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the same
 extraction, and the two corners differ only in the cell libraries. The extraction
@@ -328,10 +331,10 @@ in header bits 11:4. On the other channels p = 15 stays RESERVED.
 The final revision keeps the block's pins, outline and clock tree. Its clock
 insertion (the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs) and clock-to-output, read from ``fbd_SS.lib`` and ``fbd_FF.lib`` of run
-``eco2-4``, are these. The chip's clock tree and port timing take them, not the
+``eco2-5``, are these. The chip's clock tree and port timing take them, not the
 base revision's:
 
-.. list-table:: Clock insertion of the final revision, earliest and latest arrival, rise / fall (run ``eco2-4``)
+.. list-table:: Clock insertion of the final revision, earliest and latest arrival, rise / fall (run ``eco2-5``)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -339,13 +342,13 @@ base revision's:
      - SS
      - FF
    * - ``clk``
-     - 150.4 / 155.3 to 293.3 / 315.8 ps
-     - 93.2 / 95.5 to 186.6 / 195.4 ps
+     - 150.7 / 155.8 to 292.6 / 308.4 ps
+     - 94.2 / 96.6 to 177.1 / 184.7 ps
    * - ``reg_clk``
-     - 75.3 / 81.9 to 82.2 / 94.9 ps
-     - 44.7 / 44.4 to 48.4 / 52.0 ps
+     - 75.1 / 81.9 to 82.4 / 95.2 ps
+     - 44.7 / 44.5 to 48.6 / 52.2 ps
 
-.. list-table:: Clock-to-output at 5.76 fF, final revision (run ``eco2-4``)
+.. list-table:: Clock-to-output at 5.76 fF, final revision (run ``eco2-5``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -353,14 +356,14 @@ base revision's:
      - SS, rise / fall
      - FF, rise / fall
    * - ``pixel_valid``
-     - 419.4 / 411.6 ps
-     - 239.8 / 238.6 ps
+     - 415.9 / 408.7 ps
+     - 234.8 / 233.4 ps
    * - ``pixel_data[0]``
-     - 388.5 / 380.8 ps
-     - 222.3 / 221.8 ps
+     - 392.5 / 385.0 ps
+     - 223.5 / 223.0 ps
    * - ``burst_ready``
-     - 425.5 / 415.5 ps
-     - 241.7 / 241.9 ps
+     - 412.2 / 405.0 ps
+     - 238.3 / 237.9 ps
 
 
 Speed grade at 1.2 GHz
@@ -371,7 +374,10 @@ outline, macros and grid, implemented anew from synthesis with ``clk`` at
 833.3 ps (1.2 GHz) in run ``fbd1200-1`` (``make fbd1200-gds``, views by ``make
 fbd1200-views`` in ``build/fbd1200/views``, library names ``fbd_fbd1200_SS`` and
 ``fbd_fbd1200_FF``). It is a separate layout, not an ECO of release 1.0, so none
-of its views may be mixed with release 1.0's.
+of its views may be mixed with release 1.0's. The figures of this section are
+those of run ``fbd1200-1``, on the constraints and RTL before the macros' check
+derate, the 800 ps crossing bounds and the stream term's margin. The speed grade
+has not been laid out again on the current sources.
 
 .. list-table:: Clocks and rate of the speed grade
    :header-rows: 1

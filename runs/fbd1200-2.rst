@@ -37,3 +37,8 @@ grade is not signed off on the current sources.
 Global route ended with no overflow on any layer (M2 at 44.24% of its resource). The placement
 stage ended 1.4 ps short of setup, where ``fbd1200-1`` ended at +0.9 ps; the clock tree stage's
 repair then met it, and global route kept +24.8 ps.
+
+A third start of the detailed route (``make fbd1200-route THREADS=6``) began at 22:45 UTC on 26
+December, after ECO 2's routes (run ``eco2-5``), beside ECO 2's sign-off. It was in its first
+optimization iteration when this record was written, and the session ended before any route of this
+run could be read, so the speed grade stays without a routed layout of the current sources.

@@ -255,3 +255,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing (not read for this run)
      - both routes 0 violations; sign-off DRC and routing checks passed
      - 12,245 um² (sign-off cell_area_um2)
+   * - eco2-5
+     - final revision (ECO 2) on ``eco1-8``'s database (current constraints and RTL): both routes, GDS, views and whole sign-off; SIGNOFF PASS fbd-eco2
+     - func SS: +12.6 ps / 0 / 0 (sign-off); TT +107.3 ps, FF +144.8 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +8.3 / +13.0 / +5.2 ps; shift SS / FF +8.8 / +5.2 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,296 um² (sign-off cell_area_um2)

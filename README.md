@@ -4,7 +4,7 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-The block's sources differ from those of releases 1.0 and 1.1 in three ways, each of which changes the layout. The macros' setup and hold times are derated by 10% in both modes, where before only their delays were. The CTRL bit paths and the flag clear request and mask are bound to 800 ps, as the specification's section Crossings states, where before they had one core period. Admission control holds the stream term S two cycles low, and `LANES` accepts 12 to 19 (run `lane-pair-1`, `runs/lane-pair-1.rst`). Every hold repair of the flow now also takes the kit's hold cells, because buffers alone could not meet the macros' derated 55 ps hold time beside their pins. Each revision must therefore be laid out and signed off again.
+The block's sources differ from those of releases 1.0 and 1.1 in three ways, each of which changes the layout. The macros' setup and hold times are derated by 10% in both modes, where before only their delays were. The CTRL bit paths and the flag clear request and mask are bound to 800 ps, as the specification's section Crossings states, where before they had one core period. Admission control holds the stream term S two cycles low, and `LANES` accepts 12 to 19 (run `lane-pair-1`, `runs/lane-pair-1.rst`). Every hold repair of the flow now also takes the kit's hold cells, because buffers alone could not meet the macros' derated 55 ps hold time beside their pins. Each revision must therefore be laid out and signed off again. The base revision, ECO 1 and the final revision have been; the speed grade has not.
 
 The base revision is signed off on the current sources. Run `closure-4` (`runs/closure-4.rst`) took it from synthesis to GDS with the flow of commit a6144f8 at 8 threads, and `signoff run signoff/fbd.toml` gave "SIGNOFF PASS fbd: 29 passed" at commit 58ed0f8, with the project's own scripts passing. `signoff/pending` is empty.
 
@@ -12,19 +12,23 @@ The base revision is signed off on the current sources. Run `closure-4` (`runs/c
 
 The picture shows the routed base revision of run `closure-4` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
 
-The block is not signed off as a whole. ECO 1, the final revision (ECO 2) and the speed grade at 1.2 GHz have no layout of the current sources. Their runs `eco1-7`, `eco2-4` and `fbd1200-1` gave SIGNOFF PASS on the earlier constraints and RTL, whose macro checks were not derated. The final revision's worst hold path there ends on such a check at +1.3 ps at FF, and the derated check adds 5 ps to it. Their columns in the table below are those runs' figures and do not hold for the current sources. ECO 1's patch, apply and shift stages have run on the database of `closure-4` (`runs/closure-4.rst`), and the speed grade's stages up to global route on the current sources (run `fbd1200-2`, `runs/fbd1200-2.rst`). Their routes and sign-off, and all of ECO 2, are still to run.
+The block is not signed off as a whole, because the speed grade at 1.2 GHz has no routed layout of the current sources. Release 1.0's two revisions are signed off on them: ECO 1 in run `eco1-8` and the final revision (ECO 2) in run `eco2-5`, each a scripted stage on the routed database of the revision before it, from `closure-4`'s base. The speed grade's stages have run up to global route (run `fbd1200-2`, `runs/fbd1200-2.rst`); its detailed route, which does not fit in the machine's memory beside another route, waited for the ECO routes and has not run. Its column in the table below holds run `fbd1200-1`'s figures on the earlier constraints and RTL, whose macro checks were not derated, and does not hold for the current sources.
 
 Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
 The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission change of commit 6bfed31 (S held at 8 and the range check on `LANES`). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
-ECO 1 was signed off on its own, on release 1.0's constraints. Run `eco1-7` (`runs/eco1-7.rst`) took it from the apply stage through both routes to GDS on the base's database, and `signoff run signoff/fbd_eco1.toml --record` gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +15.3 ps and hold +1.4 ps, 1,355 instances added, moved or resized by the tool's count (1,376 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco1.toml --release` on the same database at commit cf16eaa gave "SIGNOFF PASS fbd-eco1: 30 passed", and `make views BUILD_DIR=build/eco1/fbd` built ECO 1's views. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
+ECO 1 is signed off on the current sources. Run `eco1-8` (`runs/eco1-8.rst`) took it from the patch through both routes to GDS on `closure-4`'s database, and `make signoff-eco1 SIGNOFF_FLAGS=--record` at commit 004d909 gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +17.3 ps and hold +5.2 ps, 1,326 instances added, moved or resized by the tool's count (1,357 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco1-patch-check` proved all 13,986 sinks of the patched base netlist. Release 1.0's run of ECO 1 was `eco1-7` (`runs/eco1-7.rst`) on `closure-3`'s database, whose release run gave "SIGNOFF PASS fbd-eco1: 30 passed" at commit cf16eaa. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
 
-The final revision (ECO 2 on ECO 1's database) was signed off on release 1.0's constraints. Run `eco2-4` (`runs/eco2-4.rst`) built it to GDS on ECO 1's database of `eco1-7`, and `signoff run signoff/fbd_eco2.toml --record` gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +17.1 ps and hold +1.3 ps, 275 instances added, moved or resized by the tool's count (281 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing. The release run `signoff run signoff/fbd_eco2.toml --release` on the same database at commit b571f21 gave "SIGNOFF PASS fbd-eco2: 30 passed", and `make views BUILD_DIR=build/eco2/fbd` built the final revision's views.
+The final revision (ECO 2 on ECO 1's database) is signed off on the current sources. Run `eco2-5` (`runs/eco2-5.rst`) built it to GDS on ECO 1's database of `eco1-8`, and `make signoff-eco2 SIGNOFF_FLAGS=--record` at commit 017836b gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +12.6 ps and hold +5.2 ps, 279 instances added, moved or resized by the tool's count (286 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco2-patch-check` proved all 13,997 sinks. `make views` built the views of the base revision, ECO 1 and the final revision from these databases (integration notes). Release 1.0's run of the final revision was `eco2-4` (`runs/eco2-4.rst`), whose release run gave "SIGNOFF PASS fbd-eco2: 30 passed" at commit b571f21.
 
-Four runs led there. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. Run `signoff-all-1` (`runs/signoff-all-1.rst`) ran it as one command at commit 32eaf6e on the build that holds the three signed-off databases: no flow stage was out of date, and all three sign-offs gave SIGNOFF PASS with every own check passing. It has not been run from an empty build folder, which takes about 6 to 7 hours of flow before the sign-off.
+![Routed final revision](doc/images/eco2_5_final.png)
 
-Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); ECO 1's second-route pin list lacks `burst_buffer.read_register[136]/SI`, so a rebuild of ECO 1 pays one more router run of about 30 minutes (`runs/eco1-7.rst`); the area mapping of the ECO patches puts large CKINVDC inverters on data nets (the netlists held 42 CKINVDC cells in the base revision of `closure-3`, 96 after ECO 1 and 103 after ECO 2, and `closure-4`'s holds 41, by a count of the cell name in each `6_final.v`); and the ECO routes' pin lists hold only pins that a route has named before, all of them on release 1.0's base layout, so a route on `closure-4`'s layout can still stop on DRT-1231 and cost a restart of about 25 minutes. The base revision of `closure-4` meets hold with little room: +2.3 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +5.9 ps at FF (a burst buffer macro's write data pin), so an ECO that touches the burst buffer's input register must read them again. Three files of the specification, which the project does not change, still reflect the range of 12 to 20 lanes or the admission rule before S had its margin: the bench accepts a LANES register value up to 20, ECO 2's patch makes the model's abort run (`--aborts`) also draw L = 20 streams, and the vectors' README calls `latency_search` the worst stream of search seed 2.
+The picture shows the final revision's database of run `eco2-5` (`flow/picture.py`); ECO 1's, of run `eco1-8`, is `doc/images/eco1_8_final.png`.
+
+Four runs led to release 1.0's final revision. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. Run `signoff-all-1` (`runs/signoff-all-1.rst`) ran it as one command at commit 32eaf6e on the build that holds the three signed-off databases: no flow stage was out of date, and all three sign-offs gave SIGNOFF PASS with every own check passing. It has not been run from an empty build folder, which takes about 6 to 7 hours of flow before the sign-off.
+
+Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); the ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-4`'s layout ECO 1's second route stopped on DRT-1231 at `lane_dispatch.queue_data[1][35]/D` and restarted, about 30 minutes more (`runs/eco1-8.rst`), and the lists are unchanged because each is an input of its route's stamp; the area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-4`'s netlist holds 41 CKINVDC cells, `eco1-8`'s 93 and `eco2-5`'s 100, by a count of the cell name in each `6_final.v`). Hold is met with little room: the base revision of `closure-4` by +2.3 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +5.9 ps at FF (a burst buffer macro's write data pin), ECO 1 by +5.2 ps and the final revision by +5.2 ps at FF on such a pin, so a later ECO that touches the burst buffer's input register must read them again. Three files of the specification, which the project does not change, still reflect the range of 12 to 20 lanes or the admission rule before S had its margin: the bench accepts a LANES register value up to 20, ECO 2's patch makes the model's abort run (`--aborts`) also draw L = 20 streams, and the vectors' README calls `latency_search` the worst stream of search seed 2.
 
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
@@ -38,26 +42,26 @@ The specification planned about 50,000 cells before synthesis. At L = 12 the blo
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision | ECO 1, earlier constraints and RTL | Final revision (ECO 2), earlier constraints and RTL | Speed grade, 1.2 GHz (release 1.1), earlier constraints and RTL |
+| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) | Speed grade, 1.2 GHz (release 1.1), earlier constraints and RTL |
 | --- | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-4` sign-off, bench `+test=workload`) | 22.67 cycles (`eco1-7` sign-off) | 22.67 cycles (`eco2-4` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-4` sign-off); 29 worst in the model's search at L = 12 (`lane-pair-1`) | 29 cycles (`eco1-7` sign-off) | 29 cycles (`eco2-4` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
-| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-4` sign-off, proofs in `mutants-4` run again in `lane-pair-1`) | 96.7% and 90.0% (`eco1-7` sign-off) | 96.7% and 95.0% (`eco2-4` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
-| Line and branch coverage | 90% | 99.69% and 99.23% (`closure-4` sign-off) | 99.69% and 99.25% (`eco1-7` sign-off) | 99.70% and 99.27% (`eco2-4` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
-| Cells | 150,000 synthesized | 82,185 synthesized, 73,608 logic (`closure-4` sign-off) | 82,469 synthesized, 73,859 logic (`eco1-7` sign-off) | 81,739 synthesized, 73,410 logic (`eco2-4` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-4`) | 29,002 um² (`eco1-7`) | 29,002 um² (`eco2-4`) | 29,002 um² (`fbd1200-1`) |
-| Setup WNS, func, SS / TT / FF, estimate | 0 | +13.9 / +109.7 / +146.7 ps (`closure-4`) | +15.3 / +111.7 / +145.6 ps (`eco1-7`) | +17.1 / +111.7 / +144.5 ps (`eco2-4`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
-| Hold WNS, func, SS / TT / FF, estimate | 0 | +2.3 / +7.3 / +5.9 ps (`closure-4`) | +11.3 / +8.3 / +1.4 ps (`eco1-7`) | +10.1 / +8.0 / +1.3 ps (`eco2-4`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
-| Hold WNS, shift, SS / FF, estimate | 0 | +3.5 / +5.9 ps (`closure-4`) | +12.9 / +1.4 ps (`eco1-7`) | +12.3 / +1.3 ps (`eco2-4`) | +17.0 / +4.0 ps (`fbd1200-1`) |
-| Clock slew at TT | 60 ps | 45.5 ps (`closure-4`) | 45.8 ps (`eco1-7`) | 45.1 ps (`eco2-4`) | 36.7 ps (`fbd1200-1`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.301 ns at SS (`closure-4`) | no miss, worst slew 0.306 ns at SS (`eco1-7`) | no miss, worst slew 0.306 ns at SS (`eco2-4`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
-| Static IR drop, estimate | 2% | 1.44% (10.1 mV) (`closure-4`) | 1.63% (11.4 mV) (`eco1-7`) | 1.63% (11.4 mV) (`eco2-4`) | 1.36% (9.5 mV) (`fbd1200-1`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-4`) | 0 and 0 (`eco1-7`) | 0 and 0 (`eco2-4`) | 0 and 0 (`fbd1200-1`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-4`) | pass (`eco1-7`) | pass (`eco2-4`) | pass (`fbd1200-1`) |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,355 by sign-off, 1,376 with fill by `eco/count.py` (`eco1-7`) | 275 by sign-off, 281 with fill by `eco/count.py` (`eco2-4`) | not applicable (a new implementation) |
-| Power at the grade's clock (workload), estimate | none set | 152.5 mW (`closure-4`) | 153.6 mW (`eco1-7`) | 153.7 mW (`eco2-4`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
-| SLVT share | 32% | 0.8% (`closure-4`, `scripts/slvt_share.py`) | 1.1% (`eco1-7`, `scripts/slvt_share.py`) | 1.2% (`eco2-4`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-4`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-4`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-4` sign-off, bench `+test=workload`) | 22.67 cycles (`eco1-8` sign-off) | 22.67 cycles (`eco2-5` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-4` sign-off); 29 worst in the model's search at L = 12 (`lane-pair-1`) | 29 cycles (`eco1-8` sign-off) | 29 cycles (`eco2-5` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 96.7% and 90.0%, survivors 18, 108 and 109 proved unobservable (`closure-4` sign-off, proofs in `mutants-4` run again in `lane-pair-1`) | 96.7% and 90.0% (`eco1-8` sign-off) | 96.7% and 95.0% (`eco2-5` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 99.23% (`closure-4` sign-off) | 99.69% and 99.25% (`eco1-8` sign-off) | 99.70% and 99.27% (`eco2-5` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 82,185 synthesized, 73,608 logic (`closure-4` sign-off) | 82,246 synthesized, 73,670 logic (`eco1-8` sign-off) | 81,639 synthesized, 73,339 logic (`eco2-5` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-4`) | 29,002 um² (`eco1-8`) | 29,002 um² (`eco2-5`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF, estimate | 0 | +13.9 / +109.7 / +146.7 ps (`closure-4`) | +17.3 / +107.7 / +144.4 ps (`eco1-8`) | +12.6 / +107.3 / +144.8 ps (`eco2-5`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF, estimate | 0 | +2.3 / +7.3 / +5.9 ps (`closure-4`) | +8.0 / +13.0 / +5.2 ps (`eco1-8`) | +8.3 / +13.0 / +5.2 ps (`eco2-5`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF, estimate | 0 | +3.5 / +5.9 ps (`closure-4`) | +7.0 / +5.2 ps (`eco1-8`) | +8.8 / +5.2 ps (`eco2-5`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 45.5 ps (`closure-4`) | 45.3 ps (`eco1-8`) | 45.3 ps (`eco2-5`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.301 ns at SS (`closure-4`) | no miss, worst slew 0.309 ns at SS (`eco1-8`) | no miss, worst slew 0.307 ns at SS (`eco2-5`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop, estimate | 2% | 1.44% (10.1 mV) (`closure-4`) | 1.49% (10.4 mV) (`eco1-8`) | 1.49% (10.4 mV) (`eco2-5`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-4`) | 0 and 0 (`eco1-8`) | 0 and 0 (`eco2-5`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-4`) | pass (`eco1-8`) | pass (`eco2-5`) | pass (`fbd1200-1`) |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,326 by sign-off, 1,357 with fill by `eco/count.py` (`eco1-8`) | 279 by sign-off, 286 with fill by `eco/count.py` (`eco2-5`) | not applicable (a new implementation) |
+| Power at the grade's clock (workload), estimate | none set | 152.5 mW (`closure-4`) | 152.9 mW (`eco1-8`) | 153.1 mW (`eco2-5`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 0.8% (`closure-4`, `scripts/slvt_share.py`) | 1.1% (`eco1-8`, `scripts/slvt_share.py`) | 1.1% (`eco2-5`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-4`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-8`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-5`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 Rows marked estimate rest on the macros' timing or power, of which the kit has a typical view only (specification, section Memories). The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
