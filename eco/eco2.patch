@@ -214,7 +214,7 @@ index e1f8f73..cdab837 100644
 +
  def main(argv=None):
      parser = argparse.ArgumentParser()
-     parser.add_argument("--lanes", type=int, default=16, choices=range(12, 21))
+     parser.add_argument("--lanes", type=int, default=16, choices=LANE_COUNTS)
 @@ -996,6 +1065,8 @@ def main(argv=None):
                          help="N random streams per lane count")
      parser.add_argument("--skewed", type=int, default=0, metavar="N",
@@ -226,10 +226,10 @@ index e1f8f73..cdab837 100644
  
 @@ -1009,6 +1080,9 @@ def main(argv=None):
      if args.skewed:
-         print_random(stages, args.skewed, args.seed, range(12, 21), args.margin, "skewed")
+         print_random(stages, args.skewed, args.seed, LANE_COUNTS, args.margin, "skewed")
          return
 +    if args.aborts:
-+        print_aborts(stages, args.aborts, args.seed, range(12, 21))
++        print_aborts(stages, args.aborts, args.seed, LANE_COUNTS)
 +        return
      if args.summary:
          print_summary(stages, args.rule, args.margin)

@@ -11,7 +11,7 @@ from model import fbd_codec as codec
 
 LATENCY_LIMIT = 31
 # lane counts at which the admission rule keeps LATENCY_LIMIT
-LANE_COUNTS = range(12, 20)
+LANE_COUNTS = range(12, 16)
 OUTPUT_BEATS = 16
 BUFFER_BEATS = 64
 TILE_LIMIT = 8
@@ -58,6 +58,8 @@ WORST_PLANES = 272
 # subblock stream free to the next tile's first pixel beat (row 0 through a 9-plane segment)
 STREAM_DEPTH = 22
 ARBITRATION_MARGIN = 2
+# the earlier tiles' rows can queue too, so their output can end late
+COUNTDOWN_MARGIN = 8
 # final beat accepted to the end of its tile's 16 stream cycles: 11 + 16 after header beat 0,
 # and 7 + 16 after a payload beat or header beat 1
 STREAM_AFTER_HEADER0 = 27
@@ -73,6 +75,7 @@ class Admission:
     output_margin: int = 0
     stream_depth: int = 0
     arbitration_margin: int = 0
+    countdown_margin: int = 0
     drain: bool = False
 
     @classmethod
@@ -81,7 +84,7 @@ class Admission:
             lane_margin = LANE_MARGIN
         return cls("derived", lane_margin, row0_depth(stages, lanes),
                    output_margin=output_margin(lanes), stream_depth=STREAM_DEPTH,
-                   arbitration_margin=ARBITRATION_MARGIN, drain=True)
+                   arbitration_margin=ARBITRATION_MARGIN, countdown_margin=COUNTDOWN_MARGIN, drain=True)
 
 
 def output_margin(lanes):
@@ -323,8 +326,8 @@ class Block:
         while cycle < limit and out_tile < len(tiles):
             prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
             admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
-                                            and countdown + rule.arbitration_margin <= rule.threshold)
-            # S keeps the margin of F, because a row 0 that it admits can queue behind a later row too
+                                            and countdown + rule.countdown_margin <= rule.threshold)
+            # S has a margin too, because a row 0 that it admits can queue behind a later row
             if rule.stream_depth and stream + rule.stream_depth + rule.arbitration_margin > rule.threshold:
                 admit = False
 

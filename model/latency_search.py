@@ -153,6 +153,8 @@ def admission_from(args):
         changes["stream_depth"] = args.stream_depth
     if args.arbitration_margin is not None:
         changes["arbitration_margin"] = args.arbitration_margin
+    if args.countdown_margin is not None:
+        changes["countdown_margin"] = args.countdown_margin
     if args.drain is not None:
         changes["drain"] = bool(args.drain)
     return dataclasses.replace(admission, **changes)
@@ -165,7 +167,8 @@ def main(argv=None):
                         help="model runs in all, which bounds the run time")
     parser.add_argument("--lanes", type=int, default=12)
     parser.add_argument("--stream-depth", type=int, help="0 turns the stream term off")
-    parser.add_argument("--arbitration-margin", type=int)
+    parser.add_argument("--arbitration-margin", type=int, help="margin of S")
+    parser.add_argument("--countdown-margin", type=int, help="margin of F")
     parser.add_argument("--drain", type=int, choices=(0, 1))
     args = parser.parse_args(argv)
 
@@ -175,7 +178,8 @@ def main(argv=None):
     _, records = evaluate(stream, args.lanes, admission)
     print(f"seed {args.seed}, {args.evaluations} model runs, {time.time() - started:.0f} s, "
           f"lanes {args.lanes}, {cycle_model.describe(admission)}, stream depth "
-          f"{admission.stream_depth}, arbitration margin {admission.arbitration_margin}, "
+          f"{admission.stream_depth}, margins of F and S {admission.countdown_margin} and "
+          f"{admission.arbitration_margin}, "
           f"drain after a cut tile {admission.drain}")
     print(f"worst latency {score} cycles")
     for n, (d, record) in enumerate(zip(stream, records)):

@@ -336,8 +336,8 @@ module fbd #(
   assign scan_out = '0;
 
   // admission control keeps the latency limit only at these lane counts
-  if (LANES < 12 || LANES > 19) begin : lanes_range
-    $error("LANES is %0d, outside 12 to 19", LANES);
+  if (LANES < 12 || LANES > 15) begin : lanes_range
+    $error("LANES is %0d, outside 12 to 15", LANES);
   end
 
 endmodule

@@ -5,6 +5,7 @@ module fbd_burst_buffer #(
   parameter int ROW0_DEPTH = 29,
   parameter int STREAM_DEPTH = 22,
   parameter int ARBITRATION_MARGIN = 2,
+  parameter int COUNTDOWN_MARGIN = 8,
   parameter int OUTPUT_BEATS = 16,
   parameter int HEADER_CREDITS = 2,
   parameter int PAYLOAD_CREDITS = 6
@@ -1019,9 +1020,11 @@ module fbd_burst_buffer #(
   assign prediction = (lane_prediction > held_limited) ? lane_prediction : held_limited;
 
   // P <= THRESHOLD, term by term so that the divider stays off the burst_ready path
-  // F and S are held two cycles lower. A row 0 result that reaches its group bus while the output
-  // still waits for the previous tile's last row is not yet urgent, and can queue behind a later row.
-  assign admit = (countdown <= 7'(THRESHOLD - ARBITRATION_MARGIN)) & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
+  // S is held two cycles lower, because a row 0 result that reaches its group bus while the output
+  // still waits for the previous tile's last row is not yet urgent and can queue behind a later row.
+  // F is held eight cycles lower, because the same queueing delays later rows of the tiles ahead, so
+  // their output can end several cycles after the 16 beats that the load of F allows for.
+  assign admit = (countdown <= 7'(THRESHOLD - COUNTDOWN_MARGIN)) & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
                & (stream <= 6'(STREAM_LIMIT)) & (draining == 4'd0);
 
 endmodule

@@ -55,7 +55,7 @@ tile of a case. For example:
 | `latency_meet` | two 3-beat tiles whose second row 0 decodes as the first tile's last row is read |
 | `latency_cut` | a header-only tile cut to header beat 0, then a row-0-only tile |
 | `latency_cut_queue` | header-only, cut, row-0-only, two cut and a one-segment tile |
-| `latency_search` | the worst stream of `python3 model/latency_search.py --seed 2 --evaluations 8000`, without its gaps |
+| `latency_search` | 11 tiles with late and early `burst_last`, a stream from `python3 model/latency_search.py --seed 2 --evaluations 8000` without its gaps |
 | `latency_late_row0` | a tile whose row 0 ends in payload beat 1, paused 20 cycles before that beat, then a header-only tile |
 | `latency_header_only` | six header-only tiles back to back |
 | `error_framing_early` | `burst_last` on beat 6 of 12, on header beat 1 and on header beat 0 |
