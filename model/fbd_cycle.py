@@ -910,9 +910,13 @@ def print_table(lanes, stages, admission):
             print(f"{'':54} sustained rate not measured, the stream hangs")
         elif case.sustained:
             verdict = "meets" if rate_ok(result, lanes, case) else "misses"
-            print(f"{'':54} sustained {result.rate:.2f} cycles per worst-case tile, "
+            print(f"{'':54} {result.rate:.2f} cycles per worst-case tile over tiles 16 to 47, "
                   f"target {rate_target(lanes):.2f} ({verdict}), lane utilization "
                   f"{100 * result.utilization:.1f}%")
+            sustained = sustained_rate(lanes, stages, admission)
+            first, end = SUSTAINED_WINDOW
+            print(f"{'':54} {'hang' if sustained is None else f'{sustained:.2f}'} cycles per worst-case "
+                  f"tile over tiles {first} to {end - 1} of {SUSTAINED_TILES}")
 
 
 def idle_depth(stages, lanes=16):
@@ -923,12 +927,28 @@ def idle_depth(stages, lanes=16):
     return record.first_pixel - record.accepted[record.shape.need_beat[1]]
 
 
+SUSTAINED_TILES = 300
+SUSTAINED_WINDOW = (60, 240)
+
+
+def sustained_rate(lanes, stages, admission):
+    # worst-case tiles without end, over a window that holds a whole number of dispatch periods
+    shape = shape_tile("W", worst_tile(random.Random(1)).beats)
+    tiles = Block(lanes, stages, admission).run([shape] * SUSTAINED_TILES, limit=40 * SUSTAINED_TILES)
+    first, end = SUSTAINED_WINDOW
+    if tiles[end - 1].last_pixel < 0:
+        return None
+    return (tiles[end - 1].last_pixel - tiles[first - 1].last_pixel) / (end - first)
+
+
 def print_summary(stages, rule, margin):
     case_list = cases()
     short_names = ("idle W", "idle S", "W after W", "S, Z after W", "B after A")
+    first, end = SUSTAINED_WINDOW
     print(describe(admission_for(rule, stages, 16, margin)))
+    print(f"cycles/tile: tiles 16 to 47 of 48; sustained: tiles {first} to {end - 1} of {SUSTAINED_TILES}")
     print(f"{'lanes':>5} " + " ".join(f"{name:>12}" for name in short_names)
-          + f" {'cycles/tile':>12} {'target':>7}")
+          + f" {'cycles/tile':>12} {'sustained':>10} {'target':>7}")
     for lanes in LANE_COUNTS:
         admission = admission_for(rule, stages, lanes, margin)
         worst = []
@@ -939,8 +959,10 @@ def print_summary(stages, rule, margin):
             if case.sustained:
                 rate = result.rate
         rate_text = "hang" if rate is None else f"{rate:.2f}"
+        sustained = sustained_rate(lanes, stages, admission)
+        sustained_text = "hang" if sustained is None else f"{sustained:.2f}"
         print(f"{lanes:5} " + " ".join(f"{value:12}" for value in worst)
-              + f" {rate_text:>12} {rate_target(lanes):7.2f}")
+              + f" {rate_text:>12} {sustained_text:>10} {rate_target(lanes):7.2f}")
 
 
 def print_derivation(stages, margins):
