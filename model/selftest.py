@@ -131,6 +131,10 @@ LANE_PAIRS = (
       (0, 56, 0, 33, 0, 14, 0, 0, 0, 0, 0, 0, 0, 0, 0, 41, 32, 0, 0, 162, 0, 0, 80, 0, 0, 0, 0, 12, 0, 0, 0, 0))),
 )
 
+# source pauses of a pair as Block.run takes them, {(tile, beat): cycles}
+LANE_PAIR_PAUSES = {
+}
+
 
 def lane_pair_tiles(pair):
     # coefficient 0 sets the top plane, the others fill the rest of the nonzero count
@@ -154,14 +158,19 @@ def lane_pair_tiles(pair):
     return tiles
 
 
+def lane_pair_pauses(pair):
+    return LANE_PAIR_PAUSES.get(pair, {})
+
+
 def lane_pair_latency():
     from model import fbd_cycle as cycle_model
 
     for pair in range(len(LANE_PAIRS)):
         shapes = [cycle_model.shape_tile("T", tile.beats) for tile in lane_pair_tiles(pair)]
+        pauses = lane_pair_pauses(pair)
         # the testbench covers the built count of 12
         for lanes in cycle_model.LANE_COUNTS[1:]:
-            latencies = [record.latency for record in cycle_model.Block(lanes).run(shapes)]
+            latencies = [record.latency for record in cycle_model.Block(lanes).run(shapes, pauses=pauses)]
             check(all(value is not None and value <= cycle_model.LATENCY_LIMIT for value in latencies),
                   f"lane pair {pair} at {lanes} lanes: latencies {latencies}")
 

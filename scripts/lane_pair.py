@@ -18,10 +18,14 @@ def tiles(pair):
 
 def write(pair, out):
     made = tiles(pair)
+    pauses = selftest.lane_pair_pauses(pair)
     with open(os.path.join(out, "burst.hex"), "w") as handle:
-        for tile in made:
-            for beat, last in zip(tile.beats, tile.last):
-                handle.write(f"{int(last) << 256 | beat:065x}\n")
+        for n, tile in enumerate(made):
+            for k, (beat, last) in enumerate(zip(tile.beats, tile.last)):
+                pause = pauses.get((n, k), 0)
+                if not 0 <= pause <= 255:
+                    sys.exit(f"lane pair {pair}: pause {pause} before beat {k} of tile {n}")
+                handle.write(f"{pause << 260 | int(last) << 256 | beat:067x}\n")
     with open(os.path.join(out, "pixel.hex"), "w") as handle:
         for tile in made:
             for k, beat in enumerate(codec.decode_tile(tile.beats, 1, 0).beats):
@@ -31,7 +35,7 @@ def write(pair, out):
 
 def expect(pair, lanes):
     shapes = [cycle_model.shape_tile("T", tile.beats) for tile in tiles(pair)]
-    records = cycle_model.Block(lanes).run(shapes)
+    records = cycle_model.Block(lanes).run(shapes, pauses=selftest.lane_pair_pauses(pair))
     print(" ".join(str(record.latency) for record in records))
 
 

@@ -59,8 +59,9 @@ module fbd_lane_pair_tb #(
     forever #2.5 reg_clk = !reg_clk;
   end
 
-  // stimulus: bit 256 burst_last, bits 255:0 burst_data; expected pixel beats with pixel_last in bit 128
-  logic [256:0] burst [BEAT_LIMIT];
+  // stimulus: bits 267:260 the source's pause before the beat, bit 256 burst_last, bits 255:0
+  // burst_data; expected pixel beats with pixel_last in bit 128
+  logic [267:0] burst [BEAT_LIMIT];
   logic [128:0] pixel [16 * TILE_LIMIT];
   int beat_count;
   int tile_count;
@@ -73,6 +74,8 @@ module fbd_lane_pair_tb #(
   int tile_sent;
   int tile_received;
   int failures;
+  bit log_accepts;
+  longint offer_cycle;
   longint last_accept [TILE_LIMIT];
   longint first_valid [TILE_LIMIT];
 
@@ -86,6 +89,7 @@ module fbd_lane_pair_tb #(
       $display("PAIR FAIL: %0d beats and %0d tiles exceed the bench's arrays", beat_count, tile_count);
       $finish;
     end
+    log_accepts = $test$plusargs("accepts");
     $readmemh(burst_file, burst, 0, beat_count - 1);
     $readmemh(pixel_file, pixel, 0, 16 * tile_count - 1);
     $display("lanes %0d, %0d tiles, %0d beats", LANES, tile_count, beat_count);
@@ -100,12 +104,13 @@ module fbd_lane_pair_tb #(
     reg_rst_n <= 1;
   end
 
-  // each beat offered as soon as the one before it is taken
+  // a beat is offered in the cycle after the one before it is taken, later by its pause (the
+  // first beat in cycle 21)
   always_ff @(posedge clk) begin
     cycle <= rst_n ? cycle + 1 : 0;
   end
 
-  assign burst_valid = rst_n && sent < beat_count && cycle > 20;
+  assign burst_valid = rst_n && sent < beat_count && cycle >= offer_cycle;
   assign burst_data = burst[sent][255:0];
   assign burst_last = burst[sent][256];
 
@@ -116,13 +121,20 @@ module fbd_lane_pair_tb #(
       tile_sent = 0;
       tile_received = 0;
       failures = 0;
+      offer_cycle = 21 + burst[0][267:260];
     end else begin
       if (burst_valid && burst_ready) begin
+        if (log_accepts) begin
+          $display("beat %0d accepted in cycle %0d", sent, cycle);
+        end
         if (burst_last) begin
           last_accept[tile_sent] = cycle;
           tile_sent++;
         end
         sent++;
+        if (sent < beat_count) begin
+          offer_cycle = cycle + 1 + burst[sent][267:260];
+        end
       end
       if (pixel_valid) begin
         if (received % 16 == 0) begin
