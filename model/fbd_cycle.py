@@ -35,7 +35,11 @@ class Stages:
     # cycles from header beat 0 and from header beat 1 to the entries of their rows on the stream
     header0_front: int = 11
     header1_front: int = 10
-    # header beat 1 is taken this many cycles after header beat 0 at the earliest
+    # header beat 1 to the entries of rows 0 to 3 when it was offered late, because the parser then
+    # holds row 0 until header beat 1 brings the tile's beat count
+    count_front: int = 9
+    # header beat 1 is taken this many cycles after header beat 0 at the earliest, and one cycle
+    # less after it is first offered
     header_peek: int = 4
     # 16th pixel beat accepted to the first entry of the next tile in that slot
     release: int = 7
@@ -208,6 +212,7 @@ class TileRecord:
     slot: int
     offer: int
     accepted: list = field(default_factory=list)
+    header1_offer: int = -1
     last_accept: int = -1
     first_pixel: int = -1
     last_pixel: int = -1
@@ -274,7 +279,6 @@ class Block:
         source_beat = 0
         previous_accept = -1
         ready = True
-        header_at = None
         tiles_in_system = 0
         draining = 0
         releases = {}
@@ -343,7 +347,7 @@ class Block:
                 record.accepted.append(cycle)
                 previous_accept = cycle
                 if source_beat == 0:
-                    header_at = cycle
+                    record.header1_offer = cycle + 1 + pauses.get((source_tile, 1), 0)
                     tiles_in_system += 1
                     header_sums[cycle + st.header_sum] = shape
                 if source_beat == 1:
@@ -542,8 +546,8 @@ class Block:
                 draining = tiles_in_system
             else:
                 draining = max(0, draining - released)
-            ready = self.burst_ready(tiles, source_tile, source_beat, header_at, take, cycle,
-                                     admit, buffered, tiles_in_system)
+            ready = self.burst_ready(tiles, source_tile, source_beat, take, cycle, admit, buffered,
+                                     tiles_in_system)
 
             # dispatch
             queue = queue[len(dispatched):] + sent
@@ -634,6 +638,11 @@ class Block:
         if len(record.accepted) <= max(need, header):
             return -1
         when = record.accepted[header] + (st.header1_front if header else st.header0_front)
+        # the beat count comes with header beat 0's read only when header beat 1 was offered at once
+        if not header and shape.beats > 1 and record.header1_offer > record.accepted[0] + 1:
+            if len(record.accepted) < 2:
+                return -1
+            when = max(when, record.accepted[1] + st.count_front)
         if shape.lane_planes[seg.index] and need >= 2:
             when = max(when, record.accepted[need] + st.payload_front)
         if seg.index == 0 and seg.tile >= SLOTS:
@@ -655,8 +664,8 @@ class Block:
         return min(PREDICTION_LIMIT,
                    max(countdown, -(-ahead // lanes) + rule.lane_margin, row0_term, stream_term))
 
-    def burst_ready(self, tiles, source_tile, source_beat, header_at, take, cycle, admit,
-                    buffered, tiles_in_system):
+    def burst_ready(self, tiles, source_tile, source_beat, take, cycle, admit, buffered,
+                    tiles_in_system):
         # burst_ready of the next cycle; after a take the next beat must also be acceptable
         # as a new tile's first beat, because the beat taken may carry burst_last
         space = buffered <= BUFFER_BEATS - 2
@@ -665,7 +674,7 @@ class Block:
             return head_open and not (take is not None and take[1] == 0)
         shape = tiles[source_tile].shape
         if source_beat == 1:
-            if cycle < header_at + self.stages.header_peek - 1:
+            if cycle < tiles[source_tile].header1_offer + self.stages.header_peek - 2:
                 return False
             return space and (shape.expected != 2 or admit)
         gate = head_open if take is not None else space
