@@ -24,7 +24,9 @@ LANE_COUNTS = $(shell $(PYTHON) -c 'from model.fbd_cycle import LANE_COUNTS; pri
 
 lane-pair:
 	test -n "$(LANE_COUNTS)"
-	for lanes in $(LANE_COUNTS); do bash scripts/lane_pair.sh $$lanes build/lane_pair/$$lanes || exit 1; done
+	status=0; \
+	for lanes in $(LANE_COUNTS); do bash scripts/lane_pair.sh $$lanes build/lane_pair/$$lanes || status=1; done; \
+	exit $$status
 
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function

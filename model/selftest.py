@@ -115,8 +115,18 @@ def windows(tile, label):
         check(used <= codec.WINDOW_BITS, f"{label}: subblock {sub.index} reads {used} bits")
 
 
-# two tiles sent back to back whose second row 0 decodes while the first tile's last rows are
-# still being written: plane counts and coded lengths (the constant for p = 15) of each tile
+HEADER_ONLY = ((0,) * codec.SUBBLOCKS, (0,) * codec.SUBBLOCKS)
+HEAVY_ROW0 = ((8, 8, 9, 7, 7, 8, 9, 0, 1, 9, 8, 0, 8, 1, 0, 0, 2, 2, 2, 0, 2, 1, 2, 0, 8, 1, 2, 8, 2, 9, 0, 1),
+              (68, 71, 77, 62, 62, 72, 77, 0, 13, 79, 70, 0, 69, 15, 0, 0, 21, 20, 21, 0, 23, 15, 23, 0, 70, 15,
+               23, 72, 23, 78, 0, 12))
+SINGLE_PLANES = ((8, 9, 9, 1, 1, 9, 1, 8, 1, 1, 9, 8, 8, 1, 1, 8, 1, 9, 1, 8, 1, 1, 1, 1, 8, 1, 1, 8, 1, 9, 1, 1),
+                 (69, 78, 76, 14, 11, 78, 12, 67, 15, 14, 77, 67, 68, 11, 12, 69, 11, 75, 12, 70, 15, 13, 13, 11,
+                  67, 14, 15, 66, 14, 75, 10, 11))
+
+# tiles sent back to back from an idle block, as plane counts and coded lengths (the constant for
+# p = 15) of each tile; in the first two pairs the second row 0 decodes while the first tile's last
+# rows are still being written, and in the others a tile with a full row 0 follows a header-only
+# tile and precedes another, in the last three with the first tile's header beat 1 offered late
 LANE_PAIRS = (
     (((7, 8, 3, 8, 0, 9, 0, 0, 4, 0, 5, 1, 0, 0, 9, 8, 0, 2, 9, 1, 3, 5, 0, 3, 8, 0, 0, 0, 3, 5, 9, 0),
       (62, 71, 30, 70, 0, 79, 0, 0, 40, 0, 47, 13, 0, 0, 79, 68, 0, 21, 78, 13, 32, 47, 0, 31, 69, 0, 0, 0,
@@ -129,10 +139,17 @@ LANE_PAIRS = (
        68, 36, 0, 0)),
      ((0, 6, 0, 4, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 5, 3, 0, 0, 15, 0, 0, 9, 0, 0, 0, 0, 1, 0, 0, 0, 0),
       (0, 56, 0, 33, 0, 14, 0, 0, 0, 0, 0, 0, 0, 0, 0, 41, 32, 0, 0, 162, 0, 0, 80, 0, 0, 0, 0, 12, 0, 0, 0, 0))),
+    (HEADER_ONLY, HEAVY_ROW0, HEADER_ONLY),
+    (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
+    (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
+    (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
 )
 
 # source pauses of a pair as Block.run takes them, {(tile, beat): cycles}
 LANE_PAIR_PAUSES = {
+    3: {(0, 1): 2},
+    4: {(0, 1): 3},
+    5: {(0, 1): 4},
 }
 
 
