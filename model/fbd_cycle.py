@@ -129,6 +129,7 @@ class TileShape:
     row0_planes: int
     row0_beat: int
     spread: int
+    window: list
 
 
 def shape_tile(name, beats):
@@ -151,6 +152,15 @@ def shape_tile(name, beats):
         end = min(sub.offset + 8 * sub.lane_planes + 8, payload_bits)
         need.append(max(own, 2 + (end - 1) // codec.BEAT_BITS))
 
+    # where each entry starts in the tile's payload beats, whether it reads on into the next beat,
+    # and whether it reads at all, from the expected beats as the parser has them
+    window = []
+    expected_bits = codec.BEAT_BITS * (expected - 2)
+    for sub in subblocks:
+        reads = min(8 * sub.lane_planes + 8, expected_bits - sub.offset) if sub.lane_planes else 0
+        window.append((sub.offset // codec.BEAT_BITS,
+                       sub.offset % codec.BEAT_BITS + reads > codec.BEAT_BITS, reads > 0))
+
     # row 0 is complete at the beat holding bit 79 of subblock 3's window
     end = min(subblocks[3].offset + codec.WINDOW_BITS, total)
     row0_beat = 1 if end == 0 else 2 + (end - 1) // codec.BEAT_BITS
@@ -158,7 +168,7 @@ def shape_tile(name, beats):
     planes = [sub.lane_planes for sub in subblocks]
     return TileShape(name, received, expected, final - 1, planes, need, header_beat,
                      (sum(planes[:16]), sum(planes[16:])), sum(planes[:4]), row0_beat,
-                     row_spread(planes))
+                     row_spread(planes), window)
 
 
 ZERO_WRITE_DEPTH = 4
@@ -184,6 +194,10 @@ class Segment:
     index: int
     planes: int
     ready: int = -1
+    queued: int = -1
+    first_beat: int = 0
+    spans: bool = False
+    fetch: bool = False
 
     @property
     def row(self):
@@ -269,8 +283,14 @@ class Block:
         self.activity = []
         starts = starts or [0] * len(shapes)
         tiles = [TileRecord(shape, n % SLOTS, starts[n]) for n, shape in enumerate(shapes)]
-        segments = [Segment(n, n % SLOTS, s, shape.lane_planes[s])
-                    for n, shape in enumerate(shapes) for s in range(ENTRIES)]
+        segments = []
+        base = 0
+        for n, shape in enumerate(shapes):
+            for s in range(ENTRIES):
+                first, spans, fetch = shape.window[s]
+                segments.append(Segment(n, n % SLOTS, s, shape.lane_planes[s], first_beat=base + first,
+                                        spans=spans, fetch=fetch))
+            base += shape.expected - 2
         lanes = [Lane() for _ in range(lane_total)]
 
         # burst port
@@ -297,6 +317,7 @@ class Block:
 
         # stream and dispatch
         stream_position = 0
+        low_beat = 0
         queue = []
         sub_ready = False
         row_groups = 0
@@ -371,10 +392,23 @@ class Block:
                         seg.ready = self.entry_ready(tiles, seg)
                     if seg.ready < 0 or cycle < seg.ready:
                         break
+                    distance = seg.first_beat - low_beat
+                    if seg.fetch and distance != 0 and (distance != 1 or seg.spans):
+                        break
                     sent.append(seg)
                     stream_position += 1
                     if seg.index == ENTRIES - 1:
                         buffered -= tiles[seg.tile].shape.last_index + 1
+
+            # The aligner's beat window moves up one beat a cycle, and only while an entry waits in
+            # its queue. An entry that comes after the stream ran dry can wait a cycle for the
+            # window with its beats already in.
+            if stream_position < len(segments):
+                head = segments[stream_position]
+                if head.queued < 0:
+                    head.queued = self.entry_queued(tiles, head)
+                if 0 <= head.queued <= cycle and head.first_beat != low_beat:
+                    low_beat += 1
 
             # dispatch: lane state seen by the two entries at the queue head
             load = [None] * lane_total
@@ -628,14 +662,13 @@ class Block:
 
         return tiles
 
-    def entry_ready(self, tiles, seg):
-        # earliest stream cycle of an entry once the beats it needs are in, -1 while unknown
+    def entry_queued(self, tiles, seg):
+        # first stream cycle of an entry from its row's arrival in the aligner, -1 while unknown
         st = self.stages
         record = tiles[seg.tile]
         shape = record.shape
-        need = shape.need_beat[seg.index]
         header = shape.header_beat[seg.index]
-        if len(record.accepted) <= max(need, header):
+        if len(record.accepted) <= header:
             return -1
         when = record.accepted[header] + (st.header1_front if header else st.header0_front)
         # the beat count comes with header beat 0's read only when header beat 1 was offered at once
@@ -643,13 +676,24 @@ class Block:
             if len(record.accepted) < 2:
                 return -1
             when = max(when, record.accepted[1] + st.count_front)
-        if shape.lane_planes[seg.index] and need >= 2:
-            when = max(when, record.accepted[need] + st.payload_front)
         if seg.index == 0 and seg.tile >= SLOTS:
             previous = tiles[seg.tile - SLOTS].last_pixel
             if previous < 0:
                 return -1
             when = max(when, previous + st.release)
+        return when
+
+    def entry_ready(self, tiles, seg):
+        # earliest stream cycle of an entry once the beats it needs are in, -1 while unknown
+        record = tiles[seg.tile]
+        need = record.shape.need_beat[seg.index]
+        if seg.queued < 0:
+            seg.queued = self.entry_queued(tiles, seg)
+        if seg.queued < 0 or len(record.accepted) <= need:
+            return -1
+        when = seg.queued
+        if record.shape.lane_planes[seg.index] and need >= 2:
+            when = max(when, record.accepted[need] + self.stages.payload_front)
         return when
 
     def predict(self, countdown, work, newest, row0_pending, row0, stream=0):
