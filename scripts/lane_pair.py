@@ -33,15 +33,15 @@ def write(pair, out):
     print(f"tiles {len(made)} beats {sum(len(tile.beats) for tile in made)}")
 
 
-def expect(pair, lanes):
+def expect(pair, lanes, field):
     shapes = [cycle_model.shape_tile("T", tile.beats) for tile in tiles(pair)]
     records = cycle_model.Block(lanes).run(shapes, pauses=selftest.lane_pair_pauses(pair))
-    print(" ".join(str(record.latency) for record in records))
+    print(" ".join(str(getattr(record, field)) for record in records))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=("count", "write", "expect"))
+    parser.add_argument("command", choices=("count", "write", "expect", "accepted"))
     parser.add_argument("--pair", type=int, default=0)
     parser.add_argument("--out", default=".")
     parser.add_argument("--lanes", type=int, default=19)
@@ -50,8 +50,10 @@ def main():
         print(len(selftest.LANE_PAIRS))
     elif args.command == "write":
         write(args.pair, args.out)
+    elif args.command == "expect":
+        expect(args.pair, args.lanes, "latency")
     else:
-        expect(args.pair, args.lanes)
+        expect(args.pair, args.lanes, "last_accept")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: scripts/lane_pair.sh [lanes] [output folder] [source folder]
 # runs the lane pairs of the model's self-test through the RTL at the given LANES and fails when a
-# tile's latency is above 31 cycles or differs from the cycle model's
+# tile's latency is above 31 cycles or differs from the cycle model's, or when a tile's last beat
+# is accepted in another cycle than the model's
 set -eu
 cd "$(dirname "$0")/.."
 here=$(pwd)
@@ -15,6 +16,8 @@ lanes=${1:-19}
 out=${2:-build/lane_pair}
 source=${3:-.}
 limit=31
+# the bench's cycle 21 is the model's cycle 0
+first_offer=21
 
 for tool in iverilog vvp python3 timeout; do
   command -v "$tool" >/dev/null 2>&1 || fail "$tool is not on PATH"
@@ -59,6 +62,8 @@ while [ "$pair" -lt "$pairs" ]; do
     fail "no stimulus for pair $pair"
   expected=$(cd "$source" && python3 "$here/scripts/lane_pair.py" expect --pair "$pair" --lanes "$lanes") ||
     fail "the model did not run pair $pair"
+  expected_ends=$(cd "$source" && python3 "$here/scripts/lane_pair.py" accepted --pair "$pair" --lanes "$lanes") ||
+    fail "the model did not run pair $pair"
   tiles=$(echo "$counts" | awk '{ print $2 }')
   beats=$(echo "$counts" | awk '{ print $4 }')
 
@@ -68,6 +73,8 @@ while [ "$pair" -lt "$pairs" ]; do
   grep -q "PAIR FAIL" "$run/run.log" && fail "the bench reported a failure in pair $pair"
   grep -q "^PAIR DONE" "$run/run.log" || fail "the simulation of pair $pair gave no verdict"
   measured=$(sed -n 's/^tile [0-9]*: .* latency \(-*[0-9]*\)$/\1/p' "$run/run.log" | tr '\n' ' ' | sed 's/ $//')
+  ends=$(sed -n 's/^tile [0-9]*: last beat accepted in cycle \([0-9]*\),.*/\1/p' "$run/run.log" |
+    awk -v first="$first_offer" '{ printf "%s%d", (NR > 1 ? " " : ""), $1 - first }')
   [ "$(echo "$measured" | wc -w)" -eq "$tiles" ] ||
     fail "$(echo "$measured" | wc -w) latencies read for $tiles tiles in pair $pair"
 
@@ -80,6 +87,10 @@ while [ "$pair" -lt "$pairs" ]; do
   done
   if [ "$measured" != "$expected" ]; then
     echo "LANE PAIR FAIL: pair $pair differs from the model"
+    status=1
+  fi
+  if [ "$ends" != "$expected_ends" ]; then
+    echo "LANE PAIR FAIL: pair $pair takes its tiles' last beats in cycles $ends, the model in $expected_ends"
     status=1
   fi
   pair=$((pair + 1))
