@@ -122,11 +122,14 @@ HEAVY_ROW0 = ((8, 8, 9, 7, 7, 8, 9, 0, 1, 9, 8, 0, 8, 1, 0, 0, 2, 2, 2, 0, 2, 1,
 SINGLE_PLANES = ((8, 9, 9, 1, 1, 9, 1, 8, 1, 1, 9, 8, 8, 1, 1, 8, 1, 9, 1, 8, 1, 1, 1, 1, 8, 1, 1, 8, 1, 9, 1, 1),
                  (69, 78, 76, 14, 11, 78, 12, 67, 15, 14, 77, 67, 68, 11, 12, 69, 11, 75, 12, 70, 15, 13, 13, 11,
                   67, 14, 15, 66, 14, 75, 10, 11))
+WORST_CASE = ((8, 9, 9, 8) * 8, (72, 80, 80, 72) * 8)
 
 # tiles sent back to back from an idle block, as plane counts and coded lengths (the constant for
 # p = 15) of each tile; in the first two pairs the second row 0 decodes while the first tile's last
-# rows are still being written, and in the others a tile with a full row 0 follows a header-only
-# tile and precedes another, in the last three with the first tile's header beat 1 offered late
+# rows are still being written, in the next four a tile with a full row 0 follows a header-only
+# tile and precedes another, in the last three with the first tile's header beat 1 offered late,
+# and in the last pair the second tile's header beat 1 comes late enough that its row 0 finds the
+# aligner's window a beat behind
 LANE_PAIRS = (
     (((7, 8, 3, 8, 0, 9, 0, 0, 4, 0, 5, 1, 0, 0, 9, 8, 0, 2, 9, 1, 3, 5, 0, 3, 8, 0, 0, 0, 3, 5, 9, 0),
       (62, 71, 30, 70, 0, 79, 0, 0, 40, 0, 47, 13, 0, 0, 79, 68, 0, 21, 78, 13, 32, 47, 0, 31, 69, 0, 0, 0,
@@ -143,6 +146,7 @@ LANE_PAIRS = (
     (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
     (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
     (HEADER_ONLY, SINGLE_PLANES, HEADER_ONLY),
+    (WORST_CASE, WORST_CASE),
 )
 
 # source pauses of a pair as Block.run takes them, {(tile, beat): cycles}
@@ -150,6 +154,7 @@ LANE_PAIR_PAUSES = {
     3: {(0, 1): 2},
     4: {(0, 1): 3},
     5: {(0, 1): 4},
+    6: {(1, 1): 8},
 }
 
 
