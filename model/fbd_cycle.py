@@ -694,6 +694,13 @@ class Block:
         when = seg.queued
         if record.shape.lane_planes[seg.index] and need >= 2:
             when = max(when, record.accepted[need] + self.stages.payload_front)
+        # beats past an early burst_last are read as zero beats, one a cycle after the cut
+        first, spans, fetch = record.shape.window[seg.index]
+        missing = 2 + first + spans - record.shape.beats
+        if fetch and missing >= 0:
+            if record.last_accept < 0:
+                return -1
+            when = max(when, record.last_accept + self.stages.payload_front + 1 + missing)
         return when
 
     def predict(self, countdown, work, newest, row0_pending, row0, stream=0):
@@ -715,7 +722,12 @@ class Block:
         space = buffered <= BUFFER_BEATS - 2
         head_open = space and tiles_in_system <= TILE_LIMIT - 2
         if source_tile >= len(tiles) or source_beat == 0:
-            return head_open and not (take is not None and take[1] == 0)
+            if take is None:
+                return head_open
+            if take[1] == 0:
+                return False
+            # the port decides as if the tile's next expected beat could follow a cut
+            return head_open and (take[1] + 1 != tiles[take[0]].shape.expected - 1 or admit)
         shape = tiles[source_tile].shape
         if source_beat == 1:
             if cycle < tiles[source_tile].header1_offer + self.stages.header_peek - 2:
