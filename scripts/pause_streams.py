@@ -31,9 +31,32 @@ def random_tile(rng):
     return cycle_model.row0_tile(rng, channels)
 
 
-def random_stream(rng):
+class Cut:
+    def __init__(self, beats):
+        self.beats = beats
+        self.last = [False] * (len(beats) - 1) + [True]
+
+
+def frame(rng, tiles):
+    # The first tile is never cut to header beat 0. Its burst_last would load F with the row spread
+    # of registers that no tile has written, which is unknown in simulation.
+    framed = []
+    for tile in tiles:
+        beats = list(tile.beats)
+        draw = rng.random()
+        if draw < 0.15 and len(beats) > (2 if framed else 3):
+            beats = beats[:rng.randint(1 if framed else 2, len(beats) - 1)]
+        elif draw < 0.25:
+            beats += [rng.getrandbits(codec.BEAT_BITS) for _ in range(rng.randint(1, 3))]
+        framed.append(Cut(beats))
+    return framed
+
+
+def random_stream(rng, framing=False):
     # header beat 1 is paused in half of the tiles, every other beat in one of ten
     tiles = [random_tile(rng) for _ in range(rng.randint(2, 5))]
+    if framing:
+        tiles = frame(rng, tiles)
     pauses = {}
     for n, tile in enumerate(tiles):
         for k in range(len(tile.beats)):
@@ -126,6 +149,7 @@ def main():
     parser.add_argument("--streams", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "pause_streams"))
+    parser.add_argument("--framing", action="store_true", help="cut or extend some tiles with burst_last")
     args = parser.parse_args()
 
     differing = 0
@@ -137,7 +161,7 @@ def main():
         paused_header1 = 0
         agreed = 0
         for n in range(args.streams):
-            tiles, pauses = random_stream(rng)
+            tiles, pauses = random_stream(rng, args.framing)
             run = os.path.join(folder, f"stream{n}")
             os.makedirs(run, exist_ok=True)
             write_stimulus(tiles, pauses, run)
