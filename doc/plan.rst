@@ -244,6 +244,15 @@ stream 11 cycles after header beat 0 is accepted (rows 0 to 3) or 10 cycles afte
 header beat 1 (rows 4 to 7), and the bank write is presented 4 cycles after the
 stream (``header0_front``, ``header1_front`` and ``ZERO_WRITE_DEPTH``).
 
+The parser holds a tile's row 0 until it has the tile's beat count, which the
+burst buffer forms while header beat 1 waits on the port. The count comes with the
+read of header beat 0 only when header beat 1 is offered in the cycle after
+header beat 0 is accepted. When header beat 1 is offered later, rows 0 to 3 wait
+for its read and reach the stream 9 cycles after it is accepted, with or without
+planes (``count_front``). A header-only tile whose header beat 1 is accepted 8
+cycles after header beat 0 therefore gives its first pixel beat 29 cycles after
+header beat 0, against 23 cycles when header beat 1 follows at once.
+
 Front end
 ---------
 
@@ -269,8 +278,14 @@ accepts header beat 1 (section Beats that may be a tile's last).
 The segment aligner keeps a two-beat window and funnel-shifts up to two segments
 per cycle onto the subblock stream. An entry is sent once the beat holding bit
 offset + 8p + 7 of its segment has been accepted, or the tile's final beat if
-that comes first, and seven cycles after that acceptance at the earliest. The
-first 8p + 8 bits of ``sub_data`` are the payload from the segment's offset, zero
+that comes first, and seven cycles after that acceptance at the earliest. An
+entry starts in the window's low beat, or in its high beat when it does not read
+on into the next beat. The window moves up one beat per cycle, and only while an
+entry waits in the aligner's queue, so an entry that arrives after the stream ran
+dry can wait a cycle for the window with its beats already in. The beats that an
+early ``burst_last`` cuts off are read as zero beats from the second cycle after
+the cut, and an entry that reads the first of them is sent 8 cycles after the cut
+at the earliest. The first 8p + 8 bits of ``sub_data`` are the payload from the segment's offset, zero
 past the tile. Bits from 8p + 8 up are never read by a lane and are undefined.
 Entries with p = 0, an invalid p or p = 15 carry ``sub_planes`` = 0 and need only
 their header beat.
@@ -662,15 +677,59 @@ both are now in the vectors of the testbench (section Test plan):
   whose entries all waited for its last beat at 33 cycles.
 
 The same queueing delays a row 0 that S admits, so S has the margin A too. The
-lane pairs of the model's self-test are two pairs of tiles sent back to back,
-the second tile's row 0 decoding while the first tile's last rows are still
-being written. In the second pair at L = 15 to 17, S and F both stand at their
-limits when the second tile's last beat is decided, and the first tile's output
-ends three cycles after F. With the hold at S <= 10 the second tile takes 32
-cycles, and with the hold at S <= 8 it takes 30. ``python3 -m model.selftest``
-runs both pairs at L = 13 to 19, and ``scripts/lane_pair.sh`` runs them through
-the RTL at any L, because the testbench runs only the L that the block is built
-with.
+lane pairs of the model's self-test are short streams sent from an idle block.
+In the first two, two tiles are sent back to back, the second tile's row 0
+decoding while the first tile's last rows are still being written. In the second
+pair at L = 15 to 17, S and F both stand at their limits when the second tile's
+last beat is decided, and the first tile's output ends three cycles after F.
+With the hold at S <= 10 the second tile takes 32 cycles, and with the hold at
+S <= 8 it takes 30.
+
+The next four pairs send a header-only tile, a tile with a full row 0 and a
+second header-only tile. In the first of them every beat follows at once, and in
+the other three the first tile's header beat 1 is offered 2, 3 and 4 cycles
+late. The rule above does not bound them. In the RTL and in the model alike the
+last tile takes 32 cycles at L = 12 in the first, and 33 cycles at L = 14 and 32
+at L = 19 in the others, with the same figures for each of the three pauses. The
+last pair sends two worst-case tiles, the second tile's header beat 1 offered 8
+cycles late, so that its row 0 finds the aligner's window a beat behind.
+
+.. list-table:: Latency of the last tile in the lane pairs with header-only tiles, cycles (RTL and model)
+   :header-rows: 1
+   :widths: 40 7 7 7 7 7 7 7 7
+
+   * - Pair
+     - L = 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+   * - Header beat 1 at once (pair 2)
+     - 32
+     - 28
+     - 27
+     - 27
+     - 27
+     - 27
+     - 27
+     - 27
+   * - Header beat 1 offered 2, 3 or 4 cycles late (pairs 3 to 5)
+     - 28
+     - 29
+     - 33
+     - 31
+     - 31
+     - 31
+     - 31
+     - 32
+
+``python3 -m model.selftest`` runs the pairs at L = 13 to 19, and
+``scripts/lane_pair.sh`` runs them through the RTL at any L, because the
+testbench runs only the L that the block is built with. It compares each tile's
+latency and the cycle in which each tile's last beat is accepted with the model's.
 
 L = 20 is not accepted, and ``fbd`` fails to elaborate outside 12 to 19. At
 L = 20 m is 0, and the search finds streams in which the output of the tile
@@ -740,12 +799,18 @@ The vectors ``latency_search`` hold 11 tiles with late and early
      - 1 to 8
      - 30
 
-No search at L = 12 to 19 reached 31 cycles, so whether 31 cycles occur at all
-is open.
+No search at L = 12 to 19 reached 31 cycles. The lane pairs with header-only
+tiles, which the searches did not find, take up to 33 cycles (section Soundness).
 
 The testbench checks that every tile of the six ``latency_*`` vector files shows
 exactly the model's latency (section Test plan). The model takes the source's
-pauses before payload beats and header beat 0 for that check. The cycle-by-cycle comparison of the admission
+pauses before any beat, and ``python3 scripts/pause_streams.py`` compares it
+with the RTL in the cycle of every beat's acceptance and of every tile's first
+pixel beat, on random streams of two to five tiles with pauses through the
+lane-pair testbench. The model does not follow the parser's two header entries.
+When both are held by earlier tiles, as after cut tiles, header beat 0 can be
+read after the tile's lengths are summed, and rows 0 to 3 then do not wait for a
+late header beat 1 as the model has them. The cycle-by-cycle comparison of the admission
 registers with the testbench was made for the rule without S, C and A, before
 the freeze, and has not been repeated for the new registers. Their figures rest
 on the per-tile latencies above and on the testbench runs.
@@ -1793,7 +1858,8 @@ netlist that no control output is unknown after reset, and
 ``scripts/scan_flush.sh`` shifts a pattern through every one of the nine chains
 of the final netlist. ``scripts/lane_pair.sh L`` runs the lane pairs of the
 model's self-test through the RTL built with ``LANES`` = L (19 by default) and
-fails when a tile's latency is above 31 cycles or differs from the model's.
+fails when a tile's latency is above 31 cycles or differs from the model's, or
+when a tile's last beat is accepted in another cycle than in the model.
 
 The final revision's bench adds the constant_alpha run of ECO 1 and two sets of
 cases for the tile abort. A bench may have twelve runs, so the three random seeds

@@ -30,6 +30,8 @@ Four runs led to release 1.0's final revision. ECO 2's RTL clears a killed tile'
 
 Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); the ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-4`'s layout ECO 1's second route stopped on DRT-1231 at `lane_dispatch.queue_data[1][35]/D` and restarted, about 30 minutes more (`runs/eco1-8.rst`), and the lists are unchanged because each is an input of its route's stamp; the area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-4`'s netlist holds 41 CKINVDC cells, `eco1-8`'s 93 and `eco2-5`'s 100, by a count of the cell name in each `6_final.v`). Hold is met with little room: the base revision of `closure-4` by +2.3 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +5.9 ps at FF (a burst buffer macro's write data pin), ECO 1 by +5.2 ps and the final revision by +5.2 ps at FF on such a pin, so a later ECO that touches the burst buffer's input register must read them again. Three files of the specification, which the project does not change, still reflect the range of 12 to 20 lanes or the admission rule before S had its margin: the bench accepts a LANES register value up to 20, ECO 2's patch makes the model's abort run (`--aborts`) also draw L = 20 streams, and the vectors' README calls `latency_search` the worst stream of search seed 2.
 
+The admission rule does not bound four of the model's lane pairs, in which a tile with a full row 0 sits between two header-only tiles. Their last tile takes 32 cycles at L = 12 with every beat sent at once, and 33 cycles at L = 14 and 32 at L = 19 when the first tile's header beat 1 is offered late, in the RTL as in the model (specification, section Soundness). The model's self-test and `make lane-pair`, and so `make test`, fail on them until the rule does.
+
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
 ![Routed speed grade](doc/images/fbd1200_final.png)
@@ -77,7 +79,7 @@ Rows marked estimate rest on the macros' timing or power, of which the kit has a
 | `scripts/slvt_share.py` | SLVT cells at most 32% of the cells |
 | `scripts/power_sources.py` | that the IR sources in `signoff/fbd.power.toml` are the floorplan's |
 | `flow/check_constraints.tcl` | in each mode's constraints on the placed database (`make ci-flow`): `check_setup` clean, the macros' setup and hold times derated by 10%, and the CTRL bit, clear request and clear mask paths bound to 800 ps |
-| `scripts/lane_pair.sh` | the model's lane pairs through the RTL at a lane count, against the 31-cycle limit and the model (`make lane-pair`) |
+| `scripts/lane_pair.sh` | the model's lane pairs through the RTL at a lane count, against the 31-cycle limit and the model's latencies and acceptance cycles (`make lane-pair`) |
 
 Latency and throughput are the bench's figures, judged against the limits by `signoff`'s goals. Clock skew at the port registers is judged by its clocks check.
 
@@ -99,7 +101,8 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
-| `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 19 |
+| `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 19 and fails after the last |
+| `python3 scripts/pause_streams.py [--lanes L ...] [--streams N] [--seed S] [--framing]` | random streams of two to five tiles with source pauses, header beat 1 paused in half of the tiles, through the lane-pair testbench and the model, failing when a beat's acceptance or a tile's first pixel beat differs by a cycle; `--framing` cuts or extends some tiles with `burst_last`. 20 streams at L = 12, 14 and 19 by default, about a minute |
 | `make eco1-src`, `eco1-model`, `eco1-synth` | the base sources with `eco/eco1.patch` (constant alpha) in `build/eco1/src`, the model self-test of that copy in both revisions, and its synthesis in `build/eco1/fbd`; `signoff run signoff/fbd_eco1.toml` judges the copy |
 | `make eco2-src`, `eco2-model`, `eco2-synth` | the final revision, the base sources with `eco/eco1.patch` and then `eco/eco2.patch` (tile abort) in `build/eco2/src`, the model self-test of that copy in all three revisions, and its synthesis in `build/eco2/fbd`; `signoff run signoff/fbd_eco2.toml` judges the copy |
 | `make fbd1200-STAGE` | a flow stage of the speed grade at 1.2 GHz in `build/fbd1200`, from the final revision's sources (`make eco2-src`), for example `make fbd1200-place` or `make fbd1200-gds`; `make fbd1200-views` writes its views |
