@@ -35,7 +35,11 @@ class Stages:
     # cycles from header beat 0 and from header beat 1 to the entries of their rows on the stream
     header0_front: int = 11
     header1_front: int = 10
-    # header beat 1 is taken this many cycles after header beat 0 at the earliest
+    # header beat 1 to the entries of rows 0 to 3 when it was offered late, because the parser then
+    # holds row 0 until header beat 1 brings the tile's beat count
+    count_front: int = 9
+    # header beat 1 is taken this many cycles after header beat 0 at the earliest, and one cycle
+    # less after it is first offered
     header_peek: int = 4
     # 16th pixel beat accepted to the first entry of the next tile in that slot
     release: int = 7
@@ -128,6 +132,7 @@ class TileShape:
     row0_planes: int
     row0_beat: int
     spread: int
+    window: list
 
 
 def shape_tile(name, beats):
@@ -150,6 +155,15 @@ def shape_tile(name, beats):
         end = min(sub.offset + 8 * sub.lane_planes + 8, payload_bits)
         need.append(max(own, 2 + (end - 1) // codec.BEAT_BITS))
 
+    # where each entry starts in the tile's payload beats, whether it reads on into the next beat,
+    # and whether it reads at all, from the expected beats as the parser has them
+    window = []
+    expected_bits = codec.BEAT_BITS * (expected - 2)
+    for sub in subblocks:
+        reads = min(8 * sub.lane_planes + 8, expected_bits - sub.offset) if sub.lane_planes else 0
+        window.append((sub.offset // codec.BEAT_BITS,
+                       sub.offset % codec.BEAT_BITS + reads > codec.BEAT_BITS, reads > 0))
+
     # row 0 is complete at the beat holding bit 79 of subblock 3's window
     end = min(subblocks[3].offset + codec.WINDOW_BITS, total)
     row0_beat = 1 if end == 0 else 2 + (end - 1) // codec.BEAT_BITS
@@ -157,7 +171,7 @@ def shape_tile(name, beats):
     planes = [sub.lane_planes for sub in subblocks]
     return TileShape(name, received, expected, final - 1, planes, need, header_beat,
                      (sum(planes[:16]), sum(planes[16:])), sum(planes[:4]), row0_beat,
-                     row_spread(planes))
+                     row_spread(planes), window)
 
 
 ZERO_WRITE_DEPTH = 4
@@ -183,6 +197,10 @@ class Segment:
     index: int
     planes: int
     ready: int = -1
+    queued: int = -1
+    first_beat: int = 0
+    spans: bool = False
+    fetch: bool = False
 
     @property
     def row(self):
@@ -211,6 +229,7 @@ class TileRecord:
     slot: int
     offer: int
     accepted: list = field(default_factory=list)
+    header1_offer: int = -1
     last_accept: int = -1
     first_pixel: int = -1
     last_pixel: int = -1
@@ -267,8 +286,14 @@ class Block:
         self.activity = []
         starts = starts or [0] * len(shapes)
         tiles = [TileRecord(shape, n % SLOTS, starts[n]) for n, shape in enumerate(shapes)]
-        segments = [Segment(n, n % SLOTS, s, shape.lane_planes[s])
-                    for n, shape in enumerate(shapes) for s in range(ENTRIES)]
+        segments = []
+        base = 0
+        for n, shape in enumerate(shapes):
+            for s in range(ENTRIES):
+                first, spans, fetch = shape.window[s]
+                segments.append(Segment(n, n % SLOTS, s, shape.lane_planes[s], first_beat=base + first,
+                                        spans=spans, fetch=fetch))
+            base += shape.expected - 2
         lanes = [Lane() for _ in range(lane_total)]
 
         # burst port
@@ -277,7 +302,6 @@ class Block:
         source_beat = 0
         previous_accept = -1
         ready = True
-        header_at = None
         tiles_in_system = 0
         draining = 0
         releases = {}
@@ -296,6 +320,7 @@ class Block:
 
         # stream and dispatch
         stream_position = 0
+        low_beat = 0
         queue = []
         sub_ready = False
         row_groups = 0
@@ -346,7 +371,7 @@ class Block:
                 record.accepted.append(cycle)
                 previous_accept = cycle
                 if source_beat == 0:
-                    header_at = cycle
+                    record.header1_offer = cycle + 1 + pauses.get((source_tile, 1), 0)
                     tiles_in_system += 1
                     header_sums[cycle + st.header_sum] = shape
                 if source_beat == 1:
@@ -370,10 +395,23 @@ class Block:
                         seg.ready = self.entry_ready(tiles, seg)
                     if seg.ready < 0 or cycle < seg.ready:
                         break
+                    distance = seg.first_beat - low_beat
+                    if seg.fetch and distance != 0 and (distance != 1 or seg.spans):
+                        break
                     sent.append(seg)
                     stream_position += 1
                     if seg.index == ENTRIES - 1:
                         buffered -= tiles[seg.tile].shape.last_index + 1
+
+            # The aligner's beat window moves up one beat a cycle, and only while an entry waits in
+            # its queue. An entry that comes after the stream ran dry can wait a cycle for the
+            # window with its beats already in.
+            if stream_position < len(segments):
+                head = segments[stream_position]
+                if head.queued < 0:
+                    head.queued = self.entry_queued(tiles, head)
+                if 0 <= head.queued <= cycle and head.first_beat != low_beat:
+                    low_beat += 1
 
             # dispatch: lane state seen by the two entries at the queue head
             load = [None] * lane_total
@@ -545,8 +583,8 @@ class Block:
                 draining = tiles_in_system
             else:
                 draining = max(0, draining - released)
-            ready = self.burst_ready(tiles, source_tile, source_beat, header_at, take, cycle,
-                                     admit, buffered, tiles_in_system)
+            ready = self.burst_ready(tiles, source_tile, source_beat, take, cycle, admit, buffered,
+                                     tiles_in_system)
 
             # dispatch
             queue = queue[len(dispatched):] + sent
@@ -627,23 +665,45 @@ class Block:
 
         return tiles
 
-    def entry_ready(self, tiles, seg):
-        # earliest stream cycle of an entry once the beats it needs are in, -1 while unknown
+    def entry_queued(self, tiles, seg):
+        # first stream cycle of an entry from its row's arrival in the aligner, -1 while unknown
         st = self.stages
         record = tiles[seg.tile]
         shape = record.shape
-        need = shape.need_beat[seg.index]
         header = shape.header_beat[seg.index]
-        if len(record.accepted) <= max(need, header):
+        if len(record.accepted) <= header:
             return -1
         when = record.accepted[header] + (st.header1_front if header else st.header0_front)
-        if shape.lane_planes[seg.index] and need >= 2:
-            when = max(when, record.accepted[need] + st.payload_front)
+        # the beat count comes with header beat 0's read only when header beat 1 was offered at once
+        if not header and shape.beats > 1 and record.header1_offer > record.accepted[0] + 1:
+            if len(record.accepted) < 2:
+                return -1
+            when = max(when, record.accepted[1] + st.count_front)
         if seg.index == 0 and seg.tile >= SLOTS:
             previous = tiles[seg.tile - SLOTS].last_pixel
             if previous < 0:
                 return -1
             when = max(when, previous + st.release)
+        return when
+
+    def entry_ready(self, tiles, seg):
+        # earliest stream cycle of an entry once the beats it needs are in, -1 while unknown
+        record = tiles[seg.tile]
+        need = record.shape.need_beat[seg.index]
+        if seg.queued < 0:
+            seg.queued = self.entry_queued(tiles, seg)
+        if seg.queued < 0 or len(record.accepted) <= need:
+            return -1
+        when = seg.queued
+        if record.shape.lane_planes[seg.index] and need >= 2:
+            when = max(when, record.accepted[need] + self.stages.payload_front)
+        # beats past an early burst_last are read as zero beats, one a cycle after the cut
+        first, spans, fetch = record.shape.window[seg.index]
+        missing = 2 + first + spans - record.shape.beats
+        if fetch and missing >= 0:
+            if record.last_accept < 0:
+                return -1
+            when = max(when, record.last_accept + self.stages.payload_front + 1 + missing)
         return when
 
     def predict(self, countdown, work, newest, row0_pending, row0, stream=0):
@@ -658,17 +718,22 @@ class Block:
         return min(PREDICTION_LIMIT,
                    max(countdown, -(-ahead // lanes) + rule.lane_margin, row0_term, stream_term))
 
-    def burst_ready(self, tiles, source_tile, source_beat, header_at, take, cycle, admit,
-                    buffered, tiles_in_system):
+    def burst_ready(self, tiles, source_tile, source_beat, take, cycle, admit, buffered,
+                    tiles_in_system):
         # burst_ready of the next cycle; after a take the next beat must also be acceptable
         # as a new tile's first beat, because the beat taken may carry burst_last
         space = buffered <= BUFFER_BEATS - 2
         head_open = space and tiles_in_system <= TILE_LIMIT - 2
         if source_tile >= len(tiles) or source_beat == 0:
-            return head_open and not (take is not None and take[1] == 0)
+            if take is None:
+                return head_open
+            if take[1] == 0:
+                return False
+            # the port decides as if the tile's next expected beat could follow a cut
+            return head_open and (take[1] + 1 != tiles[take[0]].shape.expected - 1 or admit)
         shape = tiles[source_tile].shape
         if source_beat == 1:
-            if cycle < header_at + self.stages.header_peek - 1:
+            if cycle < tiles[source_tile].header1_offer + self.stages.header_peek - 2:
                 return False
             return space and (shape.expected != 2 or admit)
         gate = head_open if take is not None else space
