@@ -64,6 +64,8 @@ STREAM_DEPTH = 22
 ARBITRATION_MARGIN = 2
 # the earlier tiles' rows can queue too, so their output can end late
 COUNTDOWN_MARGIN = 8
+# above this backlog in planes per lane the tiles ahead still have results to queue
+BUSY_PLANES = 2
 # final beat accepted to the end of its tile's 16 stream cycles: 11 + 16 after header beat 0,
 # and 7 + 16 after a payload beat or header beat 1
 STREAM_AFTER_HEADER0 = 27
@@ -80,6 +82,7 @@ class Admission:
     stream_depth: int = 0
     arbitration_margin: int = 0
     countdown_margin: int = 0
+    busy_planes: int = 0
     drain: bool = False
 
     @classmethod
@@ -88,7 +91,8 @@ class Admission:
             lane_margin = LANE_MARGIN
         return cls("derived", lane_margin, row0_depth(stages, lanes),
                    output_margin=output_margin(lanes), stream_depth=STREAM_DEPTH,
-                   arbitration_margin=ARBITRATION_MARGIN, countdown_margin=COUNTDOWN_MARGIN, drain=True)
+                   arbitration_margin=ARBITRATION_MARGIN, countdown_margin=COUNTDOWN_MARGIN,
+                   busy_planes=BUSY_PLANES, drain=True)
 
 
 def output_margin(lanes):
@@ -351,7 +355,7 @@ class Block:
         while cycle < limit and out_tile < len(tiles):
             prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
             admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
-                                            and countdown + rule.countdown_margin <= rule.threshold)
+                                            and countdown + self.countdown_margin(work, newest) <= rule.threshold)
             # S has a margin too, because a row 0 that it admits can queue behind a later row
             if rule.stream_depth and stream + rule.stream_depth + rule.arbitration_margin > rule.threshold:
                 admit = False
@@ -705,6 +709,13 @@ class Block:
                 return -1
             when = max(when, record.last_accept + self.stages.payload_front + 1 + missing)
         return when
+
+    def countdown_margin(self, work, newest):
+        # the margin of F, which is wider while the lanes hold the tiles ahead
+        rule = self.admission
+        if max(work - newest, 0) > rule.busy_planes * self.lanes_count:
+            return rule.countdown_margin
+        return rule.arbitration_margin
 
     def predict(self, countdown, work, newest, row0_pending, row0, stream=0):
         # cycles from now to the first pixel beat of a tile whose last beat enters next cycle

@@ -155,6 +155,8 @@ def admission_from(args):
         changes["arbitration_margin"] = args.arbitration_margin
     if args.countdown_margin is not None:
         changes["countdown_margin"] = args.countdown_margin
+    if args.busy_planes is not None:
+        changes["busy_planes"] = args.busy_planes
     if args.drain is not None:
         changes["drain"] = bool(args.drain)
     return dataclasses.replace(admission, **changes)
@@ -169,6 +171,7 @@ def main(argv=None):
     parser.add_argument("--stream-depth", type=int, help="0 turns the stream term off")
     parser.add_argument("--arbitration-margin", type=int, help="margin of S")
     parser.add_argument("--countdown-margin", type=int, help="margin of F")
+    parser.add_argument("--busy-planes", type=int, help="backlog per lane above which F takes its own margin")
     parser.add_argument("--drain", type=int, choices=(0, 1))
     args = parser.parse_args(argv)
 
@@ -179,7 +182,7 @@ def main(argv=None):
     print(f"seed {args.seed}, {args.evaluations} model runs, {time.time() - started:.0f} s, "
           f"lanes {args.lanes}, {cycle_model.describe(admission)}, stream depth "
           f"{admission.stream_depth}, margins of F and S {admission.countdown_margin} and "
-          f"{admission.arbitration_margin}, "
+          f"{admission.arbitration_margin}, F's own margin above {admission.busy_planes} planes per lane, "
           f"drain after a cut tile {admission.drain}")
     print(f"worst latency {score} cycles")
     for n, (d, record) in enumerate(zip(stream, records)):

@@ -121,16 +121,20 @@ def main(argv=None):
     parser.add_argument("--starts", type=int, default=25)
     parser.add_argument("--steps", type=int, default=400)
     parser.add_argument("--countdown-margin", type=int, help="margin of F")
+    parser.add_argument("--busy-planes", type=int, help="backlog per lane above which F takes its own margin")
     args = parser.parse_args(argv)
 
     admission = cycle_model.Admission.derived(cycle_model.Stages(), lanes=args.lanes)
     if args.countdown_margin is not None:
         admission = dataclasses.replace(admission, countdown_margin=args.countdown_margin)
+    if args.busy_planes is not None:
+        admission = dataclasses.replace(admission, busy_planes=args.busy_planes)
     evaluator = Evaluator(args.lanes, admission)
     started = time.time()
     score, stream = search(evaluator, args.seed, args.starts, args.steps)
     print(f"seed {args.seed}, {evaluator.runs} model runs, {time.time() - started:.0f} s, lanes {args.lanes}, "
-          f"margins of F and S {admission.countdown_margin} and {admission.arbitration_margin}")
+          f"margins of F and S {admission.countdown_margin} and {admission.arbitration_margin}, "
+          f"F's own margin above {admission.busy_planes} planes per lane")
     print(f"worst latency {score} cycles")
     for n, (planes, record) in enumerate(zip(stream.tiles(), evaluator.records(stream))):
         print(f"tile {n}: planes {''.join(f'{count:x}' for count in planes)} accepted {record.accepted} "

@@ -6,6 +6,7 @@ module fbd_burst_buffer #(
   parameter int STREAM_DEPTH = 22,
   parameter int ARBITRATION_MARGIN = 2,
   parameter int COUNTDOWN_MARGIN = 8,
+  parameter int BUSY_PLANES = 2,
   parameter int OUTPUT_BEATS = 16,
   parameter int HEADER_CREDITS = 2,
   parameter int PAYLOAD_CREDITS = 6
@@ -62,6 +63,7 @@ module fbd_burst_buffer #(
   localparam int STREAM_AFTER_HEADER0 = 27;
   localparam int STREAM_AFTER_BEAT = 23;
   localparam int STREAM_LIMIT = THRESHOLD - STREAM_DEPTH - ARBITRATION_MARGIN;
+  localparam int BUSY_LIMIT = LANES * BUSY_PLANES;
 
   // smallest reciprocal that divides exactly below 64 * LANES
   function automatic int reciprocal_shift();
@@ -276,6 +278,7 @@ module fbd_burst_buffer #(
   logic [6:0]  stream_chain;
   logic [5:0]  stream_load;
   logic [6:0]  stream_term;
+  logic        lanes_busy;
 
   // burst port input register
   assign take = burst_valid & burst_ready;
@@ -1020,11 +1023,15 @@ module fbd_burst_buffer #(
   assign prediction = (lane_prediction > held_limited) ? lane_prediction : held_limited;
 
   // P <= THRESHOLD, term by term so that the divider stays off the burst_ready path
-  // S is held two cycles lower, because a row 0 result that reaches its group bus while the output
-  // still waits for the previous tile's last row is not yet urgent and can queue behind a later row.
-  // F is held eight cycles lower, because the same queueing delays later rows of the tiles ahead, so
-  // their output can end several cycles after the 16 beats that the load of F allows for.
-  assign admit = (countdown <= 7'(THRESHOLD - COUNTDOWN_MARGIN)) & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
+  // F and S are held two cycles lower, because a row 0 result that reaches its group bus while the
+  // output still waits for the previous tile's last row is not yet urgent and can queue behind a
+  // later row. While the lanes still hold the tiles ahead, the same queueing delays their own rows,
+  // so their output can end several cycles after the 16 beats that the load of F allows for, and F
+  // is then held eight cycles lower.
+  assign lanes_busy = ahead > AHEAD_BITS'(BUSY_LIMIT);
+  assign admit = (countdown <= 7'(THRESHOLD - ARBITRATION_MARGIN))
+               & (~lanes_busy | (countdown <= 7'(THRESHOLD - COUNTDOWN_MARGIN)))
+               & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
                & (stream <= 6'(STREAM_LIMIT)) & (draining == 4'd0);
 
 endmodule
