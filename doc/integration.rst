@@ -122,10 +122,10 @@ away. Stalls on ``pixel_ready`` add to the latency, and a tile that ends early
 
 Worst-case tiles sent back to back leave at 272 / 12 = 22.67 cycles a tile at
 L = 12, and the scheduler may count on this rate for sustained traffic. A build
-with more lanes is slower than max(272 / L, 16), because dispatch keeps each
-entry for its home lane group and the admission hold on F sets the pace at
-L = 16. The model gives 23.32, 22.61, 21.52, 17.45, 18.00, 17.00 and 16.97 cycles
-a tile at L = 13 to 19 (``python3 model/fbd_cycle.py --summary``).
+with 13 to 15 lanes is slower than 272 / L, because dispatch keeps each entry for
+its home lane group. Sustained worst-case tiles leave at 23.33, 22.67 and 21.50
+cycles a tile at L = 13, 14 and 15 (``python3 model/fbd_cycle.py --summary``,
+tiles 60 to 239 of 300, a whole number of dispatch periods).
 
 .. list-table:: Limits and measured figures at L = 12
    :header-rows: 1
@@ -137,12 +137,12 @@ a tile at L = 13 to 19 (``python3 model/fbd_cycle.py --summary``).
      - Run
    * - Latency, worst tile
      - 31 cycles
-     - 30 cycles
-     - ``fullpass-1``, testbench run latency
+     - 29 cycles
+     - testbench run latency at commit 3758c4e (``runs/lane-pair-2.rst``)
    * - Sustained worst-case tiles
      - 22.67 cycles a tile
      - 22.67 cycles a tile
-     - ``fullpass-1``, testbench run workload
+     - testbench run workload at commit 3758c4e
 
 
 Pins per edge

@@ -13,7 +13,7 @@ bit-exact reference.
 Ports
 =====
 
-The top module has one parameter, ``LANES`` (12, range 12 to 19).
+The top module has one parameter, ``LANES`` (12, range 12 to 15).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -176,7 +176,7 @@ the next beat is header beat 0 of the next tile.
      - Until ENABLE is 1 again
    * - Seven tiles in the block, each counted from its header beat 0 accepted
        to its 16th pixel beat accepted, and the next beat would start a tile
-     - Until a tile leaves
+     - Until two cycles after a tile leaves
    * - A new tile may not start (ENABLE 0 applied, seven tiles in the block, or
        63 of the buffer's 64 beats in use)
      - The cycle after each accepted beat, so the rest of the tile is taken
@@ -461,9 +461,9 @@ Latency is counted from the acceptance of a tile's last beat to its first pixel
 beat valid, with ``pixel_ready`` high. The limit is 31 cycles for every
 well-formed tile. A tile that ends early (FRAMING) is not held, so its latency is
 not bounded. The sustained rate for worst-case tiles sent back to back is 272 / L
-cycles per tile at L = 12, 22.67 cycles. At L = 13 to 19 it is 23.32, 22.61,
-21.52, 17.45, 18.00, 17.00 and 16.97 cycles, slower than max(272 / L, 16)
-(specification, section Dispatch and lanes).
+cycles per tile at L = 12, 22.67 cycles. At L = 13, 14 and 15 it is 23.33, 22.67
+and 21.50 cycles, slower than 272 / L (specification, section Dispatch and
+lanes). Each rate is measured over a whole number of dispatch periods.
 
 .. list-table:: Figures at L = 12
    :header-rows: 1
@@ -496,18 +496,18 @@ cycles per tile at L = 12, 22.67 cycles. At L = 13 to 19 it is 23.32, 22.61,
      -
      - 29
    * - Sustained worst-case tiles, cycles per tile
-     - 22.61
+     - 22.67
      - 22.666666666666668
 
 The model figures come from ``python3 model/fbd_cycle.py --lanes 12``, and those
-for every L from 12 to 19 are in the Rugbyne-FBD specification (section Latency
+for every L from 12 to 15 are in the Rugbyne-FBD specification (section Latency
 and throughput). The testbench figures come from its latency and workload runs
 (``+test=latency`` and ``+test=workload`` in ``signoff run signoff/fbd.toml --only
 lock,design,bench``). The two use different tiles for the short-tile cases: the
 model's short tile ends row 0 in one payload beat, the testbench's in two. The
-model averages the rate over 31 tiles, which is not a whole number of the
-three-tile dispatch period at L = 12, and the testbench over 120 tiles, which
-is.
+model averages the rate over tiles 60 to 239 of 300 and the testbench over the
+120 tiles from tile 20 to tile 140 of 200, each a whole number of the three-tile
+dispatch period at L = 12.
 
 
 Tile abort (final revision)

@@ -6,7 +6,7 @@ Rugbyne-FBD decodes compressed 8x8 RGBA8 tiles for a mobile GPU's texture and
 display read path. Tiles arrive from the L2 slice on the west edge as 256-bit
 beats, are decoded plane by plane in a row of L decode lanes in the middle of the
 block, and leave on the east edge toward the crossbar as 128-bit beats of four
-pixels. L is set by the parameter ``LANES`` anywhere from 12 to 19 and is built
+pixels. L is set by the parameter ``LANES`` anywhere from 12 to 15 and is built
 at 12. The block is one flat level, ``fbd``, in ASAP7 at 1.125 GHz (888.8 ps),
 with 84,958 cells at L = 12 (``make synth``) and 12 SRAM macros. The ports and
 registers are specified in the Rugbyne-FBD interface specification.
@@ -324,10 +324,9 @@ group.
 
 Because a busy group keeps its home entries, the lanes of a group set the pace
 when the lane count is not a multiple of 4. Without admission control the model
-gives 23.32, 22.61 and 21.52 cycles per worst-case tile at L = 13, 14 and 15
-against targets of 20.92, 19.43 and 18.13, and 18.00, 17.00 and 16.58 at L = 17,
-18 and 19 against 16.00 (``python3 model/fbd_cycle.py --rule open --lanes L``).
-L = 12 and 16 meet their targets.
+gives 23.33, 22.67 and 21.50 cycles per worst-case tile at L = 13, 14 and 15
+against targets of 20.92, 19.43 and 18.13 (``python3 model/fbd_cycle.py --rule
+open --summary``, tiles 60 to 239 of 300). L = 12 meets its target.
 
 Group buses, banks and output
 -----------------------------
@@ -475,25 +474,35 @@ In every cycle the front end forms::
 with D = 23. P counts from the current cycle to the predicted first pixel beat
 of a tile whose last beat is accepted in the next cycle. ``burst_ready`` for a
 beat that may be the tile's last is set only when P <= 32, F <= 30, S <= 8 and
-C = 0, so the tile's first pixel beat is predicted at most 31 cycles after its
-last beat.
+C = 0, and F <= 24 while W - N > 2L, so the tile's first pixel beat is predicted
+at most 31 cycles after its last beat.
 The terms bound, in turn, the end of output of earlier tiles, the lanes' work
 ahead of the newest tile's row 0 (W - N is the backlog of earlier tiles plus the
 newest tile's row 0), the path of the newest tile's row 0, and the subblock
 stream ahead of the next tile's row 0.
 
-The hold tests the terms one at a time (F <= 30, W - N <= L x (32 - D), R <= 32
-and S <= 8), which keeps the division off the ``burst_ready`` path. P itself is
+The hold tests the terms one at a time (F <= 30 or 24, W - N <= L x (32 - D),
+R <= 32 and S <= 8), which keeps the division off the ``burst_ready`` path. P itself is
 registered for the load of F. The division by the constant L is a reciprocal
-multiply that is exact over the whole range of W, and a shift at L = 16.
+multiply that is exact over the whole range of W.
 
 F and S are held two cycles below the other terms (the arbitration margin
-A = 2). A row 0 result that reaches its group bus while the output still waits
-for the previous tile's row 7 is not urgent yet, so it can queue behind a result
-of a later row, which in turn can lose its channel bank to direct writes for a
-few cycles. The margin keeps the next tile's row 0 from arriving in that window
-when F or S decides. It enters the hold only, not P, so the load of F and the
-sustained rates are unchanged.
+A = 2), and F eight cycles below them while the lanes' backlog W - N is above
+2L planes (the busy margin A_B = 8, parameters ``COUNTDOWN_MARGIN`` and
+``BUSY_PLANES``). A result enters its group bus queue in order, and only a
+result still in its lane's result register can go ahead as urgent for the row
+that the output waits for. A result of an earlier row can therefore queue behind
+a result of a later row that waits for its channel bank, while the bank takes
+turns with other rows and with the direct writes of the next tile's entries
+without planes. A row 0 that F or S admits can meet this while the output still
+waits for the previous tile's row 7, which A covers. While the lanes still hold
+the tiles ahead, their own rows meet it too, and their output can run several
+cycles past the 16 + G + m that the load of F allows for, which A_B covers. Once
+the backlog is down to 2L planes the tiles ahead have few results left to write,
+and tiles whose output F paces, such as header-only tiles, keep their rate. The
+margins enter the hold only, not P, so the load of F is unchanged. At L = 12 to
+15 the lanes set the pace of worst-case tiles and F never decides, so A_B leaves
+their sustained rates unchanged.
 
 The load of F adds G because a subblock stream that sets the pace delivers one
 row every two cycles, as fast as the output takes them, so a row that is deeper
@@ -566,8 +575,9 @@ for a row 0 of 9 planes in the second stream cycle behind a tile whose 32
 entries all wait for its last beat: with S = 8 at the hold the stream is free 8
 cycles after cycle t and the pixel beat follows 22 cycles later, 29 cycles after
 the last beat. F is exact only when the previous tile's output runs without a
-gap, and then the margin A also leaves the next tile 29 cycles. With F or S
-deciding, A covers the arbitration of the group buses and the crossbar. The lane
+gap, and then the margin A leaves the next tile 29 cycles, or A_B 23 cycles.
+With F or S deciding, A and A_B cover the arbitration of the group buses and the
+crossbar. The lane
 term is not exact, because D is 5 cycles above its floor of 18. The bound of 31
 cycles therefore holds where the terms are upper bounds. That rests on the stage
 depths, which the comparison with the testbench fixes, and on the arbitration
@@ -593,60 +603,32 @@ max(272 / L, 16) cycles each, or the back end's own rate where that is slower
    * - 12
      - 22.67
      - 22.67
-     - 12 to 29
-     - 12 to 29
+     - 9 to 26
+     - 9 to 29
      - none
    * - 13
      - 20.92
      - 23.32
-     - 16 to 30
-     - 16 to 30
+     - 14 to 30
+     - 14 to 30
      - none
    * - 14
      - 19.43
      - 22.61
-     - 18 to 29
-     - 18 to 30
+     - 15 to 27
+     - 15 to 30
      - none
    * - 15
      - 18.13
      - 21.52
-     - 19 to 27
-     - 19 to 30
-     - none
-   * - 16
-     - 17.00
-     - 17.00
-     - 0 to 21
-     - 0 to 30
-     - none
-   * - 17
-     - 16.00
-     - 18.00
-     - 16 to 25
-     - 16 to 30
-     - none
-   * - 18
-     - 16.00
-     - 17.00
-     - 0 to 23
-     - 0 to 30
-     - none
-   * - 19
-     - 16.00
-     - 16.58
-     - none
-     - 0 to 30
+     - 14 to 24
+     - 14 to 30
      - none
 
 D = 23 was chosen with the rule of the freeze, as the largest value that passed
-at every L except 19. With the hold on F at 30 it still passes at L = 12 to 15
-and 17 to 18, but at L = 16, where F sets the pace of worst-case tiles, it gives
-17.45 cycles per tile against 17.00 (``python3 model/fbd_cycle.py --summary``).
-D from 19 to 21 passes at every L except 19. D is 23 at every L, which the
-streams and searches of section Soundness cover. At L = 19 no D keeps the back
-end's own 16.58 cycles per tile, because m lets F admit one tile per 17 cycles
-at the most (16.97 at D = 23).
+at every L then accepted except one. With the margins of F and S it still
+passes at L = 12 to 15, where every D from 15 to 24 passes. D is 23 at every L,
+which the streams and searches of section Soundness cover.
 
 The simpler rule P = max(F, ceil(W / L) + D), with F loaded with P' + 14, passes
 at no L. Its score ignores the remaining pipeline of the tile ahead, so a
@@ -676,68 +658,67 @@ both are now in the vectors of the testbench (section Test plan):
   cut tiles that took a later tile to 38 cycles, and one without S found a tile
   whose entries all waited for its last beat at 33 cycles.
 
-The same queueing delays a row 0 that S admits, so S has the margin A too. The
-lane pairs of the model's self-test are short streams sent from an idle block.
-In the first two, two tiles are sent back to back, the second tile's row 0
-decoding while the first tile's last rows are still being written. In the second
-pair at L = 15 to 17, S and F both stand at their limits when the second tile's
-last beat is decided, and the first tile's output ends three cycles after F.
-With the hold at S <= 10 the second tile takes 32 cycles, and with the hold at
-S <= 8 it takes 30.
+The same queueing delays a row 0 that S admits, so S has the margin A too. It
+also delays the rows of the tiles ahead. A header-only tile behind a tile with
+deep segments in rows 0 to 2 and light ones in rows 3 to 5 took 32 cycles at
+L = 12 with F held two cycles low in every cycle. The deep tile's row 2 result
+for channel 1 waited in its group bus queue behind a row 5 result for channel 2,
+which waited four cycles for bank 2 while the bank took turns with other rows
+and with the header-only tile's direct writes. The output waited for row 2, and
+the deep tile's 16 beats took 21 cycles where the load of F allows 17. The busy
+margin A_B holds such a last beat while the lanes still hold more than 2L planes
+ahead of the newest tile's row 0. A climbing search on such streams finds no
+tile above 30 cycles with it, and 33 to 35 cycles without it (table below).
+With A_B on every cycle instead, header-only tiles sent back to back would take
+23 cycles each instead of 17, because F paces them. At L = 16 to 19 the margin
+would slow back-to-back worst-case tiles from 17.00 to 18.00 cycles to 19.50 to
+19.67, because F paces them there, so those counts are not accepted and ``fbd`` fails
+to elaborate outside 12 to 15.
 
-The next four pairs send a header-only tile, a tile with a full row 0 and a
-second header-only tile. In the first of them every beat follows at once, and in
-the other three the first tile's header beat 1 is offered 2, 3 and 4 cycles
-late. The rule above does not bound them. In the RTL and in the model alike the
-last tile takes 32 cycles at L = 12 in the first, and 33 cycles at L = 14 and 32
-at L = 19 in the others, with the same figures for each of the three pauses. The
-last pair sends two worst-case tiles, the second tile's header beat 1 offered 8
-cycles late, so that its row 0 finds the aligner's window a beat behind.
+The lane pairs of the model's self-test are short streams sent from an idle
+block. In the first two, two tiles are sent back to back, the second tile's
+row 0 decoding while the first tile's last rows are still being written. In the
+second pair at L = 15, S and F both stand at their limits when the second tile's
+last beat is decided. The next four pairs send a header-only tile, the deep tile
+above and a second header-only tile, with the first tile's header beat 1 offered
+at once and 2, 3 and 4 cycles late. The last pair sends two worst-case tiles,
+the second tile's header beat 1 offered 8 cycles late, so that its row 0 finds
+the aligner's window a beat behind.
 
 .. list-table:: Latency of the last tile in the lane pairs with header-only tiles, cycles (RTL and model)
    :header-rows: 1
-   :widths: 40 7 7 7 7 7 7 7 7
+   :widths: 52 12 12 12 12
 
    * - Pair
      - L = 12
      - 13
      - 14
      - 15
-     - 16
-     - 17
-     - 18
-     - 19
-   * - Header beat 1 at once (pair 2)
+   * - Header beat 1 at once (pair 2), F held two cycles low in every cycle
      - 32
      - 28
      - 27
      - 27
-     - 27
-     - 27
-     - 27
-     - 27
-   * - Header beat 1 offered 2, 3 or 4 cycles late (pairs 3 to 5)
+   * - Header beat 1 offered 2, 3 or 4 cycles late (pairs 3 to 5), the same
      - 28
      - 29
      - 33
      - 31
-     - 31
-     - 31
-     - 31
-     - 32
+   * - Pair 2, this rule
+     - 24
+     - 20
+     - 19
+     - 19
+   * - Pairs 3 to 5, this rule
+     - 23
+     - 23
+     - 27
+     - 25
 
-``python3 -m model.selftest`` runs the pairs at L = 13 to 19, and
+``python3 -m model.selftest`` runs the pairs at L = 13 to 15, and
 ``scripts/lane_pair.sh`` runs them through the RTL at any L, because the
 testbench runs only the L that the block is built with. It compares each tile's
 latency and the cycle in which each tile's last beat is accepted with the model's.
-
-L = 20 is not accepted, and ``fbd`` fails to elaborate outside 12 to 19. At
-L = 20 m is 0, and the search finds streams in which the output of the tile
-ahead ends three cycles after F, so that a well-formed tile takes 32 cycles
-(``python3 model/latency_search.py --lanes 20 --seed 2 --evaluations 8000``).
-Its three tiles take 32 cycles also with every length made legal and without
-the late ``burst_last``. A third cycle of margin on F would slow back-to-back
-worst-case tiles there from 16.32 to 17.00 cycles each.
 
 ``python3 model/latency_search.py --seed N --lanes L`` searches for the worst
 stream at L (12 by default) and prints it with its latency. Each run draws
@@ -765,7 +746,10 @@ cut tile's own latency is left out, as the rule allows.
      -
 
 The vectors ``latency_search`` hold 11 tiles with late and early
-``burst_last`` in which tile 9 takes 30 cycles at L = 12.
+``burst_last``. The RTL and the model give them 15, 11, 17, 10, 18, 28, 22, 25
+and 25 cycles at L = 12 (tiles 6 and 11 are cut). The file holds the latencies of
+the rule without A_B (15, 15, 16, 15, 19, 28, 28, 30 and 25), so the testbench's
+cases run fails on it and the item is open (``tb/pending``).
 
 .. list-table:: Worst latency found by the search at every L, cycles (``--seed N --evaluations 8000 --lanes L``)
    :header-rows: 1
@@ -779,28 +763,44 @@ The vectors ``latency_search`` hold 11 tiles with late and early
      - 29
    * - 13
      - 1 to 3, 6 to 8
-     - 30
+     - 29
    * - 14
      - 1 to 3, 6 to 8
      - 29
    * - 15
      - 1 to 3, 6 to 8
-     - 30
-   * - 16
-     - 1 to 8
-     - 30
-   * - 17
-     - 1 to 4, 6 to 8
      - 29
-   * - 18
-     - 1 to 4, 6 to 8
-     - 30
-   * - 19
-     - 1 to 8
-     - 30
 
-No search at L = 12 to 19 reached 31 cycles. The lane pairs with header-only
-tiles, which the searches did not find, take up to 33 cycles (section Soundness).
+``python3 model/queue_search.py --seed N --lanes L`` searches the streams of the
+lane pairs with header-only tiles, which ``latency_search`` did not reach. Each
+run starts 25 times from one or two tiles with deep segments in their first
+rows and light ones in the rest, between header-only tiles, and climbs 400 steps
+on single changes of a subblock's planes in any tile and of the source's pause
+before header beat 0 or 1 of any tile.
+
+.. list-table:: Worst latency found by the queue search, seeds 1 to 3, cycles (``--seed N --lanes L``)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Rule
+     - L = 12
+     - 13
+     - 14
+     - 15
+   * - This rule
+     - 30
+     - 30
+     - 30
+     - 30
+   * - F held two cycles low in every cycle (``--countdown-margin 2``)
+     - 35
+     - 34
+     - 35
+     - 34
+
+With the backlog level of A_B raised from 2 to 3 planes a lane the search still
+finds 30 cycles at every L (seed 1), at 5 planes it finds 31 at L = 14 and at 7
+planes 32 at L = 12 and 14 (seed 3), so the level of 2 leaves room.
 
 The testbench checks that every tile of the six ``latency_*`` vector files shows
 exactly the model's latency (section Test plan). The model takes the source's
@@ -817,20 +817,17 @@ on the per-tile latencies above and on the testbench runs.
 
 .. list-table:: Worst latency in generated streams, cycles
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 52 16 16 16
 
    * - Streams (command)
      - L = 12
-     - L = 13 to 15
-     - L = 16
-     - L = 17 to 19
+     - L = 13 and 14
+     - L = 15
    * - 300 random streams per L, seed 1 (``python3 model/fbd_cycle.py --random 300 --seed 1``)
      - 29
      - 29
      - 29
-     - 29
    * - 300 skewed streams per L, seed 1 (``--skewed 300 --seed 1``)
-     - 28
      - 28
      - 28
      - 28
@@ -844,7 +841,7 @@ or rows, for example full precision on channels 2 and 3 with an empty row 0.
 Each term is an upper bound only under assumptions that the model shows but
 does not prove. The weakest is that a tile's output takes 16 cycles plus G and
 m, and that arbitration in the group-bus queues and the crossbar costs no more
-than A. The constants must be derived again with the model whenever a stage
+than A, or A_B while the lanes are busy. The constants must be derived again with the model whenever a stage
 depth or an arbitration rule of the back end changes, and the model must then be
 checked against the testbench again. The testbench measures the worst latency
 and the sustained rate (section Latency and throughput).
@@ -858,7 +855,7 @@ D = 23, R loaded with 28 and m as in section Admission control.
 
 .. list-table:: Worst latency per case, cycles (``python3 model/fbd_cycle.py --summary``)
    :header-rows: 1
-   :widths: 8 12 12 14 16 14 12 12
+   :widths: 8 11 11 12 14 12 11 11 10
 
    * - L
      - Idle, worst-case tile
@@ -866,7 +863,8 @@ D = 23, R loaded with 28 and m as in section Admission control.
      - Worst-case tiles back to back
      - Short and header-only tiles behind worst-case tiles
      - Header-only tile behind a 9-plane row 0
-     - Cycles per worst-case tile
+     - Cycles per worst-case tile, tiles 16 to 47 of 48
+     - Sustained cycles per worst-case tile, tiles 60 to 239 of 300
      - Target
    * - 12
      - 20
@@ -876,75 +874,48 @@ D = 23, R loaded with 28 and m as in section Admission control.
      - 28
      - 22.61
      - 22.67
+     - 22.67
    * - 13
      - 20
      - 29
-     - 23
+     - 21
      - 29
      - 28
      - 23.32
+     - 23.33
      - 20.92
    * - 14
      - 20
      - 29
-     - 24
+     - 21
      - 29
      - 28
      - 22.61
+     - 22.67
      - 19.43
    * - 15
      - 20
      - 29
-     - 25
+     - 22
      - 29
      - 28
      - 21.52
+     - 21.50
      - 18.13
-   * - 16
-     - 20
-     - 29
-     - 20
-     - 29
-     - 28
-     - 17.45
-     - 17.00
-   * - 17
-     - 20
-     - 29
-     - 23
-     - 29
-     - 28
-     - 18.00
-     - 16.00
-   * - 18
-     - 20
-     - 29
-     - 21
-     - 29
-     - 28
-     - 17.00
-     - 16.00
-   * - 19
-     - 20
-     - 29
-     - 21
-     - 29
-     - 28
-     - 16.97
-     - 16.00
 
 The short tile codes only row 0 (Y, Co and Cg at full precision) in one payload
 beat, so row 0 ends in the tile's last beat. The mixed case sends six worst-case
 tiles, a short tile, three worst-case tiles, a header-only tile, two worst-case
 tiles, a short tile, two header-only tiles and two worst-case tiles back to back.
 The last case is a tile with one 9-plane segment in row 0 and nothing else,
-followed at once by a header-only tile. The cycles per tile are averaged over
-tiles 16 to 47 of 48. At L = 12 the rate meets its target with the lanes busy in
-100.0% of the window's lane-cycles. The model's 22.61 lies below 272 / 12 because
-its 31-tile window is not a whole number of the three-tile period of dispatch. At
-L = 16 the hold on F misses the target with D = 23 (section Derivation),
-and at the other lane counts the home groups of dispatch set the rate (section
-Dispatch and lanes).
+followed at once by a header-only tile. The first rate column averages the
+48-tile case over tiles 16 to 47, a window of 31 tiles that is not a whole number
+of the dispatch period, so it gives 22.61 at L = 12, below 272 / 12. The
+sustained rate averages 300 worst-case tiles sent back to back over tiles 60 to
+239, 180 tiles, which is a whole number of the period at every accepted L. At
+L = 12 it meets its target with the lanes busy in 100.0% of the 48-tile case's
+lane-cycles, and at L = 13 to 15 the home groups of dispatch set the rate
+(section Dispatch and lanes).
 ``python3 model/fbd_cycle.py --lanes 12`` prints the latency of every tile in each
 case.
 
@@ -961,7 +932,7 @@ idle block and prints the latency of every tile, which must equal the model's
 (``latency_meet``, ``latency_cut``, ``latency_cut_queue`` and
 ``latency_search``).
 
-.. list-table:: Testbench figures at L = 12 (``signoff run signoff/fbd.toml --only lock,design,bench``)
+.. list-table:: Testbench figures at L = 12 (``signoff run signoff/fbd.toml --only lock,bench,coverage,mutants`` at commit 3758c4e)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -988,11 +959,12 @@ idle block and prints the latency of every tile, which must equal the model's
      - 19, 29 and 28 cycles, as the model
    * - ``+test=cases``, ``latency_search``
      - Worst latency of the nine tiles that are not cut
-     - 30 cycles (tile 9), every tile as the model
+     - 28 cycles (tile 7), every tile as the model, six tiles unlike the file
+       (open, section Soundness)
 
 The worst latency of the latency run is that of a narrow tile whose row 0 ends
 in a last beat held back on the port. In the workload run ``burst_valid``
-waited on ``burst_ready`` in 2,126 of 4,568 cycles, about 10.6 per tile. Three of
+waited on ``burst_ready`` in 2,129 of 4,568 cycles, about 10.6 per tile. Three of
 them are the wait for header beat 1, and the rest hold the tiles to the lanes'
 22.67 cycles against the port's 15.
 
@@ -1777,7 +1749,7 @@ With one to six aborts in each of 300 random streams per lane count, the tiles
 that are not killed keep the worst latency of the same streams without aborts at
 every L, and W returns to 0 at the end of every stream. The figures come from
 ``python3 model/fbd_cycle.py --aborts 300`` in the final revision's sources (seed
-1, about two minutes).
+1, about 80 seconds).
 
 .. list-table:: Worst latency of tiles not killed, cycles (``--aborts 300``)
    :header-rows: 1
@@ -1787,14 +1759,10 @@ every L, and W returns to 0 at the end of every stream. The figures come from
      - With aborts
      - Same streams without aborts
      - Tiles killed
-   * - 12 to 19
+   * - 12 to 15
      - 29
      - 29
-     - 158 to 198
-   * - 20, not accepted
-     - 32
-     - 32
-     - 168
+     - 190 to 225
 
 These streams draw their tiles after the abort cycles from one generator, so they
 differ from those of section Soundness.
@@ -1857,7 +1825,7 @@ Beside the bench, ``scripts/xcheck.sh`` checks on the RTL and on the final
 netlist that no control output is unknown after reset, and
 ``scripts/scan_flush.sh`` shifts a pattern through every one of the nine chains
 of the final netlist. ``scripts/lane_pair.sh L`` runs the lane pairs of the
-model's self-test through the RTL built with ``LANES`` = L (19 by default) and
+model's self-test through the RTL built with ``LANES`` = L (12 by default) and
 fails when a tile's latency is above 31 cycles or differs from the model's, or
 when a tile's last beat is accepted in another cycle than in the model.
 

@@ -263,3 +263,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing (not read for this run)
      - both routes 0 violations; sign-off DRC and routing checks passed
      - 12,296 um² (sign-off cell_area_um2)
+   * - lane-pair-2
+     - model and RTL study of admission control at L = 12 to 19 (no layout): F held 8 low while W - N > 2L, LANES 12 to 15; sign-off function checks OPEN on the specification's latency_search vector
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing

@@ -44,7 +44,7 @@ def main():
     parser.add_argument("command", choices=("count", "write", "expect", "accepted"))
     parser.add_argument("--pair", type=int, default=0)
     parser.add_argument("--out", default=".")
-    parser.add_argument("--lanes", type=int, default=19)
+    parser.add_argument("--lanes", type=int, default=12)
     args = parser.parse_args()
     if args.command == "count":
         print(len(selftest.LANE_PAIRS))

@@ -12,7 +12,7 @@ fail() {
   exit 1
 }
 
-lanes=${1:-19}
+lanes=${1:-12}
 out=${2:-build/lane_pair}
 source=${3:-.}
 limit=31

@@ -145,7 +145,7 @@ def pause_text(pauses):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, nargs="+", default=[12, 14, 19])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[12, 13, 14, 15])
     parser.add_argument("--streams", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "pause_streams"))

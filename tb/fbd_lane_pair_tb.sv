@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module fbd_lane_pair_tb #(
-  parameter int LANES = 19,
+  parameter int LANES = 12,
   parameter int BEAT_LIMIT = 256,
   parameter int TILE_LIMIT = 16
 );

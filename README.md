@@ -4,23 +4,25 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-The block's sources differ from those of releases 1.0 and 1.1 in three ways, each of which changes the layout. The macros' setup and hold times are derated by 10% in both modes, where before only their delays were. The CTRL bit paths and the flag clear request and mask are bound to 800 ps, as the specification's section Crossings states, where before they had one core period. Admission control holds the stream term S two cycles low, and `LANES` accepts 12 to 19 (run `lane-pair-1`, `runs/lane-pair-1.rst`). Every hold repair of the flow now also takes the kit's hold cells, because buffers alone could not meet the macros' derated 55 ps hold time beside their pins. Each revision must therefore be laid out and signed off again. The base revision, ECO 1 and the final revision have been; the speed grade has not.
+Admission control changed after the base revision, ECO 1 and the final revision were last laid out and signed off. A header-only tile behind a tile with deep segments in its early rows took 32 cycles from its last beat to its first pixel beat at L = 12, and 33 at L = 14 when the first tile's header beat 1 came late, because results of the tile ahead queued behind later rows' results in the group buses and the crossbar and its output ran several cycles past the end that F allows for. F is now held eight cycles low, not two, while the lanes' backlog ahead of the newest tile's row 0 is above 2 planes a lane, and `LANES` accepts 12 to 15, since at 16 to 19 F sets the pace of worst-case tiles and the wider margin would slow them (run `lane-pair-2`, `runs/lane-pair-2.rst`). Each revision must therefore be laid out and signed off again. The base revision's run `closure-5` has started from synthesis; ECO 1, the final revision and the speed grade have no layout of the current sources.
 
-The base revision is signed off on the current sources. Run `closure-4` (`runs/closure-4.rst`) took it from synthesis to GDS with the flow of commit a6144f8 at 8 threads, and `signoff run signoff/fbd.toml` gave "SIGNOFF PASS fbd: 29 passed" at commit 58ed0f8, with the project's own scripts passing. `signoff/pending` is empty.
+No revision of the current sources is signed off, and none can pass until one file of the specification matches them. The specification's latency vectors `tests/cases/latency_search.latency.hex` hold the latencies of the rule before the change, so the bench's cases run fails on that stream, where the RTL and the model both give the new latencies (15 11 17 10 18 cut 28 22 25 25 cut against 15 15 16 15 19 cut 28 28 30 25 cut). The coverage and mutant checks need every bench run to pass with no mutant on, so they cannot run. `tb/pending` lists the three items, a sign-off of the current sources ends in SIGNOFF OPEN at best, and the mutant score and coverage of the changed RTL are not measured. The other five latency files and the rest of the bench pass unchanged.
+
+The figures and pictures below of runs `closure-4`, `eco1-8` and `eco2-5` are of the sources before this change (admission control as of commit 6bfed31, `LANES` 12 to 19). On them, run `closure-4` (`runs/closure-4.rst`) took the base revision from synthesis to GDS with the flow of commit a6144f8 at 8 threads, and `signoff run signoff/fbd.toml` gave "SIGNOFF PASS fbd: 29 passed" at commit 58ed0f8, with the project's own scripts passing.
 
 ![Routed base revision](doc/images/closure4_final.png)
 
 The picture shows the routed base revision of run `closure-4` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
 
-The block is not signed off as a whole, because the speed grade at 1.2 GHz has no routed layout of the current sources. Release 1.0's two revisions are signed off on them: ECO 1 in run `eco1-8` and the final revision (ECO 2) in run `eco2-5`, each a scripted stage on the routed database of the revision before it, from `closure-4`'s base. The speed grade's stages have run up to global route (run `fbd1200-2`, `runs/fbd1200-2.rst`); its detailed route, which does not fit in the machine's memory beside another route, waited for the ECO routes and has not run. Its column in the table below holds run `fbd1200-1`'s figures on the earlier constraints and RTL, whose macro checks were not derated, and does not hold for the current sources.
+ECO 1 in run `eco1-8` and the final revision (ECO 2) in run `eco2-5`, each a scripted stage on the routed database of the revision before it, were signed off on `closure-4`'s base on those sources. The speed grade's stages ran up to global route on them (run `fbd1200-2`, `runs/fbd1200-2.rst`), and its column in the table below holds run `fbd1200-1`'s figures on the constraints and RTL before that, whose macro checks were not derated.
 
 Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
-The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission change of commit 6bfed31 (S held at 8 and the range check on `LANES`). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
+The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`) and of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
-ECO 1 is signed off on the current sources. Run `eco1-8` (`runs/eco1-8.rst`) took it from the patch through both routes to GDS on `closure-4`'s database, and `make signoff-eco1 SIGNOFF_FLAGS=--record` at commit 004d909 gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +17.3 ps and hold +5.2 ps, 1,326 instances added, moved or resized by the tool's count (1,357 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco1-patch-check` proved all 13,986 sinks of the patched base netlist. Release 1.0's run of ECO 1 was `eco1-7` (`runs/eco1-7.rst`) on `closure-3`'s database, whose release run gave "SIGNOFF PASS fbd-eco1: 30 passed" at commit cf16eaa. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
+On the sources before the change, run `eco1-8` (`runs/eco1-8.rst`) took it from the patch through both routes to GDS on `closure-4`'s database, and `make signoff-eco1 SIGNOFF_FLAGS=--record` at commit 004d909 gave "SIGNOFF PASS fbd-eco1: 29 passed" with setup +17.3 ps and hold +5.2 ps, 1,326 instances added, moved or resized by the tool's count (1,357 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco1-patch-check` proved all 13,986 sinks of the patched base netlist. Release 1.0's run of ECO 1 was `eco1-7` (`runs/eco1-7.rst`) on `closure-3`'s database, whose release run gave "SIGNOFF PASS fbd-eco1: 30 passed" at commit cf16eaa. Runs `eco1-2` to `eco1-6` record the attempts before it: the M6 congestion over `plane_banks.macro[6]`, the routes that kept wires, the scan stitching, the tie-net names and the clock leaf choice that each needed a change.
 
-The final revision (ECO 2 on ECO 1's database) is signed off on the current sources. Run `eco2-5` (`runs/eco2-5.rst`) built it to GDS on ECO 1's database of `eco1-8`, and `make signoff-eco2 SIGNOFF_FLAGS=--record` at commit 017836b gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +12.6 ps and hold +5.2 ps, 279 instances added, moved or resized by the tool's count (286 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco2-patch-check` proved all 13,997 sinks. `make views` built the views of the base revision, ECO 1 and the final revision from these databases (integration notes). Release 1.0's run of the final revision was `eco2-4` (`runs/eco2-4.rst`), whose release run gave "SIGNOFF PASS fbd-eco2: 30 passed" at commit b571f21.
+On the same sources, run `eco2-5` (`runs/eco2-5.rst`) built it to GDS on ECO 1's database of `eco1-8`, and `make signoff-eco2 SIGNOFF_FLAGS=--record` at commit 017836b gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +12.6 ps and hold +5.2 ps, 279 instances added, moved or resized by the tool's count (286 with fill by `eco/count.py`) of at most 1,500, and the scan flush, the four-state check of the netlist and the SLVT share passing; `make eco2-patch-check` proved all 13,997 sinks. `make views` built the views of the base revision, ECO 1 and the final revision from these databases (integration notes). Release 1.0's run of the final revision was `eco2-4` (`runs/eco2-4.rst`), whose release run gave "SIGNOFF PASS fbd-eco2: 30 passed" at commit b571f21.
 
 ![Routed final revision](doc/images/eco2_5_final.png)
 
@@ -28,9 +30,7 @@ The picture shows the final revision's database of run `eco2-5` (`flow/picture.p
 
 Four runs led to release 1.0's final revision. ECO 2's RTL clears a killed tile's entries at the dispatch queue, since the earlier form that reported their planes in `lanes_active` put the burst buffer's W sums 519 ps over the period (`runs/eco2-trial-1.rst`). Run `eco2-1` missed setup by 41.7 ps, because the patch stage rebuilt the queue's select logic around the clear (`runs/eco2-1.rst`). Run `eco2-2` (`runs/eco2-2.rst`) gave the patch stage the netlist of ECO 1's layout under the layout's own names as its base; the patch then drove 604 base gate inputs anew and added 190 gates and 11 flops, and `make eco2-patch-check` proved all 13,997 sinks. Its sign-off failed because the shift stage named eight hold buffers `6_2_shift_hold_K`, which no Verilog reader takes (commit b9970b6 fixed the leading digit), and run `eco2-3` (`runs/eco2-3.rst`) failed because each buffer and its net shared one name (commit 4197612 names the net apart). `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. Run `signoff-all-1` (`runs/signoff-all-1.rst`) ran it as one command at commit 32eaf6e on the build that holds the three signed-off databases: no flow stage was out of date, and all three sign-offs gave SIGNOFF PASS with every own check passing. It has not been run from an empty build folder, which takes about 6 to 7 hours of flow before the sign-off.
 
-Open and known weak points, none of which a sign-off check fails on: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); the ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-4`'s layout ECO 1's second route stopped on DRT-1231 at `lane_dispatch.queue_data[1][35]/D` and restarted, about 30 minutes more (`runs/eco1-8.rst`), and the lists are unchanged because each is an input of its route's stamp; the area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-4`'s netlist holds 41 CKINVDC cells, `eco1-8`'s 93 and `eco2-5`'s 100, by a count of the cell name in each `6_final.v`). Hold is met with little room: the base revision of `closure-4` by +2.3 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +5.9 ps at FF (a burst buffer macro's write data pin), ECO 1 by +5.2 ps and the final revision by +5.2 ps at FF on such a pin, so a later ECO that touches the burst buffer's input register must read them again. Three files of the specification, which the project does not change, still reflect the range of 12 to 20 lanes or the admission rule before S had its margin: the bench accepts a LANES register value up to 20, ECO 2's patch makes the model's abort run (`--aborts`) also draw L = 20 streams, and the vectors' README calls `latency_search` the worst stream of search seed 2.
-
-The admission rule does not bound four of the model's lane pairs, in which a tile with a full row 0 sits between two header-only tiles. Their last tile takes 32 cycles at L = 12 with every beat sent at once, and 33 cycles at L = 14 and 32 at L = 19 when the first tile's header beat 1 is offered late, in the RTL as in the model (specification, section Soundness). The model's self-test and `make lane-pair`, and so `make test`, fail on them until the rule does.
+Open and known weak points: `make signoff` has not run from an empty build folder; ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`); the ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-4`'s layout ECO 1's second route stopped on DRT-1231 at `lane_dispatch.queue_data[1][35]/D` and restarted, about 30 minutes more (`runs/eco1-8.rst`), and the lists are unchanged because each is an input of its route's stamp; the area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-4`'s netlist holds 41 CKINVDC cells, `eco1-8`'s 93 and `eco2-5`'s 100, by a count of the cell name in each `6_final.v`). Hold is met with little room: the base revision of `closure-4` by +2.3 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +5.9 ps at FF (a burst buffer macro's write data pin), ECO 1 by +5.2 ps and the final revision by +5.2 ps at FF on such a pin, so a later ECO that touches the burst buffer's input register must read them again. A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
 
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz, beside the two revisions of release 1.0. It is the final revision's function (the base with ECO 1 and ECO 2, the RTL, bench and vectors of release 1.0) implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
@@ -44,7 +44,7 @@ The specification planned about 50,000 cells before synthesis. At L = 12 the blo
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2) | Speed grade, 1.2 GHz (release 1.1), earlier constraints and RTL |
+| Target | Limit | Base revision, sources before the admission change | ECO 1, same | Final revision (ECO 2), same | Speed grade, 1.2 GHz (release 1.1), earlier constraints and RTL |
 | --- | --- | --- | --- | --- | --- |
 | Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-4` sign-off, bench `+test=workload`) | 22.67 cycles (`eco1-8` sign-off) | 22.67 cycles (`eco2-5` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
 | Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-4` sign-off); 29 worst in the model's search at L = 12 (`lane-pair-1`) | 29 cycles (`eco1-8` sign-off) | 29 cycles (`eco2-5` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
@@ -101,8 +101,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
-| `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 19 and fails after the last |
-| `python3 scripts/pause_streams.py [--lanes L ...] [--streams N] [--seed S] [--framing]` | random streams of two to five tiles with source pauses, header beat 1 paused in half of the tiles, through the lane-pair testbench and the model, failing when a beat's acceptance or a tile's first pixel beat differs by a cycle; `--framing` cuts or extends some tiles with `burst_last`. 20 streams at L = 12, 14 and 19 by default, about a minute |
+| `python3 model/queue_search.py --lanes L --seed N` | a climbing search of the model on streams of one or two tiles with deep and light segments between header-only tiles, on their plane counts and the source's pauses; prints the worst stream and exits 1 above 31 cycles (about a minute) |
+| `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 15 and fails after the last |
+| `python3 scripts/pause_streams.py [--lanes L ...] [--streams N] [--seed S] [--framing]` | random streams of two to five tiles with source pauses, header beat 1 paused in half of the tiles, through the lane-pair testbench and the model, failing when a beat's acceptance or a tile's first pixel beat differs by a cycle; `--framing` cuts or extends some tiles with `burst_last`. 20 streams at L = 12 to 15 by default, about a minute |
 | `make eco1-src`, `eco1-model`, `eco1-synth` | the base sources with `eco/eco1.patch` (constant alpha) in `build/eco1/src`, the model self-test of that copy in both revisions, and its synthesis in `build/eco1/fbd`; `signoff run signoff/fbd_eco1.toml` judges the copy |
 | `make eco2-src`, `eco2-model`, `eco2-synth` | the final revision, the base sources with `eco/eco1.patch` and then `eco/eco2.patch` (tile abort) in `build/eco2/src`, the model self-test of that copy in all three revisions, and its synthesis in `build/eco2/fbd`; `signoff run signoff/fbd_eco2.toml` judges the copy |
 | `make fbd1200-STAGE` | a flow stage of the speed grade at 1.2 GHz in `build/fbd1200`, from the final revision's sources (`make eco2-src`), for example `make fbd1200-place` or `make fbd1200-gds`; `make fbd1200-views` writes its views |
