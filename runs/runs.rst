@@ -271,3 +271,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - missing
      - missing
+   * - closure-5
+     - base revision on RTL 3758c4e (busy margin of F), flow a6144f8, synthesis to GDS and whole sign-off; SIGNOFF FAIL only on the gate-level cases runs of the specification's latency_search vector (bench, coverage and mutants open)
+     - func SS: +18.8 ps (sign-off); TT +124.8 ps, FF +157.3 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +5.5 / +8.5 / +4.7 ps; shift SS / FF +6.6 / +4.7 ps (sign-off)
+     - 0 on every layer at global route (M2 45.10%)
+     - both detailed routes 0 violations; sign-off DRC and routing checks passed
+     - 12,066 um² (sign-off cell_area_um2)

@@ -4,9 +4,13 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-Admission control changed after the base revision, ECO 1 and the final revision were last laid out and signed off. A header-only tile behind a tile with deep segments in its early rows took 32 cycles from its last beat to its first pixel beat at L = 12, and 33 at L = 14 when the first tile's header beat 1 came late, because results of the tile ahead queued behind later rows' results in the group buses and the crossbar and its output ran several cycles past the end that F allows for. F is now held eight cycles low, not two, while the lanes' backlog ahead of the newest tile's row 0 is above 2 planes a lane, and `LANES` accepts 12 to 15, since at 16 to 19 F sets the pace of worst-case tiles and the wider margin would slow them (run `lane-pair-2`, `runs/lane-pair-2.rst`). Each revision must therefore be laid out and signed off again. The base revision's run `closure-5` has started from synthesis; ECO 1, the final revision and the speed grade have no layout of the current sources.
+Admission control changed after the base revision, ECO 1 and the final revision were last laid out and signed off. A header-only tile behind a tile with deep segments in its early rows took 32 cycles from its last beat to its first pixel beat at L = 12, and 33 at L = 14 when the first tile's header beat 1 came late, because results of the tile ahead queued behind later rows' results in the group buses and the crossbar and its output ran several cycles past the end that F allows for. F is now held eight cycles low, not two, while the lanes' backlog ahead of the newest tile's row 0 is above 2 planes a lane, and `LANES` accepts 12 to 15, since at 16 to 19 F sets the pace of worst-case tiles and the wider margin would slow them (run `lane-pair-2`, `runs/lane-pair-2.rst`). Each revision must therefore be laid out and signed off again. Run `closure-5` (`runs/closure-5.rst`) took the base revision of the current sources from synthesis to GDS with the flow of commit a6144f8 at 8 threads, and its sign-off passed every layout and timing check (setup +18.8 ps at SS, hold +4.7 ps at FF, IR 1.36%, 152.4 mW, 82,110 synthesized cells) with the scan flush, the four-state checks and the floorplan check passing, but ended in SIGNOFF FAIL on the gate-level cases runs, which read the specification's vector file below and were added to `tb/pending` during the run. ECO 1, the final revision and the speed grade have no layout of the current sources.
 
-No revision of the current sources is signed off, and none can pass until one file of the specification matches them. The specification's latency vectors `tests/cases/latency_search.latency.hex` hold the latencies of the rule before the change, so the bench's cases run fails on that stream, where the RTL and the model both give the new latencies (15 11 17 10 18 cut 28 22 25 25 cut against 15 15 16 15 19 cut 28 28 30 25 cut). The coverage and mutant checks need every bench run to pass with no mutant on, so they cannot run. `tb/pending` lists the three items, a sign-off of the current sources ends in SIGNOFF OPEN at best, and the mutant score and coverage of the changed RTL are not measured. The other five latency files and the rest of the bench pass unchanged.
+No revision of the current sources is signed off, and none can pass until one file of the specification matches them. The specification's latency vectors `tests/cases/latency_search.latency.hex` hold the latencies of the rule before the change, so the bench's cases run and the gate-level cases runs fail on that stream, where the RTL, the netlists and the model all give the new latencies (15 11 17 10 18 cut 28 22 25 25 cut against 15 15 16 15 19 cut 28 28 30 25 cut). The coverage and mutant checks need every bench run to pass with no mutant on, so they cannot run. `tb/pending` lists the five items, a sign-off of the current sources ends in SIGNOFF OPEN at best, and the mutant score and coverage of the changed RTL are not measured. The other five latency files and the rest of the bench pass unchanged.
+
+![Routed base revision of run closure-5](doc/images/closure5_final.png)
+
+The picture shows the routed base revision of run `closure-5` on the current sources (`flow/picture.py`).
 
 The figures and pictures below of runs `closure-4`, `eco1-8` and `eco2-5` are of the sources before this change (admission control as of commit 6bfed31, `LANES` 12 to 19). On them, run `closure-4` (`runs/closure-4.rst`) took the base revision from synthesis to GDS with the flow of commit a6144f8 at 8 threads, and `signoff run signoff/fbd.toml` gave "SIGNOFF PASS fbd: 29 passed" at commit 58ed0f8, with the project's own scripts passing.
 
