@@ -83,6 +83,10 @@ ECO_LEAF_NEW ?= 8
 ECO_CLOCK_SLEW ?= 60
 # a buffer of the route repair's slew repair farther from the middle of its loads moves there (eco/route_repair.py)
 ECO_BUFFER_UM ?= 5
+# an input under the route repair's setup margin on the last net of a chain of base buffers moves to the earliest
+# net of the chain with a pin this close, when that is at least ECO_TAP_GAIN (ps) earlier (eco/route_repair.py)
+ECO_TAP_UM ?= 10
+ECO_TAP_GAIN ?= 20
 # The global router's capacity over every macro is lowered by these layer and fraction pairs in the ECO's
 # incremental global routes (eco/session.py). Over plane_banks.macro[6] the grid straps leave four or five
 # M6 tracks in every 1.08 um, fewer than the global router counted: with no adjustment, a trial of ECO 1's
@@ -183,7 +187,7 @@ endif
 build/$(1)/fbd/6_4_repair.stamp: build/$(1)/fbd/6_3_route.odb $(2)/6_final.odb FORCE
 	@$$(STAMP) $$@ eco/route_repair.py eco/session.py flow/load.tcl flow/regions.tcl flow/reports.tcl $$(SDC_FILE) \
 	  $$(filter-out FORCE,$$^) $$(call values,$$(CTS_SETTINGS) $$(call section,global route) $$(ROUTE_REPAIR_SETTINGS) \
-	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM ECO_MACRO_ADJUSTMENTS) \
+	  ECO_SNAP_ROWS ECO_SNAP_UM ECO_TIE_UM ECO_BUFFER ECO_CLOCK_UM ECO_CLOCK_SLEW ECO_BUFFER_UM ECO_TAP_UM ECO_TAP_GAIN ECO_MACRO_ADJUSTMENTS) \
 	  $$(if $$(ECO_ROUTE_SETUP_MARGIN_$(1)),--ECO_ROUTE_SETUP_MARGIN_$(1)=$$(ECO_ROUTE_SETUP_MARGIN_$(1)))
 
 build/$(1)/fbd/6_5_route.stamp: build/$(1)/fbd/6_4_repair.odb build/$(1)/fbd/6_3_route.odb FORCE
@@ -237,7 +241,7 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	$$(if $$(ECO_ROUTE_SETUP_MARGIN_$(1)),ROUTE_SETUP_MARGIN=$$(ECO_ROUTE_SETUP_MARGIN_$(1))) \
 	PYTHONHASHSEED=0 INPUT=build/$(1)/fbd/6_3_route.odb OUTPUT=$$@ BASE=$(2)/6_final.odb PARASITICS=build/$(1)/fbd/6_3_parasitics \
 	  BUILD_DIR=build/$(1)/fbd CORNERS="slow fast" ECO_NAME=$(1) ECO_SNAP_ROWS=$(ECO_SNAP_ROWS) ECO_SNAP_UM=$(ECO_SNAP_UM) \
-	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BUFFER_UM=$(ECO_BUFFER_UM) \
+	  ECO_TIE_UM=$(ECO_TIE_UM) ECO_BUFFER=$(ECO_BUFFER) ECO_CLOCK_UM=$(ECO_CLOCK_UM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BUFFER_UM=$(ECO_BUFFER_UM) ECO_TAP_UM=$(ECO_TAP_UM) ECO_TAP_GAIN=$(ECO_TAP_GAIN) \
 	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 

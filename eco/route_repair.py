@@ -162,12 +162,109 @@ print(f"route repair: {centred} buffers of the slew repair moved to the middle o
 if centred:
     session.legalize()
     session.lumped_loads()
-session.hold_still(session.new_insts() | eco_insts, free_nets)
-tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
-    "-skip_pin_swap -skip_gate_cloning")
-session.hold_still(session.new_insts() | eco_insts | drivers, free_nets)
-tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
-    "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
+
+
+def repair_setup():
+    """Setup repair of the ECO's cells with buffers, then with the base cells that drive them sized only."""
+    session.hold_still(session.new_insts() | eco_insts, free_nets)
+    tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+        "-skip_pin_swap -skip_gate_cloning")
+    session.hold_still(session.new_insts() | eco_insts | drivers, free_nets)
+    tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+        "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
+
+
+repair_setup()
+
+# An input of a cell that the repair may change, on a net that the last of a chain of base buffers drives,
+# moves to the net of an earlier buffer of that chain when its setup slack is under the margin: every net
+# of the chain carries the same value. The tap is the earliest net of the chain with a pin within
+# ECO_TAP_UM of the cell, so that its wire grows little. On closure-5's base, the flop
+# header_parser.group[1] drives about 400 loads through ten BUFx24 in series; ECO 1's patch reused the
+# output of header_parser.cell_5692, which reads the tenth, and after the first route the paths from that
+# flop through the patch to header_parser.offset[*] read -80.4 ps, and -69.3 ps after the setup repair.
+tap_reach = float(setting("ECO_TAP_UM", "10")) * dbu
+tap_gain = float(setting("ECO_TAP_GAIN", "20"))
+
+
+def arrival(pin):
+    values = [session.value(f"get_property [get_pins {{{pin}}}] arrival_max_{edge}") for edge in ("rise", "fall")]
+    values = [float(value) for value in values if value not in ("", "INF", "-INF")]
+    return max(values) if values else None
+
+
+def chain_nets(net):
+    """The nets of the buffer chain that ends in net, from the net itself back to the chain's head."""
+    nets = [net]
+    while True:
+        source = next((iterm for iterm in nets[-1].getITerms() if iterm.isOutputSignal()), None)
+        if source is None or source.getInst().getName() not in base_names \
+                or not source.getInst().getMaster().getName().startswith("BUF"):
+            return nets
+        upstream = next((iterm.getNet() for iterm in source.getInst().getITerms()
+                         if iterm.isInputSignal() and iterm.getNet() is not None), None)
+        if upstream is None or upstream.isSpecial() or upstream.getSigType() == "CLOCK" or upstream in nets:
+            return nets
+        nets.append(upstream)
+
+
+# the inputs on the worst setup paths under the margin, one path to an endpoint
+tcl("proc eco_path_pins {margin} { set pins {}; "
+    "foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 "
+    "-slack_max $margin] { foreach point [get_property $path_end points] { "
+    "lappend pins [get_full_name [get_property $point pin]] } }; return [join $pins \\n] }")
+margin_setup = float(setting("ROUTE_SETUP_MARGIN"))
+taps = 0
+for _ in range(3):
+    moved_now = 0
+    for pin in sorted(set(session.value(f"eco_path_pins {margin_setup}").split("\n")) - {""}):
+        name, _, term = pin.rpartition("/")
+        inst = block.findInst(name)
+        iterm = inst.findITerm(term) if inst is not None else None
+        if iterm is None or inst.getMaster().isSequential() or inst.getMaster().isBlock() or not iterm.isInputSignal():
+            continue
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or not signal(iterm):
+            continue
+        slack = session.value(f"get_property [get_pins {{{name}/{term}}}] slack_max")
+        if slack in ("", "INF") or float(slack) >= margin_setup:
+            continue
+        nets = chain_nets(net)
+        if len(nets) < 3:
+            continue
+        x, y = inst.getLocation()
+        best = None
+        for candidate in nets[2:]:
+            near = min((abs((other.getBBox().xMin() + other.getBBox().xMax()) // 2 - x)
+                        + abs((other.getBBox().yMin() + other.getBBox().yMax()) // 2 - y)
+                        for other in candidate.getITerms()), default=None)
+            if near is not None and near <= tap_reach:
+                best = candidate
+        if best is None:
+            continue
+        source = next(other for other in best.getITerms() if other.isOutputSignal())
+        current = next(other for other in net.getITerms() if other.isOutputSignal())
+        before_arrival = arrival(f"{current.getInst().getName()}/{current.getMTerm().getName()}")
+        tap_arrival = arrival(f"{source.getInst().getName()}/{source.getMTerm().getName()}")
+        if before_arrival is None or tap_arrival is None or before_arrival - tap_arrival < tap_gain:
+            continue
+        # the repair before held these nets and the cell; the connection changes them
+        for held in (net, best):
+            held.setDoNotTouch(False)
+        inst.setDoNotTouch(False)
+        session.connect(inst, term, best)
+        moved_now += 1
+        print(f"route repair: {plain(name)}/{term} (slack {float(slack):.1f} ps) moves from {plain(net.getName())} "
+              f"to {plain(best.getName())}, {before_arrival - tap_arrival:.1f} ps earlier")
+    taps += moved_now
+    if not moved_now:
+        break
+print(f"route repair: {taps} inputs moved to earlier nets of their buffer chains")
+if taps:
+    tcl("report_worst_slack -max -digits 1")
+    # the setup repair again, on the paths that the taps leave worst
+    repair_setup()
+    tcl("report_worst_slack -max -digits 1")
 
 # A cell made wider than in the database read that overlaps its locked neighbours moves instead, to whole
 # fill cells nearby; a base cell so counts as moved and resized. Given back their sizes, three such base
