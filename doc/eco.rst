@@ -43,8 +43,9 @@ Stages
        extraction (``reports/6_3_route_*``).
    * - ``6_4_repair.odb``
      - ``eco/route_repair.py``
-     - Tie cells of their own for the ECO's new loads on tie nets, and setup and hold repair of the
-       ECO's cells on the route stage's extraction (``6_3_parasitics``).
+     - Tie cells of their own for the ECO's new loads on tie nets, setup and hold repair of the
+       ECO's cells on the route stage's extraction (``6_3_parasitics``), and taps on earlier nets of
+       base buffer chains for inputs still under the setup margin.
    * - ``6_5_route.odb``
      - ``eco/route.tcl``
      - The second detailed route, as the first, with its reports in ``6_5/reports``.
@@ -360,6 +361,17 @@ its second route did not converge (97 violations left after 64 iterations, all w
 second route then keeps the first route's wires away from the cells that the repair changed. ECO 1's
 second route in full, every signal wire removed, had not converged after 38 iterations (111
 violations on M5 to M7), where its first route had converged after 32.
+
+After the setup repair, an input on a path still under the setup margin whose net is driven by the
+last of a chain of base buffers moves to an earlier net of that chain: every net of the chain carries
+the same value. The tap is the earliest net of the chain, two buffers up or more, with a pin within
+``ECO_TAP_UM`` (10 um) of the input's cell, and it must be at least ``ECO_TAP_GAIN`` (20 ps) earlier
+at SS; the setup repair then runs again. The moved input counts as a pin reconnected, not as a cell
+moved or resized, and both nets are routed again by the second route. On the base of run
+``closure-5`` the flop ``header_parser.group[1]`` drives about 400 loads through ten BUFx24 in series,
+and ECO 1's patch reused a base gate on the tenth: the paths from that flop through the patch to
+``header_parser.offset[*]`` read -80.4 ps after the first route and -69.3 ps after the setup repair
+(run ``eco1-9``).
 
 The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
 with it free, two runs of the patch gave the same gates and inputs driven anew, named in another
