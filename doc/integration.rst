@@ -35,7 +35,7 @@ The chip's clock tree must allow for the insertion delay inside the block. The
 timing models give it as the earliest and latest arrival at the block's clock
 sinks:
 
-.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-4`` database, built in the session of run ``eco1-8``)
+.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-5`` database)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -43,11 +43,11 @@ sinks:
      - SS
      - FF
    * - ``clk``
-     - 146.5 / 151.8 to 288.8 / 305.0 ps
-     - 91.2 / 93.3 to 174.2 / 181.2 ps
+     - 153.4 / 159.2 to 288.4 / 307.7 ps
+     - 98.5 / 101.0 to 180.5 / 186.0 ps
    * - ``reg_clk``
-     - 74.8 / 81.6 to 81.4 / 94.3 ps
-     - 44.5 / 44.3 to 48.0 / 51.7 ps
+     - 74.6 / 81.4 to 81.1 / 94.0 ps
+     - 44.3 / 44.0 to 47.7 / 51.3 ps
 
 The figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The final revision's are in section Final revision.
@@ -219,9 +219,11 @@ database of run ``fullpass-1``; run ``release-1`` built them again for the base
 revision on the database of run ``closure-3``, and runs ``eco1-7`` and ``eco2-4``
 built those of ECO 1 and of the final revision (``make views
 BUILD_DIR=build/eco2/fbd``). On the current sources, ``make views`` built them
-for the base revision on the database of run ``closure-4``, for ECO 1 on that of
-run ``eco1-8`` and for the final revision on that of run ``eco2-5``, each with its
-check passing for both corners. The figures below are those views'.
+for the base revision on the database of run ``closure-5`` and for ECO 1 on that of
+run ``eco1-9``, each with its check passing for both corners. The final revision
+has no layout of the current sources yet; its views were last built on the
+database of run ``eco2-5``, on the sources before the admission change of run
+``lane-pair-2``. The figures below are those views'.
 
 .. list-table:: Views
    :header-rows: 1
@@ -268,7 +270,7 @@ They hold the block's own delays without its derates and clock uncertainty, so
 the chip applies its own to the model's arcs. ``VDD`` and ``VSS`` appear in the
 models as inputs without arcs, and the chip ties them to its supply nets.
 
-.. list-table:: Clock-to-output at 5.76 fF, base revision (views of the ``closure-4`` database)
+.. list-table:: Clock-to-output at 5.76 fF, base revision (views of the ``closure-5`` database)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -276,14 +278,14 @@ models as inputs without arcs, and the chip ties them to its supply nets.
      - SS, rise / fall
      - FF, rise / fall
    * - ``pixel_valid``
-     - 414.0 / 406.8 ps
-     - 233.8 / 232.5 ps
+     - 425.1 / 418.6 ps
+     - 241.1 / 239.7 ps
    * - ``pixel_data[0]``
-     - 392.1 / 384.6 ps
-     - 222.8 / 222.3 ps
+     - 400.3 / 391.6 ps
+     - 228.5 / 228.0 ps
    * - ``burst_ready``
-     - 408.9 / 401.6 ps
-     - 236.4 / 236.0 ps
+     - 424.5 / 414.4 ps
+     - 241.3 / 241.1 ps
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the same
 extraction, and the two corners differ only in the cell libraries. The extraction
@@ -331,7 +333,7 @@ in header bits 11:4. On the other channels p = 15 stays RESERVED.
 The final revision keeps the block's pins, outline and clock tree. Its clock
 insertion (the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs) and clock-to-output, read from ``fbd_SS.lib`` and ``fbd_FF.lib`` of run
-``eco2-5``, are these. The chip's clock tree and port timing take them, not the
+``eco2-5`` (on the sources before the admission change), are these. The chip's clock tree and port timing take them, not the
 base revision's:
 
 .. list-table:: Clock insertion of the final revision, earliest and latest arrival, rise / fall (run ``eco2-5``)

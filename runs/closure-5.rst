@@ -93,9 +93,33 @@ The run's verdict, with the gate-level items not yet on the list when it started
    figures: synth_cells=82110 cell_area_um2=12066 power_mw=152.37 setup_slack_ns=0.018758
      hold_slack_ns=0.004678 bench_tile_cycles=22.667 bench_latency_cycles=29
 
-Every layout check passed. The figures went to ``runs/signoff.csv``. The whole sign-off has not
-been run again with the gate-level rows on the list, and no run of the current sources can pass
+Every layout check passed. The figures went to ``runs/signoff.csv``.
+
+Sign-off with every pending row
+===============================
+
+Commit 98f7cd6 ends the pending rows of the cases runs in a wildcard, so that they also name the ECO
+sign-offs' items (``run/test=cases,cases=cases``). ``signoff run signoff/fbd.toml -j 6 --out
+build/signoff/fbd --record`` then ran again on the same database from the project's tree at that
+commit, 07:03 to 07:36 UTC on 27 December 2026, beside ECO 1's first route, and the project's own
+scripts ran after it with the commands of ``make signoff-base``:
+
+.. code-block:: text
+
+   PASS lock, size, design, structure, placement, crossings, equiv, lvs, electrical, parasitics,
+        corners, slack, power, grid, ir, macros, drc, rtl, exceptions, constrained, clocks, sdc,
+        routing, goals
+   OPEN bench (15 of 16), coverage, mutants, gatesim (22 of 24): the cases runs, tb/pending
+   SIGNOFF OPEN fbd (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN FLUSH PASS: 9 chains, 1664 shift cycles
+   XCHECK PASS (RTL), XCHECK PASS (final netlist)
+   check_floorplan.py: every item PASS
+   slvt_pct 0.8 (642 of 82527 cells, at most 32)
+   power sources VDD: 528, VSS: 528, equal to signoff/fbd.power.toml
+
+Every figure equals the first run's (setup +18.8 ps, hold +4.7 ps, 152.4 mW, IR 1.36% on VSS), and
+the clocks check gives a worst clock slew of 37.2 ps at TT. No run of the current sources can pass
 until the specification's ``latency_search`` latency file matches them.
 
-ECO 1 and the final revision have not been laid out on this base. Their synthesis on the new
-sources has run (``make eco1-synth eco2-synth``), and ``make eco1-model eco2-model`` passes.
+ECO 1 and the final revision were laid out on this base in runs ``eco1-9`` and ``eco2-6``.

@@ -272,10 +272,26 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - missing
    * - closure-5
-     - base revision on RTL 3758c4e (busy margin of F), flow a6144f8, synthesis to GDS and whole sign-off; SIGNOFF FAIL only on the gate-level cases runs of the specification's latency_search vector (bench, coverage and mutants open)
+     - base revision on RTL 3758c4e (busy margin of F), flow a6144f8, synthesis to GDS and whole sign-off; SIGNOFF OPEN at commit 98f7cd6 on the items of the specification's latency_search vector (bench, coverage, mutants and gate-level cases runs)
      - func SS: +18.8 ps (sign-off); TT +124.8 ps, FF +157.3 ps
      - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
      - func SS / TT / FF +5.5 / +8.5 / +4.7 ps; shift SS / FF +6.6 / +4.7 ps (sign-off)
      - 0 on every layer at global route (M2 45.10%)
      - both detailed routes 0 violations; sign-off DRC and routing checks passed
      - 12,066 um² (sign-off cell_area_um2)
+   * - eco1-9
+     - ECO 1 on ``closure-5``'s database (busy margin of F): both routes, GDS, views and whole sign-off at commit 056a5dd; SIGNOFF OPEN fbd-eco1 on the items of the specification's latency_search vector; the route repair's taps on base buffer chains (commit ccf9d68)
+     - func SS: +14.1 ps (sign-off); TT +133.3 ps, FF +166.9 ps; -80.4 ps on the first route's extraction
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +9.6 / +10.0 / +3.7 ps; shift SS / FF +10.7 / +3.7 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations (second route in three runs, two DRT-1231 restarts); sign-off DRC and routing checks passed
+     - 12,239 um² (sign-off cell_area_um2)
+   * - eco2-6
+     - final revision (ECO 2) on ``eco1-9``'s database: patch, apply and shift stages and patch proof; first route and route repair; the second route was stopped before its end, no GDS or sign-off
+     - func SS: +12.9 ps on the first route's extraction and after the route repair
+     - missing
+     - +3.7 ps on the first route's extraction and after the route repair
+     - missing
+     - first route 0 violations; second route not finished
+     - missing
