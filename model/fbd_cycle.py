@@ -57,7 +57,7 @@ RESULT_DEPTH = 3
 OUTPUT_DEPTH = 7
 
 
-LANE_MARGIN = 23
+LANE_MARGIN = 17
 WORST_PLANES = 272
 # subblock stream free to the next tile's first pixel beat (row 0 through a 9-plane segment)
 STREAM_DEPTH = 22
@@ -314,6 +314,7 @@ class Block:
         # admission registers
         work = 0
         newest = 0
+        newest_row0 = 0
         countdown = 0
         prediction_held = 0
         stream = 0
@@ -355,7 +356,7 @@ class Block:
         while cycle < limit and out_tile < len(tiles):
             prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
             admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
-                                            and countdown + self.countdown_margin(work, newest) <= rule.threshold)
+                                            and countdown + self.countdown_margin(work, newest + newest_row0) <= rule.threshold)
             # S has a margin too, because a row 0 that it admits can queue behind a later row
             if rule.stream_depth and stream + rule.stream_depth + rule.arbitration_margin > rule.threshold:
                 admit = False
@@ -560,6 +561,7 @@ class Block:
             work = min(WORK_LIMIT, max(0, work + added - reported))
             if header0 is not None:
                 newest = header0.header_planes[0] - header0.row0_planes
+                newest_row0 = header0.row0_planes
             else:
                 newest += header1_planes
             if final_taken:
@@ -711,7 +713,7 @@ class Block:
         return when
 
     def countdown_margin(self, work, newest):
-        # the margin of F, which is wider while the lanes hold the tiles ahead
+        # the margin of F, which is wider while the lanes hold the tiles ahead of the newest
         rule = self.admission
         if max(work - newest, 0) > rule.busy_planes * self.lanes_count:
             return rule.countdown_margin

@@ -1,7 +1,7 @@
 module fbd_burst_buffer #(
   parameter int LANES = 16,
   parameter int LATENCY_LIMIT = 31,
-  parameter int LANE_MARGIN = 23,
+  parameter int LANE_MARGIN = 17,
   parameter int ROW0_DEPTH = 29,
   parameter int STREAM_DEPTH = 22,
   parameter int ARBITRATION_MARGIN = 2,
@@ -278,6 +278,8 @@ module fbd_burst_buffer #(
   logic [6:0]  stream_chain;
   logic [5:0]  stream_load;
   logic [6:0]  stream_term;
+  logic [5:0]  newest_row0;
+  logic [12:0] busy_sum;
   logic        lanes_busy;
 
   // burst port input register
@@ -918,6 +920,22 @@ module fbd_burst_buffer #(
     end
   end
 
+  // backlog ahead of the newest tile's row 0, for the busy margin
+  assign busy_sum = {2'd0, work} - {8'd0, lanes_active}
+                  - (header0_stage ? 13'd0 : {5'd0, newest} + {7'd0, newest_row0});
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      newest_row0 <= 6'd0;
+      lanes_busy <= 1'b0;
+    end else begin
+      if (header0_stage) begin
+        newest_row0 <= plane_quad0[0];
+      end
+      lanes_busy <= ~busy_sum[12] & (busy_sum[11:0] > 12'(BUSY_LIMIT));
+    end
+  end
+
   // the difference relies on header beat 1 never meeting header beat 0 in the sums
   always_ff @(posedge clk) begin
     if (!core_reset) begin
@@ -1028,7 +1046,6 @@ module fbd_burst_buffer #(
   // later row. While the lanes still hold the tiles ahead, the same queueing delays their own rows,
   // so their output can end several cycles after the 16 beats that the load of F allows for, and F
   // is then held eight cycles lower.
-  assign lanes_busy = ahead > AHEAD_BITS'(BUSY_LIMIT);
   assign admit = (countdown <= 7'(THRESHOLD - ARBITRATION_MARGIN))
                & (~lanes_busy | (countdown <= 7'(THRESHOLD - COUNTDOWN_MARGIN)))
                & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))

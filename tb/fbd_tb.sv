@@ -916,8 +916,8 @@ module fbd_tb;
     bit [31:0] result;
     reg_access(0, 3, 0, result);
     lanes = int'(result);
-    if (result > 31 || lanes < 12 || lanes > 19) begin
-      fail($sformatf("LANES reads %08x%s, outside 12 to 19", result, where));
+    if (result > 31 || lanes < 12 || lanes > 15) begin
+      fail($sformatf("LANES reads %08x%s, outside 12 to 15", result, where));
     end
   endtask
 
