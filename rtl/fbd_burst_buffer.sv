@@ -64,6 +64,8 @@ module fbd_burst_buffer #(
   localparam int STREAM_AFTER_BEAT = 23;
   localparam int STREAM_LIMIT = THRESHOLD - STREAM_DEPTH - ARBITRATION_MARGIN;
   localparam int BUSY_LIMIT = LANES * BUSY_PLANES;
+  localparam int ROW_DEPTH_OFFSET = 4;
+  localparam int OUTPUT_DEPTH = 7;
 
   // smallest reciprocal that divides exactly below 64 * LANES
   function automatic int reciprocal_shift();
@@ -263,6 +265,13 @@ module fbd_burst_buffer #(
   logic [LANE_SHIFT+6:0] lane_product;
   logic [6:0]  countdown;
   logic [7:0]  countdown_load;
+  logic [7:0]  row0_end;
+  logic [7:0]  cut_end;
+  logic [7:0]  lane_end;
+  logic [7:0]  stream_end;
+  logic [3:0]  deepest;
+  logic [5:0]  lane_held;
+  logic [5:0]  stream_next;
   logic [5:0]  row0_count;
   logic        row0_pending;
   logic [5:0]  row0_term;
@@ -949,20 +958,38 @@ module fbd_burst_buffer #(
   assign lane_prediction = lane_product[LANE_SHIFT +: 6];
 
   // countdown F to the end of output of every tile taken
-  // The load adds the tile's row spread, because a later row that is deeper than row 0 reaches
-  // the output that much late when the subblock stream is the bottleneck. Where a lane group
-  // needs more than 16 cycles for its share of a worst-case tile it adds one more cycle,
-  // because a tile's output then stretches past 16 beats.
+  // The output takes 16 beats from the predicted first pixel beat. Where the lanes set the pace,
+  // a later row that is deeper than row 0 reaches the output that much late, so the row spread is
+  // added to the lane term. Where the subblock stream sets the pace, the deepest row follows the
+  // tile's last stream cycle, and the rows ahead of it leave no gap. Where a lane group needs more
+  // than 16 cycles for its share of a worst-case tile the output takes one cycle more. A tile cut
+  // short by an early burst_last keeps the spread on the predicted first pixel beat.
   assign later_depth = (low_rows_depth > high_rows_depth) ? low_rows_depth : high_rows_depth;
   assign spread = (later_depth > row0_depth) ? later_depth - row0_depth : 4'd0;
-  assign countdown_load = {2'd0, prediction_held} + {4'd0, spread} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
+  assign deepest = (later_depth > row0_depth) ? later_depth : row0_depth;
+  assign row0_end = {2'd0, prediction_held} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
+  assign lane_end = {2'd0, lane_held} + {4'd0, spread} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
+  assign stream_end = {2'd0, stream_next} + {4'd0, deepest} + 8'(ROW_DEPTH_OFFSET + OUTPUT_DEPTH);
+  assign cut_end = row0_end + {4'd0, spread};
+
+  always_comb begin
+    countdown_load = (lane_end > row0_end) ? lane_end : row0_end;
+    if (stream_end > countdown_load) begin
+      countdown_load = stream_end;
+    end
+    if (take_early) begin
+      countdown_load = cut_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       countdown <= 7'd0;
       prediction_held <= 6'd0;
+      lane_held <= 6'd0;
     end else begin
       prediction_held <= prediction;
+      lane_held <= lane_prediction;
       if (take_final) begin
         countdown <= countdown_load[7] ? 7'h7f : countdown_load[6:0];
       end else if (countdown != 7'd0) begin
@@ -1013,15 +1040,19 @@ module fbd_burst_buffer #(
   assign stream_chain = {1'b0, stream} + 7'(ENTRY_CYCLES - 1);
   assign stream_load = stream_chain[6] ? 6'h3f : stream_chain[5:0];
 
+  always_comb begin
+    if (effective_position == HEAD0) begin
+      stream_next = (stream_load > 6'(STREAM_AFTER_HEADER0 - 1)) ? stream_load : 6'(STREAM_AFTER_HEADER0 - 1);
+    end else begin
+      stream_next = (stream_load > 6'(STREAM_AFTER_BEAT - 1)) ? stream_load : 6'(STREAM_AFTER_BEAT - 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stream <= 6'd0;
     end else if (take_final) begin
-      if (effective_position == HEAD0) begin
-        stream <= (stream_load > 6'(STREAM_AFTER_HEADER0 - 1)) ? stream_load : 6'(STREAM_AFTER_HEADER0 - 1);
-      end else begin
-        stream <= (stream_load > 6'(STREAM_AFTER_BEAT - 1)) ? stream_load : 6'(STREAM_AFTER_BEAT - 1);
-      end
+      stream <= stream_next;
     end else if (stream != 6'd0) begin
       stream <= stream - 6'd1;
     end
