@@ -323,7 +323,6 @@ class Block:
         newest_row0 = 0
         countdown = 0
         prediction_held = 0
-        lane_held = 0
         stream = 0
         row0 = 0
         row0_pending = False
@@ -362,7 +361,6 @@ class Block:
         cycle = 0
         while cycle < limit and out_tile < len(tiles):
             prediction = self.predict(countdown, work, newest, row0_pending, row0, stream)
-            lane_term = self.lane_term(work, newest)
             admit = rule.rule == "open" or (prediction <= rule.threshold and not draining
                                             and countdown + self.countdown_margin(work, newest + newest_row0) <= rule.threshold)
             # S has a margin too, because a row 0 that it admits can queue behind a later row
@@ -580,11 +578,8 @@ class Block:
                 if rule.rule == "derived" and shape.beats < shape.expected:
                     output_end += shape.spread
                 elif rule.rule == "derived":
-                    # the spread follows row 0 where the lanes set its pace, and the deepest row
-                    # follows the tile's last stream cycle where the stream does
-                    output_end = max(output_end,
-                                     lane_held + OUTPUT_BEATS - 2 + shape.spread + rule.output_margin,
-                                     stream + shape.deepest + OUTPUT_DEPTH)
+                    # the deepest row follows the tile's last stream cycle
+                    output_end = max(output_end, stream + shape.deepest + OUTPUT_DEPTH)
                 countdown = min(COUNTDOWN_LIMIT, output_end)
                 if self.bounds is not None:
                     self.bounds.append((take[0], cycle + 1 + countdown))
@@ -592,7 +587,6 @@ class Block:
                 countdown = max(countdown - 1, 0)
                 stream = max(stream - 1, 0)
             prediction_held = prediction
-            lane_held = lane_term
             if take is not None and take[1] == tiles[take[0]].shape.row0_beat:
                 row0_pending = False
                 row0 = rule.row0_depth - 1
@@ -737,9 +731,6 @@ class Block:
         if max(work - newest, 0) > rule.busy_planes * self.lanes_count:
             return rule.countdown_margin
         return rule.arbitration_margin
-
-    def lane_term(self, work, newest):
-        return min(PREDICTION_LIMIT, -(-max(work - newest, 0) // self.lanes_count) + self.admission.lane_margin)
 
     def predict(self, countdown, work, newest, row0_pending, row0, stream=0):
         # cycles from now to the first pixel beat of a tile whose last beat enters next cycle

@@ -267,10 +267,8 @@ module fbd_burst_buffer #(
   logic [7:0]  countdown_load;
   logic [7:0]  row0_end;
   logic [7:0]  cut_end;
-  logic [7:0]  lane_end;
   logic [7:0]  stream_end;
   logic [3:0]  deepest;
-  logic [5:0]  lane_held;
   logic [5:0]  stream_next;
   logic [5:0]  row0_count;
   logic        row0_pending;
@@ -958,25 +956,20 @@ module fbd_burst_buffer #(
   assign lane_prediction = lane_product[LANE_SHIFT +: 6];
 
   // countdown F to the end of output of every tile taken
-  // The output takes 16 beats from the predicted first pixel beat. Where the lanes set the pace,
-  // a later row that is deeper than row 0 reaches the output that much late, so the row spread is
-  // added to the lane term. Where the subblock stream sets the pace, the deepest row follows the
-  // tile's last stream cycle, and the rows ahead of it leave no gap. Where a lane group needs more
-  // than 16 cycles for its share of a worst-case tile the output takes one cycle more. A tile cut
-  // short by an early burst_last keeps the spread on the predicted first pixel beat.
+  // The output takes 16 beats from the predicted first pixel beat, or one more where a lane group
+  // needs more than 16 cycles for its share of a worst-case tile. Every term of P but F assumes a
+  // 9-plane row 0, so a later row reaches the output late only after the tile's last stream
+  // cycle, and the deepest row then sets the end. A tile cut short by an early burst_last keeps
+  // its row spread on P'.
   assign later_depth = (low_rows_depth > high_rows_depth) ? low_rows_depth : high_rows_depth;
   assign spread = (later_depth > row0_depth) ? later_depth - row0_depth : 4'd0;
   assign deepest = (later_depth > row0_depth) ? later_depth : row0_depth;
   assign row0_end = {2'd0, prediction_held} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
-  assign lane_end = {2'd0, lane_held} + {4'd0, spread} + 8'(OUTPUT_BEATS - 2 + OUTPUT_MARGIN);
   assign stream_end = {2'd0, stream_next} + {4'd0, deepest} + 8'(ROW_DEPTH_OFFSET + OUTPUT_DEPTH);
   assign cut_end = row0_end + {4'd0, spread};
 
   always_comb begin
-    countdown_load = (lane_end > row0_end) ? lane_end : row0_end;
-    if (stream_end > countdown_load) begin
-      countdown_load = stream_end;
-    end
+    countdown_load = (stream_end > row0_end) ? stream_end : row0_end;
     if (take_early) begin
       countdown_load = cut_end;
     end
@@ -986,10 +979,8 @@ module fbd_burst_buffer #(
     if (core_reset) begin
       countdown <= 7'd0;
       prediction_held <= 6'd0;
-      lane_held <= 6'd0;
     end else begin
       prediction_held <= prediction;
-      lane_held <= lane_prediction;
       if (take_final) begin
         countdown <= countdown_load[7] ? 7'h7f : countdown_load[6:0];
       end else if (countdown != 7'd0) begin
