@@ -63,7 +63,7 @@ WORST_PLANES = 272
 STREAM_DEPTH = 22
 ARBITRATION_MARGIN = 2
 # the earlier tiles' rows can queue too, so their output can end late
-COUNTDOWN_MARGIN = 8
+COUNTDOWN_MARGIN = 7
 # above this backlog in planes per lane the tiles ahead still have results to queue
 BUSY_PLANES = 2
 # final beat accepted to the end of its tile's 16 stream cycles: 11 + 16 after header beat 0,

@@ -5,7 +5,7 @@ module fbd_burst_buffer #(
   parameter int ROW0_DEPTH = 29,
   parameter int STREAM_DEPTH = 22,
   parameter int ARBITRATION_MARGIN = 2,
-  parameter int COUNTDOWN_MARGIN = 8,
+  parameter int COUNTDOWN_MARGIN = 7,
   parameter int BUSY_PLANES = 2,
   parameter int OUTPUT_BEATS = 16,
   parameter int HEADER_CREDITS = 2,
@@ -1067,7 +1067,7 @@ module fbd_burst_buffer #(
   // output still waits for the previous tile's last row is not yet urgent and can queue behind a
   // later row. While the lanes still hold the tiles ahead, the same queueing delays their own rows,
   // so their output can end several cycles after the 16 beats that the load of F allows for, and F
-  // is then held eight cycles lower.
+  // is then held seven cycles lower.
   assign admit = (countdown <= 7'(THRESHOLD - ARBITRATION_MARGIN))
                & (~lanes_busy | (countdown <= 7'(THRESHOLD - COUNTDOWN_MARGIN)))
                & (ahead <= AHEAD_BITS'(AHEAD_LIMIT)) & (row0_term <= 6'(THRESHOLD))
