@@ -57,7 +57,7 @@ RESULT_DEPTH = 3
 OUTPUT_DEPTH = 7
 
 
-LANE_MARGIN = 17
+LANE_MARGIN = 18
 WORST_PLANES = 272
 # subblock stream free to the next tile's first pixel beat (row 0 through a 9-plane segment)
 STREAM_DEPTH = 22

@@ -1,7 +1,7 @@
 module fbd_burst_buffer #(
   parameter int LANES = 16,
   parameter int LATENCY_LIMIT = 31,
-  parameter int LANE_MARGIN = 17,
+  parameter int LANE_MARGIN = 18,
   parameter int ROW0_DEPTH = 29,
   parameter int STREAM_DEPTH = 22,
   parameter int ARBITRATION_MARGIN = 2,
