@@ -4,7 +4,7 @@ export THREADS
 SIGNOFF_CONFIG := signoff/fbd.toml
 PYTHON ?= python3
 
-.PHONY: all test model lane-pair bench-check xcheck early signoff signoff-base signoff-eco1 signoff-eco2 clean
+.PHONY: all test model lane-pair rate pause-streams bench-check xcheck early signoff signoff-base signoff-eco1 signoff-eco2 clean
 
 all: place
 
@@ -14,7 +14,7 @@ include eco/eco.mk
 include flow/fbd1200.mk
 
 # landing checks, run by CI
-test: model lane-pair eco-test speed-grade-sdc-check bench-check xcheck ci-flow early check-floorplan
+test: model lane-pair rate pause-streams eco-test speed-grade-sdc-check bench-check xcheck ci-flow early check-floorplan
 
 model:
 	$(PYTHON) -m model.selftest
@@ -27,6 +27,28 @@ lane-pair:
 	status=0; \
 	for lanes in $(LANE_COUNTS); do bash scripts/lane_pair.sh $$lanes build/lane_pair/$$lanes || status=1; done; \
 	exit $$status
+
+# streams of 144 tiles through the RTL at every lane count, one background run each
+rate:
+	test -n "$(LANE_COUNTS)"
+	status=0; \
+	runs=""; \
+	for lanes in $(LANE_COUNTS); do \
+	  mkdir -p build/rate/$$lanes; \
+	  bash scripts/rate_runs.sh $$lanes build/rate/$$lanes > build/rate/$$lanes/rate.log 2>&1 & \
+	  runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for lanes in $(LANE_COUNTS); do \
+	  cat build/rate/$$lanes/rate.log; \
+	  [ "$$(tail -n 1 build/rate/$$lanes/rate.log)" = "RATE PASS" ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RATE PASS"; else echo "RATE FAIL"; fi; \
+	exit $$status
+
+# random streams with source pauses through the RTL and the model, every beat's acceptance compared
+pause-streams:
+	$(PYTHON) scripts/pause_streams.py
 
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function

@@ -127,6 +127,13 @@ its home lane group. Sustained worst-case tiles leave at 23.33, 22.67 and 21.50
 cycles a tile at L = 13, 14 and 15 (``python3 model/fbd_cycle.py --summary``,
 tiles 60 to 239 of 300, a whole number of dispatch periods).
 
+Streams that mix short, narrow, header-only or later-row tiles with worst-case
+tiles leave at the worst-case rate or faster (specification, section Mixed
+streams). Some streams of nearly full tiles are slower in the back end itself and
+take up to 23.00 cycles a tile at L = 12 (for example a worst-case tile, one with
+7 planes in subblock 0 and one with 3 planes in subblock 5, repeated), so
+sustained traffic of such tiles should be scheduled at 23 cycles a tile.
+
 .. list-table:: Limits and measured figures at L = 12
    :header-rows: 1
    :widths: 40 20 20 20
@@ -138,11 +145,15 @@ tiles 60 to 239 of 300, a whole number of dispatch periods).
    * - Latency, worst tile
      - 31 cycles
      - 29 cycles
-     - testbench run latency at commit 3758c4e (``runs/lane-pair-2.rst``)
+     - testbench run latency at commit 7e85e19 (``runs/mixed-rate-1.rst``)
    * - Sustained worst-case tiles
      - 22.67 cycles a tile
      - 22.67 cycles a tile
-     - testbench run workload at commit 3758c4e
+     - testbench run workload at commit 7e85e19
+   * - Streams of lighter tiles mixed with worst-case tiles
+     - 22.67 cycles a tile
+     - 22.33 cycles a tile at worst (S, W, W and N, W, W)
+     - ``make rate`` at commit 7e85e19
 
 
 Pins per edge

@@ -479,8 +479,8 @@ lanes). Each rate is measured over a whole number of dispatch periods.
      - 29
      - 28
    * - Worst-case tiles back to back, worst tile
-     - 20
-     - 20
+     - 23
+     - 23
    * - Short and header-only tiles behind worst-case tiles, worst tile
      - 29
      - 27
@@ -503,7 +503,7 @@ The model figures come from ``python3 model/fbd_cycle.py --lanes 12``, and those
 for every L from 12 to 15 are in the Rugbyne-FBD specification (section Latency
 and throughput). The testbench figures come from its latency and workload runs
 (``+test=latency`` and ``+test=workload`` in ``signoff run signoff/fbd.toml --only
-lock,design,bench``). The two use different tiles for the short-tile cases: the
+lock,design,bench`` at commit 7e85e19). The two use different tiles for the short-tile cases: the
 model's short tile ends row 0 in one payload beat, the testbench's in two. The
 model averages the rate over tiles 60 to 239 of 300 and the testbench over the
 120 tiles from tile 20 to tile 140 of 200, each a whole number of the three-tile

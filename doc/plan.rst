@@ -421,11 +421,23 @@ newest tile's header beat 0 is accepted.
      - Planes of the newest tile outside row 0 that are in W. Loaded with the
        planes of rows 1 to 3 in cycle a + 2 and increased by the planes of
        header beat 1 when it is accepted.
+   * - N0
+     - 6
+     - Planes of the newest tile's row 0, loaded in cycle a + 2.
+   * - B
+     - 1
+     - Busy flag, set while W - N - N0, the lanes' backlog ahead of the newest
+       tile's row 0, is above 2L planes. It is registered from the next W, N
+       and N0.
    * - F
      - 7
      - Cycles to the end of output of every tile accepted, which is the first
        cycle in which the next tile's first pixel beat can be valid. When a
-       tile's last beat is accepted, F is loaded with P' + 14 + G + m.
+       tile's last beat is accepted, F is loaded with the larger of
+       P' + 14 + m and S + d + 11, where S is the value that the stream
+       countdown is loaded with in the same cycle and d is the depth of the
+       tile's deepest row. A tile cut short by an early ``burst_last`` loads
+       P' + 14 + G + m.
        Otherwise it counts down by 1 to 0.
    * - P'
      - 6
@@ -458,7 +470,8 @@ beat leaves R reading 30.
 For each row, d is the largest of p + 1 over the row's subblocks with p > 0,
 counting 0 for a subblock without planes and adding 1 for channels 2 and 3. The
 row spread of the newest tile is G = max(0, d of the deepest of rows 1 to 7 - d
-of row 0). Three 4-bit registers hold d of row 0 and of the deepest of rows 1 to
+of row 0), and the depth of its deepest row is the largest d of all eight rows.
+Three 4-bit registers hold d of row 0 and of the deepest of rows 1 to
 3, taken from header beat 0 in the input register, and of the deepest of rows 4
 to 7, taken from header beat 1 while it waits on the port. The output margin m is
 1, because a lane group's share of a worst-case tile, 68 planes, takes its
@@ -471,25 +484,25 @@ In every cycle the front end forms::
 
     P = min(63, max(F, ceil(max(W - N, 0) / L) + D, R, S + 22))
 
-with D = 23. P counts from the current cycle to the predicted first pixel beat
+with D = 18. P counts from the current cycle to the predicted first pixel beat
 of a tile whose last beat is accepted in the next cycle. ``burst_ready`` for a
 beat that may be the tile's last is set only when P <= 32, F <= 30, S <= 8 and
-C = 0, and F <= 24 while W - N > 2L, so the tile's first pixel beat is predicted
+C = 0, and F <= 25 while B is set, so the tile's first pixel beat is predicted
 at most 31 cycles after its last beat.
 The terms bound, in turn, the end of output of earlier tiles, the lanes' work
 ahead of the newest tile's row 0 (W - N is the backlog of earlier tiles plus the
 newest tile's row 0), the path of the newest tile's row 0, and the subblock
 stream ahead of the next tile's row 0.
 
-The hold tests the terms one at a time (F <= 30 or 24, W - N <= L x (32 - D),
+The hold tests the terms one at a time (F <= 30 or 25, W - N <= L x (32 - D),
 R <= 32 and S <= 8), which keeps the division off the ``burst_ready`` path. P itself is
 registered for the load of F. The division by the constant L is a reciprocal
 multiply that is exact over the whole range of W.
 
 F and S are held two cycles below the other terms (the arbitration margin
-A = 2), and F eight cycles below them while the lanes' backlog W - N is above
-2L planes (the busy margin A_B = 8, parameters ``COUNTDOWN_MARGIN`` and
-``BUSY_PLANES``). A result enters its group bus queue in order, and only a
+A = 2), and F seven cycles below them while the lanes' backlog ahead of the
+newest tile's row 0 is above 2L planes (the busy margin A_B = 7, parameters
+``COUNTDOWN_MARGIN`` and ``BUSY_PLANES``). A result enters its group bus queue in order, and only a
 result still in its lane's result register can go ahead as urgent for the row
 that the output waits for. A result of an earlier row can therefore queue behind
 a result of a later row that waits for its channel bank, while the bank takes
@@ -497,18 +510,34 @@ turns with other rows and with the direct writes of the next tile's entries
 without planes. A row 0 that F or S admits can meet this while the output still
 waits for the previous tile's row 7, which A covers. While the lanes still hold
 the tiles ahead, their own rows meet it too, and their output can run several
-cycles past the 16 + G + m that the load of F allows for, which A_B covers. Once
+cycles past the 16 + m that the load of F allows for, which A_B covers. Once
 the backlog is down to 2L planes the tiles ahead have few results left to write,
 and tiles whose output F paces, such as header-only tiles, keep their rate. The
+newest tile's own row 0 is left out of that backlog, since it is the row being
+admitted. Counted in, the 26 planes of a short tile's row 0 set B on their own at
+L = 12, and short tiles sent back to back left every 23 cycles instead of 17. The
 margins enter the hold only, not P, so the load of F is unchanged. At L = 12 to
 15 the lanes set the pace of worst-case tiles and F never decides, so A_B leaves
-their sustained rates unchanged.
+their sustained rates unchanged. A_B is 7. At 8, F paced a near-worst-case tile
+sent back to back (253 planes, row 0 full) at 22.97 cycles a tile at L = 12,
+where the back end alone takes 21.67.
 
-The load of F adds G because a subblock stream that sets the pace delivers one
-row every two cycles, as fast as the output takes them, so a row that is deeper
-than row 0 reaches the output late by the difference. It adds m because a lane
-group needs more than 16 cycles for its share of a worst-case tile, so the
-tile's output takes about 17 cycles.
+The load of F bounds the end of the tile's output in two ways. The first
+follows the predicted first pixel beat by 16 beats, and by one more (m) because a
+lane group needs more than 16 cycles for its share of a worst-case tile. Every
+term of P except F assumes a 9-plane row 0, so a later row that completes with
+row 0 reaches the output in its turn. The second follows the tile's last stream
+cycle, for the rows that complete in later beats. The subblock stream sends one
+row every two cycles, as fast as the output takes them, so the deepest row's
+last pixel beat comes d + 4 + 7 cycles after the stream has sent it (stream to
+bank write, then the output), and the rows before it leave no gap. The rule of
+the freeze loaded P' + 14 + G + m instead. Where P' was F's own term, the end of
+the previous tile's output, G was added on top of that gap, so tiles whose
+planes sit in a later row and not in row 0 left every 27 cycles when sent back to
+back, against 16 without admission control. A cut tile keeps
+the load of P' + 14 + G + m, which the testbench's run of cut tiles behind a late
+row 0 holds to the cycle. Its latency is not bounded, and the rate of mixed
+streams is asked of well-formed tiles only.
 
 Beats that may be a tile's last
 -------------------------------
@@ -549,9 +578,11 @@ The constants follow from the RTL's stage depths (section Pipeline depth):
   that beat and 30 in the cycle before it (parameter ``ROW0_DEPTH`` = 29).
 * D covers a 9-plane segment started last, 8 cycles after the average, and the
   10 cycles from its last plane to the pixel beat, so 18 at the least by this
-  reasoning (parameter ``LANE_MARGIN``).
-* F is loaded with P' + 16 - 2 + G + m: sixteen output beats, less the two
+  reasoning, and D is 18 (parameter ``LANE_MARGIN``).
+* F is loaded with P' + 16 - 2 + m: sixteen output beats, less the two
   cycles between the cycle in which P' was formed and the first cycle F counts.
+  The stream term S + d + 4 + 7 counts from the same cycle as the load of S, so
+  it needs no correction.
 * Every tile holds the subblock stream for 16 cycles, whatever it holds and
   also when it is cut short. An entry is ready 11 cycles after header beat 0
   (rows 0 to 3), 10 after header beat 1 (rows 4 to 7) and 7 after the payload
@@ -575,11 +606,12 @@ for a row 0 of 9 planes in the second stream cycle behind a tile whose 32
 entries all wait for its last beat: with S = 8 at the hold the stream is free 8
 cycles after cycle t and the pixel beat follows 22 cycles later, 29 cycles after
 the last beat. F is exact only when the previous tile's output runs without a
-gap, and then the margin A leaves the next tile 29 cycles, or A_B 23 cycles.
+gap, and then the margin A leaves the next tile 29 cycles, or A_B 24 cycles.
 With F or S deciding, A and A_B cover the arbitration of the group buses and the
 crossbar. The lane
-term is not exact, because D is 5 cycles above its floor of 18. The bound of 31
-cycles therefore holds where the terms are upper bounds. That rests on the stage
+term is exact only when the last segment starts 8 cycles after the average, since
+D is at its floor. The bound of 31 cycles therefore holds where the terms are
+upper bounds. That rests on the stage
 depths, which the comparison with the testbench fixes, and on the arbitration
 of the group buses and the crossbar, which only the model shows (section
 Soundness).
@@ -603,32 +635,32 @@ max(272 / L, 16) cycles each, or the back end's own rate where that is slower
    * - 12
      - 22.67
      - 22.67
-     - 9 to 26
-     - 9 to 29
+     - 10 to 29
+     - 10 to 29
      - none
    * - 13
      - 20.92
      - 23.32
-     - 14 to 30
-     - 14 to 30
+     - 15 to 30
+     - 15 to 30
      - none
    * - 14
      - 19.43
      - 22.61
-     - 15 to 27
-     - 15 to 30
+     - 16 to 29
+     - 16 to 30
      - none
    * - 15
      - 18.13
      - 21.52
-     - 14 to 24
-     - 14 to 30
+     - 15 to 27
+     - 15 to 30
      - none
 
-D = 23 was chosen with the rule of the freeze, as the largest value that passed
-at every L then accepted except one. With the margins of F and S it still
-passes at L = 12 to 15, where every D from 15 to 24 passes. D is 23 at every L,
-which the streams and searches of section Soundness cover.
+Every D from 16 to 27 passes at L = 12 to 15. D is 18 at every L, the floor of
+the reasoning above. A larger D slows the mixed streams of section Mixed streams:
+at D = 19 a short or narrow tile followed by three worst-case tiles takes 22.75
+cycles a tile at L = 12. The streams and searches of section Soundness cover it.
 
 The simpler rule P = max(F, ceil(W / L) + D), with F loaded with P' + 14, passes
 at no L. Its score ignores the remaining pipeline of the tile ahead, so a
@@ -669,11 +701,11 @@ the deep tile's 16 beats took 21 cycles where the load of F allows 17. The busy
 margin A_B holds such a last beat while the lanes still hold more than 2L planes
 ahead of the newest tile's row 0. A climbing search on such streams finds no
 tile above 30 cycles with it, and 33 to 35 cycles without it (table below).
-With A_B on every cycle instead, header-only tiles sent back to back would take
-23 cycles each instead of 17, because F paces them. At L = 16 to 19 the margin
-would slow back-to-back worst-case tiles from 17.00 to 18.00 cycles to 19.50 to
-19.67, because F paces them there, so those counts are not accepted and ``fbd`` fails
-to elaborate outside 12 to 15.
+With a margin of 8 on every cycle instead, header-only tiles sent back to back
+took 23 cycles each instead of 17, because F paces them, and at L = 16 to 19 the
+busy margin of 8 slowed back-to-back worst-case tiles from 17.00 to 18.00 cycles
+to 19.50 to 19.67 (run ``lane-pair-2``). Those counts are not accepted, and ``fbd``
+fails to elaborate outside 12 to 15.
 
 The lane pairs of the model's self-test are short streams sent from an idle
 block. In the first two, two tiles are sent back to back, the second tile's
@@ -685,7 +717,7 @@ at once and 2, 3 and 4 cycles late. The last pair sends two worst-case tiles,
 the second tile's header beat 1 offered 8 cycles late, so that its row 0 finds
 the aligner's window a beat behind.
 
-.. list-table:: Latency of the last tile in the lane pairs with header-only tiles, cycles (RTL and model)
+.. list-table:: Latency of the last tile in the lane pairs with header-only tiles, cycles (model, and RTL for this rule)
    :header-rows: 1
    :widths: 52 12 12 12 12
 
@@ -700,20 +732,20 @@ the aligner's window a beat behind.
      - 27
      - 27
    * - Header beat 1 offered 2, 3 or 4 cycles late (pairs 3 to 5), the same
-     - 28
-     - 29
+     - 31
+     - 31
      - 33
      - 31
    * - Pair 2, this rule
-     - 24
-     - 20
-     - 19
-     - 19
-   * - Pairs 3 to 5, this rule
-     - 23
-     - 23
      - 27
-     - 25
+     - 23
+     - 22
+     - 22
+   * - Pairs 3 to 5, this rule
+     - 26
+     - 26
+     - 28
+     - 26
 
 ``python3 -m model.selftest`` runs the pairs at L = 13 to 15, and
 ``scripts/lane_pair.sh`` runs them through the RTL at any L, because the
@@ -741,15 +773,15 @@ cut tile's own latency is left out, as the rule allows.
        --drain 0``)
      - 62
      - A 7-beat tile behind three cut tiles
-   * - This rule, seeds 1 to 3 and 6 to 8 (``--seed N --evaluations 8000``)
-     - 29
+   * - This rule, seeds 1 to 8 (``--seed N --evaluations 8000``)
+     - 30
      -
 
 The vectors ``latency_search`` hold 11 tiles with late and early
-``burst_last``. The RTL and the model give them 15, 11, 17, 10, 18, 28, 22, 25
-and 25 cycles at L = 12 (tiles 6 and 11 are cut). The file holds the latencies of
-the rule without A_B (15, 15, 16, 15, 19, 28, 28, 30 and 25), so the testbench's
-cases run fails on it and the item is open (``tb/pending``).
+``burst_last``. The model gives them 15, 19, 17, 17, 19, 28, 28, 22 and 25
+cycles at L = 12 (tiles 6 and 11 are cut), and ``tests/cases/make_cases.py``
+writes these into the vectors' latency file, which the testbench's cases run
+holds the RTL to.
 
 .. list-table:: Worst latency found by the search at every L, cycles (``--seed N --evaluations 8000 --lanes L``)
    :header-rows: 1
@@ -759,17 +791,17 @@ cases run fails on it and the item is open (``tb/pending``).
      - Seeds
      - Worst
    * - 12
-     - 1 to 3, 6 to 8
-     - 29
+     - 1 to 8
+     - 30
    * - 13
-     - 1 to 3, 6 to 8
-     - 29
+     - 1 to 8
+     - 30
    * - 14
-     - 1 to 3, 6 to 8
-     - 29
+     - 1 to 8
+     - 31
    * - 15
-     - 1 to 3, 6 to 8
-     - 29
+     - 1 to 8
+     - 30
 
 ``python3 model/queue_search.py --seed N --lanes L`` searches the streams of the
 lane pairs with header-only tiles, which ``latency_search`` did not reach. Each
@@ -825,11 +857,11 @@ on the per-tile latencies above and on the testbench runs.
      - L = 15
    * - 300 random streams per L, seed 1 (``python3 model/fbd_cycle.py --random 300 --seed 1``)
      - 29
-     - 29
+     - 29 and 30
      - 29
    * - 300 skewed streams per L, seed 1 (``--skewed 300 --seed 1``)
      - 28
-     - 28
+     - 28 and 29
      - 28
 
 Random streams hold 20 well-formed tiles each, mixing worst-case,
@@ -839,19 +871,124 @@ worst-case tiles in front of them. Skewed tiles pile precision on a few channels
 or rows, for example full precision on channels 2 and 3 with an empty row 0.
 
 Each term is an upper bound only under assumptions that the model shows but
-does not prove. The weakest is that a tile's output takes 16 cycles plus G and
-m, and that arbitration in the group-bus queues and the crossbar costs no more
+does not prove. The weakest is that a tile's output ends within the load of F,
+and that arbitration in the group-bus queues and the crossbar costs no more
 than A, or A_B while the lanes are busy. The constants must be derived again with the model whenever a stage
 depth or an arbitration rule of the back end changes, and the model must then be
 checked against the testbench again. The testbench measures the worst latency
 and the sustained rate (section Latency and throughput).
+
+Mixed streams
+-------------
+
+A tile with fewer planes needs fewer lane-cycles than a worst-case tile, so a
+stream that mixes such tiles with worst-case tiles must leave no slower than
+worst-case tiles alone: 22.67 cycles a tile at L = 12, and 23.33, 22.67 and 21.50
+at L = 13, 14 and 15. Four parts of the rule bear on it. B leaves out the newest
+tile's own row 0, D is 18 and not the freeze's 23, so that a short tile behind a
+worst-case tile is let in while the lanes still hold most of that tile, A_B is 7,
+and the load of F no longer adds the spread to P' (section Prediction and hold).
+
+The rate runs (``make rate``) send 144 tiles of a repeating pattern back to back
+through the RTL at every accepted L, each beat offered as soon as the one before
+it is taken, and average the cycles from the 16th pixel beat of tile 24 to that of
+tile 144. The tiles are W (worst case), S (subblocks 0 to 2 with 8, 9 and 9
+planes, 3 beats), N (subblock 1 with 9 planes, 3 beats), H (header-only) and R
+(row 1 with 8, 9, 9 and 8 planes and nothing else, 4 beats), every coefficient
+nonzero.
+
+.. list-table:: Cycles a tile in the rate runs, RTL and model (``make rate`` at commit 7e85e19)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pattern
+     - L = 12
+     - 13
+     - 14
+     - 15
+   * - Limit (W alone)
+     - 22.67
+     - 23.33
+     - 22.67
+     - 21.50
+   * - S
+     - 17.00
+     - 17.00
+     - 17.00
+     - 17.00
+   * - W, S
+     - 21.50
+     - 20.50
+     - 20.25
+     - 20.00
+   * - S, W, W
+     - 22.33
+     - 22.00
+     - 21.33
+     - 21.00
+   * - S, S, W
+     - 20.67
+     - 20.00
+     - 19.67
+     - 19.33
+   * - N, W, W
+     - 22.33
+     - 21.67
+     - 21.33
+     - 21.00
+   * - H, S, W
+     - 20.00
+     - 19.33
+     - 19.00
+     - 18.67
+   * - H, W, W, W
+     - 21.25
+     - 20.75
+     - 20.25
+     - 20.25
+   * - R
+     - 17.00
+     - 17.00
+     - 17.00
+     - 17.00
+
+``python3 model/rate_search.py --lanes L --seed N`` climbs on streams that repeat
+a pattern of one to four tiles, changing a subblock's planes, a whole row, a whole
+tile or the pattern's length and order, towards the largest excess of the rate
+over the larger of the worst-case tiles' rate at L and the rate of the back end
+alone, without admission control. It fails above an excess of 0. On the rule
+above, seeds 1 to 3 at L = 12 to 15 find no excess. Where a stream is slower than
+the worst-case tiles, the back end alone is as slow.
+
+.. list-table:: Slowest streams of the rate search, cycles a tile (seeds 1 to 3)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stream, L = 12
+     - Rule
+     - Back end alone
+     - Limit
+   * - W, W with 7 planes in subblock 0, W with 3 planes in subblock 5
+     - 23.00
+     - 23.00
+     - 22.67
+   * - W with 4 planes in subblock 1
+     - 22.76
+     - 22.76
+     - 22.67
+
+These near-worst-case streams leave slower than 272 / 12 at L = 12 whatever the
+admission rule, so the rate that a mixed stream may not fall below is met by the
+admission rule but not by the back end. The cause lies in dispatch or the lanes
+and has not been traced. At L = 13 to 15 the searches find no stream slower than
+the worst-case tiles.
 
 
 Latency and throughput
 ======================
 
 The figures below assume ``pixel_ready`` always high and well-formed tiles, with
-D = 23, R loaded with 28 and m as in section Admission control.
+D = 18, R loaded with 28 and m as in section Admission control.
 
 .. list-table:: Worst latency per case, cycles (``python3 model/fbd_cycle.py --summary``)
    :header-rows: 1
@@ -869,7 +1006,7 @@ D = 23, R loaded with 28 and m as in section Admission control.
    * - 12
      - 20
      - 29
-     - 20
+     - 23
      - 29
      - 28
      - 22.61
@@ -878,7 +1015,7 @@ D = 23, R loaded with 28 and m as in section Admission control.
    * - 13
      - 20
      - 29
-     - 21
+     - 28
      - 29
      - 28
      - 23.32
@@ -887,7 +1024,7 @@ D = 23, R loaded with 28 and m as in section Admission control.
    * - 14
      - 20
      - 29
-     - 21
+     - 28
      - 29
      - 28
      - 22.61
@@ -896,7 +1033,7 @@ D = 23, R loaded with 28 and m as in section Admission control.
    * - 15
      - 20
      - 29
-     - 22
+     - 28
      - 29
      - 28
      - 21.52
@@ -1828,6 +1965,9 @@ of the final netlist. ``scripts/lane_pair.sh L`` runs the lane pairs of the
 model's self-test through the RTL built with ``LANES`` = L (12 by default) and
 fails when a tile's latency is above 31 cycles or differs from the model's, or
 when a tile's last beat is accepted in another cycle than in the model.
+``scripts/rate_runs.sh L`` sends the streams of section Mixed streams through the
+same testbench and fails when a stream is slower than the worst-case tiles at L or
+differs from the model's rate.
 
 The final revision's bench adds the constant_alpha run of ECO 1 and two sets of
 cases for the tile abort. A bench may have twelve runs, so the three random seeds

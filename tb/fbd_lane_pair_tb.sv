@@ -75,6 +75,7 @@ module fbd_lane_pair_tb #(
   int tile_received;
   int failures;
   bit log_accepts;
+  longint cycle_limit;
   longint offer_cycle;
   longint last_accept [TILE_LIMIT];
   longint first_valid [TILE_LIMIT];
@@ -90,6 +91,9 @@ module fbd_lane_pair_tb #(
       $finish;
     end
     log_accepts = $test$plusargs("accepts");
+    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
+      cycle_limit = 2000;
+    end
     $readmemh(burst_file, burst, 0, beat_count - 1);
     $readmemh(pixel_file, pixel, 0, 16 * tile_count - 1);
     $display("lanes %0d, %0d tiles, %0d beats", LANES, tile_count, beat_count);
@@ -150,6 +154,7 @@ module fbd_lane_pair_tb #(
           $display("tile %0d: last beat accepted in cycle %0d, first pixel beat in cycle %0d, latency %0d",
                    tile_received, last_accept[tile_received], first_valid[tile_received],
                    first_valid[tile_received] - last_accept[tile_received]);
+          $display("tile %0d: 16th pixel beat in cycle %0d", tile_received, cycle);
           tile_received++;
         end
       end
@@ -158,7 +163,7 @@ module fbd_lane_pair_tb #(
 
   initial begin
     wait (rst_n);
-    while (received < 16 * tile_count && cycle < 2000) begin
+    while (received < 16 * tile_count && cycle < cycle_limit) begin
       @(posedge clk);
     end
     if (received < 16 * tile_count) begin

@@ -78,6 +78,8 @@ Rows marked estimate rest on the macros' timing or power, of which the kit has a
 | `scripts/power_sources.py` | that the IR sources in `signoff/fbd.power.toml` are the floorplan's |
 | `flow/check_constraints.tcl` | in each mode's constraints on the placed database (`make ci-flow`): `check_setup` clean, the macros' setup and hold times derated by 10%, and the CTRL bit, clear request and clear mask paths bound to 800 ps |
 | `scripts/lane_pair.sh` | the model's lane pairs through the RTL at a lane count, against the 31-cycle limit and the model's latencies and acceptance cycles (`make lane-pair`) |
+| `scripts/pause_streams.py` | random streams of two to five tiles with source pauses through the RTL and the model at every accepted lane count, failing when a beat is accepted or a first pixel beat comes in another cycle (`make pause-streams`) |
+| `scripts/rate_runs.sh` | streams of 144 tiles in nine patterns of worst-case, short, narrow, header-only and later-row tiles through the RTL at a lane count, against the worst-case tiles' rate at that count and the model's rate (`make rate`) |
 
 Latency and throughput are the bench's figures, judged against the limits by `signoff`'s goals. Clock skew at the port registers is judged by its clocks check.
 
@@ -89,7 +91,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 | Command | Does |
 |---|---|
-| `make test` | the landing checks: model self-test, the model's lane pairs through the RTL at every accepted lane count (`make lane-pair`), the test of the ECO routes' readers of router reports (`make eco-test`), the speed grade's constraints against their generator (`make speed-grade-sdc-check`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
+| `make test` | the landing checks: model self-test, the model's lane pairs through the RTL at every accepted lane count (`make lane-pair`), the rate runs at every accepted lane count (`make rate`), the pause streams (`make pause-streams`), the test of the ECO routes' readers of router reports (`make eco-test`), the speed grade's constraints against their generator (`make speed-grade-sdc-check`), `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`, the four-state check on the RTL, the flow through global placement with its constraint checks, `signoff run --early` on the placed and stitched database, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `scan`, `place`, `cts`, `global_route`, `route`, `route_repair`, `final`, `gds` | flow stages, each saved under `build/fbd/` and redone only when the content of its inputs changes |
 | `make signoff` | every revision from a clean checkout: the base to GDS, `signoff run signoff/fbd.toml` and the own checks above (`make signoff-base`), then each ECO to GDS with its count, scan flush, `signoff run signoff/fbd_ecoN.toml`, four-state check and SLVT share (`make signoff-eco1`, `make signoff-eco2`) |
 | `make ir-estimate POWER_TABLE=FILE` | static IR drop of the placed grid with OpenROAD's `analyze_power_grid`, the chip's M8 feeds and a table of instance powers, ahead of sign-off |
@@ -99,6 +101,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
+| `python3 model/rate_search.py --lanes L --seed N` | a climbing search of the model on streams that repeat a pattern of one to four tiles, towards the largest excess of the rate over the worst-case tiles' rate at L or the back end's own rate without admission control where that is slower; prints the worst pattern and exits 1 above 0 (about ten minutes) |
 | `python3 model/queue_search.py --lanes L --seed N` | a climbing search of the model on streams of one or two tiles with deep and light segments between header-only tiles, on their plane counts and the source's pauses; prints the worst stream and exits 1 above 31 cycles (about a minute) |
 | `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 15 and fails after the last |
 | `python3 scripts/pause_streams.py [--lanes L ...] [--streams N] [--seed S] [--framing]` | random streams of two to five tiles with source pauses, header beat 1 paused in half of the tiles, through the lane-pair testbench and the model, failing when a beat's acceptance or a tile's first pixel beat differs by a cycle; `--framing` cuts or extends some tiles with `burst_last`. 20 streams at L = 12 to 15 by default, about a minute |
