@@ -284,7 +284,6 @@ class Block:
         self.admission = admission or Admission.derived(stages, lanes=lanes)
         self.activity = []
         self.events = None
-        self.bounds = None
 
     def run(self, shapes, starts=None, limit=20000, pauses=None):
         # pauses: {(tile, beat): cycles} that the source waits before offering a payload beat or
@@ -581,8 +580,6 @@ class Block:
                     # the deepest row follows the tile's last stream cycle
                     output_end = max(output_end, stream + shape.deepest + OUTPUT_DEPTH)
                 countdown = min(COUNTDOWN_LIMIT, output_end)
-                if self.bounds is not None:
-                    self.bounds.append((take[0], cycle + 1 + countdown))
             else:
                 countdown = max(countdown - 1, 0)
                 stream = max(stream - 1, 0)

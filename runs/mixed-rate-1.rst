@@ -149,3 +149,24 @@ The search's 31 cycles at L = 14 is at the limit, with no cycle to spare. On the
 ``--framing``) agreed with the model at L = 12 to 15, and ``signoff run signoff/fbd.toml --only
 lock,design,bench`` passed on commit 7e85e19 with the latency vectors written again by
 ``tests/cases/make_cases.py`` (latency_search 15 19 17 17 19 cut 28 28 22 25 cut).
+
+Mutants and coverage
+====================
+
+``signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage`` passed on commit
+7e85e19 with nothing in ``tb/pending``:
+
+.. code-block:: text
+
+   mutants    90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   mutants    90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   coverage   99.689 % (at least 90), 1282 of 1286 covered
+   coverage   99.433 % (at least 90), 526 of 529 covered
+
+Survivors 18, 108 and 109 are those of earlier draws, shown unobservable by
+``scripts/mutant_equiv.sh`` (runs ``mutants-4`` and ``mutants-5``). Survivors 4 (``row0_late``
+held at 0) and 17 (the reach of a row's depth inverted) are new. Each was applied by hand to a
+copy of the RTL of commit 7e85e19: ``scripts/lane_pair.sh 12`` passed on both, and
+``python3 scripts/pause_streams.py --lanes 12`` failed on both (mutant 4 in 1 of 20 streams,
+beat 11 of stream 10 accepted a cycle before the model, mutant 17 in 2 of 20 streams), so the
+pause streams now run in ``make test``. The locked testbench does not catch them.
