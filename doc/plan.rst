@@ -768,11 +768,11 @@ cut tile's own latency is left out, as the rule allows.
    * - Rule (command)
      - Worst
      - Stream
-   * - Rule of the freeze, without S, C and A (``python3 model/latency_search.py
+   * - This rule without S, C and A (``python3 model/latency_search.py
        --seed 1 --evaluations 12000 --stream-depth 0 --arbitration-margin 0
        --drain 0``)
-     - 62
-     - A 7-beat tile behind three cut tiles
+     - 61
+     - A tile behind cut tiles
    * - This rule, seeds 1 to 8 (``--seed N --evaluations 8000``)
      - 30
      -
@@ -825,14 +825,15 @@ before header beat 0 or 1 of any tile.
      - 30
      - 30
    * - F held two cycles low in every cycle (``--countdown-margin 2``)
-     - 35
+     - 36
      - 34
+     - 36
      - 35
-     - 34
 
 With the backlog level of A_B raised from 2 to 3 planes a lane the search still
-finds 30 cycles at every L (seed 1), at 5 planes it finds 31 at L = 14 and at 7
-planes 32 at L = 12 and 14 (seed 3), so the level of 2 leaves room.
+finds 30 cycles at every L (seed 1, ``--busy-planes 3``). On the rule of run
+``lane-pair-2`` it found 31 at L = 14 at 5 planes and 32 at L = 12 and 14 at 7
+planes (seed 3), so the level of 2 leaves room.
 
 The testbench checks that every tile of the six ``latency_*`` vector files shows
 exactly the model's latency (section Test plan). The model takes the source's
