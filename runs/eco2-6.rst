@@ -77,3 +77,7 @@ SIGNOFF OPEN on the five items of the specification's ``latency_search`` latency
 four-state check and SLVT share of the netlist and the final revision's views have not run on this
 database. The stages up to the route repair are saved in ``build/eco2/fbd``; their stamps let
 ``make eco2`` go on from the second route when their inputs are unchanged.
+
+The run was not resumed. The admission changes of run ``mixed-rate-1`` change the base RTL, so
+the base revision is laid out again on the new sources, and ECO 1 and ECO 2 follow on its
+database.

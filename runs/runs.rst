@@ -288,10 +288,26 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - both routes 0 violations (second route in three runs, two DRT-1231 restarts); sign-off DRC and routing checks passed
      - 12,239 um² (sign-off cell_area_um2)
    * - eco2-6
-     - final revision (ECO 2) on ``eco1-9``'s database: patch, apply and shift stages and patch proof; first route and route repair; the second route was stopped before its end, no GDS or sign-off
+     - final revision (ECO 2) on ``eco1-9``'s database: patch, apply and shift stages and patch proof; first route and route repair; the second route was stopped before its end, no GDS or sign-off; not resumed, since the admission changes of run ``mixed-rate-1`` change the base RTL
      - func SS: +12.9 ps on the first route's extraction and after the route repair
      - missing
      - +3.7 ps on the first route's extraction and after the route repair
      - missing
      - first route 0 violations; second route not finished
      - missing
+   * - mixed-rate-1
+     - model and RTL study of mixed streams at L = 12 to 15 (no layout): busy margin without the newest tile's row 0 and of 7 cycles, D = 18, F loaded without the spread on P' (commits 5bd9d8a to 7e85e19); rate runs and rate search; sign-off function checks pass with nothing pending
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+   * - closure-6
+     - base revision on RTL 7e85e19 (admission rule of run ``mixed-rate-1``), flow a6144f8, synthesis to GDS and whole sign-off; SIGNOFF PASS fbd at commit bd197d9 with every own check passing
+     - func SS: +23.2 ps (sign-off); TT +120.9 ps, FF +160.9 ps
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +22.7 / +12.0 / +5.0 ps; shift SS / FF +22.7 / +5.0 ps (sign-off)
+     - 0 on every layer at global route (M2 44.91%)
+     - both detailed routes 0 violations; sign-off DRC and routing checks passed
+     - 12,073 um² (sign-off cell_area_um2)

@@ -4,31 +4,25 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-The current sources have two laid-out revisions: the base revision of run `closure-5`, and ECO 1 of run `eco1-9` on the base's routed database. Their admission control is that of run `lane-pair-2` (`runs/lane-pair-2.rst`): F is held eight cycles low, not two, while the lanes' backlog ahead of the newest tile's row 0 is above 2 planes a lane, and `LANES` accepts 12 to 15. On each of them every layout and timing check of the sign-off passes, and so do the project's own checks (table below). Neither is signed off: each sign-off ends in SIGNOFF OPEN, on the items that one file of the specification keeps open. The final revision (ECO 2) has no layout of the current sources yet: on ECO 1's database of run `eco1-9`, run `eco2-6` (`runs/eco2-6.rst`) went through the patch, apply and shift stages, the first route (0 violations, setup +12.9 ps and hold +3.7 ps on its extraction) and the route repair, and `make eco2-patch-check` proved all 13,997 sinks, but its second route, GDS and sign-off have not run to an end. Its column in the table holds run `eco2-5`'s figures, on the sources before the admission change.
+The current sources carry the admission rule of run `mixed-rate-1` (`runs/mixed-rate-1.rst`). While the lanes' backlog ahead of the newest tile's row 0 is above 2L planes, F is held seven cycles below the limit. D is 18, and F is loaded with the larger of the predicted first pixel beat plus the tile's output and the tile's last stream cycle plus its deepest row. Streams that mix short, narrow, header-only or later-row tiles with worst-case tiles leave at the worst-case tiles' rate or faster at L = 12 to 15 in the rate runs (`make rate`, the RTL equal to the model). The model's searches keep every well-formed tile within 31 cycles. `LANES` accepts 12 to 15. `tests/cases/make_cases.py` wrote the latency vectors from the model of these sources, and nothing is pending in `tb/pending`. `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage` passed at commit 7e85e19 with 90% of mutants caught over all modules and in control logic, and 99.69% line and 99.43% branch coverage. The same items passed for ECO 1 and the final revision on their patched copies.
 
-That file is the specification's latency vectors, `tests/cases/latency_search.latency.hex`. It holds the latencies of the admission rule before the change, so the bench's cases run and the gate-level cases runs fail on that stream. The RTL, the netlists and the model all give the new latencies: 15 11 17 10 18 cut 28 22 25 25 cut, against the file's 15 15 16 15 19 cut 28 28 30 25 cut. The coverage and mutant checks need every bench run to pass with no mutant on, so they cannot run, and the mutant score and coverage of the changed RTL are not measured. `tb/pending` lists the five items. The other five latency files and the rest of the bench pass unchanged.
+Run `closure-6` (`runs/closure-6.rst`) took the base revision of the current sources from synthesis to GDS in an empty build folder, with the flow of commit a6144f8 at 8 threads. On its database, `signoff run signoff/fbd.toml --record` from the tree of commit bd197d9 gave "SIGNOFF PASS fbd: 28 passed", with setup +23.2 ps at SS, hold +5.0 ps at FF, 152.4 mW and a static IR drop of 1.25%. The project's own checks of `make signoff-base` passed on the same database: the scan flush (9 chains, 1,665 shift cycles), the four-state checks of the RTL and the final netlist, the floorplan check, the SLVT share (1.1%) and the power sources. `make views` built its hand-off views, and the integration notes' base tables hold their figures. The base revision of the current sources is signed off.
 
-Run `closure-5` (`runs/closure-5.rst`) took the base revision from synthesis to GDS in an empty build folder, with the flow of commit a6144f8 at 8 threads. On its database, `signoff run signoff/fbd.toml --record` at commit 98f7cd6 gave "SIGNOFF OPEN fbd (not signed off): 24 passed; open: bench, coverage, mutants, gatesim", with the scan flush, the four-state checks of the RTL and the final netlist, the floorplan check, the SLVT share and the power sources passing (the commands of `make signoff-base`).
+![Routed base revision of run closure-6](doc/images/closure6_final.png)
 
-![Routed base revision of run closure-5](doc/images/closure5_final.png)
+The picture shows the routed base revision of run `closure-6` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
 
-The picture shows the routed base revision of run `closure-5` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
+ECO 1 and the final revision (ECO 2) have no layout of the current sources. Their last layouts predate them, and their columns in the table say so. These are ECO 1 of run `eco1-9` on `closure-5`'s database, which was "SIGNOFF OPEN" only on the latency vector file of that time, and the final revision of run `eco2-5` on `eco1-8`'s database, which was "SIGNOFF PASS" at commit 017836b on the sources before the busy margin. Their run records keep their figures and pictures (`doc/images/eco1_9_final.png`, `doc/images/eco2_5_final.png`).
 
-Run `eco1-9` (`runs/eco1-9.rst`) took ECO 1 from the patch through both routes to GDS on `closure-5`'s database. Its first route missed setup by 80.4 ps on paths from `header_parser.group[1]` through the patch, because the patch reads the end of a chain of ten base buffers on that flop's net, and the route repair now moves such inputs to earlier nets of the chain (document *ECO stage*). The commands of `make signoff-eco1` with `SIGNOFF_FLAGS=--record` at commit 056a5dd gave "SIGNOFF OPEN fbd-eco1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim" with setup +14.1 ps at SS and hold +3.7 ps at FF, and 1,341 instances added, moved or resized by the tool's count (1,366 with fill by `eco/count.py`) of at most 1,500; the scan flush, the four-state check of the netlist and the SLVT share passed, and `make eco1-patch-check` proved all 13,986 sinks of the patched base netlist.
+The rate search of the model (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) finds no stream that admission control slows past the worst-case tiles' rate. It does find streams of nearly full tiles that the back end itself sends slower than 272 / 12 at L = 12, at the same rate with and without admission control. A worst-case tile, one with 7 planes in subblock 0 and one with 3 planes in subblock 5, repeated, take 23.00 cycles a tile. A tile with 4 planes in subblock 1, repeated, takes 22.76. For such streams the rule that every stream of well-formed tiles leaves at 22.67 cycles a tile or faster is not met. The cause lies in dispatch or the lanes and has not been traced. The model's latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare.
 
-![Routed ECO 1 of run eco1-9](doc/images/eco1_9_final.png)
-
-The picture shows ECO 1's database of run `eco1-9` (`flow/picture.py`). `make views` built the hand-off views of the base revision and ECO 1 from these databases (integration notes).
-
-On the sources before the admission change, run `eco2-5` (`runs/eco2-5.rst`) built the final revision to GDS on ECO 1's database of run `eco1-8`, and `make signoff-eco2 SIGNOFF_FLAGS=--record` at commit 017836b gave "SIGNOFF PASS fbd-eco2: 29 passed" with setup +12.6 ps and hold +5.2 ps, 279 instances added, moved or resized by the tool's count (286 with fill by `eco/count.py`) of at most 1,500; `make eco2-patch-check` proved all 13,997 sinks. Its picture is `doc/images/eco2_5_final.png`.
-
-The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`) and of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
+The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`), of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15) and of run `mixed-rate-1` (the busy margin without the newest tile's row 0 and of 7 cycles, D = 18 and the load of F). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
 Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
-`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder, which takes about 7 to 8 hours of flow before the sign-offs; runs `closure-5` and `eco1-9` ran its stages and sign-offs one after another.
+`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder, which takes about 7 to 8 hours of flow before the sign-offs; run `closure-6` ran the base revision's stages and sign-off one after another. ECO 1's stages were started on its database and have not finished (`runs/closure-6.rst`).
 
-Open and known weak points: `make signoff` has not run from an empty build folder. ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-5`'s netlist holds 34 CKINVDC cells, `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room: the base revision of `closure-5` by +5.5 ps at SS (`scan_in[1]` to the scan input of `burst_buffer.input_data[111]`) and +4.7 ps at FF (`burst_buffer.read_register[191]` to the scan input of `segment_aligner.beat[2].held[127]`), and ECO 1 of `eco1-9` by +3.7 ps at FF (`burst_buffer.input_data[55]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so a later ECO that touches those registers must read them again. A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
+Open and known weak points: `make signoff` has not run from an empty build folder. ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-6`'s netlist holds 44 CKINVDC cells and `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room at FF: the base revision of `closure-6` by +5.0 ps (`burst_buffer.input_data[210]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so an ECO that touches those registers must read them again. Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`). A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
 
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz. Its layout and figures predate the current sources: it is the final revision's function with the RTL, bench and vectors of release 1.0, on the constraints before the macros' check derate, the 800 ps crossing bounds and the admission changes, and it has not been laid out again. It was implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
@@ -38,30 +32,30 @@ The picture shows the speed grade's final database of run `fbd1200-1` (`flow/pic
 
 Open points of release 1.1, as built in `fbd1200-1`. The four-state check of the speed grade's netlist fails (`scripts/xcheck.sh` on `6_final.v` and on `1_synth.v`): `burst_ready` is unknown after reset. The cause is the netlist's gate-level pessimism: during reset the data input of `burst_buffer.work[7]` simulates as unknown, while an exact evaluation of its 374-gate cone (`scripts/xtrace.py`, with z3) gives 0 under every value of its 49 unknown leaves, and the unknown then reaches `burst_ready` through `burst_buffer.ahead`. The final revision's sources synthesized whole give the same at 888.8 ps and with release 1.0's dont-use list, while release 1.0's final netlist, the base synthesis with the ECOs' cones patched in, passed; the sign-off's gate-level bench passes on the speed grade. So `make signoff-fbd1200` ends with a failure, though its sign-off passes. The scan hops still take most of the hold cells (2,348 of 3,955 in the final database), because the chains are stitched by location before the tree and neighbours in a chain often hang on leaves of different gated branches; stitching them again leaf by leaf after the tree is not done. The speed grade was built stage by stage with `make fbd1200-STAGE` targets and then `make signoff-fbd1200`, which found every stage current, not as that one command from an empty folder; its first sign-off failed only on the workload's clock period, which `signoff/fbd1200.toml` now passes to the bench.
 
-The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 82,000 cells (82,110 in `closure-5`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
+The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 82,000 cells (81,941 in `closure-6`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision | ECO 1 | Final revision (ECO 2), `eco2-5`, sources before the admission change | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
+| Target | Limit | Base revision, `closure-6` | ECO 1, `eco1-9`, predates the current sources | Final revision (ECO 2), `eco2-5`, predates the current sources | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
 | --- | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-5` sign-off, bench `+test=workload`) | 22.67 cycles (`eco1-9` sign-off) | 22.67 cycles (`eco2-5` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-5` sign-off); 30 worst in the model's searches at L = 12 to 15 (`lane-pair-2`) | 29 cycles (`eco1-9` sign-off) | 29 cycles (`eco2-5` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
-| Mutants caught | 85% all, 70% control | not measured, the cases run is pending (`closure-5` sign-off) | not measured, the cases run is pending (`eco1-9` sign-off) | 96.7% and 95.0% (`eco2-5` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
-| Line and branch coverage | 90% | not measured, the cases run is pending (`closure-5` sign-off) | not measured, the cases run is pending (`eco1-9` sign-off) | 99.70% and 99.27% (`eco2-5` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
-| Cells | 150,000 synthesized | 82,110 synthesized, 73,520 logic (`closure-5` sign-off) | 82,223 synthesized, 73,635 logic (`eco1-9` sign-off) | 81,639 synthesized, 73,339 logic (`eco2-5` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-5`) | 29,002 um² (`eco1-9`) | 29,002 um² (`eco2-5`) | 29,002 um² (`fbd1200-1`) |
-| Setup WNS, func, SS / TT / FF, estimate | 0 | +18.8 / +124.8 / +157.3 ps (`closure-5`) | +14.1 / +133.3 / +166.9 ps (`eco1-9`) | +12.6 / +107.3 / +144.8 ps (`eco2-5`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
-| Hold WNS, func, SS / TT / FF, estimate | 0 | +5.5 / +8.5 / +4.7 ps (`closure-5`) | +9.6 / +10.0 / +3.7 ps (`eco1-9`) | +8.3 / +13.0 / +5.2 ps (`eco2-5`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
-| Hold WNS, shift, SS / FF, estimate | 0 | +6.6 / +4.7 ps (`closure-5`) | +10.7 / +3.7 ps (`eco1-9`) | +8.8 / +5.2 ps (`eco2-5`) | +17.0 / +4.0 ps (`fbd1200-1`) |
-| Clock slew at TT | 60 ps | 37.2 ps (`closure-5`) | 37.0 ps (`eco1-9`) | 45.3 ps (`eco2-5`) | 36.7 ps (`fbd1200-1`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.292 ns at SS (`closure-5`) | no miss, worst slew 0.295 ns at SS (`eco1-9`) | no miss, worst slew 0.307 ns at SS (`eco2-5`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
-| Static IR drop, estimate | 2% | 1.36% (9.5 mV) on VSS (`closure-5`) | 1.37% (9.6 mV) on VSS (`eco1-9`) | 1.49% (10.4 mV) (`eco2-5`) | 1.36% (9.5 mV) (`fbd1200-1`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-5`) | 0 and 0 (`eco1-9`) | 0 and 0 (`eco2-5`) | 0 and 0 (`fbd1200-1`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass; gate-level cases runs pending (`closure-5`) | pass; gate-level cases runs pending (`eco1-9`) | pass (`eco2-5`) | pass (`fbd1200-1`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-6` sign-off) | 22.67 cycles (`eco1-9` sign-off) | 22.67 cycles (`eco2-5` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-6` sign-off); 31 worst in the model's searches at L = 12 to 15 (`mixed-rate-1`) | 29 cycles (`eco1-9` sign-off) | 29 cycles (`eco2-5` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-6` sign-off) | not measured, the cases run is pending (`eco1-9` sign-off) | 96.7% and 95.0% (`eco2-5` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 99.43% (`closure-6` sign-off) | not measured, the cases run is pending (`eco1-9` sign-off) | 99.70% and 99.27% (`eco2-5` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 81,941 synthesized, 73,364 logic (`closure-6` sign-off) | 82,223 synthesized, 73,635 logic (`eco1-9` sign-off) | 81,639 synthesized, 73,339 logic (`eco2-5` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-6`) | 29,002 um² (`eco1-9`) | 29,002 um² (`eco2-5`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF, estimate | 0 | +23.2 / +120.9 / +160.9 ps (`closure-6`) | +14.1 / +133.3 / +166.9 ps (`eco1-9`) | +12.6 / +107.3 / +144.8 ps (`eco2-5`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF, estimate | 0 | +22.7 / +12.0 / +5.0 ps (`closure-6`) | +9.6 / +10.0 / +3.7 ps (`eco1-9`) | +8.3 / +13.0 / +5.2 ps (`eco2-5`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF, estimate | 0 | +22.7 / +5.0 ps (`closure-6`) | +10.7 / +3.7 ps (`eco1-9`) | +8.8 / +5.2 ps (`eco2-5`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 39.2 ps (`closure-6`) | 37.0 ps (`eco1-9`) | 45.3 ps (`eco2-5`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.287 ns at SS (`closure-6`) | no miss, worst slew 0.295 ns at SS (`eco1-9`) | no miss, worst slew 0.307 ns at SS (`eco2-5`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop, estimate | 2% | 1.25% (8.7 mV) on VSS (`closure-6`) | 1.37% (9.6 mV) on VSS (`eco1-9`) | 1.49% (10.4 mV) (`eco2-5`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-6`) | 0 and 0 (`eco1-9`) | 0 and 0 (`eco2-5`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-6`) | pass; gate-level cases runs pending (`eco1-9`) | pass (`eco2-5`) | pass (`fbd1200-1`) |
 | ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,341 by sign-off, 1,366 with fill by `eco/count.py` (`eco1-9`) | 279 by sign-off, 286 with fill by `eco/count.py` (`eco2-5`) | not applicable (a new implementation) |
-| Power at the grade's clock (workload), estimate | none set | 152.4 mW (`closure-5`) | 152.8 mW (`eco1-9`) | 153.1 mW (`eco2-5`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
-| SLVT share | 32% | 0.8% (`closure-5`, `scripts/slvt_share.py`) | 1.2% (`eco1-9`, `scripts/slvt_share.py`) | 1.1% (`eco2-5`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,664 shift cycles (`closure-5`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-9`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-5`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
+| Power at the grade's clock (workload), estimate | none set | 152.4 mW (`closure-6`) | 152.8 mW (`eco1-9`) | 153.1 mW (`eco2-5`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 1.1% (`closure-6`, `scripts/slvt_share.py`) | 1.2% (`eco1-9`, `scripts/slvt_share.py`) | 1.1% (`eco2-5`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-6`, `scripts/scan_flush.sh`) | 9, 1,669 shift cycles (`eco1-9`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-5`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 Rows marked estimate rest on the macros' timing or power, of which the kit has a typical view only (specification, section Memories). The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
