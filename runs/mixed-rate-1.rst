@@ -5,9 +5,9 @@ Mixed rate 1, streams of light tiles
 Worst-case tiles sent back to back left at 22.67 cycles a tile at L = 12, as the interface
 states, but streams that mix short, narrow or header-only tiles with worst-case tiles left
 slower, and so did short tiles alone. The runs below were made on the model and the RTL of
-commits 4a82cdb (the busy margin of run ``lane-pair-2``), 5bd9d8a, 66c0a2a, 2fcc086, a9f54ee and 7e85e19, with 144 tiles of
-a repeating pattern back to back and the rate averaged from the 16th pixel beat of tile 24 to
-that of tile 144. W is a worst-case tile, S a short tile (subblocks 0 to 2 with 8, 9 and 9
+commits 4a82cdb (the busy margin of run ``lane-pair-2``), 5bd9d8a, 66c0a2a, 2fcc086, a9f54ee
+and 7e85e19, with 144 tiles of a repeating pattern back to back and the rate averaged from the
+16th pixel beat of tile 24 to that of tile 144. W is a worst-case tile, S a short tile (subblocks 0 to 2 with 8, 9 and 9
 planes, 3 beats), N a narrow tile (subblock 1 with 9 planes, 3 beats), H a header-only tile and
 R a tile with 8, 9, 9 and 8 planes in row 1 and nothing else (4 beats).
 
@@ -38,6 +38,7 @@ flag B from W - N - N0 > 2L, the backlog ahead of the newest tile's row 0. D is 
 because at D = 18, the floor of the reasoning in the specification (section Derivation), S, W, W,
 W and N, W, W, W took 22.75 cycles a tile at L = 12 on that rule. The latency search then found 31
 cycles at L = 14 (seed 2).
+
 Commit 66c0a2a loaded F with the largest of P' + 14 + m, the lane term of the cycle before plus
 14 + G + m, and S + d + 4 + 7, the deepest row's last pixel beat after the tile's last stream
 cycle. ``python3 model/rate_search.py`` on that model still found patterns up to 1.00 cycle a
