@@ -20,7 +20,7 @@ The customer receives two revisions. The base revision is the RTL frozen at comm
 
 Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
-`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder, which takes about 7 to 8 hours of flow before the sign-offs; run `closure-6` ran the base revision's stages and sign-off one after another. ECO 1's stages were started on its database and have not finished (`runs/closure-6.rst`).
+`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder, which takes about 7 to 8 hours of flow before the sign-offs; run `closure-6` ran the base revision's stages and sign-off one after another. ECO 1's stages were started on its database and have not finished. Its first route and route repair missed setup by 12.9 and 14.1 ps on the path from `header_parser.group[1]` to `header_parser.offset[1]` (`runs/closure-6.rst`).
 
 Open and known weak points: `make signoff` has not run from an empty build folder. ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-6`'s netlist holds 44 CKINVDC cells and `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room at FF: the base revision of `closure-6` by +5.0 ps (`burst_buffer.input_data[210]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so an ECO that touches those registers must read them again. Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`). A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
 
