@@ -4,7 +4,8 @@
 # the apply stage had read +18.2 and +0.9 ps with lumped wire loads on the changed nets, and 62 pins over
 # the slew limit: constants of the patch had been tied to the base's tie-high net, which drives 625 macro
 # pins (3.2 pF). Here the ECO's new loads on a tie net get tie cells of their own, and the cells of the
-# ECO, with the drivers of the nets they read, are repaired for setup and hold on the extraction.
+# ECO, with the drivers of the nets they read, are repaired for setup and hold on the extraction; the
+# base cells on setup paths through the ECO that stay under the margin may then be sized as well.
 import os
 import sys
 
@@ -208,16 +209,23 @@ def chain_nets(net):
         nets.append(upstream)
 
 
-# the inputs on the worst setup paths under the margin, one path to an endpoint
-tcl("proc eco_path_pins {margin} { set pins {}; "
+# the worst setup paths under the margin, one path to an endpoint, a line of pins each
+tcl("proc eco_paths {margin} { set paths {}; "
     "foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 "
-    "-slack_max $margin] { foreach point [get_property $path_end points] { "
-    "lappend pins [get_full_name [get_property $point pin]] } }; return [join $pins \\n] }")
+    "-slack_max $margin] { set pins {}; foreach point [get_property $path_end points] { "
+    "lappend pins [get_full_name [get_property $point pin]] }; lappend paths [join $pins { }] }; "
+    "return [join $paths \\n] }")
+
+
+def path_pins(margin):
+    return [line.split() for line in session.value(f"eco_paths {margin}").split("\n")]
+
+
 margin_setup = float(setting("ROUTE_SETUP_MARGIN"))
 taps = 0
 for _ in range(3):
     moved_now = 0
-    for pin in sorted(set(session.value(f"eco_path_pins {margin_setup}").split("\n")) - {""}):
+    for pin in sorted({pin for pins in path_pins(margin_setup) for pin in pins}):
         name, _, term = pin.rpartition("/")
         inst = block.findInst(name)
         iterm = inst.findITerm(term) if inst is not None else None
@@ -264,6 +272,43 @@ if taps:
     tcl("report_worst_slack -max -digits 1")
     # the setup repair again, on the paths that the taps leave worst
     repair_setup()
+    tcl("report_worst_slack -max -digits 1")
+
+# The base cells on a path that is still under the margin and runs through a cell of the ECO may be sized
+# as well (other sizes and threshold voltages of the same function, no buffers), since the repair above
+# sizes only the ECO's cells and the base cells that drive them. On closure-6's base, ECO 1's paths from
+# header_parser.group[1] through the patch to header_parser.offset[1] read -14.1 ps after the taps and
+# the setup repair, and -11.1 ps at sign-off, with most of their delay in base cells that the repair held.
+def path_base_cells(margin):
+    """The base logic cells on the paths under margin that run through a cell of the ECO."""
+    ours = eco_insts | session.new_insts()
+    cells = set()
+    for pins in path_pins(margin):
+        names = [pin.rpartition("/")[0] for pin in pins]
+        if not any(name in ours for name in names):
+            continue
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None or name in ours or name not in base_names or inst.getMaster().isSequential() \
+                    or inst.getMaster().isBlock() or inst.getMaster().getName().startswith("TIE") \
+                    or any(iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK"
+                           for iterm in inst.getITerms()):
+                continue
+            cells.add(name)
+    return cells
+
+
+on_paths = path_base_cells(margin_setup)
+print(f"route repair: {len(on_paths)} base cells on paths through the ECO under {margin_setup:g} ps free for sizing")
+if on_paths:
+    masters_before = {name: block.findInst(name).getMaster().getName() for name in on_paths}
+    session.hold_still(session.new_insts() | eco_insts | drivers | on_paths, free_nets)
+    tcl(f"repair_timing -setup -setup_margin {setting('ROUTE_SETUP_MARGIN')} -repair_tns {setting('TNS_END_PERCENT')} "
+        "-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp")
+    for name in sorted(on_paths):
+        master = block.findInst(name).getMaster().getName()
+        if master != masters_before[name]:
+            print(f"route repair: {plain(name)} sized from {masters_before[name]} to {master}")
     tcl("report_worst_slack -max -digits 1")
 
 # A cell made wider than in the database read that overlaps its locked neighbours moves instead, to whole
