@@ -373,6 +373,16 @@ and ECO 1's patch reused a base gate on the tenth: the paths from that flop thro
 ``header_parser.offset[*]`` read -80.4 ps after the first route and -69.3 ps after the setup repair
 (run ``eco1-9``).
 
+Last, the base logic cells on the worst setup paths (one to an endpoint) that run through a cell of
+the ECO and are still under the setup margin may be sized too: other sizes and threshold voltages of
+the same function, with no buffers, pin swaps or cloning, and each counts as a base cell resized. On
+the base of run ``closure-6`` the path from ``header_parser.group[1]`` to ``header_parser.offset[1]``
+spends about 315 ps in five BUFx24 of that flop's chain and three base gates before the patch, and it
+read -12.9 ps after ECO 1's first route and -14.1 ps after the taps and the setup repair, which held
+those cells. The step freed 19 base cells; the resizer changed 8 cells, six of the freed ones to SLVT
+(four buffers of the chain and two gates) and two others to a larger size, and the estimate read
++20.6 ps (run ``eco1-10``).
+
 The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
 with it free, two runs of the patch gave the same gates and inputs driven anew, named in another
 order.

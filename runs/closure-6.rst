@@ -85,10 +85,11 @@ The netlist holds 44 CKINVDC cells (34 in ``closure-5``).
 ``make views`` built the base views from this database, and their check passed for both corners
 (clock insertion of ``clk`` at SS 151.0 / 156.3 to 297.3 / 314.5 ps).
 
-ECO 1 was started on this database at 17:27 (``make eco1``) and had not finished when the work
-stopped. ``make eco1-patch-check`` proved 13,994 of 13,994 sinks of the patched base netlist. The
-first route ended with 0 violations, and its extraction read setup -12.9 ps and hold +4.4 ps, on
-the path from ``header_parser.group[1]`` to ``header_parser.offset[1]``, the path class that
-``eco1-9`` missed first. The route repair moved 3 inputs to earlier nets of their buffer chains
-and added 14 cells, and its estimate was still -14.1 ps on the same path. The second route had
-started when the work stopped. The stages are saved under ``build/eco1/fbd``.
+ECO 1 was started on this database at 17:27 (``make eco1``), with the ECO stages as they were before
+commit ca53337, and had not finished when the work stopped. ``make eco1-patch-check`` proved 13,994 of
+13,994 sinks of the patched base netlist. The first route ended with 0 violations, and its extraction
+read setup -12.9 ps and hold +4.4 ps, on the path from ``header_parser.group[1]`` to
+``header_parser.offset[1]``, the path class that ``eco1-9`` missed first. The route repair moved 3
+inputs to earlier nets of their buffer chains and added 14 cells, and its estimate was still -14.1 ps
+on the same path. Run ``eco1-10`` (``runs/eco1-10.rst``) built ECO 1 on this base again, from an empty
+build folder, with a route repair that may also size the base cells on that path.

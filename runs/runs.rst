@@ -311,3 +311,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 on every layer at global route (M2 44.91%)
      - both detailed routes 0 violations; sign-off DRC and routing checks passed
      - 12,073 um² (sign-off cell_area_um2)
+   * - eco1-10
+     - ECO 1 on ``closure-6``'s database, rebuilt with the same figures from an empty build folder; ECO stages of commit ca53337 (the route repair sizes base cells on paths through the ECO under its margin); both routes, GDS and whole sign-off; SIGNOFF PASS fbd-eco1 at commit ca53337 with its count, scan flush, four-state check and SLVT share passing
+     - func SS: +15.2 ps (sign-off); TT +121.7 ps, FF +161.6 ps; -12.9 ps on the first route's extraction, +20.6 ps after the route repair
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +25.4 / +14.2 / +4.4 ps; shift SS / FF +25.6 / +4.4 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations (second route in two runs, one DRT-1231 restart); sign-off DRC and routing checks passed
+     - 12,209 um² (sign-off cell_area_um2)
