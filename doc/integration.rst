@@ -152,8 +152,11 @@ sustained traffic of such tiles should be scheduled at 23 cycles a tile.
      - testbench run workload at commit 7e85e19
    * - Streams of lighter tiles mixed with worst-case tiles
      - 22.67 cycles a tile
-     - 22.33 cycles a tile at worst (S, W, W and N, W, W)
-     - ``make rate`` at commit 7e85e19
+     - 23.00 cycles a tile at worst, over the limit (W, W with 7 planes in
+       subblock 0, W with 3 planes in subblock 5, repeated); 22.50 for S, W, W, W
+     - model: the rate search at commit 72e36b0 (``python3
+       model/rate_search.py --lanes 12 --seed 3``); S, W, W, W in run
+       ``mixed-rate-1``
 
 
 Pins per edge
