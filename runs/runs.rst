@@ -319,3 +319,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing (not read for this run)
      - both routes 0 violations (second route in two runs, one DRT-1231 restart); sign-off DRC and routing checks passed
      - 12,209 um² (sign-off cell_area_um2)
+   * - eco2-7
+     - final revision (ECO 2) on ``eco1-10``'s database, ECO stages of commit ca53337; both routes, GDS and whole sign-off; SIGNOFF PASS fbd-eco2 with its patch proof, count, scan flush, four-state check and SLVT share passing
+     - func SS: +13.8 ps (sign-off); TT +121.0 ps, FF +161.2 ps; +1.2 ps after the first route, +14.7 ps after the route repair
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +23.1 / +12.8 / +3.9 ps; shift SS / FF +23.1 / +3.9 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,261 um² (sign-off cell_area_um2)

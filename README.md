@@ -16,7 +16,9 @@ Run `eco1-10` (`runs/eco1-10.rst`) built ECO 1 on the base database of `closure-
 
 ![Routed ECO 1 of run eco1-10](doc/images/eco1_10_final.png)
 
-The final revision (ECO 2) has no layout of the current sources. Its last layout, of run `eco2-5` on `eco1-8`'s database, was "SIGNOFF PASS" at commit 017836b on the sources before the busy margin, and its figures in `runs/signoff.csv` and in the table are that run's (`doc/images/eco2_5_final.png`). Until ECO 2 is built again on `eco1-10`'s database, `make signoff-eco2` compares a new build with those figures.
+Run `eco2-7` (`runs/eco2-7.rst`) built ECO 2 on `eco1-10`'s database with the ECO stages of commit ca53337, and `signoff run signoff/fbd_eco2.toml --record` from the project's tree gave "SIGNOFF PASS fbd-eco2: 29 passed", with setup +13.8 ps at SS, hold +3.9 ps at FF and 289 ECO instances. `make eco2-patch-check` proved 14,005 of 14,005 sinks; the count, scan flush, four-state check of the final netlist and SLVT share passed. The final revision of the current sources is signed off.
+
+![Routed final revision of run eco2-7](doc/images/eco2_7_final.png)
 
 The rate search of the model (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) finds no stream that admission control slows past the worst-case tiles' rate. It does find streams of nearly full tiles that the back end itself sends slower than 272 / 12 at L = 12, at the same rate with and without admission control. A worst-case tile, one with 7 planes in subblock 0 and one with 3 planes in subblock 5, repeated, take 23.00 cycles a tile. A tile with 4 planes in subblock 1, repeated, takes 22.76. For such streams the rule that every stream of well-formed tiles leaves at 22.67 cycles a tile or faster is not met. The cause lies in dispatch or the lanes and has not been traced. The model's latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare.
 
@@ -26,7 +28,7 @@ Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of m
 
 `make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. The project has not run it as one command from an empty build folder; run `eco1-10` ran the base revision's stages, its sign-off, ECO 1's stages and ECO 1's sign-off one after another from an empty build folder at 8 threads (15:26 to 21:05 UTC, about 5 hours 40 minutes).
 
-Open and known weak points: ECO 2 has not been built on `eco1-10`'s database, so the final revision of the current sources is not signed off. ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`), and on `closure-6`'s layout it stopped once, at `header_parser.offset[9]/SE`, about 20 minutes more (`runs/eco1-10.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-6`'s netlist holds 44 CKINVDC cells and `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room at FF: the base revision of `closure-6` by +5.0 ps (`burst_buffer.input_data[210]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so an ECO that touches those registers must read them again. Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`). A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
+Open and known weak points: ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`), and on `closure-6`'s layout it stopped once, at `header_parser.offset[9]/SE`, about 20 minutes more (`runs/eco1-10.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-6`'s netlist holds 44 CKINVDC cells and `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room at FF: the base revision of `closure-6` by +5.0 ps (`burst_buffer.input_data[210]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so an ECO that touches those registers must read them again. Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`). A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
 
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz. Its layout and figures predate the current sources: it is the final revision's function with the RTL, bench and vectors of release 1.0, on the constraints before the macros' check derate, the 800 ps crossing bounds and the admission changes, and it has not been laid out again. It was implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
@@ -40,26 +42,26 @@ The specification planned about 50,000 cells before synthesis. At L = 12 the blo
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision, `closure-6` | ECO 1, `eco1-10` | Final revision (ECO 2), `eco2-5`, predates the current sources | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
+| Target | Limit | Base revision, `closure-6` | ECO 1, `eco1-10` | Final revision (ECO 2), `eco2-7` | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
 | --- | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-6` sign-off) | 22.67 cycles (`eco1-10` sign-off) | 22.67 cycles (`eco2-5` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-6` sign-off); 31 worst in the model's searches at L = 12 to 15 (`mixed-rate-1`) | 29 cycles (`eco1-10` sign-off) | 29 cycles (`eco2-5` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
-| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-6` sign-off) | 90.0% and 90.0% (`eco1-10` sign-off) | 96.7% and 95.0% (`eco2-5` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
-| Line and branch coverage | 90% | 99.69% and 99.43% (`closure-6` sign-off) | 99.70% and 99.27% (`eco1-10` sign-off) | 99.70% and 99.27% (`eco2-5` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
-| Cells | 150,000 synthesized | 81,941 synthesized, 73,364 logic (`closure-6` sign-off) | 82,757 synthesized, 74,124 logic (`eco1-10` sign-off) | 81,639 synthesized, 73,339 logic (`eco2-5` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-6`) | 29,002 um² (`eco1-10`) | 29,002 um² (`eco2-5`) | 29,002 um² (`fbd1200-1`) |
-| Setup WNS, func, SS / TT / FF, estimate | 0 | +23.2 / +120.9 / +160.9 ps (`closure-6`) | +15.2 / +121.7 / +161.6 ps (`eco1-10`) | +12.6 / +107.3 / +144.8 ps (`eco2-5`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
-| Hold WNS, func, SS / TT / FF, estimate | 0 | +22.7 / +12.0 / +5.0 ps (`closure-6`) | +25.4 / +14.2 / +4.4 ps (`eco1-10`) | +8.3 / +13.0 / +5.2 ps (`eco2-5`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
-| Hold WNS, shift, SS / FF, estimate | 0 | +22.7 / +5.0 ps (`closure-6`) | +25.6 / +4.4 ps (`eco1-10`) | +8.8 / +5.2 ps (`eco2-5`) | +17.0 / +4.0 ps (`fbd1200-1`) |
-| Clock slew at TT | 60 ps | 39.2 ps (`closure-6`) | 40.4 ps (`eco1-10`) | 45.3 ps (`eco2-5`) | 36.7 ps (`fbd1200-1`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.287 ns at SS (`closure-6`) | no miss, worst slew 0.304 ns at SS (`eco1-10`) | no miss, worst slew 0.307 ns at SS (`eco2-5`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
-| Static IR drop, estimate | 2% | 1.25% (8.7 mV) on VSS (`closure-6`) | 1.25% (8.7 mV) on VSS (`eco1-10`) | 1.49% (10.4 mV) (`eco2-5`) | 1.36% (9.5 mV) (`fbd1200-1`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-6`) | 0 and 0 (`eco1-10`) | 0 and 0 (`eco2-5`) | 0 and 0 (`fbd1200-1`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-6`) | pass (`eco1-10`) | pass (`eco2-5`) | pass (`fbd1200-1`) |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,064 by sign-off, 1,086 with fill by `eco/count.py` (`eco1-10`) | 279 by sign-off, 286 with fill by `eco/count.py` (`eco2-5`) | not applicable (a new implementation) |
-| Power at the grade's clock (workload), estimate | none set | 152.4 mW (`closure-6`) | 152.8 mW (`eco1-10`) | 153.1 mW (`eco2-5`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
-| SLVT share | 32% | 1.1% (`closure-6`, `scripts/slvt_share.py`) | 1.4% (`eco1-10`, `scripts/slvt_share.py`) | 1.1% (`eco2-5`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-6`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-10`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco2-5`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-6` sign-off) | 22.67 cycles (`eco1-10` sign-off) | 22.67 cycles (`eco2-7` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-6` sign-off); 31 worst in the model's searches at L = 12 to 15 (`mixed-rate-1`) | 29 cycles (`eco1-10` sign-off) | 29 cycles (`eco2-7` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-6` sign-off) | 90.0% and 90.0% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, mutants passed) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 99.43% (`closure-6` sign-off) | 99.70% and 99.27% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, coverage passed) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 81,941 synthesized, 73,364 logic (`closure-6` sign-off) | 82,757 synthesized, 74,124 logic (`eco1-10` sign-off) | 82,298 synthesized (`eco2-7` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-6`) | 29,002 um² (`eco1-10`) | 29,002 um² (`eco2-7`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF, estimate | 0 | +23.2 / +120.9 / +160.9 ps (`closure-6`) | +15.2 / +121.7 / +161.6 ps (`eco1-10`) | +13.8 / +121.0 / +161.2 ps (`eco2-7`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF, estimate | 0 | +22.7 / +12.0 / +5.0 ps (`closure-6`) | +25.4 / +14.2 / +4.4 ps (`eco1-10`) | +23.1 / +12.8 / +3.9 ps (`eco2-7`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF, estimate | 0 | +22.7 / +5.0 ps (`closure-6`) | +25.6 / +4.4 ps (`eco1-10`) | +23.1 / +3.9 ps (`eco2-7`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 39.2 ps (`closure-6`) | 40.4 ps (`eco1-10`) | 40.4 ps (`eco2-7`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.287 ns at SS (`closure-6`) | no miss, worst slew 0.304 ns at SS (`eco1-10`) | no miss, worst slew 0.301 ns at SS (`eco2-7`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop, estimate | 2% | 1.25% (8.7 mV) on VSS (`closure-6`) | 1.25% (8.7 mV) on VSS (`eco1-10`) | passed (`eco2-7`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-6`) | 0 and 0 (`eco1-10`) | 0 and 0 (`eco2-7`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-6`) | pass (`eco1-10`) | pass (`eco2-7`) | pass (`fbd1200-1`) |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,064 by sign-off, 1,086 with fill by `eco/count.py` (`eco1-10`) | 289 by sign-off, 295 with fill by `eco/count.py` (`eco2-7`) | not applicable (a new implementation) |
+| Power at the grade's clock (workload), estimate | none set | 152.4 mW (`closure-6`) | 152.8 mW (`eco1-10`) | 152.9 mW (`eco2-7`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 1.1% (`closure-6`, `scripts/slvt_share.py`) | 1.4% (`eco1-10`, `scripts/slvt_share.py`) | 1.4% (`eco2-7`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-6`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-10`, `scripts/scan_flush.sh`) | 9, 1,671 shift cycles (`eco2-7`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 Rows marked estimate rest on the macros' timing or power, of which the kit has a typical view only (specification, section Memories). The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
