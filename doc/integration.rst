@@ -123,16 +123,14 @@ away. Stalls on ``pixel_ready`` add to the latency, and a tile that ends early
 Worst-case tiles sent back to back leave at 272 / 12 = 22.67 cycles a tile at
 L = 12, and the scheduler may count on this rate for sustained traffic. A build
 with 13 to 15 lanes is slower than 272 / L, because dispatch keeps each entry for
-its home lane group. Sustained worst-case tiles leave at 23.33, 22.67 and 21.50
+its home lane group. Sustained worst-case tiles leave at 22.67, 22.67 and 21.50
 cycles a tile at L = 13, 14 and 15 (``python3 model/fbd_cycle.py --summary``,
 tiles 60 to 239 of 300, a whole number of dispatch periods).
 
-Streams that mix short, narrow, header-only or later-row tiles with worst-case
-tiles leave at the worst-case rate or faster (specification, section Mixed
-streams). Some streams of nearly full tiles are slower in the back end itself and
-take up to 23.00 cycles a tile at L = 12 (for example a worst-case tile, one with
-7 planes in subblock 0 and one with 3 planes in subblock 5, repeated), so
-sustained traffic of such tiles should be scheduled at 23 cycles a tile.
+Streams that mix lighter tiles with worst-case tiles leave at the worst-case rate
+or faster (specification, section Mixed streams), near-worst-case tiles included:
+the rate runs through the RTL and the model's rate search find no stream of
+well-formed tiles slower than worst-case tiles at L = 12 to 15.
 
 .. list-table:: Limits and measured figures at L = 12
    :header-rows: 1
@@ -152,11 +150,10 @@ sustained traffic of such tiles should be scheduled at 23 cycles a tile.
      - testbench run workload at commit 7e85e19
    * - Streams of lighter tiles mixed with worst-case tiles
      - 22.67 cycles a tile
-     - 23.00 cycles a tile at worst, over the limit (W, W with 7 planes in
-       subblock 0, W with 3 planes in subblock 5, repeated); 22.50 for S, W, W, W
-     - model: the rate search at commit 72e36b0 (``python3
-       model/rate_search.py --lanes 12 --seed 3``); S, W, W, W in run
-       ``mixed-rate-1``
+     - 22.67 cycles a tile at worst (W, W with 7 planes in subblock 0, W with 3
+       planes in subblock 5; W with 4 planes in subblock 1); 22.50 for S, W, W, W
+     - ``make rate`` (RTL and model) and the model's rate search, seeds 1 to 3,
+       run ``dispatch-1``; S, W, W, W in run ``mixed-rate-1`` (model)
 
 
 Pins per edge

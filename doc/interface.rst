@@ -461,8 +461,8 @@ Latency is counted from the acceptance of a tile's last beat to its first pixel
 beat valid, with ``pixel_ready`` high. The limit is 31 cycles for every
 well-formed tile. A tile that ends early (FRAMING) is not held, so its latency is
 not bounded. The sustained rate for worst-case tiles sent back to back is 272 / L
-cycles per tile at L = 12, 22.67 cycles. At L = 13, 14 and 15 it is 23.33, 22.67
-and 21.50 cycles, slower than 272 / L (specification, section Dispatch and
+cycles per tile at L = 12, 22.67 cycles. At L = 13 and 14 it is 22.67 cycles and
+at L = 15 21.50 cycles, slower than 272 / L (specification, section Dispatch and
 lanes). Each rate is measured over a whole number of dispatch periods.
 
 .. list-table:: Figures at L = 12

@@ -311,7 +311,9 @@ places each entry with planes as follows:
    can take an entry. Within a group the lane with the fewest planes left wins,
    then the lowest lane number.
 #. The entry may use a group that no earlier entry of its row has used.
-#. A group with an idle lane is taken first, the home group before the others.
+#. At L = 14 and 15, where two or three groups have a fourth lane, a group with
+   an idle lane is taken first, the home group before the others. At L = 12 and
+   13 no group is preferred for an idle lane.
 #. Otherwise the home group is taken if it has a free lane. If it has none but
    the row has not used it, the entry waits. If the row has already used it,
    the lowest other group with a free lane is taken.
@@ -322,9 +324,21 @@ An entry is placed in the cycle after it arrives on the subblock stream and is
 loaded into its lane in the cycle after that, through the refill register of its
 group.
 
+The four entries of a row with planes have four different home groups, so at
+L = 12 and 13 every entry goes to its home group, and the last case of rule 4
+does not arise. An entry that took an idle lane of another group would take the
+home group of a later entry of its row, which would then take the lowest group
+left, often the first entry's home: the two would swap groups, and the group that
+got the 9-plane entry of the pair would decode a plane more than in a worst-case
+tile. A group of three lanes with more than its share of a worst-case tile's
+planes sets the pace of the stream. With groups of four lanes beside them, at
+L = 14 and 15, taking idle lanes moves work off the groups of three: worst-case
+tiles at L = 15 leave at 21.50 cycles a tile with rule 3 and at 22.67 without it,
+and at L = 14 at 22.67 either way (model, run ``dispatch-1``).
+
 Because a busy group keeps its home entries, the lanes of a group set the pace
 when the lane count is not a multiple of 4. Without admission control the model
-gives 23.33, 22.67 and 21.50 cycles per worst-case tile at L = 13, 14 and 15
+gives 22.67, 22.67 and 21.50 cycles per worst-case tile at L = 13, 14 and 15
 against targets of 20.92, 19.43 and 18.13 (``python3 model/fbd_cycle.py --rule
 open --summary``, tiles 60 to 239 of 300). L = 12 meets its target.
 
@@ -640,9 +654,9 @@ max(272 / L, 16) cycles each, or the back end's own rate where that is slower
      - none
    * - 13
      - 20.92
-     - 23.32
-     - 15 to 30
-     - 15 to 30
+     - 22.61
+     - 13 to 29
+     - 13 to 30
      - none
    * - 14
      - 19.43
@@ -691,16 +705,19 @@ both are now in the vectors of the testbench (section Test plan):
   whose entries all waited for its last beat at 33 cycles.
 
 The same queueing delays a row 0 that S admits, so S has the margin A too. It
-also delays the rows of the tiles ahead. A header-only tile behind a tile with
-deep segments in rows 0 to 2 and light ones in rows 3 to 5 took 32 cycles at
-L = 12 with F held two cycles low in every cycle. The deep tile's row 2 result
+also delays the rows of the tiles ahead. On the dispatch rule before run
+``dispatch-1``, which preferred idle lanes at every L, a header-only tile behind a
+tile with deep segments in rows 0 to 2 and light ones in rows 3 to 5 (pair 2
+below) took 32 cycles at L = 12 with F held two cycles low in every cycle (27 on
+the current rule). The deep tile's row 2 result
 for channel 1 waited in its group bus queue behind a row 5 result for channel 2,
 which waited four cycles for bank 2 while the bank took turns with other rows
 and with the header-only tile's direct writes. The output waited for row 2, and
 the deep tile's 16 beats took 21 cycles where the load of F allows 17. The busy
 margin A_B holds such a last beat while the lanes still hold more than 2L planes
 ahead of the newest tile's row 0. A climbing search on such streams finds no
-tile above 30 cycles with it, and 33 to 35 cycles without it (table below).
+tile above 30 cycles with it, and 35 to 37 cycles with F held two cycles low in
+every cycle instead (table below).
 With a margin of 8 on every cycle instead, header-only tiles sent back to back
 took 23 cycles each instead of 17, because F paces them, and at L = 16 to 19 the
 busy margin of 8 slowed back-to-back worst-case tiles from 17.00 to 18.00 cycles
@@ -727,8 +744,8 @@ the aligner's window a beat behind.
      - 14
      - 15
    * - Header beat 1 at once (pair 2), F held two cycles low in every cycle
-     - 32
-     - 28
+     - 27
+     - 27
      - 27
      - 27
    * - Header beat 1 offered 2, 3 or 4 cycles late (pairs 3 to 5), the same
@@ -737,8 +754,8 @@ the aligner's window a beat behind.
      - 33
      - 31
    * - Pair 2, this rule
-     - 27
-     - 23
+     - 22
+     - 22
      - 22
      - 22
    * - Pairs 3 to 5, this rule
@@ -771,14 +788,14 @@ cut tile's own latency is left out, as the rule allows.
    * - This rule without S, C and A (``python3 model/latency_search.py
        --seed 1 --evaluations 12000 --stream-depth 0 --arbitration-margin 0
        --drain 0``)
-     - 61
+     - 64
      - A tile behind cut tiles
    * - This rule, seeds 1 to 8 (``--seed N --evaluations 8000``)
-     - 30
+     - 29
      -
 
 The vectors ``latency_search`` hold 11 tiles with late and early
-``burst_last``. The model gives them 15, 19, 17, 17, 19, 28, 28, 22 and 25
+``burst_last``. The model gives them 15, 19, 17, 16, 18, 28, 28, 22 and 25
 cycles at L = 12 (tiles 6 and 11 are cut), and ``tests/cases/make_cases.py``
 writes these into the vectors' latency file, which the testbench's cases run
 holds the RTL to.
@@ -792,7 +809,7 @@ holds the RTL to.
      - Worst
    * - 12
      - 1 to 8
-     - 30
+     - 29
    * - 13
      - 1 to 8
      - 30
@@ -825,8 +842,8 @@ before header beat 0 or 1 of any tile.
      - 30
      - 30
    * - F held two cycles low in every cycle (``--countdown-margin 2``)
-     - 36
-     - 34
+     - 37
+     - 37
      - 36
      - 35
 
@@ -884,21 +901,25 @@ Mixed streams
 
 A tile with fewer planes needs fewer lane-cycles than a worst-case tile, so a
 stream that mixes such tiles with worst-case tiles must leave no slower than
-worst-case tiles alone: 22.67 cycles a tile at L = 12, and 23.33, 22.67 and 21.50
-at L = 13, 14 and 15. Four parts of the rule bear on it. B leaves out the newest
-tile's own row 0, D is 18 and not the freeze's 23, so that a short tile behind a
+worst-case tiles alone: 22.67 cycles a tile at L = 12, 13 and 14, and 21.50 at
+L = 15. Five parts of the rules bear on it. B leaves out the newest tile's own
+row 0, D is 18 and not the freeze's 23, so that a short tile behind a
 worst-case tile is let in while the lanes still hold most of that tile, A_B is 7,
-and the load of F no longer adds the spread to P' (section Prediction and hold).
+the load of F no longer adds the spread to P' (section Prediction and hold), and
+dispatch prefers idle lanes only at L = 14 and 15 (section Dispatch and lanes).
 
 The rate runs (``make rate``) send 144 tiles of a repeating pattern back to back
 through the RTL at every accepted L, each beat offered as soon as the one before
 it is taken, and average the cycles from the 16th pixel beat of tile 24 to that of
 tile 144. The tiles are W (worst case), S (subblocks 0 to 2 with 8, 9 and 9
-planes, 3 beats), N (subblock 1 with 9 planes, 3 beats), H (header-only) and R
-(row 1 with 8, 9, 9 and 8 planes and nothing else, 4 beats), every coefficient
-nonzero.
+planes, 3 beats), N (subblock 1 with 9 planes, 3 beats), H (header-only), R
+(row 1 with 8, 9, 9 and 8 planes and nothing else, 4 beats), and W0-7, W5-3 and
+W1-4, a worst-case tile with 7 planes in subblock 0, 3 planes in subblock 5 or
+4 planes in subblock 1 (12 beats each), every coefficient nonzero. A run fails
+when the RTL's rate differs from the model's or is slower than the worst-case
+tiles' rate at its L.
 
-.. list-table:: Cycles a tile in the rate runs, RTL and model (``make rate`` at commit 7e85e19)
+.. list-table:: Cycles a tile in the rate runs, RTL and model (``make rate``, run ``dispatch-1``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -909,7 +930,7 @@ nonzero.
      - 15
    * - Limit (W alone)
      - 22.67
-     - 23.33
+     - 22.67
      - 22.67
      - 21.50
    * - S
@@ -952,37 +973,55 @@ nonzero.
      - 17.00
      - 17.00
      - 17.00
+   * - W, W0-7, W5-3
+     - 22.67
+     - 22.67
+     - 22.67
+     - 21.50
+   * - W1-4
+     - 22.67
+     - 22.67
+     - 22.67
+     - 21.50
 
 ``python3 model/rate_search.py --lanes L --seed N`` climbs on streams that repeat
 a pattern of one to four tiles, changing a subblock's planes, a whole row, a whole
 tile or the pattern's length and order, towards the largest excess of the rate
-over the larger of the worst-case tiles' rate at L and the rate of the back end
-alone, without admission control. It fails above an excess of 0. On the rule
-above, seeds 1 to 3 at L = 12 to 15 find no excess. Where a stream is slower than
-the worst-case tiles, the back end alone is as slow.
+under admission control over the worst-case tiles' rate at L, and prints the rate
+of the back end alone, without admission control, beside it. It fails above an
+excess of 0. On the current rules, seeds 1 to 3 at every accepted L find no
+excess (run ``dispatch-1``).
 
-.. list-table:: Slowest streams of the rate search, cycles a tile (seeds 1 to 3)
+.. list-table:: Slowest stream found by the rate search, cycles a tile (seeds 1 to 3, run ``dispatch-1``)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
-   * - Stream, L = 12
-     - Rule
-     - Back end alone
-     - Limit
-   * - W, W with 7 planes in subblock 0, W with 3 planes in subblock 5
-     - 23.00
-     - 23.00
+   * - Rules
+     - L = 12
+     - 13
+     - 14
+     - 15
+   * - Current
      - 22.67
-   * - W with 4 planes in subblock 1
-     - 22.76
-     - 22.76
      - 22.67
+     - 22.67
+     - 21.50
+   * - Idle lanes preferred at every L (dispatch before run ``dispatch-1``)
+     - 24.00
+     - 23.50
+     - 22.67
+     - 21.50
+   * - Limit, current
+     - 22.67
+     - 22.67
+     - 22.67
+     - 21.50
 
-These near-worst-case streams leave slower than 272 / 12 at L = 12 whatever the
-admission rule, so the rate that a mixed stream may not fall below is met by the
-admission rule but not by the back end. The cause lies in dispatch or the lanes
-and has not been traced. At L = 13 to 15 the searches find no stream slower than
-the worst-case tiles.
+With idle lanes preferred at L = 12 and 13, streams of nearly full tiles left
+slower than worst-case tiles in the back end itself, with and without admission
+control: at L = 12 up to 24.00 cycles a tile, W, W0-7, W5-3 at 23.00 and W1-4 at
+22.76, and worst-case tiles took 23.33 cycles a tile at L = 13 (section Dispatch
+and lanes).
 
 
 Latency and throughput
@@ -1016,11 +1055,11 @@ D = 18, R loaded with 28 and m as in section Admission control.
    * - 13
      - 20
      - 29
-     - 28
+     - 25
      - 29
      - 28
-     - 23.32
-     - 23.33
+     - 22.61
+     - 22.67
      - 20.92
    * - 14
      - 20

@@ -292,6 +292,9 @@ class Block:
         rule = self.admission
         lane_total = self.lanes_count
         size = self.group_size
+        # idle lanes draw entries away from their home group only where two or three groups
+        # have a fourth lane
+        idle_groups = 0xF if lane_total % GROUPS >= 2 else 0
         self.activity = []
         starts = starts or [0] * len(shapes)
         tiles = [TileRecord(shape, n % SLOTS, starts[n]) for n, shape in enumerate(shapes)]
@@ -459,7 +462,7 @@ class Block:
                     dispatched.append(seg)
                     continue
                 home = (seg.channel & 2) | ((seg.channel ^ seg.row) & 1)
-                group = choose_group(~(groups | taken_groups) & 0xF, home, group_open, group_idle)
+                group = choose_group(~(groups | taken_groups) & 0xF, home, group_open, group_idle & idle_groups)
                 if not group:
                     break
                 groups |= group

@@ -12,15 +12,15 @@ from model import fbd_cycle as cycle_model
 from model.queue_search import tile_beats
 
 # Streams that repeat a pattern of one to four tiles back to back, climbing on the plane counts
-# of the pattern's tiles towards the largest excess of the rate over the worst-case tiles' own,
-# or over the back end's own rate without admission control where that is slower.
+# of the pattern's tiles towards the largest excess of the rate over the worst-case tiles' own.
+# The back end's own rate without admission control is printed beside it.
 
 TILES = 144
 WINDOW = (24, 144)
 PATTERN_LIMIT = 4
 
 # worst-case tiles back to back, cycles a tile (interface, section Latency and throughput)
-RATE_LIMIT = {12: Fraction(272, 12), 13: Fraction(70, 3), 14: Fraction(68, 3), 15: Fraction(43, 2)}
+RATE_LIMIT = {12: Fraction(272, 12), 13: Fraction(68, 3), 14: Fraction(68, 3), 15: Fraction(43, 2)}
 
 
 def worst_planes():
@@ -89,11 +89,11 @@ OPEN = cycle_model.Admission("open", 0, 0)
 
 
 def excess(pattern, lanes, shapes):
-    # rate under admission control against the slower of the limit and the back end alone
+    # rate under admission control against the worst-case tiles' rate
     ruled = rate(pattern, lanes, shapes)
     if ruled is None:
         return None
-    return ruled - max(RATE_LIMIT[lanes], rate(pattern, lanes, shapes, OPEN))
+    return ruled - RATE_LIMIT[lanes]
 
 
 def search(lanes, seed, starts, steps):

@@ -118,9 +118,17 @@ module fbd_lane_dispatch #(
     end
   end
 
-  // an idle lane in any group the row has not used takes the segment; otherwise the
-  // segment waits for its home group, and takes the lowest free group only when an idle
-  // lane has already given the home group to another segment of its row
+  // Where two or three groups have a fourth lane (LANES mod 4 of 2 or 3), an idle lane in a
+  // group the row has not used takes the segment first, the home group's before the others.
+  // Otherwise the segment takes its home group when that has a free lane, waits while the
+  // row has not used its home group, and takes the lowest free group only when an idle lane
+  // has already given the home group to another segment of its row. With groups of equal
+  // size, or one group of four lanes beside three of three, idle lanes are not preferred and
+  // every segment goes to its home group: a segment that left it for an idle lane would move
+  // a later segment of its row to a group of three lanes that already has its full share of
+  // planes.
+  localparam bit IDLE_FIRST = (LANES % 4) >= 2;
+
   function automatic logic [3:0] choose_group(
     input logic [3:0] free,
     input logic [1:0] home,
@@ -170,7 +178,7 @@ module fbd_lane_dispatch #(
   always_comb begin
     entry_groups[0] = (entry_channel[0] == 2'd0) ? 4'b0 : row_groups;
     free_groups[0] = ~entry_groups[0];
-    chosen_group[0] = choose_group(free_groups[0], home_group[0], group_open, group_idle);
+    chosen_group[0] = choose_group(free_groups[0], home_group[0], group_open, IDLE_FIRST ? group_idle : 4'b0);
 
     if (entry_zero[0]) begin
       entry_dispatched[0] = entry_present[0] && zero_room[entry_channel[0]];
@@ -182,7 +190,7 @@ module fbd_lane_dispatch #(
       entry_groups[1] = (entry_channel[1] == 2'd0) ? 4'b0 : (entry_groups[0] | chosen_group[0]);
       free_groups[1] = ~entry_groups[1] & ~chosen_group[0];
     end
-    chosen_group[1] = choose_group(free_groups[1], home_group[1], group_open, group_idle);
+    chosen_group[1] = choose_group(free_groups[1], home_group[1], group_open, IDLE_FIRST ? group_idle : 4'b0);
 
     if (entry_zero[1]) begin
       entry_dispatched[1] = entry_dispatched[0] && entry_present[1] && zero_room[entry_channel[1]] && !(entry_zero[0] && entry_channel[0] == entry_channel[1]);

@@ -327,3 +327,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing (not read for this run)
      - both routes 0 violations; sign-off DRC and routing checks passed
      - 12,261 um² (sign-off cell_area_um2)
+   * - dispatch-1
+     - model and RTL study of streams of nearly full tiles at L = 12 to 15 (no layout): dispatch prefers idle lanes only at L = 14 and 15; rate runs with two new patterns, rate search against the worst-case tiles' rate alone, latency and queue searches at L = 12 and 13; sign-off function checks pass with nothing pending
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing
+     - missing

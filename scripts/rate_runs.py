@@ -13,15 +13,28 @@ from scripts.pause_streams import write_stimulus
 
 # plane counts and coded lengths of each kind of tile, and its beat count
 EMPTY = (0,) * codec.SUBBLOCKS
+
+
+def worst_but(subblock, planes):
+    # the worst-case tile with one subblock at fewer planes, coded length 8p + 8
+    counts, lengths = (list(field) for field in selftest.WORST_CASE)
+    counts[subblock], lengths[subblock] = planes, 8 * planes + 8
+    return (tuple(counts), tuple(lengths))
+
+
 KINDS = {
     "W": (selftest.WORST_CASE, 12),
     "S": (((8, 9, 9) + EMPTY[3:], (72, 80, 80) + EMPTY[3:]), 3),
     "N": (((0, 9) + EMPTY[2:], (0, 80) + EMPTY[2:]), 3),
     "H": (selftest.HEADER_ONLY, 2),
     "R": ((EMPTY[:4] + (8, 9, 9, 8) + EMPTY[8:], EMPTY[:4] + (72, 80, 80, 72) + EMPTY[8:]), 4),
+    # Ws-p: the worst-case tile with p planes in subblock s
+    "W0-7": (worst_but(0, 7), 12),
+    "W5-3": (worst_but(5, 3), 12),
+    "W1-4": (worst_but(1, 4), 12),
 }
 
-PATTERNS = ("S", "W", "W,S", "S,W,W", "H,W,W,W", "S,S,W", "N,W,W", "H,S,W", "R")
+PATTERNS = ("S", "W", "W,S", "S,W,W", "H,W,W,W", "S,S,W", "N,W,W", "H,S,W", "R", "W,W0-7,W5-3", "W1-4")
 
 
 def kind_tile(kind, rng):

@@ -4,7 +4,7 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-The current sources carry the admission rule of run `mixed-rate-1` (`runs/mixed-rate-1.rst`). While the lanes' backlog ahead of the newest tile's row 0 is above 2L planes, F is held seven cycles below the limit. D is 18, and F is loaded with the larger of the predicted first pixel beat plus the tile's output and the tile's last stream cycle plus its deepest row. Streams that mix short, narrow, header-only or later-row tiles with worst-case tiles leave at the worst-case tiles' rate or faster at L = 12 to 15 in the rate runs (`make rate`, the RTL equal to the model). The model's searches keep every well-formed tile within 31 cycles. `LANES` accepts 12 to 15. `tests/cases/make_cases.py` wrote the latency vectors from the model of these sources, and nothing is pending in `tb/pending`. `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage` passed at commit 7e85e19 with 90% of mutants caught over all modules and in control logic, and 99.69% line and 99.43% branch coverage. The same items passed for ECO 1 and the final revision on their patched copies.
+The current sources carry the admission rule of run `mixed-rate-1` (`runs/mixed-rate-1.rst`) and the dispatch rule of run `dispatch-1` (`runs/dispatch-1.rst`). While the lanes' backlog ahead of the newest tile's row 0 is above 2L planes, F is held seven cycles below the limit. D is 18, and F is loaded with the larger of the predicted first pixel beat plus the tile's output and the tile's last stream cycle plus its deepest row. Streams that mix short, narrow, header-only or later-row tiles with worst-case tiles leave at the worst-case tiles' rate or faster at L = 12 to 15 in the rate runs (`make rate`, the RTL equal to the model). The model's searches keep every well-formed tile within 31 cycles. `LANES` accepts 12 to 15. `tests/cases/make_cases.py` wrote the latency vectors from the model of these sources, and nothing is pending in `tb/pending`. In run `dispatch-1`, `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage` passed with 90% of mutants caught over all modules and in control logic, and 99.69% line and 98.87% branch coverage (lock not applicable in a work tree outside the project's folder). The same items passed for ECO 1 and the final revision on their patched copies.
 
 Run `closure-6` (`runs/closure-6.rst`) took the base revision of the current sources from synthesis to GDS in an empty build folder, with the flow of commit a6144f8 at 8 threads. On its database, `signoff run signoff/fbd.toml --record` from the tree of commit bd197d9 gave "SIGNOFF PASS fbd: 28 passed", with setup +23.2 ps at SS, hold +5.0 ps at FF, 152.4 mW and a static IR drop of 1.25%. The project's own checks of `make signoff-base` passed on the same database: the scan flush (9 chains, 1,665 shift cycles), the four-state checks of the RTL and the final netlist, the floorplan check, the SLVT share (1.1%) and the power sources. `make views` built its hand-off views, and the integration notes' base tables hold their figures. The base revision of the current sources is signed off.
 
@@ -20,9 +20,9 @@ Run `eco2-7` (`runs/eco2-7.rst`) built ECO 2 on `eco1-10`'s database with the EC
 
 ![Routed final revision of run eco2-7](doc/images/eco2_7_final.png)
 
-The rate search of the model (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) finds no stream that admission control slows past the worst-case tiles' rate. It does find streams of nearly full tiles that the back end itself sends slower than 272 / 12 at L = 12, at the same rate with and without admission control. A worst-case tile, one with 7 planes in subblock 0 and one with 3 planes in subblock 5, repeated, take 23.00 cycles a tile. A tile with 4 planes in subblock 1, repeated, takes 22.76. For such streams the rule that every stream of well-formed tiles leaves at 22.67 cycles a tile or faster is not met. The cause lies in dispatch or the lanes and has not been traced. The model's latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare.
+Dispatch prefers a group with an idle lane only at L = 14 and 15, where two or three groups have a fourth lane; at L = 12 and 13 every entry goes to its home group (specification, section Dispatch and lanes, and run `dispatch-1`, `runs/dispatch-1.rst`). Worst-case tiles sent back to back leave at 22.67 cycles a tile at L = 12 to 14 and 21.50 at L = 15. The rate runs (`make rate`, eleven patterns, near-worst-case tiles among them) and the model's rate search (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) find no stream of well-formed tiles slower than that. The model's latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare.
 
-The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`), of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15) and of run `mixed-rate-1` (the busy margin without the newest tile's row 0 and of 7 cycles, D = 18 and the load of F). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
+The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`), of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15), of run `mixed-rate-1` (the busy margin without the newest tile's row 0 and of 7 cycles, D = 18 and the load of F) and of run `dispatch-1` (idle lanes preferred only at L = 14 and 15). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
 Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
@@ -79,7 +79,7 @@ Rows marked estimate rest on the macros' timing or power, of which the kit has a
 | `flow/check_constraints.tcl` | in each mode's constraints on the placed database (`make ci-flow`): `check_setup` clean, the macros' setup and hold times derated by 10%, and the CTRL bit, clear request and clear mask paths bound to 800 ps |
 | `scripts/lane_pair.sh` | the model's lane pairs through the RTL at a lane count, against the 31-cycle limit and the model's latencies and acceptance cycles (`make lane-pair`) |
 | `scripts/pause_streams.py` | random streams of two to five tiles with source pauses through the RTL and the model at every accepted lane count, failing when a beat is accepted or a first pixel beat comes in another cycle (`make pause-streams`) |
-| `scripts/rate_runs.sh` | streams of 144 tiles in nine patterns of worst-case, short, narrow, header-only and later-row tiles through the RTL at a lane count, against the worst-case tiles' rate at that count and the model's rate (`make rate`) |
+| `scripts/rate_runs.sh` | streams of 144 tiles in eleven patterns of worst-case, near-worst-case, short, narrow, header-only and later-row tiles through the RTL at a lane count, against the worst-case tiles' rate at that count and the model's rate (`make rate`) |
 
 Latency and throughput are the bench's figures, judged against the limits by `signoff`'s goals. Clock skew at the port registers is judged by its clocks check.
 
@@ -101,7 +101,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make eco1-check`, `make eco2-check` | the ECO's instance count against its limit of 1,500 and the scan flush of its netlist |
 | `make eco1-patch-check`, `make eco2-patch-check` | the proof that the base layout netlist with the ECO's patch equals the ECO's synthesized netlist |
 | `python3 model/fbd_cycle.py --summary` | latency and rate of the reference model at every lane count |
-| `python3 model/rate_search.py --lanes L --seed N` | a climbing search of the model on streams that repeat a pattern of one to four tiles, towards the largest excess of the rate over the worst-case tiles' rate at L or the back end's own rate without admission control where that is slower; prints the worst pattern and exits 1 above 0 (about ten minutes) |
+| `python3 model/rate_search.py --lanes L --seed N` | a climbing search of the model on streams that repeat a pattern of one to four tiles, towards the largest excess of the rate over the worst-case tiles' rate at L, with the back end's own rate without admission control beside it; prints the worst pattern and exits 1 above 0 (about five minutes) |
 | `python3 model/queue_search.py --lanes L --seed N` | a climbing search of the model on streams of one or two tiles with deep and light segments between header-only tiles, on their plane counts and the source's pauses; prints the worst stream and exits 1 above 31 cycles (about a minute) |
 | `make lane-pair`, `bash scripts/lane_pair.sh L` | the lane pairs of the model's self-test through the RTL built with `LANES` = L (Icarus), failing over 31 cycles or on a difference from the model; the make target runs L = 12 to 15 and fails after the last |
 | `python3 scripts/pause_streams.py [--lanes L ...] [--streams N] [--seed S] [--framing]` | random streams of two to five tiles with source pauses, header beat 1 paused in half of the tiles, through the lane-pair testbench and the model, failing when a beat's acceptance or a tile's first pixel beat differs by a cycle; `--framing` cuts or extends some tiles with `burst_last`. 20 streams at L = 12 to 15 by default, about a minute |
