@@ -245,11 +245,9 @@ for inst, record in new_flops:
 
 # A new flop farther than ECO_CLOCK_FAR_UM from every base sink of the clock leaf it joined goes beside the
 # nearest of them, since the clock tree is frozen, and the other new cells settle again around it before
-# the scan stitching, so that the first route carries its data and scan nets. On ECO 1 the route repair had
-# moved the eight lane_dispatch.zero_constant flops, placed by their logic, up to 52.4 um to their leaf
-# after the first route (their clock pins read 82 to 85 ps at SS, limit 60): their scan links and data nets
-# then crossed the bank memory plane_banks.macro[6] in the second route, which ended every run with M6
-# misses over that memory (runs eco1-3 to eco1-5). The route repair still moves a new flop whose clock slew
+# the scan stitching, so that the first route carries its data and scan nets: a flop moved only after the
+# first route takes its scan links and data nets with it, across whatever lies between, such as a bank
+# memory whose grid leaves few tracks on M6. The route repair still moves a new flop whose clock slew
 # is over the limit on the extraction.
 clock_far = float(setting("ECO_CLOCK_FAR_UM")) * dbu
 new_names = {inst.getName() for inst, _record in new_flops}
@@ -495,9 +493,8 @@ session.legalize()
 
 # At its legal place each new flop takes the clock leaf and scan enable of the nearest base flop of the
 # same source and unit whose leaf has fewer than ECO_LEAF_NEW new flops yet, the flops nearest to a
-# reference first. In run eco1-6 the 30 constant_queue flops joined one leaf by their places before
-# legalization, within 2 um of its sinks; legalization spread them over x 162 to 211 um on both sides of
-# plane_banks.macro[6], and the leaf, with 20 base sinks, read 98 ps of slew at TT in sign-off (limit 60).
+# reference first. Joined before legalization, many new flops can go on one leaf and then be spread far
+# from its sinks, and the leaf's clock slew grows over the limit.
 leaf_cap = int(setting("ECO_LEAF_NEW"))
 taken = {}
 order = sorted(new_flops, key=lambda item: (min(distance(centre(find_inst(name)), centre(item[0]))

@@ -98,24 +98,19 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 # The first route of an ECO: 'full' routes every signal net again along its guides (eco/route.tcl), 'keep'
 # keeps the wires of the revision before away from the ECO's cells (eco/route_keep.py). ECO 1's first
-# route ran full, after its first route that kept wires had stopped with DRT-1231; the second route of
-# every ECO, and ECO 2's first, keep wires.
+# route is full; the second route of every ECO, and ECO 2's first, keep wires.
 ECO_ROUTE_eco1 ?= full
 ECO_ROUTE_eco2 ?= keep
-# The route repair's setup margin of an ECO, where it is not ROUTE_SETUP_MARGIN. On ECO 2's first route
-# (run eco2-2) the only endpoints under 20 ps were base paths of the header parser at +17.2 ps, whose
-# cells the repair holds; the resizer, trying them, stopped with RSZ-0074 on the base net _19801_, whose
-# global route guides reach 1 of its 10 pins in ECO 1's database. The setup repair of ECO 2's cells
+# The route repair's setup margin of an ECO, where it is not ROUTE_SETUP_MARGIN. At 20 ps the resizer
+# tries base paths of the header parser whose cells the repair holds, and can stop with RSZ-0074 on a
+# base net whose global route guides do not reach all its pins. The setup repair of ECO 2's cells
 # works to 10 ps.
 ECO_ROUTE_SETUP_MARGIN_eco2 ?= 10
 ECO_CLEAR_UM ?= 1
 ECO_ROUTE_RUNS ?= 4
 # Iterations of each run of a route that keeps wires. Its last violations sit in one spot and the
-# router then works on one thread (2.5 minutes an iteration on ECO 1): eco1-3's second route held at 3
-# to 13 violations from its 21st iteration to its 64th, and eco1-4's at 12 or 13 from its 7th, while
-# ECO 1's full first route converged at its 30th. eco1-4's second route came to 4 violations at its
-# 16th iteration and to no fewer up to its 41st, so a run stops after 20. A run that ends with
-# violations is followed by one that also routes again the nets at and near its markers.
+# router then works on one thread, and more iterations seldom clear them, so a run stops after 20. A run
+# that ends with violations is followed by one that also routes again the nets at and near its markers.
 ECO_KEEP_ITERATIONS ?= 20
 # 0 keeps the pins that an earlier run of the stage wrote, to go on from its last run
 ECO_ROUTE_FRESH ?= 1
@@ -245,8 +240,7 @@ build/$(1)/fbd/6_4_repair.odb: build/$(1)/fbd/6_4_repair.stamp
 	  $$(OPENROAD_PYTHON) eco/route_repair.py > build/$(1)/fbd/6_4_repair.log 2>&1; \
 	  status=$$$$?; grep -v '^swig' build/$(1)/fbd/6_4_repair.log | tail -8; exit $$$$status
 
-# eco/NAME_route1_pins.txt, where it exists, does the same for the first route: ECO 2's lists the pins that
-# stopped its first route in runs eco2-1 and eco2-2 and those of its second route's list.
+# eco/NAME_route1_pins.txt, where it exists, does the same for the first route.
 # the second route writes its reports under 6_5/reports, with the names of the first. eco/NAME_route2_pins.txt,
 # where it exists, lists the pins that stopped the second route's first run with DRT-1231 in an earlier build;
 # their cells are cleared from the first run, which saves a run (about 30 minutes on ECO 1).

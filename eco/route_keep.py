@@ -123,8 +123,8 @@ if setting("MARKERS"):
 
 # neighbours by a grid of 5 um squares. A macro is no neighbour: its pins are wired from its left edge
 # alone, over 17 um or more from most of its outline, and its write-data pins hold the base revision's
-# thinnest hold margin (+0.9 ps at FF in run closure-3), which new wires would change. The marker left by
-# run eco1-3 lay over a bank memory, so that its marker run routed again every net of that macro.
+# thinnest hold margins, which new wires would change; a marker over a bank memory would otherwise route
+# again every net of that macro.
 reach = float(setting("ECO_CLEAR_UM")) * dbu
 square = 5 * dbu
 grid = {}
@@ -153,9 +153,8 @@ for name in cleared_insts:
         if net is not None and not net.isSpecial() and iterm.getSigType() not in ("POWER", "GROUND"):
             nets[net.getName()] = net
 # Around a marker the wires in the way belong mostly to nets whose cells lie elsewhere, above all on
-# the upper layers: the nets with a wire shape within ECO_CLEAR_UM of a marker are routed again too. In
-# run eco1-3 a marker run that cleared only the cells' nets held at 1 to 13 violations for 44 iterations
-# (M6 spacing to VDD, with no cell of the nets in the way near the marker).
+# the upper layers: the nets with a wire shape within ECO_CLEAR_UM of a marker are routed again too, since
+# clearing only the nets of the cells near it leaves the wires in the way in place.
 near_marker = set()
 if marker_boxes:
     reach_boxes = [(xa - reach, ya - reach, xb + reach, yb + reach) for xa, ya, xb, yb in marker_boxes]

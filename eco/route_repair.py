@@ -1,9 +1,8 @@
 # Repair of an ECO on its own routed extraction, as the flow's route repair does for the base.
 #
-# ECO 1's routed database read setup -32.2 ps and hold -20.0 ps on the route stage's extraction, where
-# the apply stage had read +18.2 and +0.9 ps with lumped wire loads on the changed nets, and 62 pins over
-# the slew limit: constants of the patch had been tied to the base's tie-high net, which drives 625 macro
-# pins (3.2 pF). Here the ECO's new loads on a tie net get tie cells of their own, and the cells of the
+# The apply stage judges the changed nets with lumped wire loads, so the routed extraction can read
+# setup, hold and slew misses that it did not see. Here the ECO's new loads on a base tie net (which also
+# drives the macros' tie pins) get tie cells of their own, and the cells of the
 # ECO, with the drivers of the nets they read, are repaired for setup and hold on the extraction; the
 # base cells on setup paths through the ECO that stay under the margin may then be sized as well.
 import os
@@ -35,8 +34,8 @@ for inst in base_block.getInsts():
 for cells in session.fill.values():
     cells.sort()
 # The cells of the routed database read stay locked in legalization (the session's base_insts), apart from
-# the flops moved below and the wider cells without room; new cells move. With every cell of the ECO free,
-# ECO 1's repair moved 64 cells and its second route did not converge.
+# the flops moved below and the wider cells without room; new cells move, so that the second route
+# changes little of the first.
 read = set(session.base_insts)
 read_masters = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 
@@ -49,10 +48,8 @@ print(f"route repair: {tied} new loads of tie nets on {len(ties)} tie cells of t
 
 # On a clock leaf where a new flop's clock pin reads more than ECO_CLOCK_SLEW (ps, slow corner) on the
 # extraction, each new flop further than ECO_CLOCK_UM from every other sink of the leaf moves to the
-# nearest of them, since the clock tree is frozen. On ECO 1's first route the eight zero_constant flops of
-# the lane dispatch, placed by their logic, read 82 to 85 ps at SS and drew 78.9 ps at TT in sign-off
-# (limit 60 ps). The new flops on other leaves read 34 to 49 ps at SS; moving six of them as well
-# crowded the bank write logic, where the second route then did not converge.
+# nearest of them, since the clock tree is frozen. Flops under the setting stay where their logic placed
+# them, so that the logic around them is not crowded.
 reach = float(setting("ECO_CLOCK_UM", "5")) * dbu
 slow_leaves = set()
 for inst in block.getInsts():
@@ -116,9 +113,8 @@ def tcl(command):
 tcl("report_worst_slack -max -digits 1")
 tcl("report_worst_slack -min -digits 1")
 # A base net that drives new loads of the ECO is free for slew and capacitance repair with its driver and
-# loads, since the resizer buffers only ahead of free loads: on
-# ECO 1 the base NAND2x1 bank_write.cell_4080, with 9 new loads on its 10, drew 363 ps at SS (limit 320)
-# after the repair had held it.
+# loads, since the resizer buffers only ahead of free loads: a held base driver whose loads are mostly
+# new would keep its slew miss.
 grown = set()
 grown_drivers = set()
 for net in block.getNets():
@@ -136,12 +132,9 @@ session.hold_still(eco_insts | loads | grown_drivers, free_nets | grown)
 before_design = session.new_insts()
 tcl(f"repair_design -slew_margin {setting('ROUTE_SLEW_MARGIN')} -cap_margin {setting('ROUTE_CAP_MARGIN')}")
 # A buffer of the slew repair more than ECO_BUFFER_UM from the middle of its loads (median x and y) goes
-# there; the resizer puts it
-# beside the driver. ECO 1's bank write logic lies on both sides of plane_banks.macro[6]: the repair
-# buffered base nets on the east side whose new loads lie on the west side, so that the driver's net and
-# the buffer's net both crossed the memory on M6, where its grid straps leave four or five tracks in
-# every 1.08 um. The second route, asked for 79 wires across it at x = 193 um where the first route had
-# carried 74, ended every run with 4 to 13 shorts or spacing misses there (run eco1-5).
+# there; the resizer puts it beside the driver. Where driver and loads lie on both sides of a memory,
+# a buffer beside the driver makes both its input and its output net cross the memory, where the grid
+# straps on M6 leave few tracks.
 buffer_reach = float(setting("ECO_BUFFER_UM", "5")) * dbu
 centred = 0
 for name in sorted(session.new_insts() - before_design):
@@ -180,10 +173,8 @@ repair_setup()
 # An input of a cell that the repair may change, on a net that the last of a chain of base buffers drives,
 # moves to the net of an earlier buffer of that chain when its setup slack is under the margin: every net
 # of the chain carries the same value. The tap is the earliest net of the chain with a pin within
-# ECO_TAP_UM of the cell, so that its wire grows little. On closure-5's base, the flop
-# header_parser.group[1] drives about 400 loads through ten BUFx24 in series; ECO 1's patch reused the
-# output of header_parser.cell_5692, which reads the tenth, and after the first route the paths from that
-# flop through the patch to header_parser.offset[*] read -80.4 ps, and -69.3 ps after the setup repair.
+# ECO_TAP_UM of the cell, so that its wire grows little. A base flop with hundreds of loads drives them
+# through a long chain of buffers, and a patch that reads the end of the chain inherits its delay.
 tap_reach = float(setting("ECO_TAP_UM", "10")) * dbu
 tap_gain = float(setting("ECO_TAP_GAIN", "20"))
 
@@ -276,9 +267,8 @@ if taps:
 
 # The base cells on a path that is still under the margin and runs through a cell of the ECO may be sized
 # as well (other sizes and threshold voltages of the same function, no buffers), since the repair above
-# sizes only the ECO's cells and the base cells that drive them. On closure-6's base, ECO 1's paths from
-# header_parser.group[1] through the patch to header_parser.offset[1] read -14.1 ps after the taps and
-# the setup repair, and -11.1 ps at sign-off, with most of their delay in base cells that the repair held.
+# sizes only the ECO's cells and the base cells that drive them, and a path through the ECO can have
+# most of its delay in base cells after them.
 def path_base_cells(margin):
     """The base logic cells on the paths under margin that run through a cell of the ECO."""
     ours = eco_insts | session.new_insts()
@@ -312,8 +302,8 @@ if on_paths:
     tcl("report_worst_slack -max -digits 1")
 
 # A cell made wider than in the database read that overlaps its locked neighbours moves instead, to whole
-# fill cells nearby; a base cell so counts as moved and resized. Given back their sizes, three such base
-# cells left ECO 1 at -13.4 ps. Checked after setup repair and again before the last legalization.
+# fill cells nearby; a base cell so counts as moved and resized. Giving it back its size would undo the
+# repair on its path. Checked after setup repair and again before the last legalization.
 def free_wider():
     placed = {}
     for inst in block.getInsts():
@@ -338,7 +328,7 @@ session.hold_still(session.new_insts() | eco_insts | loads, free_nets)
 tcl(f"repair_timing -hold -setup_margin {setting('ROUTE_SETUP_MARGIN')} -hold_margin {setting('ROUTE_HOLD_MARGIN')}")
 
 # Scan inputs of the ECO's flops that are still under the hold margin get buffers one at a time, since the
-# resizer does not buffer the held base net that feeds them (ECO 1: -5.0 ps at zero_constant[2]/SI).
+# resizer does not buffer the held base net that feeds them.
 margin = float(setting("ROUTE_HOLD_MARGIN"))
 for inst in block.getInsts():
     inst.setDoNotTouch(False)

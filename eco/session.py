@@ -281,9 +281,9 @@ class Session:
         self.tcl("check_placement -verbose")
 
     # The new loads of a base tie net get tie cells of their own, one for the loads within ECO_TIE_UM, named
-    # PREFIX_N: the patch ties its constants to the base's tie nets, and ECO 1's went on the tie-high net
-    # that drives 625 macro pins (3.2 pF), whose 62 pins then read over the slew limit on the first route's
-    # extraction (run eco1-2). base_loads maps each base net to its (cell, pin) loads before the ECO; nets
+    # PREFIX_N: the patch ties its constants to the base's tie nets, and the tie-high net also drives the
+    # macros' tie pins, so that new loads on it read over the slew limit on the routed extraction.
+    # base_loads maps each base net to its (cell, pin) loads before the ECO; nets
     # not in it are the ECO's own. Each tie cell drives a net named PREFIX_N_net. Returns the new tie cells
     # and the count of loads moved to them.
     def own_ties(self, base_loads, prefix):
@@ -312,8 +312,8 @@ class Session:
                     inst = odb.dbInst_create(self.block, master, name)
                     inst.setLocation(x, y)
                     inst.setPlacementStatus("PLACED")
-                    # a net of the cell's own name is a second declaration of that name in the netlist
-                    # (ECO 1's 6_final.v in run eco1-6, which Icarus refused)
+                    # a net of the cell's own name is a second declaration of that name in the netlist,
+                    # which Icarus refuses
                     tie_net = odb.dbNet_create(self.block, f"{name}_net")
                     self.connect(inst, output, tie_net)
                     near = (tie_net, x, y)

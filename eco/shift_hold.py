@@ -8,10 +8,9 @@ from session import Session, plain, setting  # noqa: E402
 # shift mode, for the scan links that the ECO made and the flop data inputs on the nets it changed
 # Buffers go in by hand, one at a time at the scan or data input, because repair_timing spends its
 # passes on the worst endpoint of the block (scan_in[8], a known miss) and never reaches these. A data
-# input counts because in shift mode both clocks come from the scan clock: ECO 2's new crossing from
-# reg_port.abort_ack to its synchronizer in the register clock's domain read -79.7 ps of hold at SS,
-# with the register clock's branch 230 ps later (run eco2-2); the base's crossings carry hold buffers
-# for the same reason.
+# input counts because in shift mode both clocks come from the scan clock: a new crossing into the
+# register clock's domain meets that clock's branch later than its own, and misses hold; the base's
+# crossings carry hold buffers for the same reason.
 session = Session("6_2_shift")
 with open(setting("NETS")) as file:
     record = json.load(file)
@@ -34,9 +33,8 @@ for iterm in endpoints:
         if slack == "" or float(slack) >= margin:
             break
         # names of the ECO's own that start with a letter, and another for the net than for the buffer:
-        # run eco2-2 named both 6_2_shift_hold_N, which no Verilog reader takes, and run eco2-3 gave the
-        # buffer and its net one name, which a Verilog reader takes as declared twice; each time the
-        # netlist failed every sign-off check that reads it
+        # a name that starts with a digit is no Verilog identifier, and one name for buffer and net is
+        # declared twice; either fails every sign-off check that reads the netlist
         name = f"{setting('ECO_NAME')}_shift_hold_{added}"
         session.tcl(f"insert_buffer -buffer_cell {buffer_cell} -load_pins [get_pins {{{pin}}}] "
                     f"-buffer_name {name} -net_name {name}_net")

@@ -74,7 +74,7 @@ CTS_CLUSTER_DIAMETER = 30
 MACRO_CLOCK_PINS = rclk wclk
 MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 MIN_CLOCK_ROUTING_LAYER = M4
-# setup: global route read 25 ps more slack than the extracted route (run closure-2)
+# setup: global route reads about 25 ps more slack than the extracted route
 SETUP_MARGIN = 30
 SLEW_MARGIN = 15
 CAP_MARGIN = 10
@@ -92,7 +92,7 @@ ANTENNA_ROUNDS = 2
 # route repair
 ROUTE_SLEW_MARGIN = 5
 ROUTE_CAP_MARGIN = 5
-# setup: the full re-route after this repair moved the worst slack by 16 ps (run closure-2)
+# setup: a full re-route after this repair can move the worst slack by about 16 ps
 ROUTE_SETUP_MARGIN = 20
 ROUTE_HOLD_MARGIN = 5
 
