@@ -30,9 +30,11 @@ set electrical [string trim [utl::teeStringEnd]]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup $hold]
+# extract_parasitics rewrites the wires of the database it runs on in fewer, shorter segments, which
+# leaves spacing misses and wires that the GDS loses, so the routed database goes on as it was read
 if {$setup >= 0 && $hold >= 0 && $electrical eq ""} {
   puts "route repair: nothing to repair"
-  write_db $::env(OUTPUT)
+  file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
