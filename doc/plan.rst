@@ -2127,7 +2127,9 @@ the mutated testbench and from proofs.
        shown while ``sub_valid`` is low, which the aligner keeps in the row.
        The same proof fails for a shadow loaded at channel 0's sends
        (``scripts/mutant_equiv.sh 108-channel0``), at step 8 in ``mutants-3``
-       and at step 12 after the script's change in ``mutants-4``.
+       and at step 12 after the script's change in ``mutants-4``. On the
+       dispatch of run ``dispatch-1`` the proof of ``108`` passed again (PDR,
+       32 s) and ``108-channel0`` failed at step 13.
    * - 109
      - ``tile_beats`` loaded in every cycle instead of at SIZE
      - The total changes only at header beat 0 and header beat 1 of the next

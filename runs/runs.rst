@@ -335,3 +335,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing
      - missing
      - missing
+   * - closure-7
+     - base revision on RTL c2d59cf (dispatch rule of run ``dispatch-1``), synthesis to GDS; route repair, final and GDS stages again with the route repair of commit 0b4bd50 after the first final database failed sign-off (routing, DRC, LVS); SIGNOFF PASS fbd at commit 0b4bd50 with every own check passing
+     - func SS: +26.6 ps (sign-off); TT +126.4 ps, FF +172.7 ps; +29.1 ps at global route, +26.6 ps on the route's extraction
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +14.0 / +12.8 / +2.4 ps; shift SS / TT / FF +15.1 / +13.2 / +2.4 ps (sign-off)
+     - 0 on every layer at global route (M2 44.91%)
+     - detailed route 0 violations; sign-off DRC and routing checks passed
+     - 12,057 um² (sign-off cell_area_um2)

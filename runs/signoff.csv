@@ -2,20 +2,20 @@ name,figure,value
 fbd,bench_lanes,12
 fbd,bench_latency_cycles,29
 fbd,bench_tile_cycles,22.6667
-fbd,cell_area_um2,12072.9
+fbd,cell_area_um2,12057.2
 fbd,core_area_um2,28226.3
 fbd,die_area_um2,29002
 fbd,excepted_endpoints,52
 fbd,exceptions,16
-fbd,hold_slack_ns,0.00502
+fbd,hold_slack_ns,0.002364
 fbd,max_delays_ns,3.4664
 fbd,period_ns,0.8888
-fbd,power_mw,152.355
-fbd,setup_slack_ns,0.023199
-fbd,synth_cells,81941
+fbd,power_mw,152.283
+fbd,setup_slack_ns,0.026555
+fbd,synth_cells,82167
 fbd,tile_cycles_over_target,1
 fbd,timed_endpoints,63550
-fbd,wire_length_um,456357
+fbd,wire_length_um,454582
 fbd-eco1,bench_lanes,12
 fbd-eco1,bench_latency_cycles,29
 fbd-eco1,bench_tile_cycles,22.6667

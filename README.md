@@ -4,31 +4,32 @@ Rugbyne-FBD is the bit-plane framebuffer decompressor of a mobile GPU's texture 
 
 ## Status
 
-The current sources carry the admission rule of run `mixed-rate-1` (`runs/mixed-rate-1.rst`) and the dispatch rule of run `dispatch-1` (`runs/dispatch-1.rst`). While the lanes' backlog ahead of the newest tile's row 0 is above 2L planes, F is held seven cycles below the limit. D is 18, and F is loaded with the larger of the predicted first pixel beat plus the tile's output and the tile's last stream cycle plus its deepest row. Streams that mix short, narrow, header-only or later-row tiles with worst-case tiles leave at the worst-case tiles' rate or faster at L = 12 to 15 in the rate runs (`make rate`, the RTL equal to the model). The model's searches keep every well-formed tile within 31 cycles. `LANES` accepts 12 to 15. `tests/cases/make_cases.py` wrote the latency vectors from the model of these sources, and nothing is pending in `tb/pending`. In run `dispatch-1`, `signoff run signoff/fbd.toml --only lock,design,bench,mutants,coverage` passed with 90% of mutants caught over all modules and in control logic, and 99.69% line and 98.87% branch coverage (lock not applicable in a work tree outside the project's folder). The same items passed for ECO 1 and the final revision on their patched copies.
+The current sources carry the admission rule of run `mixed-rate-1` (`runs/mixed-rate-1.rst`) and the dispatch rule of run `dispatch-1` (`runs/dispatch-1.rst`). While the lanes' backlog ahead of the newest tile's row 0 is above 2L planes, F is held seven cycles below the limit. D is 18, and F is loaded with the larger of the predicted first pixel beat plus the tile's output and the tile's last stream cycle plus its deepest row. Dispatch prefers a group with an idle lane only at L = 14 and 15, where two or three groups have a fourth lane; at L = 12 and 13 every entry goes to its home group (specification, section Dispatch and lanes). Worst-case tiles sent back to back leave at 22.67 cycles a tile at L = 12 to 14 and 21.50 at L = 15. The rate runs (`make rate`, eleven patterns, near-worst-case tiles among them, the RTL equal to the model) and the model's rate search (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) find no stream of well-formed tiles slower than that. The model's searches keep every well-formed tile within 31 cycles; the latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare. `LANES` accepts 12 to 15. `tests/cases/make_cases.py` wrote the latency vectors from the model of these sources, and nothing is pending in `tb/pending`.
 
-Run `closure-6` (`runs/closure-6.rst`) took the base revision of the current sources from synthesis to GDS in an empty build folder, with the flow of commit a6144f8 at 8 threads. On its database, `signoff run signoff/fbd.toml --record` from the tree of commit bd197d9 gave "SIGNOFF PASS fbd: 28 passed", with setup +23.2 ps at SS, hold +5.0 ps at FF, 152.4 mW and a static IR drop of 1.25%. The project's own checks of `make signoff-base` passed on the same database: the scan flush (9 chains, 1,665 shift cycles), the four-state checks of the RTL and the final netlist, the floorplan check, the SLVT share (1.1%) and the power sources. `make views` built its hand-off views, and the integration notes' base tables hold their figures. The base revision of the current sources is signed off.
+Run `closure-7` (`runs/closure-7.rst`) took the base revision of the current sources from synthesis to GDS with the flow at 8 threads. On its database, `make signoff-base SIGNOFF_FLAGS=--record` at commit 0b4bd50 gave "SIGNOFF PASS fbd: 28 passed", with setup +26.6 ps at SS, hold +2.4 ps at FF, 152.3 mW and a static IR drop of 1.11%, 90% of mutants caught over all modules and in control logic, and 99.69% line and 98.87% branch coverage. The project's own checks passed on the same database: the scan flush (9 chains, 1,665 shift cycles), the four-state checks of the RTL and the final netlist, the floorplan check, the SLVT share (0.7%) and the power sources. The base revision of the current sources is signed off.
 
-![Routed base revision of run closure-6](doc/images/closure6_final.png)
+![Routed base revision of run closure-7](doc/images/closure7_final.png)
 
-The picture shows the routed base revision of run `closure-6` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
+The picture shows the routed base revision of run `closure-7` (`flow/picture.py`): burst buffer macros in the west, the twelve lanes in their regions in the middle, plane bank macros in the east, and the register port in the south.
 
-Run `eco1-10` (`runs/eco1-10.rst`) built ECO 1 on the base database of `closure-6`, rebuilt from an empty build folder with the same figures, and `signoff run signoff/fbd_eco1.toml --record` at commit ca53337 gave "SIGNOFF PASS fbd-eco1: 29 passed", with setup +15.2 ps at SS on the path from `header_parser.group[1]` to `header_parser.offset[1]`, hold +4.4 ps at FF and 1,064 ECO instances. Its count, scan flush, four-state check of the final netlist and SLVT share passed. The route repair now also sizes the base cells on setup paths through the ECO that stay under its margin; on that path it made six of them SLVT, among them four buffers of the flop's chain (document *ECO stage*). ECO 1 of the current sources is signed off.
-
-![Routed ECO 1 of run eco1-10](doc/images/eco1_10_final.png)
-
-Run `eco2-7` (`runs/eco2-7.rst`) built ECO 2 on `eco1-10`'s database with the ECO stages of commit ca53337, and `signoff run signoff/fbd_eco2.toml --record` from the project's tree gave "SIGNOFF PASS fbd-eco2: 29 passed", with setup +13.8 ps at SS, hold +3.9 ps at FF and 289 ECO instances. `make eco2-patch-check` proved 14,005 of 14,005 sinks; the count, scan flush, four-state check of the final netlist and SLVT share passed. The final revision of the current sources is signed off.
-
-![Routed final revision of run eco2-7](doc/images/eco2_7_final.png)
-
-Dispatch prefers a group with an idle lane only at L = 14 and 15, where two or three groups have a fourth lane; at L = 12 and 13 every entry goes to its home group (specification, section Dispatch and lanes, and run `dispatch-1`, `runs/dispatch-1.rst`). Worst-case tiles sent back to back leave at 22.67 cycles a tile at L = 12 to 14 and 21.50 at L = 15. The rate runs (`make rate`, eleven patterns, near-worst-case tiles among them) and the model's rate search (`python3 model/rate_search.py`, seeds 1 to 3 at L = 12 to 15) find no stream of well-formed tiles slower than that. The model's latency search finds 31 cycles at L = 14 (seed 3), at the limit with no cycle to spare.
+ECO 1 and the final revision of the current sources are not signed off yet; runs `eco1-11` and `eco2-8` build them on `closure-7`'s database. Their last layouts, runs `eco1-10` (`runs/eco1-10.rst`, "SIGNOFF PASS fbd-eco1: 29 passed", setup +15.2 ps) and `eco2-7` (`runs/eco2-7.rst`, "SIGNOFF PASS fbd-eco2: 29 passed", setup +13.8 ps), were built on `closure-6`'s database, of the sources before the dispatch change, and `runs/signoff.csv` still holds their figures.
 
 The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`), of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15), of run `mixed-rate-1` (the busy margin without the newest tile's row 0 and of 7 cycles, D = 18 and the load of F) and of run `dispatch-1` (idle lanes preferred only at L = 14 and 15). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
 Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
-`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. The project has not run it as one command from an empty build folder; run `eco1-10` ran the base revision's stages, its sign-off, ECO 1's stages and ECO 1's sign-off one after another from an empty build folder at 8 threads (15:26 to 21:05 UTC, about 5 hours 40 minutes).
+`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder. Run `closure-7` built the base revision's stages to the detailed route from an empty build folder; its route repair, final and GDS stages, its sign-off and the ECOs' stages ran later in the same folder, stage by stage at 8 threads, with the committed files of each stage's time.
 
-Open and known weak points: ECO 2's route repair runs at a setup margin of 10 ps, not the flow's 20 ps, because at 20 ps `repair_timing` stopped on RSZ-0074 on a base net with incomplete guides (`runs/eco2-2.rst`). The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) hold only pins that routes on release 1.0's base layout named, so on `closure-5`'s layout ECO 1's second route stopped twice on DRT-1231, at `lanes[10].decode_lane.window[39]/SE` and at `segment_aligner.beat[1].held[118]/SI`, and ran again each time, about 50 minutes more in all (`runs/eco1-9.rst`), and on `closure-6`'s layout it stopped once, at `header_parser.offset[9]/SE`, about 20 minutes more (`runs/eco1-10.rst`); the lists are unchanged because each is an input of its route's stamp. In `closure-5` the flop `header_parser.group[1]` drives about 400 loads through ten BUFx24 in series, 470 ps at SS, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain (`eco/route_repair.py`, `runs/eco1-9.rst`). The area mapping of the ECO patches puts large CKINVDC inverters on data nets (`closure-6`'s netlist holds 44 CKINVDC cells and `eco1-9`'s 85, by a count of the cell name in each `6_final.v`). Hold is met with little room at FF: the base revision of `closure-6` by +5.0 ps (`burst_buffer.input_data[210]` to a burst buffer macro's write data pin, whose derated check is 55 ps), so an ECO that touches those registers must read them again. Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`). A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts. The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
+Open and known weak points:
+
+- ECO 2's route repair works to a setup margin of 10 ps, not the flow's 20 ps: at 20 ps `repair_timing` can stop with RSZ-0074 on a base net whose global route guides do not reach all its pins (`runs/eco2-2.rst`).
+- The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) name pins that stopped earlier routes with DRT-1231 (a pin without access point). On a new base layout a route can stop on other pins; the stage then clears their cells and runs again, which costs 20 to 50 minutes (`runs/eco1-9.rst`, `runs/eco1-10.rst`).
+- The flop `header_parser.group[1]` drives about 400 loads through a chain of buffers, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain and sizes the base cells on the path (`eco/route_repair.py`, document *ECO stage*).
+- The area mapping of the ECO patches puts large CKINVDC inverters on data nets. `closure-7`'s netlist holds 31 CKINVDC cells, by a count of the cell name in its `6_final.v`.
+- Hold is met with little room at FF: the base revision of `closure-7` by +2.4 ps, from `burst_buffer.input_data[233]` to a burst buffer macro's write data pin, whose derated check is 55 ps. An ECO that touches those registers must read them again.
+- Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`).
+- A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts.
+- The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
 
 Release 1.1 adds a speed grade of the final revision at 1.2 GHz. Its layout and figures predate the current sources: it is the final revision's function with the RTL, bench and vectors of release 1.0, on the constraints before the macros' check derate, the 800 ps crossing bounds and the admission changes, and it has not been laid out again. It was implemented anew from synthesis with a core period of 833.3 ps on the same outline, pins, macro plan and grid, with port budgets in absolute time (specification, section Speed grade at 1.2 GHz). Run `fbd1200-1` (`runs/fbd1200-1.rst`) built it to GDS with the flow of commit f112def, starting from the empty build folder of a replaced machine, and `signoff run signoff/fbd1200.toml --record` gave "SIGNOFF PASS fbd1200: 28 passed" on that database; the release run `signoff run signoff/fbd1200.toml --release` on the same database at commit ffa832e gave "SIGNOFF PASS fbd1200: 29 passed". Its settings over release 1.0's are in `flow/fbd1200.mk`: the kit's hold cells free for hold repair only (`flow/hold_cells.tcl`), which took the clock tree stage's hold repair from release 1.0's 6,856 buffers (+3.7% of cell area) to 3,619 cells (+2.7%); CKINVDC barred from synthesis and every repair, so the netlist holds no clock inverter on a data net; and 103 groups of spare cells for changes in metal only, 1,648 cells with 206 scan flops, placed after global placement (`flow/spares.tcl`, integration notes, section Spare cells). Release 1.0's stages keep their stamps: every new setting is a hook that release 1.0 leaves unset, and `make -n` gives release 1.0's stages the same stamp arguments as before.
 
@@ -38,30 +39,30 @@ The picture shows the speed grade's final database of run `fbd1200-1` (`flow/pic
 
 Open points of release 1.1, as built in `fbd1200-1`. The four-state check of the speed grade's netlist fails (`scripts/xcheck.sh` on `6_final.v` and on `1_synth.v`): `burst_ready` is unknown after reset. The cause is the netlist's gate-level pessimism: during reset the data input of `burst_buffer.work[7]` simulates as unknown, while an exact evaluation of its 374-gate cone (`scripts/xtrace.py`, with z3) gives 0 under every value of its 49 unknown leaves, and the unknown then reaches `burst_ready` through `burst_buffer.ahead`. The final revision's sources synthesized whole give the same at 888.8 ps and with release 1.0's dont-use list, while release 1.0's final netlist, the base synthesis with the ECOs' cones patched in, passed; the sign-off's gate-level bench passes on the speed grade. So `make signoff-fbd1200` ends with a failure, though its sign-off passes. The scan hops still take most of the hold cells (2,348 of 3,955 in the final database), because the chains are stitched by location before the tree and neighbours in a chain often hang on leaves of different gated branches; stitching them again leaf by leaf after the tree is not done. The speed grade was built stage by stage with `make fbd1200-STAGE` targets and then `make signoff-fbd1200`, which found every stage current, not as that one command from an empty folder; its first sign-off failed only on the workload's clock period, which `signoff/fbd1200.toml` now passes to the bench.
 
-The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 82,000 cells (81,941 in `closure-6`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
+The specification planned about 50,000 cells before synthesis. At L = 12 the block synthesizes to about 82,000 cells (82,167 in `closure-7`), judged against the specification's ceiling of 1.5 x 100,000 = 150,000 synthesized cells.
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision, `closure-6` | ECO 1, `eco1-10` | Final revision (ECO 2), `eco2-7` | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
+| Target | Limit | Base revision, `closure-7` | ECO 1, `eco1-10`, predates the current sources | Final revision (ECO 2), `eco2-7`, predates the current sources | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
 | --- | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-6` sign-off) | 22.67 cycles (`eco1-10` sign-off) | 22.67 cycles (`eco2-7` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-6` sign-off); 31 worst in the model's searches at L = 12 to 15 (`mixed-rate-1`) | 29 cycles (`eco1-10` sign-off) | 29 cycles (`eco2-7` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
-| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-6` sign-off) | 90.0% and 90.0% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, mutants passed) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
-| Line and branch coverage | 90% | 99.69% and 99.43% (`closure-6` sign-off) | 99.70% and 99.27% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, coverage passed) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
-| Cells | 150,000 synthesized | 81,941 synthesized, 73,364 logic (`closure-6` sign-off) | 82,757 synthesized, 74,124 logic (`eco1-10` sign-off) | 82,298 synthesized (`eco2-7` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-6`) | 29,002 um² (`eco1-10`) | 29,002 um² (`eco2-7`) | 29,002 um² (`fbd1200-1`) |
-| Setup WNS, func, SS / TT / FF, estimate | 0 | +23.2 / +120.9 / +160.9 ps (`closure-6`) | +15.2 / +121.7 / +161.6 ps (`eco1-10`) | +13.8 / +121.0 / +161.2 ps (`eco2-7`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
-| Hold WNS, func, SS / TT / FF, estimate | 0 | +22.7 / +12.0 / +5.0 ps (`closure-6`) | +25.4 / +14.2 / +4.4 ps (`eco1-10`) | +23.1 / +12.8 / +3.9 ps (`eco2-7`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
-| Hold WNS, shift, SS / FF, estimate | 0 | +22.7 / +5.0 ps (`closure-6`) | +25.6 / +4.4 ps (`eco1-10`) | +23.1 / +3.9 ps (`eco2-7`) | +17.0 / +4.0 ps (`fbd1200-1`) |
-| Clock slew at TT | 60 ps | 39.2 ps (`closure-6`) | 40.4 ps (`eco1-10`) | 40.4 ps (`eco2-7`) | 36.7 ps (`fbd1200-1`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.287 ns at SS (`closure-6`) | no miss, worst slew 0.304 ns at SS (`eco1-10`) | no miss, worst slew 0.301 ns at SS (`eco2-7`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
-| Static IR drop, estimate | 2% | 1.25% (8.7 mV) on VSS (`closure-6`) | 1.25% (8.7 mV) on VSS (`eco1-10`) | passed (`eco2-7`) | 1.36% (9.5 mV) (`fbd1200-1`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-6`) | 0 and 0 (`eco1-10`) | 0 and 0 (`eco2-7`) | 0 and 0 (`fbd1200-1`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-6`) | pass (`eco1-10`) | pass (`eco2-7`) | pass (`fbd1200-1`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-7` sign-off) | 22.67 cycles (`eco1-10` sign-off) | 22.67 cycles (`eco2-7` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-7` sign-off); 31 worst in the model's searches at L = 12 to 15 (`dispatch-1`) | 29 cycles (`eco1-10` sign-off) | 29 cycles (`eco2-7` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-7` sign-off) | 90.0% and 90.0% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, mutants passed) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 98.87% (`closure-7` sign-off) | 99.70% and 99.27% (`eco1-10` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, coverage passed) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 82,167 synthesized, 73,583 logic (`closure-7` sign-off) | 82,757 synthesized, 74,124 logic (`eco1-10` sign-off) | 82,298 synthesized (`eco2-7` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-7`) | 29,002 um² (`eco1-10`) | 29,002 um² (`eco2-7`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF, estimate | 0 | +26.6 / +126.4 / +172.7 ps (`closure-7`) | +15.2 / +121.7 / +161.6 ps (`eco1-10`) | +13.8 / +121.0 / +161.2 ps (`eco2-7`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF, estimate | 0 | +14.0 / +12.8 / +2.4 ps (`closure-7`) | +25.4 / +14.2 / +4.4 ps (`eco1-10`) | +23.1 / +12.8 / +3.9 ps (`eco2-7`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF, estimate | 0 | +15.1 / +2.4 ps (`closure-7`) | +25.6 / +4.4 ps (`eco1-10`) | +23.1 / +3.9 ps (`eco2-7`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 34.0 ps (`closure-7`) | 40.4 ps (`eco1-10`) | 40.4 ps (`eco2-7`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.32 ns at SS (`closure-7`) | no miss, worst slew 0.304 ns at SS (`eco1-10`) | no miss, worst slew 0.301 ns at SS (`eco2-7`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop, estimate | 2% | 1.11% (7.75 mV) on VSS (`closure-7`) | 1.25% (8.7 mV) on VSS (`eco1-10`) | passed (`eco2-7`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-7`) | 0 and 0 (`eco1-10`) | 0 and 0 (`eco2-7`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-7`) | pass (`eco1-10`) | pass (`eco2-7`) | pass (`fbd1200-1`) |
 | ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,064 by sign-off, 1,086 with fill by `eco/count.py` (`eco1-10`) | 289 by sign-off, 295 with fill by `eco/count.py` (`eco2-7`) | not applicable (a new implementation) |
-| Power at the grade's clock (workload), estimate | none set | 152.4 mW (`closure-6`) | 152.8 mW (`eco1-10`) | 152.9 mW (`eco2-7`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
-| SLVT share | 32% | 1.1% (`closure-6`, `scripts/slvt_share.py`) | 1.4% (`eco1-10`, `scripts/slvt_share.py`) | 1.4% (`eco2-7`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-6`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-10`, `scripts/scan_flush.sh`) | 9, 1,671 shift cycles (`eco2-7`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
+| Power at the grade's clock (workload), estimate | none set | 152.3 mW (`closure-7`) | 152.8 mW (`eco1-10`) | 152.9 mW (`eco2-7`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 0.7% (`closure-7`, `scripts/slvt_share.py`) | 1.4% (`eco1-10`, `scripts/slvt_share.py`) | 1.4% (`eco2-7`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-10`, `scripts/scan_flush.sh`) | 9, 1,671 shift cycles (`eco2-7`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 Rows marked estimate rest on the macros' timing or power, of which the kit has a typical view only (specification, section Memories). The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
