@@ -35,7 +35,7 @@ The chip's clock tree must allow for the insertion delay inside the block. The
 timing models give it as the earliest and latest arrival at the block's clock
 sinks:
 
-.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-6`` database)
+.. list-table:: Clock insertion inside the block, base revision, earliest and latest arrival, rise / fall (views of the ``closure-7`` database)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -43,11 +43,11 @@ sinks:
      - SS
      - FF
    * - ``clk``
-     - 151.0 / 156.3 to 297.3 / 314.5 ps
-     - 95.3 / 97.5 to 182.0 / 188.0 ps
+     - 191.5 / 206.4 to 294.4 / 316.6 ps
+     - 117.8 / 121.3 to 178.6 / 183.7 ps
    * - ``reg_clk``
-     - 74.6 / 81.5 to 81.6 / 94.5 ps
-     - 44.3 / 44.1 to 48.4 / 52.1 ps
+     - 73.7 / 80.5 to 81.3 / 94.1 ps
+     - 43.7 / 43.3 to 48.0 / 51.4 ps
 
 The figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The final revision's are in section Final revision.
@@ -230,10 +230,10 @@ database of run ``fullpass-1``; run ``release-1`` built them again for the base
 revision on the database of run ``closure-3``, and runs ``eco1-7`` and ``eco2-4``
 built those of ECO 1 and of the final revision (``make views
 BUILD_DIR=build/eco2/fbd``). On the current sources, ``make views`` built them
-for the base revision on the database of run ``closure-6``, with its check passing
-for both corners. ECO 1 and the final revision have no layout of the current
-sources yet. Their views were last built on the databases of runs ``eco1-9`` and
-``eco2-5``, which predate the current sources. The figures below are those views'.
+for the base revision on the database of run ``closure-7``, with its check passing
+for both corners. The views of ECO 1 and of the final revision were last built on
+the databases of runs ``eco1-9`` and ``eco2-5``, which predate the current sources.
+The figures below are those views'.
 
 .. list-table:: Views
    :header-rows: 1
@@ -280,7 +280,7 @@ They hold the block's own delays without its derates and clock uncertainty, so
 the chip applies its own to the model's arcs. ``VDD`` and ``VSS`` appear in the
 models as inputs without arcs, and the chip ties them to its supply nets.
 
-.. list-table:: Clock-to-output at 5.76 fF, base revision (views of the ``closure-6`` database)
+.. list-table:: Clock-to-output at 5.76 fF, base revision (views of the ``closure-7`` database)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -288,14 +288,14 @@ models as inputs without arcs, and the chip ties them to its supply nets.
      - SS, rise / fall
      - FF, rise / fall
    * - ``pixel_valid``
-     - 419.2 / 411.9 ps
-     - 237.5 / 236.5 ps
+     - 416.8 / 409.8 ps
+     - 238.7 / 237.7 ps
    * - ``pixel_data[0]``
-     - 396.7 / 388.7 ps
-     - 226.9 / 226.3 ps
+     - 397.5 / 388.8 ps
+     - 226.5 / 226.0 ps
    * - ``burst_ready``
-     - 437.9 / 427.4 ps
-     - 249.0 / 249.4 ps
+     - 420.0 / 411.8 ps
+     - 239.0 / 238.9 ps
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the same
 extraction, and the two corners differ only in the cell libraries. The extraction
