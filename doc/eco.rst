@@ -36,7 +36,7 @@ Stages
        timed in mode ``shift`` and buffered where hold is under the margin. In that mode both
        clocks come from the scan clock, so a new crossing into the register clock's domain is a
        hold path with the register clock's later branch (ECO 2's ``reg_port.abort_ack`` to its
-       synchronizer: -79.7 ps at SS, 8 buffers, run ``eco2-2``).
+       synchronizer).
    * - ``6_3_route.odb``
      - ``eco/route.tcl``
      - Detailed route of every signal net along its guides, antenna rounds, and timing on the new
@@ -75,7 +75,7 @@ Synthesis can also give one name to another register in each netlist: ECO 2's pa
 without a pair, the registers of both netlists whose next state differs join the pairing, by
 their next state and by their next state with their own output held at 0 (a register that loads
 itself when disabled); one that pairs with no other keeps its name as a register the ECO changed
-(``match_swapped`` in ``eco/patch.py``, run ``eco2-trial-1``). Every next-state function, clock gate enable, macro input and output
+(``match_swapped`` in ``eco/patch.py``). Every next-state function, clock gate enable, macro input and output
 port of the new netlist is then compared with the base's, with register outputs, ports and macro
 outputs as shared inputs. Equal structure settles most of them. The rest with equal signatures
 under 4,096 random patterns are proved equal by SAT sweeping in ABC (``fraig``), and anything not
@@ -89,9 +89,7 @@ of the layout that ECO 1's patch names is taken as the synthesis net on the same
 flop gets the clock net of its first reference flop, and a net or instance that can't be found, or
 a new flop whose clock is not the one the patch records, stops the stage; both faults were seen to
 stop it on a changed copy of ECO 1's patch. With ECO 1's synthesis as the base, no gate of the base
-netlist had its name in the layout, and run ``eco2-1`` could drive no base gate input anew: it
-copied the queue's select logic with ECO 2's kill term into it and missed setup by 41.7 ps. Run
-``eco2-2`` drove 604 inputs anew with the base netlist of ECO 1's layout.
+netlist would have its name in the layout, and no base gate input could be driven anew.
 
 A small change often reaches many sinks through base logic that stays correct, such as the row
 registers of the header parser behind the field checks. The stage therefore first drives single
@@ -206,18 +204,15 @@ A new flop takes the clock leaf net and scan enable net of the nearest base flop
 clock source: the same clock gate for a gated register, the register clock mux, or the ``clk``
 port. Among those, the flops of the same unit (the longest common name prefix) are preferred.
 The leaf is chosen again once the new cells are legal, by each flop's legal place, and a leaf takes at
-most ``ECO_LEAF_NEW`` (8) new flops, the flops nearest to a base flop of theirs choosing first. In run
-``eco1-6`` the leaf was chosen only before legalization: 30 ``constant_queue`` flops joined one leaf of
-20 base sinks, legalization spread them over x 162 to 211 um on both sides of
-``plane_banks.macro[6]``, and sign-off read 98 ps of clock slew at TT on 13 clock pins (limit 60 ps).
+most ``ECO_LEAF_NEW`` (8) new flops, the flops nearest to a base flop of theirs choosing first. A leaf chosen only before legalization
+could take many new flops that legalization then spreads far from its sinks, over the clock slew
+limit.
 
 A new flop farther than ``ECO_CLOCK_FAR_UM`` (20 um) from every base sink of the leaf it joined goes
 beside the nearest of them, and the other new cells settle again around it before the scan stitching,
-so that the first route, which takes every signal net anew, carries its data and scan nets. Up to run
-``eco1-5`` the route repair made this move after the first route: it moved ECO 1's eight
-``lane_dispatch.zero_constant`` flops, whose clock pins read 82 to 85 ps at SS on the first route's
-extraction, up to 52.4 um, and their scan links then crossed the bank memory ``plane_banks.macro[6]``
-in the second route, where every second route ended with M6 misses. The new loads of a base tie net
+so that the first route, which takes every signal net anew, carries its data and scan nets. A flop
+moved only after the first route would take its scan links and data nets across whatever lies between,
+such as a bank memory whose grid leaves few tracks on M6. The new loads of a base tie net
 get tie cells of their own in the apply stage as well (below).
 
 New cells settle at the middle of the pins they connect to, a macro's pins counted where they lie. A cell
@@ -274,12 +269,9 @@ The route repair (``eco/route_repair.py``) frees each base net with new loads of
 and capacitance repair. A buffer that this repair inserts farther than ``ECO_BUFFER_UM`` (5 um) from
 the middle of its loads (median x and y) moves there before timing repair, since the resizer puts it
 beside the driver. ECO 1's bank write logic lies on both sides of the bank memory
-``plane_banks.macro[6]``; with the buffers at the drivers on its east side, the driver's net and the
-buffer's net both crossed the memory on M6 to loads on its west side. There the memory's grid straps
-leave four or five tracks in every 1.08 um: the first route carried 74 signal wires on M6 across it
-at x = 193 um, the second route, asked for 79, ended every run with 4 to 13 shorts or spacing misses
-there (run ``eco1-5``), and the global router, which counts the tracks between the straps, saw no
-overflow.
+``plane_banks.macro[6]``: with a buffer at a driver on one side, both the driver's net and the
+buffer's net cross the memory on M6, where its grid straps leave four or five tracks in every
+1.08 um, and the global router, which counts the tracks between the straps, sees no overflow.
 
 The wires of every net whose pins changed are removed, and the router routes those nets again
 between ``global_route -start_incremental`` and ``-end_incremental``. The detailed route stage then
@@ -288,9 +280,8 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
 
 - ``full`` (``eco/route.tcl``) removes the wires of every signal net and routes the whole block along
   the guides, as the flow's route repair does: the guides of untouched nets are those of the revision
-  before. ECO 1's first route runs so, because its first route that kept the untouched wires stopped
-  in its second iteration with DRT-1231 on a base flop's scan enable pin without access point, with
-  804 violations left.
+  before. ECO 1's first route runs so, because a first route that keeps the untouched wires can stop
+  with DRT-1231 on a base pin that has lost its access point.
 - ``keep`` (``eco/route_keep.py``) keeps every wire of the routed database before the stage's changes,
   except on the nets of each cell that is new, moved, resized or turned since then, and of each cell
   within ``ECO_CLEAR_UM`` (1 um) of one, so that the neighbours of a changed cell get new pin access
@@ -302,33 +293,20 @@ runs in one of two ways, set for each ECO by ``ECO_ROUTE_eco1`` and ``ECO_ROUTE_
   next run clears those cells' nets and their neighbours' too. A run that ends with violations in the
   router's report is followed by one on its own result, which routes again the signal nets that the
   markers name, the nets of the cells within ``ECO_CLEAR_UM`` of each marker and the nets with a wire
-  within ``ECO_CLEAR_UM`` of it: around the one violation left by run eco1-3 (M6 spacing to VDD over a
-  bank memory) the wires in the way belonged to nets whose cells lay elsewhere. A result that still
+  within ``ECO_CLEAR_UM`` of it, since the wires in the way around a marker often belong to nets whose
+  cells lie elsewhere. A result that still
   has violations after the last run is moved to a name ending in ``_failed.odb``, and the stage
   fails. ECO 2's first route and every ECO's second route run so.
 
-DRT-1231 stopped every first run of ECO 1's second route on the same two base flop pins (run
-``eco1-3``). A probe of the keep route's selection on the repair of run ``eco1-4`` found both pins on
-nets that the route keeps, with no changed cell on them and neither cell cleared; the router names
-them later, when it takes those nets up again in its repair iterations. Clearing the neighbours of
-every pin of every net routed again, which would have covered such a case, would add 39,202 nets to
-the 4,263 cleared. Instead ``eco/NAME_route2_pins.txt``, where it exists, lists the pins that DRT-1231
-named in the second route of an earlier build, copied from its ``route_pins.txt``; the second route
-clears their cells from its first run, which saves a run of about 30 minutes on ECO 1. Run ``eco1-6``,
-with the apply stage changed, named two more (a hold buffer's net and a scan enable net, neither
-changed by the ECO), which the list now holds too. Run ``eco1-7`` named a fifth,
-``burst_buffer.read_register[136]/SI``, which ECO 1's list does not hold, since the list is an input
-of the second route's stamp and adding it would route ECO 1 again. ECO 2 starts from ECO 1's layout,
-and its first route stopped on one of the four (run ``eco2-1``), so ``eco/eco2_route2_pins.txt`` holds
-all five for ECO 2's second route. In run ``eco2-2`` two starts of ECO 2's first route stopped, on
-``lanes[2].decode_lane.current_index[1]/SI`` (a pin no route had named before) and then on
-``lanes[6].decode_lane.result_coefficients[79]/SE``, at about 25 minutes a start. The first route
-now takes a list of its own, ``eco/NAME_route1_pins.txt`` (``PINS_SEED``), and ECO 2's holds those two
-and the other four; ECO 2's second route list holds all six. All these pins were named on release 1.0's
-base layout. On the base layout of run ``closure-4``, ECO 1's second route stopped once more, on
-``lane_dispatch.queue_data[1][35]/D``, which no earlier run had named (run ``eco1-8``), and ECO 2's
-first route ended clean in its first run (run ``eco2-5``). The lists were not changed, since each is an
-input of its route's stamp.
+DRT-1231 can name pins on nets that the keep route keeps, with no changed cell on them and neither
+cell cleared: the router names them later, when it takes those nets up again in its repair
+iterations. Clearing the neighbours of every pin of every net routed again would cover such a case
+but add about 39,000 nets to some 4,000 cleared. Instead ``eco/NAME_route2_pins.txt`` and
+``eco/NAME_route1_pins.txt`` (``PINS_SEED``), where they exist, list pins that DRT-1231 named in
+earlier builds, copied from their ``route_pins.txt``; the route clears their cells from its first run,
+which saves a run of about 30 minutes. ECO 1 has a list for its second route; ECO 2 has one for each
+route. The pins in them were named on earlier base layouts, so a route on another base can stop on
+other pins and take another run. Each list is an input of its route's stamp.
 
 Both ways share the route with its antenna rounds and the extraction with its reports
 (``eco/route_common.tcl``). ``eco/route_log.py`` reads the router's marker report and the pins of
@@ -340,48 +318,36 @@ The router runs at ``ECO_THREADS`` (the flow's ``THREADS`` unless set). It needs
 block, so no other detailed route may run beside it.
 
 The first route's own extraction then drives a repair, as the flow's route repair does for the base
-(``eco/route_repair.py``). On ECO 1 the first route read setup -32.2 ps and hold -20.0 ps where the
-apply stage had read +18.2 and +0.9 ps: the lumped wire loads were light on the base nets with many
-new loads, and constants of the patch sat on the base's tie-high net, which drives 625 macro pins
-(3.2 pF) and left 62 pins over the slew limit. The ECO's new loads on a base tie net get a tie cell of
-their own for the loads within ``ECO_TIE_UM`` (15 um), since run ``eco1-6`` in the apply stage (before,
-in the repair, which still does it for any such load left), and on each clock leaf where a new
+(``eco/route_repair.py``). The apply stage's lumped wire loads are light on base nets with many
+new loads, and the base's tie-high net also drives the macros' tie pins, so the first route's
+extraction can read setup, hold and slew misses that the apply stage did not. The ECO's new loads on a
+base tie net get a tie cell of their own for the loads within ``ECO_TIE_UM`` (15 um) in the apply
+stage (and in the repair, for any such load left), and on each clock leaf where a new
 flop's clock pin reads more than ``ECO_CLOCK_SLEW`` (60 ps at SS) it moves each new flop further than
 ``ECO_CLOCK_UM`` (5 um) from every other sink of the leaf beside the nearest one. It repairs slew, setup
 (``ROUTE_SETUP_MARGIN``) and hold (``ROUTE_HOLD_MARGIN``) on the ECO's cells, its nets and the base
 drivers of the nets it reads; for slew and capacitance, each base net with new loads is free too, with
-its driver and loads (on ECO 1 a base NAND2x1 with 9 new loads on its 10 drew 363 ps at SS, limit
-320 ps, while the repair held it), and buffers the scan inputs of new flops still under the hold margin one
+its driver and loads (a held base driver whose loads are mostly new would keep its slew miss), and buffers the scan inputs of new flops still under the hold margin one
 at a time, since the resizer does not buffer the held base net that feeds them. Every cell of the
 routed database read stays locked in legalization except the moved flops and the cells made wider that
 overlap their locked neighbours, which move onto whole fill cells (a base cell so counts as moved and
-resized). A first version left every cell of the ECO free and moved the six constant-alpha flops of one
-leaf whose slew was 45 to 49 ps at SS as well; it moved 64 cells in all, crowded the bank write logic, and
-its second route did not converge (97 violations left after 64 iterations, all within 6 x 11 um there). The
-second route then keeps the first route's wires away from the cells that the repair changed. ECO 1's
-second route in full, every signal wire removed, had not converged after 38 iterations (111
-violations on M5 to M7), where its first route had converged after 32.
+resized), so that the second route changes little of the first. The second route then keeps the
+first route's wires away from the cells that the repair changed.
 
 After the setup repair, an input on a path still under the setup margin whose net is driven by the
 last of a chain of base buffers moves to an earlier net of that chain: every net of the chain carries
 the same value. The tap is the earliest net of the chain, two buffers up or more, with a pin within
 ``ECO_TAP_UM`` (10 um) of the input's cell, and it must be at least ``ECO_TAP_GAIN`` (20 ps) earlier
 at SS; the setup repair then runs again. The moved input counts as a pin reconnected, not as a cell
-moved or resized, and both nets are routed again by the second route. On the base of run
-``closure-5`` the flop ``header_parser.group[1]`` drives about 400 loads through ten BUFx24 in series,
-and ECO 1's patch reused a base gate on the tenth: the paths from that flop through the patch to
-``header_parser.offset[*]`` read -80.4 ps after the first route and -69.3 ps after the setup repair
-(run ``eco1-9``).
+moved or resized, and both nets are routed again by the second route. The flop
+``header_parser.group[1]`` drives about 400 loads through a chain of large buffers, and ECO 1's patch
+reuses a base gate at the end of that chain.
 
 Last, the base logic cells on the worst setup paths (one to an endpoint) that run through a cell of
 the ECO and are still under the setup margin may be sized too: other sizes and threshold voltages of
-the same function, with no buffers, pin swaps or cloning, and each counts as a base cell resized. On
-the base of run ``closure-6`` the path from ``header_parser.group[1]`` to ``header_parser.offset[1]``
-spends about 315 ps in five BUFx24 of that flop's chain and three base gates before the patch, and it
-read -12.9 ps after ECO 1's first route and -14.1 ps after the taps and the setup repair, which held
-those cells. The step freed 19 base cells; the resizer changed 8 cells, six of the freed ones to SLVT
-(four buffers of the chain and two gates) and two others to a larger size, and the estimate read
-+20.6 ps (run ``eco1-10``).
+the same function, with no buffers, pin swaps or cloning, and each counts as a base cell resized. The path
+from ``header_parser.group[1]`` to ``header_parser.offset[1]`` spends most of its delay in buffers of
+that flop's chain and base gates before the patch, which the earlier steps hold.
 
 The patch, apply and shift stages run with Python's string hashing fixed (``PYTHONHASHSEED=0``):
 with it free, two runs of the patch gave the same gates and inputs driven anew, named in another
@@ -425,7 +391,7 @@ Commands
 ECO 2 reads the sign-off parasitics of ECO 1, so ECO 1's sign-off runs before ECO 2 is built.
 Every stage is redone when the content of one of its inputs changes (``flow/stamp.py``). A SPEF is
 read without its ``*DATE`` line, so a sign-off run again on an unchanged database, as ``make signoff``
-does, leaves the ECO stages that read its parasitics current (run ``signoff-all-1``).
+does, leaves the ECO stages that read its parasitics current.
 
 Trial on an unrouted base
 =========================
