@@ -35,6 +35,8 @@ puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup $hold]
 if {$setup >= 0 && $hold >= 0 && $electrical eq ""} {
   puts "route repair: nothing to repair"
   file copy -force $::env(INPUT) $::env(OUTPUT)
+  # the copy keeps its input's time, which would leave the stage older than its stamp
+  file mtime $::env(OUTPUT) [clock seconds]
   exit
 }
 
