@@ -266,7 +266,9 @@ input (``ECO_BUFFER``), because ``repair_timing`` spends its passes on the block
 endpoint.
 
 The route repair (``eco/route_repair.py``) frees each base net with new loads of the ECO for slew
-and capacitance repair. A buffer that this repair inserts farther than ``ECO_BUFFER_UM`` (5 um) from
+and capacitance repair, and each base net that the first route's extraction reads over its slew or
+capacitance limit: the full first route lays every base wire anew, so a base net that stood at its
+limit can cross it. A buffer that this repair inserts farther than ``ECO_BUFFER_UM`` (5 um) from
 the middle of its loads (median x and y) moves there before timing repair, since the resizer puts it
 beside the driver. ECO 1's bank write logic lies on both sides of the bank memory
 ``plane_banks.macro[6]``: with a buffer at a driver on one side, both the driver's net and the

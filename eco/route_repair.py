@@ -128,6 +128,35 @@ for net in block.getNets():
         grown.add(net.getName())
         grown_drivers.update(iterm.getInst().getName() for iterm in net.getITerms())
 print(f"route repair: {len(grown)} base nets with new loads are free for slew repair")
+# A base net that the extraction reads over its slew or capacitance limit is free too, with its driver
+# and loads: a route that lays base wires anew can take a net that stood at its limit over it.
+report = session.value("utl::teeStringBegin; report_check_types -max_slew -max_capacitance -violators; "
+                       "utl::teeStringEnd")
+over = set()
+by_plain = {plain(inst.getName()): inst for inst in block.getInsts()}
+for line in report.splitlines():
+    fields = line.split()
+    if not fields or "(VIOLATED)" not in line:
+        continue
+    if len(fields) != 5 or fields[4] != "(VIOLATED)":
+        fail(f"route repair: unparsed line of the electrical report: {line}")
+    name = fields[0]
+    if "/" in name:
+        inst_name, _, term = name.rpartition("/")
+        inst = by_plain.get(plain(inst_name))
+        iterm = inst.findITerm(term) if inst is not None else None
+        net = iterm.getNet() if iterm is not None else None
+    else:
+        bterm = block.findBTerm(plain(name))
+        net = bterm.getNet() if bterm is not None else None
+    if net is None:
+        fail(f"route repair: no net on {name} of the electrical report")
+    if net.isSpecial() or net.getSigType() == "CLOCK" or net.getName() in free_nets | grown:
+        continue
+    over.add(net.getName())
+    grown_drivers.update(iterm.getInst().getName() for iterm in net.getITerms())
+grown |= over
+print(f"route repair: {len(over)} more base nets over a slew or capacitance limit are free for slew repair")
 session.hold_still(eco_insts | loads | grown_drivers, free_nets | grown)
 before_design = session.new_insts()
 tcl(f"repair_design -slew_margin {setting('ROUTE_SLEW_MARGIN')} -cap_margin {setting('ROUTE_CAP_MARGIN')}")
