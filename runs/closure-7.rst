@@ -103,3 +103,37 @@ to ``runs/signoff.csv``. Against ``closure-6`` setup gained 3.4 ps at SS and hol
 the worst hold path is again a burst buffer input register to a burst buffer macro's write data pin.
 The survivors of the mutant draw are those of ``closure-6`` (4, 17 and 18 of all, 108 and 109 of
 control logic).
+
+The base revision again, from an empty build folder
+===================================================
+
+On 29 December 2026 the build folder was empty on a replaced machine. ``make build/fbd/6_final.gds
+build/fbd/6_final.v THREADS=8`` at commit d4b06de ran every stage of the base revision again, 14:29
+to 15:59 UTC, with the flow and sources described above. Every figure read equals the first run's:
+
+.. code-block:: text
+
+   3_place_wns.txt: worst slack max 0.9
+   4_1_cts_wns_setup.txt: worst slack max 27.8;  4_1_cts_wns_hold.txt: worst slack min 4.0
+   4_2_shift_wns_hold.txt: worst slack min 8.3
+   5_1_grt_wns_setup.txt: worst slack max 29.1;  5_1_grt_wns_hold.txt: worst slack min 10.0
+   5_2_route: DRT-0199 Number of violations = 0
+   5_3_extracted_wns_setup.txt: worst slack max 26.6;  5_3_extracted_wns_hold.txt: worst slack min 2.4
+   gds: 189 cells, 1 top cell (fbd), 537444 cell instances, 23 vias
+
+``make signoff-base THREADS=8 SIGNOFF_FLAGS=--record`` then ran on that database, 16:01 to 16:30
+UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS fbd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=82167 cell_area_um2=12057 wire_length_um=4.5458e+05 power_mw=152.28
+     setup_slack_ns=0.026555 hold_slack_ns=0.002364 bench_tile_cycles=22.667 bench_latency_cycles=29
+   XCHECK PASS (RTL), XCHECK PASS (final netlist)
+   SCAN FLUSH PASS: 9 chains, 1665 shift cycles
+   check_floorplan.py: 24 passed, 0 failed
+   slvt_pct 0.7 (590 of 82620 cells, at most 32)
+   power sources VDD: 528, VSS: 528
+
+The record it wrote is the same as before, line for line, so ``runs/signoff.csv`` did not change.
+The flow at 8 threads gave the same base layout twice.
