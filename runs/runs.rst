@@ -343,3 +343,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - 0 on every layer at global route (M2 44.91%)
      - detailed route 0 violations; sign-off DRC and routing checks passed
      - 12,057 um² (sign-off cell_area_um2)
+   * - eco1-11
+     - ECO 1 on ``closure-7``'s database, ECO stages of commit d4b06de (the route repair also frees base nets over a slew or capacitance limit); built first in the build folder of ``closure-7``, whose first sign-off failed on slew at 4 pins (0.3232 ns), then again from an empty build folder; both routes, GDS and whole sign-off; SIGNOFF PASS fbd-eco1 at commit d4b06de with its count, scan flush, four-state check and SLVT share passing
+     - func SS: +12.4 ps (sign-off); TT +129.1 ps, FF +173.6 ps; -45.6 ps on the first route's extraction, +12.4 ps after the route repair
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +15.3 / +9.7 / +0.9 ps; shift SS / TT / FF +16.5 / +9.7 / +0.9 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,199 um² (sign-off cell_area_um2)

@@ -19,21 +19,21 @@ fbd,wire_length_um,454582
 fbd-eco1,bench_lanes,12
 fbd-eco1,bench_latency_cycles,29
 fbd-eco1,bench_tile_cycles,22.6667
-fbd-eco1,cell_area_um2,12209.2
+fbd-eco1,cell_area_um2,12198.6
 fbd-eco1,core_area_um2,28226.3
 fbd-eco1,die_area_um2,29002
-fbd-eco1,eco_instances,1064
+fbd-eco1,eco_instances,1072
 fbd-eco1,excepted_endpoints,52
 fbd-eco1,exceptions,16
-fbd-eco1,hold_slack_ns,0.004375
+fbd-eco1,hold_slack_ns,0.00092
 fbd-eco1,max_delays_ns,3.4664
 fbd-eco1,period_ns,0.8888
-fbd-eco1,power_mw,152.759
-fbd-eco1,setup_slack_ns,0.01521
-fbd-eco1,synth_cells,82757
+fbd-eco1,power_mw,152.673
+fbd-eco1,setup_slack_ns,0.012392
+fbd-eco1,synth_cells,82847
 fbd-eco1,tile_cycles_over_target,1
 fbd-eco1,timed_endpoints,63750
-fbd-eco1,wire_length_um,474283
+fbd-eco1,wire_length_um,472354
 fbd-eco2,bench_lanes,12
 fbd-eco2,bench_latency_cycles,29
 fbd-eco2,bench_tile_cycles,22.6667
