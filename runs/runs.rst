@@ -351,3 +351,11 @@ Setup and hold figures are per clock at the slow corner (SS). A figure that a ru
      - missing (not read for this run)
      - both routes 0 violations; sign-off DRC and routing checks passed
      - 12,199 um² (sign-off cell_area_um2)
+   * - eco2-8
+     - final revision (ECO 2) on ``eco1-11``'s database, ECO stages of commit d4b06de, in the build folder that was empty at the start of the day; both routes, GDS and whole sign-off; SIGNOFF PASS fbd-eco2 at commit d4b06de with its patch proof, count, scan flush, four-state check and SLVT share passing
+     - func SS: +11.1 ps (sign-off); TT +129.9 ps, FF +173.3 ps; +7.6 ps after the first route, +11.2 ps after the route repair
+     - missing (the sign-off gives the worst path of each mode and corner, not of each clock)
+     - func SS / TT / FF +18.0 / +9.7 / +0.9 ps; shift SS / TT / FF +17.7 / +9.7 / +0.9 ps (sign-off)
+     - missing (not read for this run)
+     - both routes 0 violations; sign-off DRC and routing checks passed
+     - 12,248 um² (sign-off cell_area_um2)

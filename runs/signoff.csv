@@ -37,21 +37,21 @@ fbd-eco1,wire_length_um,472354
 fbd-eco2,bench_lanes,12
 fbd-eco2,bench_latency_cycles,29
 fbd-eco2,bench_tile_cycles,22.6667
-fbd-eco2,cell_area_um2,12261.3
+fbd-eco2,cell_area_um2,12247.8
 fbd-eco2,core_area_um2,28226.3
 fbd-eco2,die_area_um2,29002
-fbd-eco2,eco_instances,289
+fbd-eco2,eco_instances,265
 fbd-eco2,excepted_endpoints,56
 fbd-eco2,exceptions,16
-fbd-eco2,hold_slack_ns,0.003947
+fbd-eco2,hold_slack_ns,0.00092
 fbd-eco2,max_delays_ns,3.4664
 fbd-eco2,period_ns,0.8888
-fbd-eco2,power_mw,152.883
-fbd-eco2,setup_slack_ns,0.013834
-fbd-eco2,synth_cells,82298
+fbd-eco2,power_mw,152.797
+fbd-eco2,setup_slack_ns,0.011128
+fbd-eco2,synth_cells,82098
 fbd-eco2,tile_cycles_over_target,1
 fbd-eco2,timed_endpoints,63805
-fbd-eco2,wire_length_um,479290
+fbd-eco2,wire_length_um,477400
 fbd1200,bench_lanes,12
 fbd1200,bench_latency_cycles,29
 fbd1200,bench_tile_cycles,22.6667

@@ -16,21 +16,23 @@ Run `eco1-11` (`runs/eco1-11.rst`) built ECO 1 on `closure-7`'s database with th
 
 ![Routed ECO 1 of run eco1-11](doc/images/eco1_11_final.png)
 
-The final revision of the current sources is not signed off yet; run `eco2-8` builds it on `eco1-11`'s database. Its last layout, run `eco2-7` (`runs/eco2-7.rst`, "SIGNOFF PASS fbd-eco2: 29 passed", setup +13.8 ps), was built on `eco1-10`'s database, of the sources before the dispatch change, and `runs/signoff.csv` still holds its figures.
+Run `eco2-8` (`runs/eco2-8.rst`) built the final revision, ECO 2 on `eco1-11`'s database, with the same stages. On its database, `make signoff-eco2 SIGNOFF_FLAGS=--record` gave "SIGNOFF PASS fbd-eco2: 29 passed", with setup +11.1 ps at SS and hold +0.9 ps at FF, and its count (272 instances, fill included), scan flush, four-state check and SLVT share passed. The final revision of the current sources is signed off, and `runs/signoff.csv` holds the figures of `closure-7`, `eco1-11` and `eco2-8`.
+
+![Routed final revision of run eco2-8](doc/images/eco2_8_final.png)
 
 The customer receives two revisions. The base revision is the RTL frozen at commit 684f42c with the admission changes of commit 6bfed31 (S held at 8 and the range check on `LANES`), of run `lane-pair-2` (the busy margin of F and `LANES` 12 to 15), of run `mixed-rate-1` (the busy margin without the newest tile's row 0 and of 7 cycles, D = 18 and the load of F) and of run `dispatch-1` (idle lanes preferred only at L = 14 and 15). The final revision adds ECO 1 (constant alpha) and ECO 2 (tile abort) to it as changes after netlist freeze, each a patch in `eco/` and a scripted stage on the routed database of the revision before it (`doc/eco.rst`).
 
 Releases 1.0 and 1.1 predate the current sources. Release 1.0 was the state of main at commit 890025a, and release 1.1 added the speed grade. The base revision's release run was `closure-3` at commit 5320790 (`runs/release-1.rst`), ECO 1's `eco1-7` at commit cf16eaa, the final revision's `eco2-4` at commit b571f21 and the speed grade's `fbd1200-1` at commit ffa832e, each "SIGNOFF PASS" with `--release` on the sources of its time.
 
-`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder. Run `closure-7` built the base revision's stages to the detailed route from an empty build folder; its route repair, final and GDS stages, its sign-off and the ECOs' stages ran later in the same folder, stage by stage at 8 threads, with the committed files of each stage's time.
+`make signoff` runs every stage of both revisions and the sign-off of all three configurations with the project's own checks. It has not been run as one command from an empty build folder. On 29 December 2026 the build folder was empty on a replaced machine, and at commit d4b06de and 8 threads the revisions were built and signed off again with the targets that `make signoff` runs, in its order: `make build/fbd/6_final.gds build/fbd/6_final.v`, `make signoff-base`, `make eco1`, `make signoff-eco1`, `make eco2` and `make signoff-eco2`, each ECO started once the sign-off before it had written its parasitics, which is all that the ECO reads of that sign-off. The base revision came out the same as in `closure-7`'s first build, its record included (`runs/closure-7.rst`).
 
 Open and known weak points:
 
 - ECO 2's route repair works to a setup margin of 10 ps, not the flow's 20 ps: at 20 ps `repair_timing` can stop with RSZ-0074 on a base net whose global route guides do not reach all its pins (`runs/eco2-2.rst`).
 - The ECO routes' pin lists (`eco/NAME_route1_pins.txt`, `eco/NAME_route2_pins.txt`) name pins that stopped earlier routes with DRT-1231 (a pin without access point). On a new base layout a route can stop on other pins; the stage then clears their cells and runs again, which costs 20 to 50 minutes (`runs/eco1-9.rst`, `runs/eco1-10.rst`).
-- The flop `header_parser.group[1]` drives about 400 loads through a chain of buffers, so an ECO that reads the end of that chain misses setup until the route repair moves its inputs to earlier nets of the chain and sizes the base cells on the path (`eco/route_repair.py`, document *ECO stage*).
+- The flop `header_parser.group[1]` drives about 400 loads through a chain of buffers, so an ECO that reads the end of that chain can miss setup until the route repair moves its inputs to earlier nets of the chain or sizes the base cells on the path (`eco/route_repair.py`, document *ECO stage*).
 - The area mapping of the ECO patches puts large CKINVDC inverters on data nets. `closure-7`'s netlist holds 31 CKINVDC cells, by a count of the cell name in its `6_final.v`.
-- Hold is met with little room at FF: the base revision of `closure-7` by +2.4 ps, from `burst_buffer.input_data[233]` to a burst buffer macro's write data pin, whose derated check is 55 ps, and ECO 1 of `eco1-11` by +0.9 ps on the same class of path (`burst_buffer.input_data[248]`). An ECO that touches those registers must read them again.
+- Hold is met with little room at FF: the base revision of `closure-7` by +2.4 ps, from `burst_buffer.input_data[233]` to a burst buffer macro's write data pin, whose derated check is 55 ps, and ECO 1 of `eco1-11` and the final revision of `eco2-8` by +0.9 ps on the same class of path (`burst_buffer.input_data[248]`). An ECO that touches those registers must read them again.
 - Mutants 4 and 17 of the sign-off's draw (`row0_late` held at 0, and the reach of a row's depth inverted) survive the specification's testbench and are caught only by the project's pause streams (`make pause-streams`, `runs/mixed-rate-1.rst`).
 - A tile cut to header beat 0 loads F with the row spread of the tile before it, because the spread's registers are loaded a cycle after that beat is taken, while the model uses the cut tile's own spread; after a reset no tile has written them, so a first tile cut to header beat 0 loads F with an unknown value in simulation, the block stops there, and `scripts/xcheck.sh` does not send that stream (found with `scripts/pause_streams.py --framing`, which leaves it out). The latency of a tile cut short is not bounded, and the drain after a cut holds the next tile's last beat until the cut tile has left, so the stale value changes only how long that hold lasts.
 - The model does not follow the parser's two header entries: after cut tiles, when both are held, header beat 0 can be read after the tile's lengths are summed, so rows 0 to 3 do not wait for a late header beat 1 as the model has them (2 of 300 `--framing` streams at L = 19 on the sources before the change).
@@ -47,26 +49,26 @@ The specification planned about 50,000 cells before synthesis. At L = 12 the blo
 
 The RTL was frozen first at commit 2d4d93a. The reference model's latency search then found streams over the 31-cycle limit and a LENGTH tile that the parser decoded wrongly, so the RTL changed and was frozen again at commit 684f42c.
 
-| Target | Limit | Base revision, `closure-7` | ECO 1, `eco1-11` | Final revision (ECO 2), `eco2-7`, predates the current sources | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
+| Target | Limit | Base revision, `closure-7` | ECO 1, `eco1-11` | Final revision (ECO 2), `eco2-8` | Speed grade, 1.2 GHz (release 1.1), predates the current sources |
 | --- | --- | --- | --- | --- | --- |
-| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-7` sign-off) | 22.67 cycles (`eco1-11` sign-off) | 22.67 cycles (`eco2-7` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
-| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-7` sign-off); 31 worst in the model's searches at L = 12 to 15 (`dispatch-1`) | 29 cycles (`eco1-11` sign-off) | 29 cycles (`eco2-7` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
-| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-7` sign-off) | 90.0% and 90.0% (`eco1-11` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, mutants passed) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
-| Line and branch coverage | 90% | 99.69% and 98.87% (`closure-7` sign-off) | 99.69% and 98.90% (`eco1-11` sign-off) | see `runs/eco2-7.rst` (`eco2-7` sign-off, coverage passed) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
-| Cells | 150,000 synthesized | 82,167 synthesized, 73,583 logic (`closure-7` sign-off) | 82,847 synthesized, 74,155 logic (`eco1-11` sign-off) | 82,298 synthesized (`eco2-7` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
-| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-7`) | 29,002 um² (`eco1-11`) | 29,002 um² (`eco2-7`) | 29,002 um² (`fbd1200-1`) |
-| Setup WNS, func, SS / TT / FF, estimate | 0 | +26.6 / +126.4 / +172.7 ps (`closure-7`) | +12.4 / +129.1 / +173.6 ps (`eco1-11`) | +13.8 / +121.0 / +161.2 ps (`eco2-7`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
-| Hold WNS, func, SS / TT / FF, estimate | 0 | +14.0 / +12.8 / +2.4 ps (`closure-7`) | +15.3 / +9.7 / +0.9 ps (`eco1-11`) | +23.1 / +12.8 / +3.9 ps (`eco2-7`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
-| Hold WNS, shift, SS / FF, estimate | 0 | +15.1 / +2.4 ps (`closure-7`) | +16.5 / +0.9 ps (`eco1-11`) | +23.1 / +3.9 ps (`eco2-7`) | +17.0 / +4.0 ps (`fbd1200-1`) |
-| Clock slew at TT | 60 ps | 34.0 ps (`closure-7`) | 39.3 ps (`eco1-11`) | 40.4 ps (`eco2-7`) | 36.7 ps (`fbd1200-1`) |
-| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.32 ns at SS (`closure-7`) | no miss, worst slew 0.3046 ns at SS (`eco1-11`) | no miss, worst slew 0.301 ns at SS (`eco2-7`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
-| Static IR drop, estimate | 2% | 1.11% (7.75 mV) on VSS (`closure-7`) | 1.11% (7.75 mV) on VSS (`eco1-11`) | passed (`eco2-7`) | 1.36% (9.5 mV) (`fbd1200-1`) |
-| Router and DRC violations | 0 | 0 and 0 (`closure-7`) | 0 and 0 (`eco1-11`) | 0 and 0 (`eco2-7`) | 0 and 0 (`fbd1200-1`) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-7`) | pass (`eco1-11`) | pass (`eco2-7`) | pass (`fbd1200-1`) |
-| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,072 by sign-off, 1,091 with fill by `eco/count.py` (`eco1-11`) | 289 by sign-off, 295 with fill by `eco/count.py` (`eco2-7`) | not applicable (a new implementation) |
-| Power at the grade's clock (workload), estimate | none set | 152.3 mW (`closure-7`) | 152.7 mW (`eco1-11`) | 152.9 mW (`eco2-7`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
-| SLVT share | 32% | 0.7% (`closure-7`, `scripts/slvt_share.py`) | 1.0% (`eco1-11`, `scripts/slvt_share.py`) | 1.4% (`eco2-7`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
-| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-11`, `scripts/scan_flush.sh`) | 9, 1,671 shift cycles (`eco2-7`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
+| Sustained worst-case tiles | 272 / L = 22.67 cycles at L = 12 | 22.67 cycles (`closure-7` sign-off) | 22.67 cycles (`eco1-11` sign-off) | 22.67 cycles (`eco2-8` sign-off) | 22.67 cycles, 18.9 ns (`fbd1200-1` sign-off) |
+| Latency, last beat to first pixel | 31 cycles | 29 cycles (`closure-7` sign-off); 31 worst in the model's searches at L = 12 to 15 (`dispatch-1`) | 29 cycles (`eco1-11` sign-off) | 29 cycles (`eco2-8` sign-off) | 29 cycles (`fbd1200-1` sign-off) |
+| Mutants caught | 85% all, 70% control | 90.0% and 90.0% (`closure-7` sign-off) | 90.0% and 90.0% (`eco1-11` sign-off) | 90.0% and 95.0% (`eco2-8` sign-off) | 96.7% and 95.0% (`fbd1200-1` sign-off) |
+| Line and branch coverage | 90% | 99.69% and 98.87% (`closure-7` sign-off) | 99.69% and 98.90% (`eco1-11` sign-off) | 99.70% and 98.92% (`eco2-8` sign-off) | 99.70% and 99.27% (`fbd1200-1` sign-off) |
+| Cells | 150,000 synthesized | 82,167 synthesized, 73,583 logic (`closure-7` sign-off) | 82,847 synthesized, 74,155 logic (`eco1-11` sign-off) | 82,098 synthesized, 73,787 logic (`eco2-8` sign-off) | 81,739 synthesized, 73,410 logic; 84,407 placed with 1,648 spare cells (`fbd1200-1` sign-off) |
+| Die | 29,001 to 29,003 um² | 29,002 um² (`closure-7`) | 29,002 um² (`eco1-11`) | 29,002 um² (`eco2-8`) | 29,002 um² (`fbd1200-1`) |
+| Setup WNS, func, SS / TT / FF, estimate | 0 | +26.6 / +126.4 / +172.7 ps (`closure-7`) | +12.4 / +129.1 / +173.6 ps (`eco1-11`) | +11.1 / +129.9 / +173.3 ps (`eco2-8`) | +11.2 / +130.4 / +167.4 ps at 833.3 ps (`fbd1200-1`) |
+| Hold WNS, func, SS / TT / FF, estimate | 0 | +14.0 / +12.8 / +2.4 ps (`closure-7`) | +15.3 / +9.7 / +0.9 ps (`eco1-11`) | +18.0 / +9.7 / +0.9 ps (`eco2-8`) | +17.0 / +12.7 / +2.9 ps (`fbd1200-1`) |
+| Hold WNS, shift, SS / FF, estimate | 0 | +15.1 / +2.4 ps (`closure-7`) | +16.5 / +0.9 ps (`eco1-11`) | +17.7 / +0.9 ps (`eco2-8`) | +17.0 / +4.0 ps (`fbd1200-1`) |
+| Clock slew at TT | 60 ps | 34.0 ps (`closure-7`) | 39.3 ps (`eco1-11`) | 39.3 ps (`eco2-8`) | 36.7 ps (`fbd1200-1`) |
+| Signal slew, capacitance, port buffers | Liberty and SDC limits | no miss, worst slew 0.32 ns at SS (`closure-7`) | no miss, worst slew 0.3046 ns at SS (`eco1-11`) | no miss, worst slew 0.318 ns at SS (`eco2-8`) | no miss, worst slew 0.296 ns at SS (`fbd1200-1`) |
+| Static IR drop, estimate | 2% | 1.11% (7.75 mV) on VSS (`closure-7`) | 1.11% (7.75 mV) on VSS (`eco1-11`) | 1.11% (7.75 mV) on VSS (`eco2-8`) | 1.36% (9.5 mV) (`fbd1200-1`) |
+| Router and DRC violations | 0 | 0 and 0 (`closure-7`) | 0 and 0 (`eco1-11`) | 0 and 0 (`eco2-8`) | 0 and 0 (`fbd1200-1`) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass (`closure-7`) | pass (`eco1-11`) | pass (`eco2-8`) | pass (`fbd1200-1`) |
+| ECO instances added, moved or resized | 1,500 per ECO | not applicable | 1,072 by sign-off, 1,091 with fill by `eco/count.py` (`eco1-11`) | 265 by sign-off, 272 with fill by `eco/count.py` (`eco2-8`) | not applicable (a new implementation) |
+| Power at the grade's clock (workload), estimate | none set | 152.3 mW (`closure-7`) | 152.7 mW (`eco1-11`) | 152.8 mW (`eco2-8`) | 161.2 mW at 1.2 GHz (`fbd1200-1`) |
+| SLVT share | 32% | 0.7% (`closure-7`, `scripts/slvt_share.py`) | 1.0% (`eco1-11`, `scripts/slvt_share.py`) | 1.0% (`eco2-8`, `scripts/slvt_share.py`) | 2.4% (`fbd1200-1`, `scripts/slvt_share.py`) |
+| Scan chains flushed | 9 | 9, 1,665 shift cycles (`closure-7`, `scripts/scan_flush.sh`) | 9, 1,670 shift cycles (`eco1-11`, `scripts/scan_flush.sh`) | 9, 1,671 shift cycles (`eco2-8`, `scripts/scan_flush.sh`) | 9, 1,696 shift cycles, spare flops included (`fbd1200-1`, `scripts/scan_flush.sh`) |
 
 Rows marked estimate rest on the macros' timing or power, of which the kit has a typical view only (specification, section Memories). The design is one flat level, so the flat timing of the sign-off run is the block's own and no separate flat analysis exists. Figures come from the runs named, recorded in `runs/`.
 
